@@ -1,0 +1,113 @@
+Receiver specification
+======================
+
+The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE base stations (20 MHz, two receive antennas) for the navigation subsystem of a vehicle SoC. It is built in IHP SG13G2 at 122.88 MHz as a top level, ``receiver``, that holds four instances of one hardened partition, ``tracker``. Each tracker follows two cells. The top buffers the reference-signal symbols that the modem's FFT delivers and streams them, one resource element (RE) per cycle, through the four trackers in a ring. Each tracker subtracts the regenerated pilots of the cell that it is processing, so that cells ranked later see a residual from which the stronger cells are already gone.
+
+What is seen at the ports is specified in *Receiver interface*. This document gives the function behind it, the sizes and the budgets.
+
+Units
+-----
+
+==========  ========  ====================================================================
+Level       Unit      Function
+==========  ========  ====================================================================
+receiver    ``cell_search``       PSS correlation on the 1.92 Msps sample stream, then SSS detection
+receiver    ``residual_buffer``   Six 512x64 SRAMs in two banks, FFT ingest, chain issue and write-back
+receiver    ``sequencer``         Passes, ranking, cell moves, measurement collection
+receiver    ``packet_link``       Navigation-clock side of the link, clock-crossing FIFOs, packets
+tracker     ``chain_port``        Residual chain registers and control-word decode
+tracker     ``pilot_generator``   CRS Gold sequence and QPSK pilots per cell, slot and symbol
+tracker     ``carrier_nco``       Carrier phase and frequency
+tracker     ``timing_nco``        Timing slope and rate
+tracker     ``correlator``        Despreading of the cell's pilots in the passing residual
+tracker     ``loop_filter``       FLL-aided PLL, DLL and pilot power, one shared datapath
+tracker     ``canceller``         One 512x64 grid SRAM per tracked cell, subtraction and grid update
+tracker     ``cell_context``      Loop and NCO state of each tracked cell
+==========  ========  ====================================================================
+
+Each tracker holds ``TRACKED_CELLS`` = 2 cells, the only value in the accepted range of 1 to 3 that gives both eight tracked cells and 14 SRAMs.
+
+Pilots and cancellation
+-----------------------
+
+Cell-specific reference signals
+  For physical cell ID N (0 to 503), slot ns (0 to 19) and symbol l within the slot, the pilot sequence is the standard CRS sequence r(m') = ((1 - 2c(2m')) + j(1 - 2c(2m'+1))) / sqrt(2). The Gold sequence c is initialised with c_init = 2^10 (7 (ns + 1) + l + 1)(2N + 1) + 2N + 1 (normal cyclic prefix) and advanced by Nc = 1,600. With 100 resource blocks, pilot m = 0 to 199 uses m' = m + 10. Antenna ports 0 and 1 carry pilots in symbols l = 0 and l = 4 of each slot. With v_shift = N mod 6, port p has pilot m on subcarrier k = 6m + (v + v_shift) mod 6, where v is 0 for port 0 and 3 for port 1 in symbol 0, and the other way round in symbol 4. Both receive antennas see both ports, so one symbol holds 800 pilots of a cell: 2 antennas, 2 ports, 200 each. Symbols without pilots pass through a tracker unchanged.
+
+The hardware uses the unscaled pilot r~ = (1 - 2c(2m')) + j(1 - 2c(2m'+1)), whose products are additions and subtractions.
+
+Phase of a resource element
+  The carrier phase theta and the timing slope sigma give each subcarrier k of the symbol the phase phi(k) = theta + sigma k, in units of 2^-32 cycle, modulo 2^32. The rotation w(k) = 2047 exp(-j 2 pi phi(k) / 2^32) is read from a table addressed by the ten most significant bits of phi(k).
+
+Grid
+  The grid of a cell holds its channel estimates h, one for each receive antenna a, port p and pilot m, with 16-bit I and Q. Word 200a + m of the cell's SRAM holds port 0 in bits [31:0] and port 1 in [63:32], I above Q, so the grid takes 400 words. The estimates are kept without the carrier and timing phase, so a grid from one symbol serves the next whatever its sequence and subcarriers.
+
+Per pilot RE
+  For an RE y of the residual that carries pilot m of port p on antenna a, the tracker computes, with h the estimate before the update:
+
+  ====================  ===========================================================  ===================================
+  Quantity              Definition                                                   Used when
+  ====================  ===========================================================  ===================================
+  despread              z = (y conj(r~) w(k)) / 2^12, rounded toward minus infinity   always
+  prediction            s = (h r~ conj(w(k))) / 2^11, rounded toward minus infinity   grid valid
+  residual out          y - s, saturated to 16 bits                                  grid valid, else y
+  estimate              h + (z - h) / 8, or z when the grid is invalid               not coasting
+  ====================  ===========================================================  ===================================
+
+  REs that carry no pilot of the cell leave unchanged. A cell whose position is disabled changes nothing.
+
+Loops and measurements
+----------------------
+
+At the start of each pass on a symbol with pilots, every enabled cell in the slot of the pass first advances its NCOs by the number of symbols d since its last advance, taken from the FFT symbol counters (d saturates at 255): theta += f d and sigma += rho d, where f is the carrier frequency and rho the timing rate. The pass then uses the advanced values.
+
+During the pass the correlator accumulates, over the cell's pilots, A = sum of z conj(h) over all pilots, and B_low and B_high, the same sum over subcarriers below 600 and from 600 up. After the pass the shared loop filter computes, with the pseudo-angle q(x) = 2^30 Im x / (|Re x| + |Im x|) for Re x >= 0 and sign(Im x) 2^31 - 2^30 Im x / (|Re x| + |Im x|) otherwise (in 2^-32 cycle, 0 for x = 0):
+
+=========================  ==============================================
+Quantity                   Update
+=========================  ==============================================
+phase error e              q(A)
+timing error t             q(B_high conj(B_low)) / 512
+carrier phase theta        theta + e / 2
+carrier frequency f        f + e / 32 + (e - e_previous) / 8
+timing slope sigma         sigma + t / 2
+timing rate rho            rho + t / 64
+pilot power P              sum over the 800 updated estimates of I^2 + Q^2, divided by 1,024
+=========================  ==============================================
+
+Divisions by powers of two are arithmetic shifts. The loops are updated only in a pass in which the cell is enabled, its grid was valid at the start and it does not coast. The update of a slot is written within 64 cycles of the pass's last RE. Until then the tracker answers reads of that slot with BUSY.
+
+========================  =====  ====================================================================
+Quantity                  Bits   Unit
+========================  =====  ====================================================================
+Carrier phase theta       32     2^-32 cycle
+Carrier frequency f       32     2^-32 cycle per symbol, signed, with every symbol taken as 1/14 ms
+Timing slope sigma        32     2^-32 cycle per subcarrier, signed. The delay is sigma / 2^32 / 15 kHz
+Timing rate rho           32     2^-32 cycle per subcarrier per symbol, signed
+Pilot power P             32     unsigned
+Noise floor               32     unsigned, the sum of I^2 + Q^2 over the 2,400 REs of the final residual, divided by 4,096
+========================  =====  ====================================================================
+
+Ranking and moves
+-----------------
+
+Position p (0 to 7) is tracked by instance p mod 4 in slot p div 4. Pass 0 therefore cancels positions 0 to 3 in order, and pass 1 tracks positions 4 to 7 on that residual. The sequencer ranks by pilot power. The noise floor of the final residual is common to every position, so ranking by power against it equals ranking by C/N0, and a cell's figure does not depend on its place in the chain.
+
+The reorder rule, the coasting rule and the exchange of two positions are given in *Receiver interface*, section *Residual chain*. A moved cell's grid is rebuilt, not carried, since an exchange needs two consistent subframes of evidence and is rare.
+
+Cell search
+-----------
+
+The primary synchronization sequences d_u (u = 25, 29 and 34 for sectors 0, 1 and 2) and the secondary sequences are the standard ones. Both occupy subcarriers -31 to -1 and 1 to 31 of a 128-point transform at 1.92 Msps.
+
+PSS
+  The replica q_u(n), n = 0 to 127, is the sign of the real and imaginary parts of the 128-point inverse transform of d_u, each +1 or -1. The samples enter the correlation as the eight most significant bits of I and Q. For each sample t of the window, and each u, the metric is M(t, u) = |Re C| + |Im C| with C = sum over n of x(t + n) conj(q_u(n)). The peak is the largest metric over the 9,600 values of t and the three values of u, the earliest and then the lowest u on a tie. The search finds a cell when 8,192 times the peak exceeds the sum of all 28,800 metrics.
+
+SSS
+  The 128 samples from t_peak + 9,600 - 137 on are transformed at the 62 occupied bins. For each group number (0 to 167) and each half-frame position the metric is |Re D| + |Im D| with D = sum over the 62 bins of X(bin) d(n), where d is that hypothesis's secondary sequence. The largest metric gives the group and the half-frame, the lowest group and then the first half-frame on a tie.
+
+Latency and throughput
+----------------------
+
+A pass takes 2,420 cycles and a symbol 4,840, within the shortest LTE symbol of 8,768 cycles (2,192 samples at 30.72 Msps). Buffer read to write-back takes 21 cycles, within the requirement of 22. The latency must stay odd, since reads take the even cycles of a bank and write-backs the odd ones.
+
+An exchange of two positions adds its own cycles ahead of the next pass: two reads of eight words and two writes of eight, each crossing the ring. It takes about 100 cycles, so a symbol that follows one starts within 4,840 + 200 cycles of the previous one.
