@@ -261,7 +261,7 @@ Coasting and grids
   A cell's grid is invalid after CONFIG index 0 or STATE_WRITE word 7. In its next pass on a symbol with pilots the cell subtracts nothing and builds its grid, and the grid is valid from then on. A cell coasts in a pass when its coast flag is set: it subtracts with its grid if that is valid, but holds its grid, loops and pilot power. The sequencer sets the coast flag of a position when any position of a lower number had an invalid grid at the start of the symbol. A cell also holds its loops in the pass that builds its grid.
 
 Reordering
-  The sequencer ranks by pilot power against the noise floor of the final residual, which is common to every position. After the last pass of each subframe it takes the lowest position p whose pilot power is more than twice (3 dB) below that of some higher position q, and of those q the one with the most power. When the same pair of cells was found at the end of the previous subframe too, it exchanges them: it reads all eight state words of both positions, retrying after BUSY, and then writes each into the other position. No pass starts while an exchange is in progress, and at most one exchange happens per subframe. The noise floor of a symbol in which any enabled cell had an invalid grid is not used.
+  The sequencer ranks by pilot power against the noise floor of the final residual, which is common to every position. After the last pass of each subframe it takes the lowest position p whose pilot power is more than twice (3 dB) below that of some higher position q, and of those q the one with the most power. When the same pair of cells was found at the end of the previous subframe too, it exchanges them: it reads all eight state words of both positions, retrying after BUSY, and then writes each into the other position. No pass starts while an exchange is in progress, and at most one exchange happens per subframe. The noise floor is taken from the write-back of the second pass of a symbol with pilots (l = 0 or 4). That of a symbol in which any enabled cell had an invalid grid at its start is not used.
 
 Where requests meet
 -------------------

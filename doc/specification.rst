@@ -84,7 +84,7 @@ Carrier frequency f       32     2^-32 cycle per symbol, signed, with every symb
 Timing slope sigma        32     2^-32 cycle per subcarrier, signed. The delay is sigma / 2^32 / 15 kHz
 Timing rate rho           32     2^-32 cycle per subcarrier per symbol, signed
 Pilot power P             32     unsigned
-Noise floor               32     unsigned, the sum of I^2 + Q^2 over the 2,400 REs of the final residual, divided by 4,096
+Noise floor               32     unsigned, the sum of I^2 + Q^2 over the 2,400 REs of the final residual of a symbol with pilots, divided by 4,096
 ========================  =====  ====================================================================
 
 Ranking and moves
