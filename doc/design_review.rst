@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below was shown with a concrete failing case. The fix is carried in *Receiver specification* and *Receiver interface*, and the last column names the test or run that must show that the fix holds. A second review of the plan added R11 to R16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ranking by C/N0 measured in place swaps two cells on the same subcarriers every subframe (20 dB and 15 dB pilots read 4.9 dB and 15 dB), and each move discards two grids.
+     - Serious
+     - Rank by pilot power from each cell's own estimate against the noise floor of the final residual. Exchange only after the order has been wrong by 3 dB at two subframe ends in a row, one pair at a time.
+     - Bench run with two nearly equal cells on the same subcarriers (no reorder) and the workload with a sustained 6 dB change (exactly one)
+   * - R2
+     - The sizing rule could pick one or three tracked cells per tracker, giving four tracked cells or 18 SRAMs.
+     - Serious
+     - ``TRACKED_CELLS`` stays at 2. A size miss corrects the planned size, never the logic.
+     - First synthesis, cell count per level in the run records
+   * - R3
+     - A reset of one domain alone leaves the other side of a link FIFO with a stale pointer (11 stale words read as configuration).
+     - Serious
+     - Each reset is synchronized into the other domain and clears both halves of both FIFOs. The link's ready and valid stay low until both domains are out of reset. Packets carry a marker, a length and a trailer.
+     - Bench runs with each reset alone in mid-traffic and a transfer in the first cycle after it
+   * - R4
+     - Bank A did not fit between the keep-out and the central channel (three SRAMs with halos need 694 um against 635).
+     - Serious
+     - The six buffer SRAMs lie above the keep-out in three face-to-face pairs. The chain registers sit on the column's west side at the channel.
+     - The top's floorplan and placement, with the floorplan check
+   * - R5
+     - An SRAM read straight into the chain output register leaves 0.65 ns for 0.8 ns of selection and 0.5 ns of wire.
+     - Serious
+     - Every SRAM output is registered beside the macro. Selection takes its own cycle and the latency is 21 cycles.
+     - Placed timing at the slow corner, SRAM read paths of both levels
+   * - R6
+     - Rotated grid SRAMs have horizontal Metal4 supply bars that horizontal Metal5 stripes never cross.
+     - Serious
+     - The grid SRAMs lie unrotated as one face-to-face pair along the tracker's south edge.
+     - The tracker's power grid and sign-off's grid check
+   * - R7
+     - The clock budget put SRAM pins 0.3 ns early inside a 0.25 ns window, and the flat spread reached 0.85 ns with derates.
+     - Serious
+     - One window table from the ``clk_sys`` pin for every kind of sink, SRAM pins 0.15 ns ahead of their capture flops, 0.45 ns flat spread nominal.
+     - The clock script after the first clock trees
+   * - R8
+     - A tag with subframe and symbol fields that the modem does not drive leaves them constant, so every pilot is wrong.
+     - Serious
+     - A 12-bit tag. The top counts symbols, a packet aligns the count, and a symbol that breaks the order is dropped and counted.
+     - Bench run with a short symbol
+   * - R9
+     - Hold on the hop from ``u_tracker_3`` into the top was not budgeted (0.3 ns of clock difference over a 100 um wire).
+     - Minor
+     - The top's chain registers are clocked in the tracker flop window, and the write-back input carries the same minimum delay as ``res_in``.
+     - Flat timing at the fast corner on the five hops
+   * - R10
+     - The worst-symbol figure measured the FFT source instead of the chain.
+     - Minor
+     - The workload offers the FFT back to back, and a mask selects the buffered symbols.
+     - Workload run figures
+   * - R11
+     - A grid of regenerated pilots from symbol 0 subtracted in symbol 4 leaves twice the pilot power, because the sequence and the port positions change between symbols.
+     - Serious
+     - The grid holds channel estimates per antenna, port and pilot without the carrier and timing phase. The pilots are formed from the current symbol's sequence and phase, and PASS_START carries the slot and symbol numbers.
+     - Tracking run, subtraction across symbols 0, 4, 7 and 11 with a falling noise floor
+   * - R12
+     - An alignment packet that takes effect just after a symbol starts labels every later symbol one too early, with no error counted.
+     - Serious
+     - The FFT symbol counter runs free. ALIGN states the symbol number of a stated counter value, so its arrival time does not matter.
+     - Bench run with a late ALIGN packet
+   * - R13
+     - A system reset alone in mid-packet cuts a measurement packet, and the host's remaining configuration payload is searched for a header.
+     - Serious
+     - The word counters that find packet boundaries run on ``clk_nav`` and are reset by ``rst_nav_n`` only. The cut input packet is discarded to its end, and the cut output packet is completed with an abort trailer.
+     - Bench run with ``rst_sys_n`` alone and a payload word equal to a header
+   * - R14
+     - After an exchange the weaker cells track a residual that still holds the two strongest cells, and the noise floor jumps.
+     - Serious
+     - A cell coasts while any stronger position has an invalid grid, and holds its grid, loops and power. The noise floor of such a symbol is not used.
+     - Workload run, coasting flags and continuous measurements across the exchange
+   * - R15
+     - A state read in the cycles after the last pass of a slot returns state before that slot's loop update, which then lands in the next cell.
+     - Serious
+     - A tracker answers BUSY for a slot until its loop update is written, and the sequencer writes only after it has every word.
+     - Cell-move protocol model, bench run with an exchange
+   * - R16
+     - A navigation side that stalls the link for milliseconds fills the transmit FIFO mid-packet, with no defined outcome.
+     - Minor
+     - A measurement packet is collected only when the FIFO has room for all of it. Otherwise it is skipped and counted, and the passes go on.
+     - Bench run with ``link_tx_ready`` held low
