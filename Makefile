@@ -1,0 +1,28 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+JOBS ?= 8
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include flow/receiver.mk
+-include model/model.mk
+
+.PHONY: help ci ci-function ci-early lock
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+
+lock:
+	signoff lock
+
+# function checks of both levels, each in its own report folder
+ci-function:
+	signoff run signoff/tracker.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/tracker
+	signoff run signoff/receiver.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/receiver
+
+ci: ci-function ci-flow ci-early
