@@ -1,0 +1,189 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# libraries and netlist
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_lef $tracker_lef
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+if {$tracker_lib ne ""} {
+    read_liberty $tracker_lib
+}
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+set_dont_use $dont_use
+
+proc instances_of {master_name} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend names [$inst getName]
+        }
+    }
+    set found {}
+    foreach name [lsort -dictionary $names] {
+        lappend found [$block findInst $name]
+    }
+    return $found
+}
+
+# die and core from the tracker block
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set tracker_cell [$db findMaster $tracker_master]
+set tracker_width [expr {double([$tracker_cell getWidth]) / $dbu}]
+set tracker_height [expr {double([$tracker_cell getHeight]) / $dbu}]
+set block_width [expr {2 * $tracker_width + $channel}]
+set block_height [expr {2 * $tracker_height + $channel}]
+set core_rows [expr {int(ceil($block_height / $row_height - 1e-6))}]
+set core_sites [expr {int(ceil(($block_width + $tracker_halo + $column_width) / $site_width - 1e-6))}]
+set core_left [expr {ceil($core_margin / $grid_step - 1e-6) * $grid_step}]
+set core_bottom $core_left
+set core_right [expr {$core_left + $core_sites * $site_width}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
+set die_width [expr {$core_right + $core_left}]
+set die_height [expr {$core_top + $core_bottom}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top] \
+    -site $site
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" \
+    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+
+# routing tracks
+# the lower layers take the cells' grid of 0.48 by 0.42 rather than the layers' own pitches
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# tracker block
+set column_left [expr {$core_left + $block_width + $tracker_halo}]
+set upper_row [expr {$core_bottom + $tracker_height + $channel}]
+set east_column [expr {$core_left + $tracker_width + $channel}]
+foreach {name x y orientation} [list \
+        u_tracker_1 $core_left $core_bottom R0 \
+        u_tracker_0 $east_column $core_bottom R0 \
+        u_tracker_2 $core_left $upper_row R180 \
+        u_tracker_3 $east_column $upper_row R180] {
+    set placed 0
+    foreach inst [instances_of $tracker_master] {
+        if {[string match *$name [$inst getName]]} {
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+            $inst setPlacementStatus FIRM
+            incr placed
+        }
+    }
+    if {$placed != 1} {
+        error "found $placed instances of $tracker_master named *$name"
+    }
+}
+
+# keep-out of the synthesizer
+set block [ord::get_db_block]
+set keepout_left [expr {$die_width - $keepout_size}]
+set keepout_box [list [expr {round($keepout_left * $dbu)}] 0 \
+    [expr {round($die_width * $dbu)}] [expr {round($keepout_size * $dbu)}]]
+create_blockage -region [list $keepout_left 0 $die_width $keepout_size]
+foreach layer [[$db getTech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+        odb::dbObstruction_create $block $layer {*}$keepout_box
+    }
+}
+
+# buffer SRAMs, three face-to-face pairs above the keep-out
+set sram_cell [$db findMaster $sram_master]
+set sram_width [expr {double([$sram_cell getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_cell getHeight]) / $dbu}]
+set srams [instances_of $sram_master]
+if {[llength $srams] != 6} {
+    error "expected six instances of $sram_master, found [llength $srams]"
+}
+set sram_left [expr {floor(($core_right - $sram_width) / $site_width) * $site_width}]
+set y [expr {$core_bottom + ceil(($keepout_size + $sram_keepout_gap - $core_bottom) / $row_height) * $row_height}]
+set strip_rows [expr {ceil($sram_strip / $row_height)}]
+foreach {lower upper} $srams {
+    place_macro -macro_name [$lower getName] -location [list $sram_left $y] -orientation MX -exact
+    set y [expr {$y + $sram_height}]
+    set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height) * $row_height + ($strip_rows * $row_height)}]
+    place_macro -macro_name [$upper getName] -location [list $sram_left $y] -orientation R0 -exact
+    $lower setPlacementStatus FIRM
+    $upper setPlacementStatus FIRM
+    set y [expr {$y + $sram_height + $sram_pair_gap}]
+    set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height) * $row_height}]
+}
+set sram_top [expr {$y - $sram_pair_gap}]
+
+# macro checks
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {min($ax2, $bx2) > max($ax1, $bx1) && min($ay2, $by2) > max($ay1, $by1)}]
+}
+
+set macros [concat [instances_of $tracker_master] $srams]
+set core_box [$block getCoreArea]
+foreach first $macros {
+    lassign [box_of $first] x1 y1 x2 y2
+    if {$x1 < [$core_box xMin] || $y1 < [$core_box yMin] || $x2 > [$core_box xMax] || $y2 > [$core_box yMax]} {
+        error "[$first getName] lies outside the core"
+    }
+    if {[overlap [box_of $first] $keepout_box]} {
+        error "[$first getName] overlaps the keep-out"
+    }
+    foreach second $macros {
+        if {$first ne $second && [overlap [box_of $first] [box_of $second]]} {
+            error "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+puts "macros: [llength $macros] inside the core, apart from each other and from the keep-out"
+
+# rows around macros and the keep-out
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
+foreach row [$block getRows] {
+    if {[overlap [box_of $row] $keepout_box]} {
+        set origin [$row getOrigin]
+        set name [$row getName]
+        set sites [expr {([lindex $keepout_box 0] - [lindex $origin 0]) / [$row getSpacing]}]
+        set orientation [$row getOrient]
+        set site_cell [$row getSite]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site_cell [lindex $origin 0] [lindex $origin 1] \
+                $orientation HORIZONTAL $sites [$site_cell getWidth]
+        }
+    }
+}
+
+# pins
+set south_left $column_left
+set south_right [expr {$keepout_left - $pin_keepout_gap}]
+set column_right $core_right
+set channel_bottom [expr {$core_bottom + $tracker_height}]
+set channel_top [expr {$channel_bottom + $channel}]
+set_io_pin_constraint -region bottom:$south_left-$south_right \
+    -pin_names [concat {clk_sys rst_sys_n} [get_ports {fft_* smp_*}]]
+set_io_pin_constraint -region top:$column_left-$column_right \
+    -pin_names [concat {clk_nav rst_nav_n} [get_ports link_*]]
+set_io_pin_constraint -region left:$channel_bottom-$channel_top \
+    -pin_names [get_ports {scan_* test_mode}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing
+
+puts [format "tracker block %.2f x %.2f um, column %.2f to %.2f um, SRAMs from x %.2f, top of the stack %.2f um" \
+    $block_width $block_height $column_left $column_right $sram_left $sram_top]
+
+write_db $results/2_1_floorplan.odb
+write_def $results/2_1_floorplan.def

@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_lef $tracker_lef
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+if {$tracker_lib ne ""} {
+    read_liberty $tracker_lib
+}
+read_db $results/2_2_pdn.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# channels between the trackers
+# soft blockages keep the bulk of the logic out of the partition channels,
+# while buffers that repair adds on the scan and reset nets may still be legalized there
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set tracker_cell [[ord::get_db] findMaster $tracker_master]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set tracker_width [expr {[$tracker_cell getWidth] / double($dbu)}]
+set tracker_height [expr {[$tracker_cell getHeight] / double($dbu)}]
+set block_right [expr {$core_left + 2 * $tracker_width + $channel}]
+set block_top [expr {$core_bottom + 2 * $tracker_height + $channel}]
+set vertical [list [expr {$core_left + $tracker_width}] $core_bottom \
+    [expr {$core_left + $tracker_width + $channel}] $block_top]
+set horizontal [list $core_left [expr {$core_bottom + $tracker_height}] \
+    $block_right [expr {$core_bottom + $tracker_height + $channel}]]
+create_blockage -region $vertical -soft
+create_blockage -region $horizontal -soft
+
+# global placement
+global_placement -timing_driven -density $placement_density
+write_db $results/3_1_global.odb
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_design_area
+
+# use of the top's column
+# the column counts from the trackers' east edge, its halo included
+set column_left [expr {round($block_right * $dbu)}]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [expr {max([$box xMin], $column_left)}]
+    if {[$box xMax] > $left} {
+        set row_area [expr {$row_area + ([$box xMax] - $left) * double([$box getDY])}]
+    }
+}
+set column_cells 0
+set column_area 0.0
+set channel_cells 0
+set channel_area 0.0
+set keepout_cells 0
+set keepout_left [expr {[[$block getDieArea] xMax] - round($keepout_size * $dbu)}]
+set keepout_top [expr {round($keepout_size * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[[$inst getBBox] xMax] > $keepout_left && [[$inst getBBox] yMin] < $keepout_top} {
+        incr keepout_cells
+    }
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    if {[[$inst getBBox] xMin] >= $column_left} {
+        incr column_cells
+        set column_area [expr {$column_area + $area}]
+    } else {
+        incr channel_cells
+        set channel_area [expr {$channel_area + $area}]
+    }
+}
+set um2 [expr {double($dbu) * $dbu}]
+puts [format "column: %d cells, %.0f um2 in %.0f um2 of rows, %.1f%% used" \
+    $column_cells [expr {$column_area / $um2}] [expr {$row_area / $um2}] [expr {100.0 * $column_area / $row_area}]]
+puts [format "channels: %d cells, %.0f um2" $channel_cells [expr {$channel_area / $um2}]]
+puts "keep-out: $keepout_cells cells"
+if {$keepout_cells > 0} {
+    error "cells lie in the keep-out"
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $reports/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 1 -format end
+report_tns
+report_wns
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
