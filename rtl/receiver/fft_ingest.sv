@@ -61,7 +61,6 @@ module fft_ingest (
   logic [10:0] word;
   logic [31:0] even_data;
   logic        current_buffered;
-  logic        current_has_bank;
   logic        current_bank;
   logic [15:0] current_counter;
   logic [3:0]  current_subframe;
@@ -128,6 +127,20 @@ module fft_ingest (
   assign completes = take && !is_start && in_order && expect_last;
   assign odd_word  = fft_tag[0];
 
+  // alignment and mask as they stand after this cycle
+  logic        aligned_next;
+  logic [3:0]  offset_subframe_next;
+  logic [3:0]  offset_index_next;
+  logic [13:0] mask_next;
+  logic        unaligns;
+
+  assign unaligns             = breaks || (take && is_start && in_symbol);
+  assign aligned_next         = align_done || (aligned && !unaligns);
+  assign offset_subframe_next = align_done ? {align_quotient, align_subtract} : offset_subframe;
+  assign offset_index_next    = align_done ? 4'(align_subtract ? align_remainder - align_divisor : align_remainder)
+                                           : offset_index;
+  assign mask_next            = cfg_mask_valid ? cfg_mask : mask;
+
   // number of the next symbol from the counter and the alignment offset
   logic [4:0] index_sum;
   logic       index_carry;
@@ -145,6 +158,15 @@ module fft_ingest (
   // a start while a symbol is open ends that symbol short, which unaligns the receiver
   assign next_buffered = aligned && !in_symbol && mask[next_index];
 
+  // whether the symbol after this cycle would be buffered; only read when no symbol starts in it
+  logic [4:0] ahead_index_sum;
+  logic [3:0] ahead_index;
+  logic       ahead_buffered;
+
+  assign ahead_index_sum = {1'b0, counter_index} + {1'b0, offset_index_next};
+  assign ahead_index     = ahead_index_sum >= 5'd14 ? 4'(ahead_index_sum - 5'd14) : ahead_index_sum[3:0];
+  assign ahead_buffered  = aligned_next && mask_next[ahead_index];
+
   // bank choice
   logic free_available;
   logic free_bank;
@@ -157,47 +179,35 @@ module fft_ingest (
   // symbol state
   logic in_symbol_next;
   logic buffered_next;
-  logic has_bank_next;
-  logic bank_next;
+  logic free_next;
 
   always_comb begin
     in_symbol_next = in_symbol;
     buffered_next  = current_buffered;
-    has_bank_next  = current_has_bank;
-    bank_next      = current_bank;
     if (starts) begin
       in_symbol_next = 1'b1;
       buffered_next  = next_buffered;
-      if (!next_buffered) begin
-        has_bank_next = 1'b0;
-      end else if (in_symbol && current_has_bank) begin
-        has_bank_next = 1'b1;
-      end else begin
-        has_bank_next = free_available;
-        bank_next     = free_bank;
-      end
     end else if (breaks || completes) begin
       in_symbol_next = 1'b0;
-      has_bank_next  = 1'b0;
-    end else if (in_symbol && current_buffered && !current_has_bank && free_available) begin
-      has_bank_next = 1'b1;
-      bank_next     = free_bank;
+      buffered_next  = 1'b0;
     end
   end
 
+  // fft_ready falls between symbols when the next one would be buffered and no bank is free; it
+  // is computed from the state of the cycle in which it holds, so a buffered start always finds a bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_ready        <= 1'b0;
       in_symbol        <= 1'b0;
       current_buffered <= 1'b0;
-      current_has_bank <= 1'b0;
       current_bank     <= 1'b0;
     end else begin
-      fft_ready        <= !(in_symbol_next && buffered_next && !has_bank_next);
+      fft_ready        <= in_symbol_next || !(ahead_buffered && !free_next);
       in_symbol        <= in_symbol_next;
       current_buffered <= buffered_next;
-      current_has_bank <= has_bank_next;
-      current_bank     <= bank_next;
+      if (starts) begin
+        current_bank <= free_bank;
+      end
     end
   end
 
@@ -254,21 +264,17 @@ module fft_ingest (
       offset_subframe <= '0;
       offset_index    <= '0;
     end else begin
-      if (align_done) begin
-        aligned         <= 1'b1;
-        offset_subframe <= {align_quotient, align_subtract};
-        offset_index    <= 4'(align_subtract ? align_remainder - align_divisor : align_remainder);
-      end else if (breaks || (starts && in_symbol)) begin
-        aligned <= 1'b0;
-      end
+      aligned         <= aligned_next;
+      offset_subframe <= offset_subframe_next;
+      offset_index    <= offset_index_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mask <= 14'h0891;
-    end else if (cfg_mask_valid) begin
-      mask <= cfg_mask;
+    end else begin
+      mask <= mask_next;
     end
   end
 
@@ -276,7 +282,7 @@ module fft_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_dropped <= '0;
-    end else if ((breaks || (starts && in_symbol)) && status_dropped != 16'hffff) begin
+    end else if (unaligns && status_dropped != 16'hffff) begin
       status_dropped <= status_dropped + 16'd1;
     end
   end
@@ -318,11 +324,32 @@ module fft_ingest (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      fill_claims[b]    = has_bank_next && bank_next == b[0] && !(current_has_bank && current_bank == b[0]);
-      fill_ends[b]      = current_has_bank && current_bank == b[0] && !(has_bank_next && bank_next == b[0]) && !completes;
-      fill_completes[b] = current_has_bank && current_bank == b[0] && completes;
+      fill_claims[b]    = starts && next_buffered && free_bank == b[0];
+      fill_ends[b]      = current_buffered && current_bank == b[0] && (starts || breaks);
+      fill_completes[b] = current_buffered && current_bank == b[0] && completes;
     end
   end
+
+  bank_state_t bank_state_next [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_state_next[b] = bank_state[b];
+      if (fill_claims[b]) begin
+        bank_state_next[b] = BANK_FILL;
+      end else if (fill_ends[b]) begin
+        bank_state_next[b] = BANK_FREE;
+      end else if (fill_completes[b]) begin
+        bank_state_next[b] = BANK_FULL;
+      end else if (symbol_claim && waiting_bank == b[0]) begin
+        bank_state_next[b] = BANK_PASSES;
+      end else if (bank_release[b]) begin
+        bank_state_next[b] = BANK_FREE;
+      end
+    end
+  end
+
+  assign free_next = bank_state_next[0] == BANK_FREE || bank_state_next[1] == BANK_FREE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,27 +357,15 @@ module fft_ingest (
       bank_state[1] <= BANK_FREE;
       older_bank    <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (fill_claims[b]) begin
-          bank_state[b] <= BANK_FILL;
-        end else if (fill_ends[b]) begin
-          bank_state[b] <= BANK_FREE;
-        end else if (fill_completes[b]) begin
-          bank_state[b] <= BANK_FULL;
-        end else if (symbol_claim && waiting_bank == b[0]) begin
-          bank_state[b] <= BANK_PASSES;
-        end else if (bank_release[b]) begin
-          bank_state[b] <= BANK_FREE;
-        end
-      end
-      if (completes && current_has_bank) begin
+      bank_state <= bank_state_next;
+      if (completes && current_buffered) begin
         older_bank <= bank_state[!current_bank] == BANK_FULL ? !current_bank : current_bank;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (completes && current_has_bank) begin
+    if (completes && current_buffered) begin
       bank_counter[current_bank]  <= current_counter;
       bank_subframe[current_bank] <= current_subframe;
       bank_index[current_bank]    <= current_index;
@@ -367,8 +382,8 @@ module fft_ingest (
   assign status_mask           = mask;
 
   // checks
-  odd_word_has_bank: assert property (@(posedge clk)
-    take && in_order && odd_word && current_buffered |-> current_has_bank);
+  buffered_start_finds_bank: assert property (@(posedge clk)
+    starts && next_buffered |-> free_available);
 
   for (genvar b = 0; b < 2; b++) begin : g_check
     release_after_passes: assert property (@(posedge clk)
