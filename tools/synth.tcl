@@ -1,0 +1,29 @@
+lassign $argv top out sdc threads
+set sources [lrange $argv 4 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+set_thread_count $threads
+
+# barred cells
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1}
+unset_dont_use sg13g2_slgcp_1
+
+# registers stay one to one with the source
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set boxes {}
+foreach module [split $::env(SYNTH_BLACKBOX)] { if {$module ne ""} { lappend boxes -blackbox $module } }
+read_rtl -top $top {*}$boxes {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+write_netlist $out/$top.v
