@@ -17,9 +17,11 @@ module canceller #(
   input  logic [1:0]  pilot_offset,
   input  logic        first_port,
   input  logic [1:0]  pilot_bits,
-  output logic        rotation_enable,
-  input  logic signed [11:0] rotation_i,
-  input  logic signed [11:0] rotation_q,
+  output logic        pilot_ahead,
+  output logic signed [16:0] weighted_i,
+  output logic signed [16:0] weighted_q,
+  input  logic signed [35:0] product_real,
+  input  logic signed [35:0] product_imaginary,
 
   input  logic        re_scheduled,
   input  logic [31:0] stage_data,
@@ -118,7 +120,6 @@ module canceller #(
   end
 
   // pilot one cycle ahead: estimate and h r~
-  logic        pilot_1;
   logic        later_1;
   logic        port_1;
   logic [31:0] estimate_1;
@@ -129,12 +130,10 @@ module canceller #(
   logic signed [16:0] imaginary_i;
   logic signed [16:0] imaginary_q;
 
-  assign pilot_1 = valid_1 && mode_active
+  assign pilot_ahead = valid_1 && mode_active
                    && (phase_1 == {1'b0, pilot_offset} || phase_1 == {1'b0, pilot_offset} + 3'd3);
   assign later_1 = phase_1 >= 3'd3;
   assign port_1  = later_1 ^ first_port;
-
-  assign rotation_enable = pilot_1;
 
   always_comb begin
     estimate_1 = '0;
@@ -154,8 +153,6 @@ module canceller #(
     imaginary_q = pilot_bits[1] ? -17'(estimate_q) : 17'(estimate_q);
   end
 
-  logic signed [16:0] weighted_i;
-  logic signed [16:0] weighted_q;
   logic               pilot_lead;
   logic               pilot_later;
   logic               pilot_port;
@@ -168,14 +165,15 @@ module canceller #(
     if (!rst_n) begin
       pilot_lead <= 1'b0;
     end else begin
-      pilot_lead <= pilot_1;
+      pilot_lead <= pilot_ahead;
     end
   end
 
+  assign weighted_i = real_i - imaginary_q;
+  assign weighted_q = imaginary_i + real_q;
+
   always_ff @(posedge clk) begin
-    if (pilot_1) begin
-      weighted_i       <= real_i - imaginary_q;
-      weighted_q       <= imaginary_i + real_q;
+    if (pilot_ahead) begin
       estimate         <= estimate_1;
       pilot_sequence   <= pilot_bits;
       pilot_later      <= later_1;
@@ -189,22 +187,8 @@ module canceller #(
     end
   end
 
-  // prediction s = h r~ conj(w) / 2^11
-  logic signed [28:0] product_ii;
-  logic signed [28:0] product_qq;
-  logic signed [28:0] product_qi;
-  logic signed [28:0] product_iq;
-  logic signed [29:0] prediction_i;
-  logic signed [29:0] prediction_q;
-
+  // prediction s = h r~ conj(w) / 2^11 from the shared multiplier
   assign pilot_now = pilot_lead && re_scheduled;
-
-  assign product_ii = weighted_i * rotation_i;
-  assign product_qq = weighted_q * rotation_q;
-  assign product_qi = weighted_q * rotation_i;
-  assign product_iq = weighted_i * rotation_q;
-  assign prediction_i = 30'(product_ii) + 30'(product_qq);
-  assign prediction_q = 30'(product_qi) - 30'(product_iq);
 
   logic signed [16:0] subtract_i;
   logic signed [16:0] subtract_q;
@@ -218,9 +202,9 @@ module canceller #(
   end
 
   always_ff @(posedge clk) begin
-    if (pilot_now) begin
-      subtract_i <= 17'(prediction_i >>> 11);
-      subtract_q <= 17'(prediction_q >>> 11);
+    if (pilot_lead) begin
+      subtract_i <= 17'(product_real >>> 11);
+      subtract_q <= 17'(product_imaginary >>> 11);
     end
   end
 

@@ -15,7 +15,6 @@ module carrier_nco #(
 
   input  logic        lead_valid,
   input  logic [31:0] timing_phase,
-  input  logic        rotation_enable,
   output logic signed [11:0] rotation_i,
   output logic signed [11:0] rotation_q
 );
@@ -66,7 +65,7 @@ module carrier_nco #(
     end
   end
 
-  // phi(k) = theta + sigma k, two cycles ahead of the RE
+  // phi(k) = theta + sigma k, two cycles ahead of the RE, and w one cycle ahead
   logic        phase_valid;
   logic [31:0] phase;
   logic [9:0]  phase_address;
@@ -121,11 +120,7 @@ module carrier_nco #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (rotation_enable) begin
-      rotation_i <= cosine_signed;
-      rotation_q <= -sine_signed;
-    end
-  end
+  assign rotation_i = cosine_signed;
+  assign rotation_q = -sine_signed;
 
 endmodule

@@ -2,15 +2,28 @@ module correlator (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        pilot_ahead,
+  input  logic signed [16:0] weighted_i,
+  input  logic signed [16:0] weighted_q,
+  input  logic signed [11:0] rotation_i,
+  input  logic signed [11:0] rotation_q,
+
   input  logic [31:0] in_data,
   input  logic        pilot_now,
   input  logic [1:0]  pilot_sequence,
-  input  logic signed [11:0] rotation_i,
-  input  logic signed [11:0] rotation_q,
   input  logic [31:0] estimate,
   input  logic        pilot_accumulate,
   input  logic        pilot_high,
   output logic [31:0] despread,
+
+  output logic signed [35:0] product_real,
+  output logic signed [35:0] product_imaginary,
+
+  input  logic        limb_load,
+  input  logic signed [17:0] limb_x_real,
+  input  logic signed [17:0] limb_x_imaginary,
+  input  logic signed [16:0] limb_y_real,
+  input  logic signed [16:0] limb_y_imaginary,
 
   input  logic        update_valid,
   input  logic        update_power,
@@ -42,13 +55,9 @@ module correlator (
     imaginary_q = pilot_sequence[1] ? -18'(sample_q) : 18'(sample_q);
   end
 
-  logic               pilot_1;
-  logic               pilot_2;
-  logic               pilot_3;
-  logic signed [17:0] unspread_i;
-  logic signed [17:0] unspread_q;
-  logic signed [11:0] held_rotation_i;
-  logic signed [11:0] held_rotation_q;
+  logic pilot_1;
+  logic pilot_2;
+  logic pilot_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,70 +71,65 @@ module correlator (
     end
   end
 
+  // one complex multiplier, taken in turn by the prediction h r~ conj(w) ahead of the pilot,
+  // the despread y conj(r~) w and z conj(h) after it, and the loop filter after the pass
+  logic signed [17:0] x_real;
+  logic signed [17:0] x_imaginary;
+  logic signed [16:0] y_real;
+  logic signed [16:0] y_imaginary;
+
   always_ff @(posedge clk) begin
-    if (pilot_now) begin
-      unspread_i      <= real_i + imaginary_q;
-      unspread_q      <= real_q - imaginary_i;
-      held_rotation_i <= rotation_i;
-      held_rotation_q <= rotation_q;
+    if (pilot_ahead) begin
+      x_real      <= 18'(weighted_i);
+      x_imaginary <= 18'(weighted_q);
+      y_real      <= 17'(rotation_i);
+      y_imaginary <= -17'(rotation_q);
+    end else if (pilot_now) begin
+      x_real      <= real_i + imaginary_q;
+      x_imaginary <= real_q - imaginary_i;
+      y_imaginary <= -y_imaginary;
+    end else if (pilot_1) begin
+      x_real      <= 18'(product_real >>> 12);
+      x_imaginary <= 18'(product_imaginary >>> 12);
+      y_real      <= 17'($signed(estimate[31:16]));
+      y_imaginary <= -17'($signed(estimate[15:0]));
+    end else if (limb_load) begin
+      x_real      <= limb_x_real;
+      x_imaginary <= limb_x_imaginary;
+      y_real      <= limb_y_real;
+      y_imaginary <= limb_y_imaginary;
     end
   end
 
-  // z = y conj(r~) w / 2^12
-  logic signed [29:0] product_ii;
-  logic signed [29:0] product_qq;
-  logic signed [29:0] product_iq;
-  logic signed [29:0] product_qi;
-  logic signed [30:0] despread_i;
-  logic signed [30:0] despread_q;
+  logic signed [34:0] product_rr;
+  logic signed [34:0] product_ii;
+  logic signed [34:0] product_ir;
+  logic signed [34:0] product_ri;
 
-  assign product_ii = unspread_i * held_rotation_i;
-  assign product_qq = unspread_q * held_rotation_q;
-  assign product_iq = unspread_i * held_rotation_q;
-  assign product_qi = unspread_q * held_rotation_i;
-  assign despread_i = 31'(product_ii) - 31'(product_qq);
-  assign despread_q = 31'(product_iq) + 31'(product_qi);
+  assign product_rr        = x_real * y_real;
+  assign product_ii        = x_imaginary * y_imaginary;
+  assign product_ir        = x_imaginary * y_real;
+  assign product_ri        = x_real * y_imaginary;
+  assign product_real      = 36'(product_rr) - 36'(product_ii);
+  assign product_imaginary = 36'(product_ir) + 36'(product_ri);
 
-  always_ff @(posedge clk) begin
-    if (pilot_1) begin
-      despread <= {16'(despread_i >>> 12), 16'(despread_q >>> 12)};
-    end
-  end
+  // z = y conj(r~) w / 2^12 stays in the operand register for the estimate update
+  assign despread = {x_real[15:0], x_imaginary[15:0]};
 
-  // z conj(h)
-  logic signed [15:0] despread_real;
-  logic signed [15:0] despread_imaginary;
-  logic signed [15:0] estimate_i;
-  logic signed [15:0] estimate_q;
-  logic signed [31:0] term_ii;
-  logic signed [31:0] term_qq;
-  logic signed [31:0] term_qi;
-  logic signed [31:0] term_iq;
+  // B_low below subcarrier 600, B_high from 600 up
+  logic signed [32:0] term_real;
+  logic signed [32:0] term_imaginary;
   logic               term_accumulate;
   logic               term_high;
 
-  assign despread_real      = despread[31:16];
-  assign despread_imaginary = despread[15:0];
-  assign estimate_i         = estimate[31:16];
-  assign estimate_q         = estimate[15:0];
-
   always_ff @(posedge clk) begin
     if (pilot_2) begin
-      term_ii         <= despread_real * estimate_i;
-      term_qq         <= despread_imaginary * estimate_q;
-      term_qi         <= despread_imaginary * estimate_i;
-      term_iq         <= despread_real * estimate_q;
+      term_real       <= 33'(product_real);
+      term_imaginary  <= 33'(product_imaginary);
       term_accumulate <= pilot_accumulate;
       term_high       <= pilot_high;
     end
   end
-
-  // B_low below subcarrier 600, B_high from 600 up
-  logic signed [32:0] sum_real;
-  logic signed [32:0] sum_imaginary;
-
-  assign sum_real      = 33'(term_ii) + 33'(term_qq);
-  assign sum_imaginary = 33'(term_qi) - 33'(term_iq);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,11 +144,11 @@ module correlator (
       high_imaginary <= '0;
     end else if (pilot_3 && term_accumulate) begin
       if (term_high) begin
-        high_real      <= high_real + 41'(sum_real);
-        high_imaginary <= high_imaginary + 41'(sum_imaginary);
+        high_real      <= high_real + 41'(term_real);
+        high_imaginary <= high_imaginary + 41'(term_imaginary);
       end else begin
-        low_real      <= low_real + 41'(sum_real);
-        low_imaginary <= low_imaginary + 41'(sum_imaginary);
+        low_real      <= low_real + 41'(term_real);
+        low_imaginary <= low_imaginary + 41'(term_imaginary);
       end
     end
   end

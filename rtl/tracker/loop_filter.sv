@@ -13,6 +13,13 @@ module loop_filter #(
   input  logic        mode_grid_valid,
 
   output logic        clear,
+  output logic        limb_load,
+  output logic signed [17:0] limb_x_real,
+  output logic signed [17:0] limb_x_imaginary,
+  output logic signed [16:0] limb_y_real,
+  output logic signed [16:0] limb_y_imaginary,
+  input  logic signed [35:0] product_real,
+  input  logic signed [35:0] product_imaginary,
   input  logic signed [40:0] low_real,
   input  logic signed [40:0] low_imaginary,
   input  logic signed [40:0] high_real,
@@ -42,9 +49,9 @@ module loop_filter #(
   // steps counted from the lead stream's last RE, which reaches the input register three cycles later
   localparam int STEP_CAPTURE      = 8;
   localparam int STEP_PHASE_START  = STEP_CAPTURE + 1;
-  localparam int STEP_PRODUCT      = STEP_CAPTURE + 1;
-  localparam int PRODUCT_CYCLES    = 12;
-  localparam int STEP_TIMING_START = STEP_PRODUCT + PRODUCT_CYCLES + 1;
+  localparam int LIMB_PAIRS        = 9;
+  localparam int STEP_CLEAR        = STEP_CAPTURE + LIMB_PAIRS + 1;
+  localparam int STEP_TIMING_START = STEP_CLEAR + 1;
   localparam int ANGLE_LATENCY     = 33;
   localparam int STEP_UPDATE       = STEP_TIMING_START + ANGLE_LATENCY;
 
@@ -53,11 +60,11 @@ module loop_filter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running      <= 1'b0;
-      step         <= '0;
-      update_slot  <= 1'b0;
-      update_loops <= 1'b0;
-      update_grid  <= 1'b0;
+      running        <= 1'b0;
+      step           <= '0;
+      update_slot    <= 1'b0;
+      update_loops   <= 1'b0;
+      update_grid    <= 1'b0;
       update_counter <= '0;
     end else if (lead_last && mode_active) begin
       running        <= 1'b1;
@@ -74,7 +81,10 @@ module loop_filter #(
     end
   end
 
-  assign clear        = running && step == 6'(STEP_CAPTURE);
+  logic capture;
+
+  assign capture      = running && step == 6'(STEP_CAPTURE);
+  assign clear        = running && step == 6'(STEP_CLEAR);
   assign update_write = running && step == 6'(STEP_UPDATE);
 
   logic datapath_clock;
@@ -86,35 +96,15 @@ module loop_filter #(
     .gated_clk   (datapath_clock)
   );
 
-  // A = B_low + B_high, magnitudes for B_high conj(B_low), pilot power
+  // A = B_low + B_high and pilot power
   logic signed [41:0] sum_real;
   logic signed [41:0] sum_imaginary;
-  logic [39:0]        high_real_magnitude;
-  logic [39:0]        high_imaginary_magnitude;
-  logic [39:0]        low_real_magnitude;
-  logic [39:0]        low_imaginary_magnitude;
-  logic               high_real_negative;
-  logic               high_imaginary_negative;
-  logic               low_real_negative;
-  logic               low_imaginary_negative;
-
-  function automatic logic [39:0] magnitude(input logic signed [40:0] value);
-    return 40'(value[40] ? -value : value);
-  endfunction
 
   always_ff @(posedge datapath_clock) begin
-    if (clear) begin
-      sum_real                 <= 42'(low_real) + 42'(high_real);
-      sum_imaginary            <= 42'(low_imaginary) + 42'(high_imaginary);
-      high_real_magnitude      <= magnitude(high_real);
-      high_imaginary_magnitude <= magnitude(high_imaginary);
-      low_real_magnitude       <= magnitude(low_real);
-      low_imaginary_magnitude  <= magnitude(low_imaginary);
-      high_real_negative       <= high_real[40];
-      high_imaginary_negative  <= high_imaginary[40];
-      low_real_negative        <= low_real[40];
-      low_imaginary_negative   <= low_imaginary[40];
-      update_power             <= 32'(power_sum >> 10);
+    if (capture) begin
+      sum_real      <= 42'(low_real) + 42'(high_real);
+      sum_imaginary <= 42'(low_imaginary) + 42'(high_imaginary);
+      update_power  <= 32'(power_sum >> 10);
     end
   end
 
@@ -130,91 +120,83 @@ module loop_filter #(
     .angle          (phase_angle)
   );
 
-  // B_high conj(B_low), one 40 x 14 partial product per cycle on magnitudes
-  logic [1:0]  term;
-  logic [1:0]  digit;
-  logic        multiplying;
-  logic [39:0] multiplicand;
-  logic [41:0] multiplier;
-  logic [13:0] multiplier_digit;
-  logic        term_negative;
+  // B_high conj(B_low) on the correlator's multiplier, in 16-bit limbs with the top one signed,
+  // summed by anti-diagonals from the top so that each new diagonal shifts the sum by 16 bits
+  logic [3:0] pair;
+  logic [1:0] high_limb;
+  logic [1:0] low_limb;
+  logic       diagonal_start;
 
   always_comb begin
-    multiplicand = (term == 2'd0 || term == 2'd3) ? high_real_magnitude : high_imaginary_magnitude;
-    multiplier   = 42'((term == 2'd0 || term == 2'd2) ? low_real_magnitude : low_imaginary_magnitude);
-    case (term)
-      2'd0:    term_negative = high_real_negative ^ low_real_negative;
-      2'd1:    term_negative = high_imaginary_negative ^ low_imaginary_negative;
-      2'd2:    term_negative = high_imaginary_negative ^ low_real_negative;
-      default: term_negative = !(high_real_negative ^ low_imaginary_negative);
+    case (pair)
+      4'd0:    {high_limb, low_limb, diagonal_start} = {2'd2, 2'd2, 1'b0};
+      4'd1:    {high_limb, low_limb, diagonal_start} = {2'd1, 2'd2, 1'b1};
+      4'd2:    {high_limb, low_limb, diagonal_start} = {2'd2, 2'd1, 1'b0};
+      4'd3:    {high_limb, low_limb, diagonal_start} = {2'd0, 2'd2, 1'b1};
+      4'd4:    {high_limb, low_limb, diagonal_start} = {2'd1, 2'd1, 1'b0};
+      4'd5:    {high_limb, low_limb, diagonal_start} = {2'd2, 2'd0, 1'b0};
+      4'd6:    {high_limb, low_limb, diagonal_start} = {2'd0, 2'd1, 1'b1};
+      4'd7:    {high_limb, low_limb, diagonal_start} = {2'd1, 2'd0, 1'b0};
+      default: {high_limb, low_limb, diagonal_start} = {2'd0, 2'd0, 1'b1};
     endcase
   end
 
-  always_comb begin
-    case (digit)
-      2'd0:    multiplier_digit = multiplier[13:0];
-      2'd1:    multiplier_digit = multiplier[27:14];
-      default: multiplier_digit = multiplier[41:28];
+  function automatic logic signed [17:0] limb(input logic signed [40:0] value, input logic [1:0] index);
+    case (index)
+      2'd0:    return {2'b00, value[15:0]};
+      2'd1:    return {2'b00, value[31:16]};
+      default: return 18'($signed(value[40:32]));
     endcase
-  end
+  endfunction
 
-  logic [53:0] partial;
-  logic        partial_valid;
-  logic [1:0]  partial_digit;
-  logic        partial_imaginary;
-  logic        partial_negative;
+  logic signed [17:0] low_limb_imaginary;
+
+  assign limb_load        = running && step >= 6'(STEP_CAPTURE) && step < 6'(STEP_CAPTURE + LIMB_PAIRS);
+  assign limb_x_real      = limb(high_real, high_limb);
+  assign limb_x_imaginary = limb(high_imaginary, high_limb);
+  assign limb_y_real      = 17'(limb(low_real, low_limb));
+  assign low_limb_imaginary = limb(low_imaginary, low_limb);
+  assign limb_y_imaginary = 17'(-low_limb_imaginary);
+
+  logic               multiplying;
+  logic               partial_valid;
+  logic               partial_shift;
+  logic               partial_shift_next;
+  logic signed [35:0] partial_real;
+  logic signed [35:0] partial_imaginary;
 
   always_ff @(posedge datapath_clock or negedge rst_n) begin
     if (!rst_n) begin
+      pair          <= '0;
       multiplying   <= 1'b0;
       partial_valid <= 1'b0;
-      term          <= 2'd0;
-      digit         <= 2'd0;
     end else begin
+      multiplying   <= limb_load;
       partial_valid <= multiplying;
-      if (clear) begin
-        multiplying <= 1'b1;
-        term        <= 2'd0;
-        digit       <= 2'd0;
-      end else if (multiplying) begin
-        if (digit == 2'd2) begin
-          digit <= 2'd0;
-          term  <= term + 2'd1;
-          if (term == 2'd3) begin
-            multiplying <= 1'b0;
-          end
-        end else begin
-          digit <= digit + 2'd1;
-        end
-      end
+      pair          <= limb_load ? pair + 4'd1 : 4'd0;
     end
   end
 
   always_ff @(posedge datapath_clock) begin
+    partial_shift_next <= diagonal_start;
     if (multiplying) begin
-      partial           <= multiplicand * multiplier_digit;
-      partial_digit     <= digit;
-      partial_imaginary <= term[1];
-      partial_negative  <= term_negative;
+      partial_real      <= product_real;
+      partial_imaginary <= product_imaginary;
+      partial_shift     <= partial_shift_next;
     end
   end
 
-  logic signed [81:0] product_real;
-  logic signed [81:0] product_imaginary;
-  logic signed [81:0] shifted;
-
-  assign shifted = 82'(partial) << (14 * partial_digit);
+  logic signed [81:0] product_sum_real;
+  logic signed [81:0] product_sum_imaginary;
 
   always_ff @(posedge datapath_clock) begin
-    if (clear) begin
-      product_real      <= '0;
-      product_imaginary <= '0;
+    if (capture) begin
+      product_sum_real      <= '0;
+      product_sum_imaginary <= '0;
     end else if (partial_valid) begin
-      if (partial_imaginary) begin
-        product_imaginary <= partial_negative ? product_imaginary - shifted : product_imaginary + shifted;
-      end else begin
-        product_real <= partial_negative ? product_real - shifted : product_real + shifted;
-      end
+      product_sum_real      <= (partial_shift ? product_sum_real <<< 16 : product_sum_real) + 82'(partial_real);
+      product_sum_imaginary <= (partial_shift ? product_sum_imaginary <<< 16 : product_sum_imaginary)
+                               + 82'(partial_imaginary);
     end
   end
 
@@ -225,8 +207,8 @@ module loop_filter #(
     .clk            (datapath_clock),
     .rst_n          (rst_n),
     .start          (step == 6'(STEP_TIMING_START)),
-    .real_part      (product_real),
-    .imaginary_part (product_imaginary),
+    .real_part      (product_sum_real),
+    .imaginary_part (product_sum_imaginary),
     .angle          (timing_angle)
   );
 

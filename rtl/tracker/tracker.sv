@@ -193,7 +193,6 @@ module tracker #(
     .timing_phase        (timing_phase)
   );
 
-  logic               rotation_enable;
   logic signed [11:0] rotation_i;
   logic signed [11:0] rotation_q;
 
@@ -210,11 +209,15 @@ module tracker #(
     .phase_advanced      (phase_advanced),
     .lead_valid          (lead_valid),
     .timing_phase        (timing_phase),
-    .rotation_enable     (rotation_enable),
     .rotation_i          (rotation_i),
     .rotation_q          (rotation_q)
   );
 
+  logic               pilot_ahead;
+  logic signed [16:0] weighted_i;
+  logic signed [16:0] weighted_q;
+  logic signed [35:0] product_real;
+  logic signed [35:0] product_imaginary;
   logic        pilot_now;
   logic [1:0]  pilot_sequence;
   logic [31:0] estimate;
@@ -239,9 +242,11 @@ module tracker #(
     .pilot_offset     (pilot_offset),
     .first_port       (first_port),
     .pilot_bits       (pilot_bits),
-    .rotation_enable  (rotation_enable),
-    .rotation_i       (rotation_i),
-    .rotation_q       (rotation_q),
+    .pilot_ahead      (pilot_ahead),
+    .weighted_i       (weighted_i),
+    .weighted_q       (weighted_q),
+    .product_real     (product_real),
+    .product_imaginary (product_imaginary),
     .re_scheduled     (re_scheduled),
     .stage_data       (stage_data),
     .residual_valid   (residual_valid),
@@ -258,6 +263,11 @@ module tracker #(
   );
 
   logic               clear;
+  logic               limb_load;
+  logic signed [17:0] limb_x_real;
+  logic signed [17:0] limb_x_imaginary;
+  logic signed [16:0] limb_y_real;
+  logic signed [16:0] limb_y_imaginary;
   logic signed [40:0] low_real;
   logic signed [40:0] low_imaginary;
   logic signed [40:0] high_real;
@@ -267,15 +277,25 @@ module tracker #(
   correlator u_correlator (
     .clk              (clk_sys),
     .rst_n            (rst_n),
+    .pilot_ahead      (pilot_ahead),
+    .weighted_i       (weighted_i),
+    .weighted_q       (weighted_q),
+    .rotation_i       (rotation_i),
+    .rotation_q       (rotation_q),
     .in_data          (in_data),
     .pilot_now        (pilot_now),
     .pilot_sequence   (pilot_sequence),
-    .rotation_i       (rotation_i),
-    .rotation_q       (rotation_q),
     .estimate         (estimate),
     .pilot_accumulate (pilot_accumulate),
     .pilot_high       (pilot_high),
     .despread         (despread),
+    .product_real     (product_real),
+    .product_imaginary (product_imaginary),
+    .limb_load        (limb_load),
+    .limb_x_real      (limb_x_real),
+    .limb_x_imaginary (limb_x_imaginary),
+    .limb_y_real      (limb_y_real),
+    .limb_y_imaginary (limb_y_imaginary),
     .update_valid     (update_valid),
     .update_power     (update_power_valid),
     .update_estimate  (update_estimate),
@@ -298,6 +318,13 @@ module tracker #(
     .mode_active         (mode_active),
     .mode_grid_valid     (mode_grid_valid),
     .clear               (clear),
+    .limb_load           (limb_load),
+    .limb_x_real         (limb_x_real),
+    .limb_x_imaginary    (limb_x_imaginary),
+    .limb_y_real         (limb_y_real),
+    .limb_y_imaginary    (limb_y_imaginary),
+    .product_real        (product_real),
+    .product_imaginary   (product_imaginary),
     .low_real            (low_real),
     .low_imaginary       (low_imaginary),
     .high_real           (high_real),
