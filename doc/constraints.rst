@@ -57,15 +57,12 @@ The receiver's budgets are the specification's: ``fft_*`` 3.7 ns in and out, ``s
 Exceptions
 ----------
 
-==========================================================  =================================================================
-Exception                                                   Reason
-==========================================================  =================================================================
-``rst_sys_n`` (and ``rst_nav_n`` at the top): maximum        asynchronous, released through a synchronizer in its own domain
-delay 5.0 ns, no hold check
-Top reset to the tracker pins ``rst_sys_n``: maximum         each tracker synchronizes the reset again and bounds its own part
-delay 3.0 ns, no hold check
-``clk_sys`` to ``clk_nav`` and back: maximum delay of the   Gray pointers behind synchronizers in ``packet_link``; the bound
-shorter period, 8.138 ns, no hold check, ``func`` only      keeps the pointer bits within one write
-==========================================================  =================================================================
+======================================================  ================================================================
+Exception                                               Reason
+======================================================  ================================================================
+``rst_sys_n`` and ``rst_nav_n``, 5.0 ns                 asynchronous, released through a synchronizer in its own domain
+Top reset to the tracker pins ``rst_sys_n``, 3.0 ns     each tracker synchronizes the reset again and bounds its own part
+``clk_sys`` to ``clk_nav`` and back, 8.138 ns           Gray pointers behind synchronizers in ``packet_link``, ``func`` only
+======================================================  ================================================================
 
-Every maximum delay is set with ``-ignore_clock_latency``. In ``shift`` both clocks come from one tester clock, so the paths between them are timed as synchronous and the chains cross through lockup latches. There is no false path or multicycle path inside one clock.
+Each of these is a maximum delay with ``-ignore_clock_latency`` and a false path for hold. The crossing's bound is the shorter period, which keeps the pointer bits within one write. In ``shift`` both clocks come from one tester clock, so the paths between them are timed as synchronous and the chains cross through lockup latches. There is no false path or multicycle path inside one clock.
