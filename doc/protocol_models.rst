@@ -128,3 +128,43 @@ B3     residual_buffer    A buffered symbol broken by a wrong word and by an ear
 B4     residual_buffer    A symbol delivered with long gaps. Expect the first pass to start only after its last word is
                           written
 =====  =================  ==================================================================================================
+
+Reference model
+---------------
+
+The Python model in ``model/`` follows *Receiver specification* and *Receiver interface* and nothing else. ``sequences.py`` holds the CRS Gold sequence, the pilots and their subcarriers and the PSS and SSS sequences, ``tracker.py`` the per-pilot arithmetic, the loop update, the coast flags and the reorder rule, ``packets.py`` the packets of both directions with the malformed rules, and ``search.py`` the cell search. ``make model-test`` runs its self-tests as plain scripts, and ``make vectors`` writes the vectors below with ``python3 model/vectors.py``. One self-test fails when a committed vector differs from what the generator writes.
+
+==========================  =====================================================================================
+File in ``tests/cases``     Content
+==========================  =====================================================================================
+``search_stream.hex``       24,000 samples at 1.92 Msps for ``$readmemh``, one a line as eight hex digits, I in the
+                            upper four and Q in the lower four, 16-bit two's complement. Cell 301 (group 100,
+                            sector 1) with its PSS starting at sample 1,234 + 9,600 k and the SSS of subframe 0 for
+                            even k and of subframe 5 for odd k, in Gaussian noise
+``search_expected.txt``     The SEARCH_RESULT fields for a search whose window starts at the file's first sample,
+                            one ``name value`` pair a line
+``crs_pilots.txt``          For cells 0, 1, 301 and 503, slots 0, 1, 10 and 19, symbols 0 and 4 and pilots 0 to 7
+                            and 199: c_init in hex, the subcarriers of ports 0 and 1, c(2m') and c(2m'+1)
+==========================  =====================================================================================
+
+Lines of these files that start with ``//`` or ``#`` are comments. The secondary metric in ``search_expected.txt`` is that of an exact transform, whose scale the documents leave to the design, so only the other fields are register values.
+
+The documents leave the following open, and the model takes the interpretation given.
+
+==========================================================  ===========================================================
+Point                                                       Interpretation in the model
+==========================================================  ===========================================================
+Despread, estimates and the grid beyond 16 bits             Wrapped to 16 bits
+Division in the pseudo-angle                                Rounded toward minus infinity
+q(x) for Re x < 0 and Im x = 0                              0, from sign(0) = 0, although the angle is half a cycle
+Pilot power in the pass that builds a grid                  Updated with the estimates, in every pass that does not
+                                                            coast, while the loops are held
+First NCO advance after CONFIG index 0                      None, the counter is only recorded
+Positions that the reorder rule and the coast flags count   Enabled positions only
+"The same pair of cells" in the reorder rule                The same two cell IDs in the same order
+Half-frame bit of SEARCH_RESULT                             The half-frame of the SSS tested, 9,600 samples after the
+                                                            sample counter that the packet reports
+Malformed count for words skipped before a header           One for each run of skipped words
+==========================================================  ===========================================================
+
+The search threshold does not reject noise. The rule that 8,192 times the peak must exceed the sum of the 28,800 metrics asks for a peak 3.5 times the mean metric, while the largest of 28,800 metrics of Gaussian noise is about four times the mean. With noise alone, 8,192 times the peak exceeded the sum by 1.01 to 1.42 in every one of 18 trials, so every search without a cell reports one. The planted cell of ``search_stream.hex`` passes with a factor of 3.7, and the self-test asks for a factor of 2, the margin that a threshold of 4,096 would need.

@@ -1,17 +1,14 @@
--- one rule is one cycle of clk_sys
--- BROKEN selects one faulty rule:
---   1 the trackers take 11 cycles each instead of 12, so write-back falls 20 cycles after the read
---   2 the next pass reads its first word 21 cycles after the last read
---   3 the bank goes back to the FFT after the last read of pass 1
---   4 the first pass of a symbol may start while the FFT still fills the bank
 const
   WORDS: 12;
   TRACKER_CYCLES: 12;
   HOPS: 4;
   LEAD: 18;
   GAP: 22;
+
+  -- nonzero selects one broken rule
   BROKEN: 0;
 
+  -- broken 1 takes a cycle out of the trackers, broken 2 one out of the gap
   CHAIN: 1 + 1 + TRACKER_CYCLES + HOPS - (BROKEN = 1 ? 1 : 0);
   ISSUE: GAP - (BROKEN = 2 ? 1 : 0) - LEAD - 1;
 
@@ -109,6 +106,7 @@ begin
   aligned := false;
 end;
 
+-- one firing is one cycle of clk_sys
 ruleset action: Action; align: boolean; masked_in: boolean; start: boolean do
   rule "cycle"
     action = GAP_CYCLE | action = NEXT_WORD | ingest != AT_START
@@ -158,6 +156,7 @@ ruleset action: Action; align: boolean; masked_in: boolean; start: boolean do
       assert bank_state[write_back.bank] = PASSES "write-back into a bank not under passes";
       assert progress[write_back.bank][write_back.word] = write_back.pass + 1 "write-back out of order";
       progress[write_back.bank][write_back.word] := write_back.pass + 2;
+      -- broken 3 hands the bank over after the last read instead
       if write_back.pass = 1 & write_back.word = WORDS - 1 & BROKEN != 3 then
         handover := true;
         handover_bank := write_back.bank;
@@ -199,6 +198,7 @@ ruleset action: Action; align: boolean; masked_in: boolean; start: boolean do
       else
         for b: Bank do
           if !issue & start
+             -- broken 4 starts on a bank still filling
              & (bank_state[b] = FULL | (BROKEN = 4 & bank_state[b] = FILLING))
              & !(exists o: Bank do o != b & bank_state[o] = FULL & !newer[o] end) then
             issue := true;

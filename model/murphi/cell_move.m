@@ -1,16 +1,10 @@
--- positions 0 and 1 sit in instance p mod INSTANCES, slot p div INSTANCES
--- BROKEN selects one faulty rule:
---   1 the top takes BUSY as the data
---   2 the tracker answers a read while the loop update is pending
---   3 a pass starts between the reads and the writes of an exchange
---   4 the top writes the last state word first
---   5 CONFIG index 0 leaves a pending loop update in place
---   6 STATE_WRITE of the last word leaves the grid valid
 const
   INSTANCES: 2;
   SLOTS: 1;
   WORDS: 2;
   DEPTH: 2;
+
+  -- nonzero selects one broken rule
   BROKEN: 0;
 
 type
@@ -69,6 +63,7 @@ var
 
 -- chain access
 
+-- position p sits in instance p mod INSTANCES, slot p div INSTANCES
 function instance_of(p: Position): Instance;
 begin
   return p % INSTANCES;
@@ -211,6 +206,7 @@ begin
     case CONFIG:
       if m.inst = i then
         assert !t.tracking "CONFIG during a pass";
+        -- broken 5 keeps the pending update
         if BROKEN != 5 then
           t.pending := false;
           undefine t.pending_cell;
@@ -221,6 +217,7 @@ begin
     case STATE_READ:
       if m.inst = i then
         assert !t.tracking "STATE_READ during a pass";
+        -- broken 2 answers with data all the same
         if t.pending & BROKEN != 2 then
           m.kind := BUSY;
         else
@@ -241,6 +238,7 @@ begin
         undefine m.value;
         if m.index = WORDS - 1 then
           assert whole(i, m.slot) "state made active before all its words were written";
+          -- broken 6 keeps the grid valid
           if BROKEN != 6 then
             t.grid_valid := false;
             undefine t.grid_cell;
@@ -295,6 +293,7 @@ begin
     if m.kind = STATE_DATA then
       held[p][m.index] := m.value;
       read_state[p][m.index] := HELD;
+    -- broken 1 takes BUSY as the data
     elsif BROKEN = 1 then
       read_state[p][m.index] := HELD;
     else
@@ -388,6 +387,7 @@ rule "top sends STATE_WRITE"
 var p: Position; w: Word; m: Message;
 begin
   p := written / WORDS;
+  -- broken 4 writes the last word first
   if BROKEN = 4 then
     w := WORDS - 1 - written % WORDS;
   else
@@ -403,6 +403,7 @@ begin
   end;
 end;
 
+-- broken 3
 rule "top starts a pass inside an exchange"
   BROKEN = 3 & phase = WRITE & written = 0 & room(0, 2)
 ==>
