@@ -1,0 +1,109 @@
+FLOW_BUILD := $(BUILD)/flow
+TRACKER := $(FLOW_BUILD)/tracker
+RECEIVER := $(FLOW_BUILD)/receiver
+
+TRACKER_RTL := $(sort $(wildcard rtl/common/*.sv rtl/tracker/*.sv))
+RECEIVER_RTL := $(sort $(wildcard rtl/common/*.sv rtl/receiver/*.sv)) rtl/tracker/tracker.sv
+TRACKER_FLOW := flow/setup.tcl flow/tracker.tcl flow/checks.tcl flow/scan.tcl constraints/tracker.sdc tools/tools.mk
+RECEIVER_NETLIST := $(RECEIVER)/synth/receiver.v
+
+.PHONY: synth-tracker synth-receiver floorplan-tracker place-tracker eqcheck-tracker \
+	check-floorplan-tracker check-floorplan-bad picture-tracker ci-flow FORCE
+
+# a stage runs again only when the content of its inputs changes: its digest file is
+# rewritten only then, and the stage's results depend on that file alone
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+define layout_stage
+	@echo "$(1): log in $(@D)/log.txt"
+	@FLOW_LEVEL=$(2) FLOW_IN=$(3) FLOW_OUT=$(@D) $(LAYOUT) flow/$(1).tcl > $(@D)/log.txt 2>&1 \
+		|| { tail -25 $(@D)/log.txt; exit 1; }
+endef
+
+# synthesis
+synth-tracker: $(TRACKER)/synth/tracker.v
+synth-receiver: $(RECEIVER_NETLIST)
+
+$(TRACKER)/synth/digest: FORCE
+	$(call digest,$(TRACKER_RTL) constraints/tracker.sdc tools/synth.tcl tools/tools.mk)
+
+$(TRACKER)/synth/tracker.v: $(TRACKER)/synth/digest
+	rm -rf $(@D)/stages
+	SYNTH_BLACKBOX= $(SYNTHESIZE) tracker $(@D) constraints/tracker.sdc $(FLOW_THREADS) $(TRACKER_RTL) > $(@D)/log.txt 2>&1 \
+		|| { tail -25 $(@D)/log.txt; exit 1; }
+	@grep -h "FLOW-040" $(@D)/log.txt
+
+$(RECEIVER)/synth/digest: FORCE
+	$(call digest,$(RECEIVER_RTL) constraints/receiver.sdc tools/synth.tcl tools/tools.mk)
+
+$(RECEIVER_NETLIST): $(RECEIVER)/synth/digest
+	rm -rf $(@D)/stages
+	SYNTH_BLACKBOX=tracker $(SYNTHESIZE) receiver $(@D) constraints/receiver.sdc $(FLOW_THREADS) $(RECEIVER_RTL) > $(@D)/log.txt 2>&1 \
+		|| { tail -25 $(@D)/log.txt; exit 1; }
+	@grep -h "FLOW-040" $(@D)/log.txt
+
+# tracker layout
+floorplan-tracker: $(TRACKER)/floorplan/floorplan.odb
+place-tracker: $(TRACKER)/place/place.odb
+
+$(TRACKER)/floorplan/digest: $(TRACKER)/synth/tracker.v FORCE
+	$(call digest,$< $(TRACKER_FLOW) flow/floorplan.tcl)
+
+$(TRACKER)/floorplan/floorplan.odb: $(TRACKER)/floorplan/digest
+	$(call layout_stage,floorplan,tracker,$(TRACKER)/synth/tracker.v)
+
+$(TRACKER)/place/digest: $(TRACKER)/floorplan/floorplan.odb FORCE
+	$(call digest,$< $(TRACKER_FLOW) flow/place.tcl)
+
+$(TRACKER)/place/place.odb: $(TRACKER)/place/digest
+	$(call layout_stage,place,tracker,$(TRACKER)/floorplan/floorplan.odb)
+	@grep -h -A3 "^worst slack" $(@D)/log.txt
+
+# equivalence of the placed netlist with the RTL, in functional mode
+# the checker refuses paths through links and inputs in its own folder, so it runs in the real folder
+EQUIVALENCE_DIR = $(TRACKER)/equivalence
+
+eqcheck-tracker: $(TRACKER)/equivalence/passed
+
+$(TRACKER)/equivalence/digest: $(TRACKER)/place/place.odb FORCE
+	$(call digest,$(TRACKER)/place/tracker.v $(TRACKER_RTL) tools/tools.mk tools/without_port.py)
+
+$(TRACKER)/equivalence/passed: $(TRACKER)/equivalence/digest
+	rm -rf $(EQUIVALENCE_DIR)/in $@
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(REFERENCE) --top tracker -o $(EQUIVALENCE_DIR)/in/reference.v $(abspath $(TRACKER_RTL)) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	python3 tools/without_port.py $(TRACKER)/place/tracker.v $(EQUIVALENCE_DIR)/in/netlist.v scan_out
+	cp -r $(TRACKER)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	$(file > $(EQUIVALENCE_DIR)/job.yaml,$(call equivalence_job,tracker,clk_sys))
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -h "Verdict" $(EQUIVALENCE_DIR)/run.log
+	touch $@
+
+# floorplan rules on the placed tracker, and once on a floorplan that breaks them
+check-floorplan-tracker: $(TRACKER)/place/place.odb
+	FLOW_LEVEL=tracker FLOW_IN=$< $(LAYOUT) scripts/check_floorplan.tcl
+
+# every rule that the bad floorplan breaks must be reported as failed
+BAD_FLOORPLAN_RULES := macro_orientation macro_pair north_band pin_side pin_order pin_mirror layers scan_chains
+
+check-floorplan-bad: $(TRACKER)/place/place.odb
+	@status=0; FLOW_LEVEL=tracker FLOW_IN=$< FLOORPLAN_EDIT=tests/cases/floorplan_bad.tcl \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(TRACKER)/check_bad.log 2>&1 || status=$$?; \
+	grep -h "^fail" $(TRACKER)/check_bad.log || true; \
+	for rule in $(BAD_FLOORPLAN_RULES); do \
+		grep -q "^fail  $$rule:" $(TRACKER)/check_bad.log || { echo "the check missed the broken rule $$rule"; exit 1; }; \
+	done; \
+	[ $$status -ne 0 ] || { echo "the check passed a bad floorplan"; exit 1; }; \
+	echo "the floorplan check failed the bad floorplan on every broken rule"
+
+picture-tracker: $(TRACKER)/place/place.odb
+	FLOW_LEVEL=tracker FLOW_IN=$(TRACKER)/place/place.def FLOW_OUT=$(TRACKER)/place \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TRACKER)/place/picture.log 2>&1
+
+ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-bad
+
+FORCE:

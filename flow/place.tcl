@@ -1,0 +1,45 @@
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+
+# first placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains by location
+set lengths [stitch_scan_chains $block $scan_chains]
+puts "scan chains: $lengths"
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# design repair
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# checks
+check_macros $block
+global_connect
+check_supplies $block
+check_constrained
+
+# timing at the slow corner
+estimate_parasitics -placement
+set reports $stage_out/reports
+file mkdir $reports
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/setup_ends.txt
+report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/setup_worst.txt
+set memory_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ $macro_pattern"] -filter "direction == output"]
+report_checks -path_delay max -through $memory_outputs -group_path_count 4 -digits 3 > $reports/memory_read.txt
+report_checks -path_delay max -through $memory_outputs -format end -group_path_count 8 -digits 3
+set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ $macro_pattern"] -filter "direction == input"]
+report_checks -path_delay max -to $memory_inputs -format end -group_path_count 4 -digits 3
+
+write_stage place
+write_verilog $stage_out/$design.v

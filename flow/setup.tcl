@@ -1,0 +1,36 @@
+set level $::env(FLOW_LEVEL)
+set stage_in $::env(FLOW_IN)
+set stage_out $::env(FLOW_OUT)
+source flow/$level.tcl
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+if {[file extension $stage_in] eq ".odb"} {
+    read_db $stage_in
+} else {
+    read_verilog $stage_in
+    link_design $design
+}
+
+# constraints that match nothing stop the stage
+with_output_to_variable sdc_messages { read_sdc constraints/$level.sdc }
+puts $sdc_messages
+if {[regexp -line {^.*(not found|matches nothing).*$} $sdc_messages unmatched]} {
+    error "constraints/$level.sdc: $unmatched"
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+proc routing_layers {} { set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1 }
+if {[llength [[ord::get_db_block] getTrackGrids]]} { routing_layers }
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+unset_dont_use sg13g2_slgcp_1
+
+proc write_stage {name} {
+    write_db $::stage_out/$name.odb
+    write_def $::stage_out/$name.def
+}

@@ -1,0 +1,48 @@
+set design tracker
+
+# outline
+set die_width 1300.80
+set die_height 1111.32
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# grid memories
+set macro_pattern RM_IHPSG13_1P_512x64_c*
+set macro_count 2
+set macro_strip 60.0
+set macro_halo 4.0
+
+# pins
+set pin_layer Metal4
+set pin_pitch 1.92
+set pin_corner_offset 24.0
+set pin_groups {
+    west  {res_out_valid res_out_tag* res_out_data*}
+    east  {res_in_valid res_in_tag* res_in_data*}
+    middle {scan_out* scan_in* scan_en test_mode inst_id* rst_sys_n clk_sys}
+}
+
+# power grid
+set power_pitch 75.60
+set power_width 3.20
+set power_offset 18.90
+set memory_strap_pitch 20.00
+set memory_strap_width 4.00
+set memory_strap_offset 5.00
+
+# scan
+set scan_chains 2
+set scan_cells {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+
+# placement
+set place_density 0.62
+
+# floorplan rules
+set north_band 300.0
+set utilization_band {0.47 0.55}
+set top_signal_layer TopMetal1
+set supply_pin_layer TopMetal1
