@@ -130,8 +130,8 @@ Type  Name           Length  Payload before the trailer
                              word 2: [31] enabled, [30] grid valid, [29] coasting, [24:16] cell ID;
                              word 3: timing slope; word 4: carrier phase; word 5: carrier frequency;
                              word 6: pilot power; word 7: noise floor
-0x9   SEARCH_RESULT  4       word 1: [31] found, [24:16] cell ID (3 times the group plus the sector), [8] second
-                             half-frame, [1:0] sector; word 2: sample counter at the first sample of the primary
+0x9   SEARCH_RESULT  4       word 1: [31] found, [24:16] cell ID (3 times the group plus the sector), [8] the SSS
+                             tested, 9,600 samples after word 2, is that of subframe 5, [1:0] sector; word 2: sample counter at the first sample of the primary
                              synchronization symbol; word 3: [31:16] secondary metric, [15:0] primary metric
 0xA  STATUS          5       word 1: [31:16] measurement packets skipped, [15:0] symbols dropped;
                              word 2: [31:16] reorders, [15:0] malformed packets received;
@@ -257,6 +257,9 @@ Total                                                    21
 
 Each bank word holds two REs of one antenna, subcarrier 2j in [31:0] and 2j+1 in [63:32], at word 600 times the antenna plus j. A pass reads word w in cycle 2w after its first read, so reads take the even cycles of the bank and write-backs, 21 cycles after the read, the odd ones. A read never meets a write-back in one bank. The next pass reads its first word 22 cycles after the last read of the previous one, one cycle after that word has been written back, so a pass takes 2,420 cycles and a symbol 4,840. The chain carries control words only in the cycles between passes or when no pass runs. Between two passes there are 20 free cycles, of which the PASS_START word takes one.
 
+Control words and passes
+  The sequencer sends CONFIG and STATE_WRITE words only ahead of a pass's PASS_START, never between a PASS_START and the last RE of its pass. A CONFIG word with index 0 discards a loop update of its slot that is still pending, so the new cell starts with cleared loops.
+
 Coasting and grids
   A cell's grid is invalid after CONFIG index 0 or STATE_WRITE word 7. In its next pass on a symbol with pilots the cell subtracts nothing and builds its grid, and the grid is valid from then on. A cell coasts in a pass when its coast flag is set: it subtracts with its grid if that is valid, but holds its grid, loops and pilot power. The sequencer sets the coast flag of a position when any position of a lower number had an invalid grid at the start of the symbol. A cell also holds its loops in the pass that builds its grid.
 
@@ -277,6 +280,7 @@ Read and write-back in one bank                   Never in one cycle: reads on e
 A cell move against a pass                        No pass starts during an exchange, and no exchange starts during a
                                                   pass. A pass that is due waits for the exchange to finish
 State or measurement read before the loop update  The tracker answers BUSY and the sequencer asks again
+CONFIG index 0 while a loop update is pending      The pending update is discarded
 CELL packet during a pass                         Applied before the next symbol's first pass
 Two packets for one position                      The later one wins
 MEAS packet due and the FIFO lacks room           Packet skipped whole and counted
