@@ -87,9 +87,7 @@ module canceller #(
     assign reading = read_now && pass_slot == 1'(slot);
     assign writing = write_now && write_cell == 1'(slot);
 
-    always_ff @(posedge clk) begin
-      assert (!(reading && writing));
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) !(reading && writing));
 
     sram_512x64 u_grid (
       .clk          (clk),
