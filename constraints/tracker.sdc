@@ -15,11 +15,15 @@ set_timing_derate -late 1.05
 
 # test controls
 if {$mode eq "func"} {
+    # scan multiplexers select the functional data
     set_case_analysis 0 [get_ports scan_en]
+    # clock gates and reset synchronizers work as in use
     set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
+    # scan multiplexers select the chain
     set_case_analysis 1 [get_ports scan_en]
+    # clock gates are open and resets come straight from the pin
     set_case_analysis 1 [get_ports test_mode]
 }
 

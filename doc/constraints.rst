@@ -37,17 +37,18 @@ The sum of the two delays must cover the period less the uncertainty, plus the a
 
 Hold is carried by the receiving side alone. The minimum input delay of ``res_in`` is -0.30 ns, so the tracker's hold check asks for a data path that covers a capture clock 0.30 ns later than the launching neighbour's, plus the 0.05 ns hold uncertainty, without counting the neighbour's clock-to-output or the channel. The minimum output delay of ``res_out`` is 0. The channels then need no hold buffers. ``inst_id`` is tied at the top and is timed with the chain's budget.
 
-==============  =====  ============  ============  ===========================================
-Port            Mode   Input (ns)    Output (ns)   Reason
-==============  =====  ============  ============  ===========================================
-``res_in_*``    func   -0.3 to 4.2                 the hop above
-``res_out_*``   func                 0.0 to 4.2    the hop above
-``inst_id``     func   -0.3 to 4.2                 tied at the top
-``scan_in``     shift  -0.3 to 22.0                the receiver's 20 ns outside and 2 ns of top wiring
-``scan_out``    shift                0.0 to 10.0   the top's lockup latch and wiring
-==============  =====  ============  ============  ===========================================
+=============  ===========  ============  ============  ==================================================
+Port           Mode         Input (ns)    Output (ns)   Reason
+=============  ===========  ============  ============  ==================================================
+``res_in_*``   both         -0.3 to 4.2                 the hop above
+``res_out_*``  both                       0.0 to 4.2    the hop above
+``inst_id``    both         -0.3 to 4.2                 tied at the top
+``scan_in``    ``shift``    -0.3 to 22.0                the receiver's 20 ns outside and 2 ns of top wiring
+``scan_out``   ``shift``                  0.0 to 10.0   the top's lockup latch and wiring
+``scan_*``     ``func``     -0.3 to 4.2   0.0 to 4.2    the chain's budget
+=============  ===========  ============  ============  ==================================================
 
-In ``func`` and in the layout flow the scan ports take the chain's 4.2 ns. The budgets stand as ``[[timing.port]]`` entries in ``signoff/tracker.ports.toml``.
+Every port has a delay in both modes, since the sign-off asks it of every port that a mode does not hold constant. The layout flow takes the ``func`` budgets. The budgets stand as ``[[timing.port]]`` entries in ``signoff/tracker.ports.toml``.
 
 Receiver port budgets
 ---------------------
