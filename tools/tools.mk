@@ -1,7 +1,7 @@
 FLOW_THREADS ?= 6
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis: top, output folder, constraints, threads, sources
 SYNTHESIZE = gatesyn tools/synth.tcl
