@@ -4,7 +4,7 @@ RECEIVER := $(FLOW_BUILD)/receiver
 
 TRACKER_RTL := $(sort $(wildcard rtl/common/*.sv rtl/tracker/*.sv))
 RECEIVER_RTL := $(sort $(wildcard rtl/common/*.sv rtl/receiver/*.sv)) rtl/tracker/tracker.sv
-TRACKER_FLOW := flow/setup.tcl flow/tracker.tcl flow/checks.tcl flow/scan.tcl constraints/tracker.sdc tools/tools.mk
+TRACKER_FLOW := flow/libraries.tcl flow/setup.tcl flow/tracker.tcl flow/checks.tcl flow/scan.tcl constraints/tracker.sdc tools/tools.mk
 RECEIVER_NETLIST := $(RECEIVER)/synth/receiver.v
 
 .PHONY: synth-tracker synth-receiver floorplan-tracker place-tracker eqcheck-tracker \

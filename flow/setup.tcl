@@ -3,12 +3,7 @@ set stage_in $::env(FLOW_IN)
 set stage_out $::env(FLOW_OUT)
 source flow/$level.tcl
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+source flow/libraries.tcl
 
 if {[file extension $stage_in] eq ".odb"} {
     read_db $stage_in
@@ -24,7 +19,7 @@ if {[regexp -line {^.*(not found|matches nothing).*$} $sdc_messages unmatched]} 
     error "constraints/$level.sdc: $unmatched"
 }
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 proc routing_layers {} { set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1 }
 if {[llength [[ord::get_db_block] getTrackGrids]]} { routing_layers }
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}

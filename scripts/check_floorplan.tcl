@@ -1,9 +1,6 @@
 set level $::env(FLOW_LEVEL)
 source flow/$level.tcl
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+source flow/libraries.tcl
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 if {[info exists ::env(FLOORPLAN_EDIT)]} { source $::env(FLOORPLAN_EDIT) }
