@@ -1,7 +1,7 @@
 Receiver floorplan
 ==================
 
-The receiver's die holds the four tracker partitions as a 2 by 2 block on its west side and the top's own logic in a column east of it. The column carries the six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner. Every size below follows from the tracker's outline, the SRAM's outline and the channel width, and the flow in ``flow/receiver`` computes them the same way from the LEF sizes, so a new tracker outline moves the die with it.
+The receiver's die holds the four tracker partitions as a 2 by 2 block on its west side and the top's own logic in a column east of it. The column carries the six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner. Every size below follows from the tracker's outline, the SRAM's outline and the channel width, and the flow in ``flow/receiver`` computes them the same way from the LEF sizes, so a new tracker outline moves the die with it. The figures here are for the tracker's placed outline of 1,300.80 by 1,111.32 um.
 
 Die and core
 ------------
@@ -11,18 +11,18 @@ The core's corner sits on a 3.36 um step, which is a whole number of sites (0.48
 ==========================  ===========================================  =============
 Quantity                    Derivation                                   Value (um)
 ==========================  ===========================================  =============
-Tracker outline             partition abstract                           1,200 x 1,025
+Tracker outline             partition abstract                           1,300.80 x 1,111.32
 Channel between trackers    the specification's limit for channels       60
-Tracker block               2 x 1,200 + 60 by 2 x 1,025 + 60             2,460 x 2,110
+Tracker block               2 x 1,300.80 + 60 by 2 x 1,111.32 + 60       2,661.60 x 2,282.64
 Core margin                 30 rounded up to the 3.36 step                30.24
 Tracker halo                east edge of the block to the column         30
 Column                      the top's logic and SRAMs                    920
-Core width                  2,460 + 30 + 920 = 3,410, in 7,105 sites     3,410.40
-Core height                 2,110 in 559 rows                            2,113.02
-Die                         core plus the margin on each side            3,470.88 x 2,173.50
+Core width                  2,661.60 + 30 + 920, in 7,525 sites          3,612.00
+Core height                 2,282.64 in 604 rows                         2,283.12
+Die                         core plus the margin on each side            3,672.48 x 2,343.60
 ==========================  ===========================================  =============
 
-The die's aspect ratio is 1.597. The margin holds the pins and their access, and keeps the core's edge rows clear of the die edge.
+The die's aspect ratio is 1.567. A ratio of 1.6 held for trackers of 1,200 by 1,025 um. The column's width is set by the SRAMs and the strip beside them, not by the ratio, so the larger trackers lower it. The margin holds the pins and their access, and keeps the core's edge rows clear of the die edge.
 
 Tracker block
 -------------
@@ -33,9 +33,9 @@ The trackers lie flush with the core's south-west corner. The lower row is unrot
 Instance          Orientation  Lower-left corner (um)           Pins
 ================  ===========  ===============================  =================================
 ``u_tracker_1``   R0           30.24, 30.24                     north edge, at the central channel
-``u_tracker_0``   R0           1,290.24, 30.24                  north edge, at the central channel
-``u_tracker_2``   R180         30.24, 1,115.24                  south edge, at the central channel
-``u_tracker_3``   R180         1,290.24, 1,115.24               south edge, at the central channel
+``u_tracker_0``   R0           1,391.04, 30.24                  north edge, at the central channel
+``u_tracker_2``   R180         30.24, 1,201.56                  south edge, at the central channel
+``u_tracker_3``   R180         1,391.04, 1,201.56               south edge, at the central channel
 ================  ===========  ===============================  =================================
 
 .. list-table::
@@ -70,14 +70,14 @@ The south-east corner of the die, 450 by 450 um, belongs to the RF synthesizer's
 Column
 ------
 
-The column runs from the block's east edge at x = 2,490.24 um to the core's east edge at 3,440.64 um, the 30 um halo included, and is divided into three parts from south to north.
+The column runs from the block's east edge at x = 2,691.84 um to the core's east edge at 3,642.24 um, the 30 um halo included, and is divided into three parts from south to north.
 
 ================  =====================================  ======================  =============================================
 Part              Extent (um)                            Size (um)               Holds
 ================  =====================================  ======================  =============================================
-South band        x 2,490.24 to 3,020.88, y 30 to 450    531 x 420               input pins, FFT ingest, ``cell_search``
+South band        x 2,691.84 to 3,222.48, y 30 to 450    531 x 420               input pins, FFT ingest, ``cell_search``
 SRAM stack        y 472.50 to 1,831.86                   950 x 1,359             six SRAMs, their strips, the chain registers
-North band        y 1,831.86 to 2,143.26                 950 x 311               ``packet_link`` and the link pins
+North band        y 1,831.86 to 2,313.36                 950 x 482               ``packet_link`` and the link pins
 ================  =====================================  ======================  =============================================
 
 The SRAM stack starts 22.5 um above the keep-out, on the first row edge at least 20 um above it, so that the lowest SRAM's supply and the rows below it stay clear of the keep-out's obstructions.
@@ -90,15 +90,15 @@ The six ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances, 784.48 by 191.34 um, lie 
 ==================  ========================================  =============
 Quantity            Derivation                                Value (um)
 ==================  ========================================  =============
-SRAM x              core's east edge less 784.48, on a site   2,655.84
+SRAM x              core's east edge less 784.48, on a site   2,857.44
 Strip               16 rows above the lower SRAM's top        61.92
 Gap between pairs   10 rounded up to a row edge               12.78
 Pair pitch          2 x 191.34 + 61.92 + 12.78                457.38
 Stack height        3 pairs less one gap                      1,359.36
-West strip          2,490.24 to 2,655.84                      165.60
+West strip          2,691.84 to 2,857.44                      165.60
 ==================  ========================================  =============
 
-The chain issue and write-back registers sit in the west strip at the central channel. The middle pair's strip, at y = 1,121 to 1,183 um, opens onto the west strip just above the channel at y = 1,055 to 1,115 um.
+The chain issue and write-back registers sit in the west strip at the central channel. The middle pair's strip, at y = 1,121 to 1,183 um, opens onto the west strip beside the channel at y = 1,142 to 1,202 um.
 
 Pins
 ----
@@ -106,10 +106,10 @@ Pins
 =======================================  ==========  ============================  ========  ========================
 Pins                                     Edge        Extent (um)                   Layer     Reason
 =======================================  ==========  ============================  ========  ========================
-``clk_sys``, ``rst_sys_n``, ``fft_*``,   south       x 2,520 to 3,011              Metal4    the FFT ingest and
+``clk_sys``, ``rst_sys_n``, ``fft_*``,   south       x 2,722 to 3,212              Metal4    the FFT ingest and
 ``smp_*``                                                                                    ``cell_search`` beside them
-``clk_nav``, ``rst_nav_n``, ``link_*``   north       x 2,520 to 3,441              Metal4    ``packet_link``
-``scan_*``, ``test_mode``                west        y 1,055 to 1,115              Metal3    the central channel
+``clk_nav``, ``rst_nav_n``, ``link_*``   north       x 2,722 to 3,642              Metal4    ``packet_link``
+``scan_*``, ``test_mode``                west        y 1,142 to 1,202              Metal3    the central channel
 =======================================  ==========  ============================  ========  ========================
 
 Pins stand at least 2 um apart, and the south edge stops 10 um short of the keep-out. The pin placer orders the pins within each stretch for the shortest wires.

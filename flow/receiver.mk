@@ -1,73 +1,91 @@
-BUILD ?= build
-PNR ?= $(error PNR is not set: the tools include gives the place-and-route command)
-LAYOUT_VIEWER ?= openroad
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-
-RECEIVER_BUILD := $(BUILD)/flow_receiver
-RECEIVER_SCRIPTS := flow/receiver
+RECEIVER_FLOW := $(BUILD)/flow_receiver
 RECEIVER_THREADS ?= 4
-RECEIVER_NETLIST ?= $(BUILD)/receiver/synth/receiver.v
-RECEIVER_SDC ?= constraints/receiver.sdc
-TRACKER_VIEWS ?= $(BUILD)/tracker/final
-TRACKER_LIB ?= $(wildcard $(TRACKER_VIEWS)/tracker_slow.lib)
+RECEIVER_NETLIST ?= $(BUILD)/flow/receiver/synth/receiver.v
+TRACKER_PLACED ?= $(BUILD)/flow/tracker/place/place.odb
+RECEIVER_SETUP := flow/receiver/settings.tcl flow/receiver/setup.tcl constraints/receiver.sdc tools/tools.mk
 
-# the partition's own abstract once it exists, else the outline from the plan
+# tracker views
+# the partition's own abstract and slow view where its flow has written them, else views made
+# here from its placement, which serve until then
+TRACKER_VIEWS ?= $(BUILD)/tracker/final
 ifneq ($(wildcard $(TRACKER_VIEWS)/tracker.lef),)
-TRACKER_LEF ?= $(TRACKER_VIEWS)/tracker.lef
+TRACKER_LEF := $(TRACKER_VIEWS)/tracker.lef
+TRACKER_LIB := $(TRACKER_VIEWS)/tracker_slow.lib
 else
-TRACKER_LEF ?= $(RECEIVER_BUILD)/tracker_outline.lef
+TRACKER_LEF := $(RECEIVER_FLOW)/tracker_views/tracker.lef
+TRACKER_LIB := $(RECEIVER_FLOW)/tracker_views/tracker_slow.lib
 endif
 
-RECEIVER_ENV = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
-	RESULTS_DIR=$(abspath $(RECEIVER_BUILD)/results) \
-	REPORTS_DIR=$(abspath $(RECEIVER_BUILD)/reports) \
-	RECEIVER_NETLIST=$(abspath $(RECEIVER_NETLIST)) \
-	RECEIVER_SDC=$(abspath $(RECEIVER_SDC)) \
-	TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
-	TRACKER_LIB=$(if $(TRACKER_LIB),$(abspath $(TRACKER_LIB))) \
-	THREADS=$(RECEIVER_THREADS)
+RECEIVER_LAYOUT = FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
+	TRACKER_LIB=$(abspath $(TRACKER_LIB)) $(PNR) -threads $(RECEIVER_THREADS) -exit
 
-# stage runner
-# a stage runs again only when the content of its inputs changes; its stamp holds their digest
+.PHONY: floorplan-receiver place-receiver groute-receiver tracker-views-receiver
+
+# a stage's digest is rewritten only when the content of its inputs changes, and its results
+# depend on the digest alone
+define receiver_digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
 define receiver_stage
-	@mkdir -p $(RECEIVER_BUILD)/results $(RECEIVER_BUILD)/reports $(RECEIVER_BUILD)/logs
-	@digest=$$(cat $(2) | sha1sum | cut -d' ' -f1); \
-	stamp=$(RECEIVER_BUILD)/$(1).stamp; \
-	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
-		echo "receiver $(1): inputs unchanged"; \
-	else \
-		echo "receiver $(1): running, log in $(RECEIVER_BUILD)/logs/$(1).log"; \
-		rm -f $$stamp; \
-		$(RECEIVER_ENV) $(PNR) -exit $(RECEIVER_SCRIPTS)/$(1).tcl > $(RECEIVER_BUILD)/logs/$(1).log 2>&1 \
-			|| { tail -20 $(RECEIVER_BUILD)/logs/$(1).log; exit 1; }; \
-		echo $$digest > $$stamp; \
-	fi
+	@echo "receiver $(1): log in $(@D)/log.txt"
+	@FLOW_IN=$(2) FLOW_OUT=$(@D) $(RECEIVER_LAYOUT) flow/receiver/$(1).tcl > $(@D)/log.txt 2>&1 \
+		|| { tail -25 $(@D)/log.txt; exit 1; }
 endef
 
-define receiver_image
-	@$(RECEIVER_ENV) IMAGE_DEF=$(abspath $(RECEIVER_BUILD)/results/$(1).def) \
-		IMAGE_PNG=$(abspath $(RECEIVER_BUILD)/reports/$(2).png) IMAGE_WIDTH=1600 IMAGE_POWER=$(3) \
-		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit $(RECEIVER_SCRIPTS)/image.tcl \
-		> $(RECEIVER_BUILD)/logs/$(2)_image.log 2>&1
-	@echo "receiver picture: $(RECEIVER_BUILD)/reports/$(2).png"
+define receiver_picture
+	@FLOW_IN=$(1) FLOW_OUT=$(@D) FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
+		IMAGE_PNG=$(2) IMAGE_POWER=$(3) QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) -exit flow/receiver/image.tcl > $(basename $(2)).log 2>&1
 endef
 
-.PHONY: floorplan-receiver place-receiver
+tracker-views-receiver: $(TRACKER_LEF)
 
-$(RECEIVER_BUILD)/tracker_outline.lef: $(RECEIVER_SCRIPTS)/tracker_outline.py
-	@mkdir -p $(RECEIVER_BUILD)
-	python3 $< $@
+$(RECEIVER_FLOW)/tracker_views/digest: $(TRACKER_PLACED) FORCE
+	$(call receiver_digest,$< constraints/tracker.sdc flow/receiver/settings.tcl flow/receiver/tracker_views.tcl tools/tools.mk)
 
-floorplan-receiver: $(RECEIVER_NETLIST) $(TRACKER_LEF)
-	$(call receiver_stage,floorplan,$(RECEIVER_SCRIPTS)/settings.tcl $(RECEIVER_SCRIPTS)/floorplan.tcl \
-		$(RECEIVER_NETLIST) $(RECEIVER_SDC) $(TRACKER_LEF) $(TRACKER_LIB))
-	$(call receiver_stage,pdn,$(RECEIVER_SCRIPTS)/settings.tcl $(RECEIVER_SCRIPTS)/pdn.tcl \
-		$(RECEIVER_BUILD)/floorplan.stamp)
-	$(call receiver_image,2_2_pdn,floorplan,1)
+$(RECEIVER_FLOW)/tracker_views/tracker.lef $(RECEIVER_FLOW)/tracker_views/tracker_slow.lib &: $(RECEIVER_FLOW)/tracker_views/digest
+	$(call receiver_stage,tracker_views,$(TRACKER_PLACED))
 
-place-receiver: floorplan-receiver
-	$(call receiver_stage,place,$(RECEIVER_SCRIPTS)/settings.tcl $(RECEIVER_SCRIPTS)/place.tcl \
-		$(RECEIVER_BUILD)/pdn.stamp)
-	$(call receiver_image,3_place,place,0)
-	$(call receiver_stage,groute,$(RECEIVER_SCRIPTS)/settings.tcl $(RECEIVER_SCRIPTS)/groute.tcl \
-		$(RECEIVER_BUILD)/place.stamp)
+# floorplan and power grid
+floorplan-receiver: $(RECEIVER_FLOW)/pdn/pdn.odb
+
+$(RECEIVER_FLOW)/floorplan/digest: $(RECEIVER_NETLIST) $(TRACKER_LEF) FORCE
+	$(call receiver_digest,$(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIB) $(RECEIVER_SETUP) flow/receiver/floorplan.tcl)
+
+$(RECEIVER_FLOW)/floorplan/floorplan.odb: $(RECEIVER_FLOW)/floorplan/digest
+	$(call receiver_stage,floorplan,$(RECEIVER_NETLIST))
+	@grep -h "^die \|^macros:" $(@D)/log.txt
+
+$(RECEIVER_FLOW)/pdn/digest: $(RECEIVER_FLOW)/floorplan/floorplan.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/pdn.tcl)
+
+$(RECEIVER_FLOW)/pdn/pdn.odb: $(RECEIVER_FLOW)/pdn/digest
+	$(call receiver_stage,pdn,$(RECEIVER_FLOW)/floorplan/floorplan.odb)
+	@grep -h "PSM-0040" $(@D)/log.txt
+	$(call receiver_picture,$(@D)/pdn.def,$(@D)/floorplan.png,1)
+
+# placement
+place-receiver: $(RECEIVER_FLOW)/place/place.odb
+
+$(RECEIVER_FLOW)/place/digest: $(RECEIVER_FLOW)/pdn/pdn.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/place.tcl)
+
+$(RECEIVER_FLOW)/place/place.odb: $(RECEIVER_FLOW)/place/digest
+	$(call receiver_stage,place,$(RECEIVER_FLOW)/pdn/pdn.odb)
+	@grep -h "^column:\|^keep-out:\|^worst slack\|^tns" $(@D)/log.txt
+	$(call receiver_picture,$(@D)/place.def,$(@D)/place.png,0)
+
+# global routing of the placement, for its overflow
+groute-receiver: $(RECEIVER_FLOW)/groute/groute.odb
+
+$(RECEIVER_FLOW)/groute/digest: $(RECEIVER_FLOW)/place/place.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/groute.tcl)
+
+$(RECEIVER_FLOW)/groute/groute.odb: $(RECEIVER_FLOW)/groute/digest
+	$(call receiver_stage,groute,$(RECEIVER_FLOW)/place/place.odb)
+	@grep -h "GRT-9011\|GRT-9010\|^worst slack" $(@D)/log.txt || true
+
+FORCE:

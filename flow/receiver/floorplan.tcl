@@ -1,21 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
-
-# libraries and netlist
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_lef $tracker_lef
-foreach lib $slow_libs {
-    read_liberty $lib
-}
-if {$tracker_lib ne ""} {
-    read_liberty $tracker_lib
-}
-read_verilog $netlist
-link_design $design
-read_sdc $sdc_file
-set_dont_use $dont_use
+source [file join [file dirname [info script]] setup.tcl]
 
 proc instances_of {master_name} {
     set block [ord::get_db_block]
@@ -62,6 +45,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # tracker block
 set column_left [expr {$core_left + $block_width + $tracker_halo}]
@@ -185,5 +169,5 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 puts [format "tracker block %.2f x %.2f um, column %.2f to %.2f um, SRAMs from x %.2f, top of the stack %.2f um" \
     $block_width $block_height $column_left $column_right $sram_left $sram_top]
 
-write_db $results/2_1_floorplan.odb
-write_def $results/2_1_floorplan.def
+write_db $stage_out/floorplan.odb
+write_def $stage_out/floorplan.def

@@ -4,10 +4,10 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_lef $tracker_lef
-read_def $::env(IMAGE_DEF)
+read_def $stage_in
 
 set power [expr {$::env(IMAGE_POWER) eq "1"}]
-save_image -width $::env(IMAGE_WIDTH) \
+save_image -width 1600 \
     -display_option [list Nets/Power $power] \
     -display_option [list Nets/Ground $power] \
     -display_option {Misc/Instances/Names true} \

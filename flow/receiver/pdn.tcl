@@ -1,11 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_lef $tracker_lef
-read_db $results/2_1_floorplan.odb
+source [file join [file dirname [info script]] setup.tcl]
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -52,5 +45,8 @@ add_pdn_connect -grid tracker -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-write_db $results/2_2_pdn.odb
-write_def $results/2_2_pdn.def
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $stage_out/pdn.odb
+write_def $stage_out/pdn.def

@@ -1,21 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
-
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $sram_lef
-read_lef $tracker_lef
-foreach lib $slow_libs {
-    read_liberty $lib
-}
-if {$tracker_lib ne ""} {
-    read_liberty $tracker_lib
-}
-read_db $results/2_2_pdn.odb
-read_sdc $sdc_file
-source $platform/setRC.tcl
-set_dont_use $dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source [file join [file dirname [info script]] setup.tcl]
 
 # channels between the trackers
 # soft blockages keep the bulk of the logic out of the partition channels,
@@ -39,7 +22,7 @@ create_blockage -region $horizontal -soft
 
 # global placement
 global_placement -timing_driven -density $placement_density
-write_db $results/3_1_global.odb
+write_db $stage_out/global.odb
 
 # repair and legalize
 estimate_parasitics -placement
@@ -97,12 +80,12 @@ if {$keepout_cells > 0} {
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $reports/3_place_setup.rpt
+    -fields {slew capacitance fanout} > $stage_out/setup_paths.txt
 report_checks -path_delay max -group_path_count 1 -format end
 report_tns
 report_wns
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $results/3_place.odb
-write_def $results/3_place.def
+write_db $stage_out/place.odb
+write_def $stage_out/place.def

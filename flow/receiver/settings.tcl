@@ -1,13 +1,13 @@
 # inputs
 set design receiver
-set platform $::env(PLATFORM_DIR)
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set netlist $::env(RECEIVER_NETLIST)
-set sdc_file $::env(RECEIVER_SDC)
-set tracker_lef $::env(TRACKER_LEF)
+set stage_in $::env(FLOW_IN)
+set stage_out $::env(FLOW_OUT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sdc_file constraints/receiver.sdc
+set tracker_sdc constraints/tracker.sdc
+set tracker_lef [expr {[info exists ::env(TRACKER_LEF)] ? $::env(TRACKER_LEF) : ""}]
 set tracker_lib [expr {[info exists ::env(TRACKER_LIB)] ? $::env(TRACKER_LIB) : ""}]
-set threads $::env(THREADS)
+set threads $::env(FLOW_THREADS)
 
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
@@ -16,7 +16,7 @@ set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $platform/lib/${sram_master}_slow_1p08V_125C.lib]
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
 set site CoreSite
