@@ -29,16 +29,18 @@ module cell_search (
 
   state_t       state;
   logic [31:0]  sample_counter;
-  logic [31:0]  base_count;
+  logic [31:0]  window_start_count;
+  logic [31:0]  peak_count;
   logic [15:0]  sample_data;
+  logic         sample_arrived;
   logic         sample_taken;
   logic         sampling_done;
 
   logic         period_step;
   logic [5:0]   step_index;
   logic         step_last;
-  logic [6:0]   phase;
   logic [6:0]   line_index;
+  logic [6:0]   line_index_next;
   logic         write_lower;
   logic         write_upper;
   logic [14:0]  search_sample;
@@ -59,6 +61,8 @@ module cell_search (
   logic         pss_done;
   logic         cell_found;
 
+  logic [15:0]  period_lower;
+  logic [15:0]  period_upper;
   logic [15:0]  line_lower_in;
   logic [15:0]  line_upper_in;
   logic [15:0]  line_lower_out;
@@ -79,7 +83,7 @@ module cell_search (
   logic         transform_done;
   logic         detect_start;
   logic         detect_step;
-  logic         line_detect_step;
+  logic         detector_step;
   logic         detect_done;
   logic [7:0]   best_group;
   logic         best_half;
@@ -87,12 +91,16 @@ module cell_search (
   logic         report_missing;
   logic         report_found;
 
-  // sample counter
+  // sample counter, a cycle behind the samples so that its carry chain starts at a register
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
+      sample_arrived <= 1'b0;
       sample_counter <= '0;
-    end else if (smp_valid) begin
-      sample_counter <= sample_counter + 32'd1;
+    end else begin
+      sample_arrived <= smp_valid;
+      if (sample_arrived) begin
+        sample_counter <= sample_counter + 32'd1;
+      end
     end
   end
 
@@ -118,20 +126,23 @@ module cell_search (
     end
   end
 
-  // sample periods: 64 ring steps that read all 128 samples and write the new one over the oldest
+  // sample periods: 64 ring steps, as many as cycles between samples, read all 128 samples and
+  // write the new one over the oldest
   assign sample_taken = smp_valid && state == SEARCH && !search_valid && !sampling_done;
   assign step_last    = step_index == 6'd63;
-  assign line_index   = phase - {1'b0, step_index};
   assign write_lower  = period_step && line_index == 7'd127;
   assign write_upper  = period_step && line_index == 7'd63;
   assign capture_now  = search_sample == {1'b0, peak_window} + 15'(SSS_END_OFFSET);
+
+  // index n of the sample entering the lower half; each new sample lowers the others by one
+  assign line_index_next = !period_step ? line_index : line_index - (step_last ? 7'd2 : 7'd1);
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       sample_data <= '0;
       period_step <= 1'b0;
       step_index  <= '0;
-      phase       <= '0;
+      line_index  <= '0;
       block_phase <= '0;
     end else begin
       if (sample_taken) begin
@@ -143,11 +154,9 @@ module cell_search (
       if (period_step) begin
         step_index <= step_index + 6'd1;
       end
-      if (period_step && step_last) begin
-        phase <= phase - 7'd65;
-        if (period_capture) begin
-          block_phase <= phase ^ 7'd64;
-        end
+      line_index <= line_index_next;
+      if (period_step && step_last && period_capture) begin
+        block_phase <= line_index - 7'd1;
       end
     end
   end
@@ -155,7 +164,6 @@ module cell_search (
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       search_sample  <= '0;
-      base_count     <= '0;
       period_window  <= 1'b0;
       period_capture <= 1'b0;
     end else if (search_valid) begin
@@ -166,9 +174,6 @@ module cell_search (
       search_sample  <= search_sample + 15'd1;
       period_window  <= search_sample >= 15'(REPLICA_LENGTH - 1) && search_sample <= 15'(LAST_WINDOW_END);
       period_capture <= capture_now;
-      if (search_sample == 15'd0) begin
-        base_count <= sample_counter;
-      end
     end else if (period_step && step_last) begin
       period_window  <= 1'b0;
       period_capture <= 1'b0;
@@ -177,8 +182,10 @@ module cell_search (
 
   // delay line, later the store of the transformed bins
   assign bin_insert    = state == TRANSFORM && bin_valid;
-  assign line_lower_in = bin_insert ? bin_real : (write_lower ? sample_data : line_upper_out);
-  assign line_upper_in = bin_insert ? bin_imag : (write_upper ? sample_data : line_lower_out);
+  assign period_lower  = write_lower ? sample_data : line_upper_out;
+  assign period_upper  = write_upper ? sample_data : line_lower_out;
+  assign line_lower_in = bin_insert ? bin_real : period_lower;
+  assign line_upper_in = bin_insert ? bin_imag : period_upper;
   assign line_step     = period_step || bin_insert || detect_step;
 
   cell_search_ring u_delay_line (
@@ -190,9 +197,10 @@ module cell_search (
     .upper_out (line_upper_out)
   );
 
-  // copy of the secondary synchronization symbol, taken in step with the delay line
-  assign block_lower_in = period_capture ? line_lower_in : block_upper_out;
-  assign block_upper_in = period_capture ? line_upper_in : block_lower_out;
+  // copy of the secondary synchronization symbol, taken in step with the delay line; for a peak
+  // in the first 136 windows the symbol ends before the last window, so the delay line cannot hold it
+  assign block_lower_in = period_capture ? period_lower : block_upper_out;
+  assign block_upper_in = period_capture ? period_upper : block_lower_out;
   assign block_step     = (period_step && period_capture) || (state == TRANSFORM && transform_step);
 
   cell_search_ring u_block (
@@ -213,9 +221,9 @@ module cell_search (
     .step_first    (step_index == 6'd0),
     .step_last     (step_last),
     .window        (period_window),
-    .index         (line_index),
-    .sample_lower  (line_lower_in),
-    .sample_upper  (line_upper_in),
+    .index_next    (line_index_next),
+    .sample_lower  (period_lower),
+    .sample_upper  (period_upper),
     .metric_valid  (metric_valid),
     .metric_sector (metric_sector),
     .metric        (metric)
@@ -224,31 +232,40 @@ module cell_search (
   // peak, metric sum and capture of the matching secondary symbol
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
-      peak         <= '0;
-      peak_window  <= '0;
-      peak_sector  <= '0;
-      metric_sum   <= '0;
-      window_count <= '0;
-      pss_done     <= 1'b0;
-      capture_done <= 1'b0;
+      window_start_count <= '0;
+      peak_count         <= '0;
+      peak               <= '0;
+      peak_window        <= '0;
+      peak_sector        <= '0;
+      metric_sum         <= '0;
+      window_count       <= '0;
+      pss_done           <= 1'b0;
+      capture_done       <= 1'b0;
     end else if (search_valid) begin
-      peak         <= '0;
-      peak_window  <= '0;
-      peak_sector  <= '0;
-      metric_sum   <= '0;
-      window_count <= '0;
-      pss_done     <= 1'b0;
-      capture_done <= 1'b0;
+      peak               <= '0;
+      peak_window        <= '0;
+      peak_sector        <= '0;
+      metric_sum         <= '0;
+      window_count       <= '0;
+      pss_done           <= 1'b0;
+      capture_done       <= 1'b0;
     end else begin
+      // window 0 is the peak until a larger metric comes
+      if (sample_taken && search_sample == 15'd0) begin
+        window_start_count <= sample_counter;
+        peak_count         <= sample_counter;
+      end
       if (metric_valid) begin
         if (metric > peak) begin
           peak        <= metric;
           peak_window <= window_count;
           peak_sector <= metric_sector;
+          peak_count  <= window_start_count;
         end
         metric_sum <= metric_sum + 30'(metric);
         if (metric_sector == 2'd2) begin
-          window_count <= window_count + 14'd1;
+          window_start_count <= window_start_count + 32'd1;
+          window_count       <= window_count + 14'd1;
           if (window_count == 14'(WINDOWS - 1)) begin
             pss_done <= 1'b1;
           end
@@ -279,7 +296,7 @@ module cell_search (
     .done        (transform_done)
   );
 
-  assign detect_step = state == DETECT && line_detect_step;
+  assign detect_step = state == DETECT && detector_step;
 
   cell_search_sss_detector u_sss_detector (
     .clk         (clk_sys),
@@ -289,36 +306,31 @@ module cell_search (
     .sector      (peak_sector),
     .bins_lower  (line_lower_out),
     .bins_upper  (line_upper_out),
-    .bins_step   (line_detect_step),
+    .bins_step   (detector_step),
     .done        (detect_done),
     .best_group  (best_group),
     .best_half   (best_half),
     .best_metric (best_metric)
   );
 
-  // result
+  // result, held until the next search starts
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
-      result_valid        <= 1'b0;
-      result_found        <= 1'b0;
-      result_cell_id      <= '0;
-      result_half         <= 1'b0;
-      result_sector       <= '0;
-      result_sample_count <= '0;
-      result_pss_metric   <= '0;
-      result_sss_metric   <= '0;
+      result_valid <= 1'b0;
+      result_found <= 1'b0;
     end else begin
       result_valid <= report_missing || report_found;
       if (report_missing || report_found) begin
-        result_found        <= report_found;
-        result_cell_id      <= report_found ? {best_group, 1'b0} + {1'b0, best_group} + {7'd0, peak_sector} : 9'd0;
-        result_half         <= report_found && best_half;
-        result_sector       <= peak_sector;
-        result_sample_count <= base_count + {18'd0, peak_window};
-        result_pss_metric   <= peak;
-        result_sss_metric   <= !report_found ? 16'd0 : (best_metric[21:16] != 6'd0) ? 16'hffff : best_metric[15:0];
+        result_found <= report_found;
       end
     end
   end
+
+  assign result_cell_id      = result_found ? {best_group, 1'b0} + {1'b0, best_group} + {7'd0, peak_sector} : 9'd0;
+  assign result_half         = result_found && best_half;
+  assign result_sector       = peak_sector;
+  assign result_sample_count = peak_count;
+  assign result_pss_metric   = peak;
+  assign result_sss_metric   = !result_found ? 16'd0 : (best_metric[21:16] != 6'd0) ? 16'hffff : best_metric[15:0];
 
 endmodule

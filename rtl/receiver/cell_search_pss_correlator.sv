@@ -6,7 +6,7 @@ module cell_search_pss_correlator (
   input  logic        step_first,
   input  logic        step_last,
   input  logic        window,
-  input  logic [6:0]  index,
+  input  logic [6:0]  index_next,
   input  logic [15:0] sample_lower,
   input  logic [15:0] sample_upper,
   output logic        metric_valid,
@@ -26,146 +26,126 @@ module cell_search_pss_correlator (
     128'h9ce03e38f1efe0701c0fef1e38f80e73
   };
 
-  logic [15:0]               tap_lower;
-  logic [15:0]               tap_upper;
-  logic [2:0]                real_lower;
-  logic [2:0]                imag_lower;
-  logic [2:0]                real_upper;
-  logic [2:0]                imag_upper;
-  logic                      tap_first;
-  logic                      tap_last;
-  logic signed [8:0]         sum_lower;
-  logic signed [8:0]         difference_lower;
-  logic signed [8:0]         sum_upper;
-  logic signed [8:0]         difference_upper;
-  logic signed [10:0]        increment_real [3];
-  logic signed [10:0]        increment_imag [3];
-  logic                      increment_first;
-  logic                      increment_last;
-  logic signed [16:0]        correlation_real [3];
-  logic signed [16:0]        correlation_imag [3];
-  logic                      correlation_done;
-  logic [15:0]               window_metric [3];
-  logic [15:0]               metric_next;
-  logic [15:0]               metric_last;
-  logic [1:0]                pending;
+  logic [2:0]         real_lower;
+  logic [2:0]         imag_lower;
+  logic [2:0]         real_upper;
+  logic [2:0]         imag_upper;
+  logic signed [15:0] sum_half [3];
+  logic signed [15:0] difference_half [3];
+  logic               correlation_done;
+  logic signed [15:0] second_sum;
+  logic signed [15:0] second_difference;
+  logic signed [15:0] third_sum;
+  logic signed [15:0] third_difference;
+  logic signed [15:0] selected_sum;
+  logic signed [15:0] selected_difference;
+  logic [14:0]        sum_magnitude;
+  logic [14:0]        difference_magnitude;
+  logic [1:0]         sector;
+  logic               sector_valid;
 
-  // x conj(q) from s = I + Q and d = I - Q: the signs pick s or d for each part
-  function automatic logic signed [9:0] real_term(
-    input logic signed [8:0] sum,
-    input logic signed [8:0] difference,
-    input logic              sign_real,
-    input logic              sign_imag
+  // x conj(q) adds +-2 I or +-2 Q to Re C + Im C and the other component to Re C - Im C
+  function automatic logic [8:0] sum_term(
+    input logic [15:0] sample,
+    input logic        sign_real,
+    input logic        sign_imag
   );
-    logic signed [9:0] magnitude;
-    magnitude = (sign_real == sign_imag) ? 10'(sum) : 10'(difference);
-    return sign_real ? -magnitude : magnitude;
+    logic [7:0] component;
+    component = (sign_real == sign_imag) ? sample[7:0] : sample[15:8];
+    return {sign_real, component ^ {8{sign_real}}};
   endfunction
 
-  function automatic logic signed [9:0] imag_term(
-    input logic signed [8:0] sum,
-    input logic signed [8:0] difference,
-    input logic              sign_real,
-    input logic              sign_imag
+  function automatic logic [8:0] difference_term(
+    input logic [15:0] sample,
+    input logic        sign_real,
+    input logic        sign_imag
   );
-    logic signed [9:0] magnitude;
-    magnitude = (sign_real == sign_imag) ? 10'(difference) : 10'(sum);
-    return (sign_real ^ (sign_real == sign_imag)) ? -magnitude : magnitude;
+    logic [7:0] component;
+    component = (sign_real == sign_imag) ? sample[15:8] : sample[7:0];
+    return {sign_imag, component ^ {8{sign_imag}}};
   endfunction
 
-  // each sample adds at most 256 to |Re C| + |Im C|, so the metric stays within 32,768
-  function automatic logic [15:0] magnitude_sum(
-    input logic signed [16:0] real_part,
-    input logic signed [16:0] imag_part
+  // one's complement terms, completed by the carry bits
+  function automatic logic signed [15:0] accumulate(
+    input logic signed [15:0] base,
+    input logic [8:0]         lower,
+    input logic [8:0]         upper
   );
-    logic [15:0] real_magnitude;
-    logic [15:0] imag_magnitude;
-    real_magnitude = real_part[16] ? 16'(-real_part) : 16'(real_part);
-    imag_magnitude = imag_part[16] ? 16'(-imag_part) : 16'(imag_part);
-    return real_magnitude + imag_magnitude;
+    return base + 16'($signed(lower[7:0])) + 16'($signed(upper[7:0])) + 16'(lower[8]) + 16'(upper[8]);
   endfunction
 
-  // taps and replica signs
+  // replica signs, looked up a cycle ahead
   always_ff @(posedge clk) begin
-    tap_lower <= sample_lower;
-    tap_upper <= sample_upper;
     for (int u = 0; u < 3; u++) begin
-      real_lower[u] <= REPLICA_REAL[u][index];
-      imag_lower[u] <= REPLICA_IMAG[u][index];
-      real_upper[u] <= REPLICA_REAL[u][index ^ 7'd64];
-      imag_upper[u] <= REPLICA_IMAG[u][index ^ 7'd64];
+      real_lower[u] <= REPLICA_REAL[u][index_next];
+      imag_lower[u] <= REPLICA_IMAG[u][index_next];
+      real_upper[u] <= REPLICA_REAL[u][index_next ^ 7'd64];
+      imag_upper[u] <= REPLICA_IMAG[u][index_next ^ 7'd64];
     end
   end
 
-  // pair increments
-  assign sum_lower        = 9'($signed(tap_lower[15:8])) + 9'($signed(tap_lower[7:0]));
-  assign difference_lower = 9'($signed(tap_lower[15:8])) - 9'($signed(tap_lower[7:0]));
-  assign sum_upper        = 9'($signed(tap_upper[15:8])) + 9'($signed(tap_upper[7:0]));
-  assign difference_upper = 9'($signed(tap_upper[15:8])) - 9'($signed(tap_upper[7:0]));
-
+  // (Re C + Im C) / 2 and (Re C - Im C) / 2 over the 64 steps of a sample period
   always_ff @(posedge clk) begin
     for (int u = 0; u < 3; u++) begin
-      increment_real[u] <= 11'(real_term(sum_lower, difference_lower, real_lower[u], imag_lower[u]))
-                         + 11'(real_term(sum_upper, difference_upper, real_upper[u], imag_upper[u]));
-      increment_imag[u] <= 11'(imag_term(sum_lower, difference_lower, real_lower[u], imag_lower[u]))
-                         + 11'(imag_term(sum_upper, difference_upper, real_upper[u], imag_upper[u]));
-    end
-  end
-
-  // accumulation over the 64 steps of a sample period
-  always_ff @(posedge clk) begin
-    for (int u = 0; u < 3; u++) begin
-      correlation_real[u] <= (increment_first ? 17'sd0 : correlation_real[u]) + 17'(increment_real[u]);
-      correlation_imag[u] <= (increment_first ? 17'sd0 : correlation_imag[u]) + 17'(increment_imag[u]);
+      sum_half[u] <= accumulate(
+        (step && step_first) ? 16'sd0 : sum_half[u],
+        sum_term(sample_lower, real_lower[u], imag_lower[u]),
+        sum_term(sample_upper, real_upper[u], imag_upper[u]));
+      difference_half[u] <= accumulate(
+        (step && step_first) ? 16'sd0 : difference_half[u],
+        difference_term(sample_lower, real_lower[u], imag_lower[u]),
+        difference_term(sample_upper, real_upper[u], imag_upper[u]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_first        <= 1'b0;
-      tap_last         <= 1'b0;
-      increment_first  <= 1'b0;
-      increment_last   <= 1'b0;
       correlation_done <= 1'b0;
     end else begin
-      tap_first        <= step && step_first;
-      tap_last         <= step && step_last && window && !clear;
-      increment_first  <= tap_first;
-      increment_last   <= tap_last && !clear;
-      correlation_done <= increment_last && !clear;
+      correlation_done <= step && step_last && window && !clear;
     end
   end
 
-  // metrics of the three sectors, handed out one per cycle
-  always_comb begin
-    for (int u = 0; u < 3; u++) begin
-      window_metric[u] = magnitude_sum(correlation_real[u], correlation_imag[u]);
-    end
-  end
-
+  // sectors 1 and 2 wait in a chain while the metric unit takes one sector per cycle
   always_ff @(posedge clk) begin
-    metric_last <= window_metric[2];
-    metric_next <= correlation_done ? window_metric[1] : metric_last;
-    metric      <= correlation_done ? window_metric[0] : metric_next;
+    third_sum         <= sum_half[2];
+    third_difference  <= difference_half[2];
+    second_sum        <= correlation_done ? sum_half[1] : third_sum;
+    second_difference <= correlation_done ? difference_half[1] : third_difference;
   end
+
+  assign selected_sum        = correlation_done ? sum_half[0] : second_sum;
+  assign selected_difference = correlation_done ? difference_half[0] : second_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending       <= '0;
-      metric_valid  <= 1'b0;
-      metric_sector <= '0;
+      sector       <= '0;
+      sector_valid <= 1'b0;
     end else if (clear) begin
-      pending       <= '0;
+      sector       <= '0;
+      sector_valid <= 1'b0;
+    end else if (correlation_done) begin
+      sector       <= 2'd1;
+      sector_valid <= 1'b1;
+    end else begin
+      sector       <= (sector == 2'd2) ? 2'd0 : sector + 2'(sector_valid);
+      sector_valid <= sector_valid && sector != 2'd2;
+    end
+  end
+
+  // |Re C| + |Im C| = 2 max(|Re C + Im C| / 2, |Re C - Im C| / 2), at most 32,768
+  assign sum_magnitude        = selected_sum[15] ? 15'(-selected_sum) : 15'(selected_sum);
+  assign difference_magnitude = selected_difference[15] ? 15'(-selected_difference) : 15'(selected_difference);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       metric_valid  <= 1'b0;
       metric_sector <= '0;
-    end else if (correlation_done) begin
-      pending       <= 2'd2;
-      metric_valid  <= 1'b1;
-      metric_sector <= 2'd0;
+      metric        <= '0;
     end else begin
-      pending       <= pending - 2'(pending != 0);
-      metric_valid  <= pending != 0;
-      metric_sector <= (pending != 0) ? metric_sector + 2'd1 : 2'd0;
+      metric_valid  <= (correlation_done || sector_valid) && !clear;
+      metric_sector <= correlation_done ? 2'd0 : sector;
+      metric        <= {(sum_magnitude > difference_magnitude) ? sum_magnitude : difference_magnitude, 1'b0};
     end
   end
 

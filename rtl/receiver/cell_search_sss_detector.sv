@@ -22,8 +22,10 @@ module cell_search_sss_detector (
   logic               last_hypothesis;
   logic               hypothesis_end;
   logic               negative;
-  logic signed [15:0] bin_value;
-  logic signed [21:0] term;
+  logic [15:0]        bin_value;
+  logic [15:0]        term;
+  logic               term_carry;
+  logic               term_first;
   logic signed [21:0] accumulator_new;
   logic signed [21:0] accumulator_old;
   logic [21:0]        hypothesis_metric;
@@ -32,9 +34,10 @@ module cell_search_sss_detector (
     return value[21] ? 22'(-value) : 22'(value);
   endfunction
 
-  // 336 hypotheses of 64 ring steps, two cycles each; bins 0 to 61 arrive at steps 2 to 63
+  // 336 hypotheses of 64 ring steps, two cycles each; bins 0 to 61 arrive at steps 2 to 63 and
+  // are summed a cycle later, so a hypothesis is compared in step 1 of the next
   assign last_hypothesis = group == 8'd167 && half;
-  assign hypothesis_end  = result_due && step_index == 6'd0 && part;
+  assign hypothesis_end  = result_due && step_index == 6'd1 && !part;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,14 +115,20 @@ module cell_search_sss_detector (
 
   // real parts enter on the first cycle of a step, and the ring swaps halves every hypothesis
   assign bin_value = (part ^ half) ? bins_upper : bins_lower;
-  assign term      = negative ? -22'(bin_value) : 22'(bin_value);
 
   always_ff @(posedge clk) begin
-    accumulator_new <= ((step_index == 6'd2) ? 22'sd0 : accumulator_old) + term;
+    term       <= bin_value ^ {16{negative}};
+    term_carry <= negative;
+    term_first <= step_index == 6'd2;
+  end
+
+  // the real and imaginary sums alternate between the two registers
+  always_ff @(posedge clk) begin
+    accumulator_new <= (term_first ? 22'sd0 : accumulator_old) + 22'($signed(term)) + 22'(term_carry);
     accumulator_old <= accumulator_new;
   end
 
-  // both sums are final in the cycle after step 63, and the comparison follows a cycle later
+  // both sums are final in the second cycle of step 0
   always_ff @(posedge clk) begin
     hypothesis_metric <= magnitude(accumulator_new) + magnitude(accumulator_old);
   end

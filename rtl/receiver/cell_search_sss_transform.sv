@@ -26,34 +26,39 @@ module cell_search_sss_transform (
   logic [6:0]         phase;
   logic [1:0]         quarter;
   logic [6:0]         bin;
+  logic [3:0]         plane;
   logic [6:0]         twiddle_index;
   logic               step_end;
+  logic               plane_end;
   logic               bin_end;
   logic [6:0]         bin_next;
-  logic [15:0]        primary;
-  logic [15:0]        secondary;
-  logic signed [8:0]  pair_real;
-  logic signed [8:0]  pair_imag;
+  logic [7:0]         primary;
+  logic [7:0]         secondary;
+  logic signed [8:0]  pair;
   logic [6:0]         cosine_index;
   logic [5:0]         cosine_offset;
   logic [5:0]         folded_index;
-  logic               cosine_negative;
   logic [10:0]        cosine_magnitude;
-  logic signed [8:0]  factor_sample;
-  logic signed [11:0] factor_twiddle;
-  logic signed [20:0] product;
-  logic               factor_load;
-  logic               factor_end;
-  logic               factor_last;
+  logic               term_negative;
+  logic               term_present;
+  logic [8:0]         term_sample;
+  logic               term_load;
+  logic               term_double;
+  logic               term_end;
+  logic               term_last;
+  logic signed [26:0] accumulator_base;
   logic signed [26:0] accumulator_new;
   logic signed [26:0] accumulator_old;
   logic               accumulator_end;
   logic               accumulator_last;
 
-  // bins b = -31 to -1 and 1 to 31, each over the 64 sample pairs n and n + 64
-  assign step_end = running && quarter == 2'd3;
-  assign bin_end  = step_end && phase[5:0] == 6'd0;
-  assign bin_next = (bin == 7'd127) ? 7'd1 : bin + 7'd1;
+  // bins b = -31 to -1 and 1 to 31; the products are built one bit of the twiddle magnitude per
+  // ring rotation over the sample pairs n and n + 64, most significant bit first, so that no
+  // multiplier is needed
+  assign step_end  = running && quarter == 2'd3;
+  assign plane_end = step_end && phase[5:0] == 6'd0;
+  assign bin_end   = plane_end && plane == 4'd0;
+  assign bin_next  = (bin == 7'd127) ? 7'd1 : bin + 7'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,6 +67,7 @@ module cell_search_sss_transform (
       phase         <= '0;
       quarter       <= '0;
       bin           <= '0;
+      plane         <= '0;
       twiddle_index <= '0;
     end else if (clear) begin
       aligning <= 1'b0;
@@ -71,8 +77,10 @@ module cell_search_sss_transform (
       aligning <= 1'b1;
       phase    <= block_phase;
       bin      <= 7'd97;
+      plane    <= 4'd10;
       quarter  <= '0;
     end else if (aligning) begin
+      // each rotation then runs from the pair n = 63 down to n = 0, with i = b n mod 128
       if (phase[5:0] == 6'd63) begin
         aligning      <= 1'b0;
         running       <= 1'b1;
@@ -86,8 +94,13 @@ module cell_search_sss_transform (
         phase         <= phase - 7'd1;
         twiddle_index <= twiddle_index - bin;
       end
+      if (plane_end) begin
+        plane         <= plane - 4'd1;
+        twiddle_index <= {bin[0], 6'd0} - bin;
+      end
       if (bin_end) begin
         bin           <= bin_next;
+        plane         <= 4'd10;
         twiddle_index <= {bin_next[0], 6'd0} - bin_next;
         if (bin == 7'd31) begin
           running <= 1'b0;
@@ -98,48 +111,60 @@ module cell_search_sss_transform (
 
   assign block_step = (aligning && phase[5:0] != 6'd63) || step_end;
 
-  // x(n) + (-1)^b x(n + 64), with n below 64 at the primary tap
-  assign primary   = phase[6] ? block_lower : block_upper;
-  assign secondary = phase[6] ? block_upper : block_lower;
-  assign pair_real = bin[0] ? 9'($signed(primary[15:8])) - 9'($signed(secondary[15:8]))
-                            : 9'($signed(primary[15:8])) + 9'($signed(secondary[15:8]));
-  assign pair_imag = bin[0] ? 9'($signed(primary[7:0])) - 9'($signed(secondary[7:0]))
-                            : 9'($signed(primary[7:0])) + 9'($signed(secondary[7:0]));
+  // y = x(n) + (-1)^b x(n + 64), with n below 64 at the primary tap; I in quarters 0 and 1
+  assign primary   = quarter[1] ? (phase[6] ? block_lower[7:0] : block_upper[7:0])
+                                : (phase[6] ? block_lower[15:8] : block_upper[15:8]);
+  assign secondary = quarter[1] ? (phase[6] ? block_upper[7:0] : block_lower[7:0])
+                                : (phase[6] ? block_upper[15:8] : block_lower[15:8]);
+  assign pair      = bin[0] ? 9'($signed(primary)) - 9'($signed(secondary))
+                            : 9'($signed(primary)) + 9'($signed(secondary));
 
-  // g(i) = cos(i) - j sin(i) = cos(i) + j cos(i + 32), from a quarter-wave table
+  // g(i) = cos(i) - j sin(i) = cos(i) + j cos(i + 32); quarters give yr gr, yr gi, -yi gi, yi gr
   assign cosine_index     = twiddle_index + {1'b0, quarter[0] ^ quarter[1], 5'd0};
   assign cosine_offset    = cosine_index[5:0];
   assign folded_index     = (cosine_offset > 6'd32) ? 6'd0 - cosine_offset : cosine_offset;
-  assign cosine_negative  = cosine_index[6] ^ (cosine_offset > 6'd32) ^ (quarter == 2'd2);
   assign cosine_magnitude = folded_index[5] ? 11'd0 : QUARTER_COSINE[folded_index[4:0]];
 
-  // four products per pair: re += yr gr - yi gi and im += yr gi + yi gr, interleaved
   always_ff @(posedge clk) begin
-    factor_sample  <= quarter[1] ? pair_imag : pair_real;
-    factor_twiddle <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+    term_sample   <= pair;
+    term_present  <= 1'(cosine_magnitude >> plane);
+    term_negative <= cosine_index[6] ^ (cosine_offset > 6'd32) ^ (quarter == 2'd2);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      factor_load      <= 1'b0;
-      factor_end       <= 1'b0;
-      factor_last      <= 1'b0;
+      term_load        <= 1'b0;
+      term_double      <= 1'b0;
+      term_end         <= 1'b0;
+      term_last        <= 1'b0;
       accumulator_end  <= 1'b0;
       accumulator_last <= 1'b0;
     end else begin
-      factor_load      <= running && phase[5:0] == 6'd63 && !quarter[1];
-      factor_end       <= bin_end && !clear;
-      factor_last      <= bin_end && bin == 7'd31;
-      accumulator_end  <= factor_end && !clear;
-      accumulator_last <= factor_last;
+      term_load        <= running && phase[5:0] == 6'd63 && !quarter[1] && plane == 4'd10;
+      term_double      <= running && phase[5:0] == 6'd63 && !quarter[1];
+      term_end         <= bin_end && !clear;
+      term_last        <= bin_end && bin == 7'd31;
+      accumulator_end  <= term_end && !clear;
+      accumulator_last <= term_last;
     end
   end
 
-  // the two sums alternate between the registers, so each is updated every other cycle
-  assign product = factor_sample * factor_twiddle;
+  // the real and imaginary sums alternate between the two registers; each plane starts by
+  // doubling them, so that after the last plane they hold the whole sums of products
+  always_comb begin
+    if (term_load) begin
+      accumulator_base = '0;
+    end else if (term_double) begin
+      accumulator_base = accumulator_old <<< 1;
+    end else begin
+      accumulator_base = accumulator_old;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    accumulator_new <= (factor_load ? 27'sd0 : accumulator_old) + 27'(product);
+    accumulator_new <= accumulator_base
+                     + (27'($signed(term_sample ^ {9{term_negative}})) & {27{term_present}})
+                     + 27'(term_present && term_negative);
     accumulator_old <= accumulator_new;
   end
 
