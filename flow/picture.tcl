@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 read_def $::env(FLOW_IN)
 
-save_image -width 900 \
+save_image -width 700 \
     -display_option {Nets/Power true} \
     -display_option {Nets/Ground true} \
     -display_option {Layers/Metal1 false} \
