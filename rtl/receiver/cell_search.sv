@@ -88,8 +88,7 @@ module cell_search (
   logic [7:0]   best_group;
   logic         best_half;
   logic [21:0]  best_metric;
-  logic         report_missing;
-  logic         report_found;
+  logic         report;
 
   // sample counter, a cycle behind the samples so that its carry chain starts at a register
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
@@ -107,17 +106,16 @@ module cell_search (
   // search state
   assign cell_found      = {1'b0, peak, 13'd0} > metric_sum;
   assign sampling_done   = pss_done && capture_done;
-  assign report_missing  = state == SEARCH && pss_done && !cell_found && !search_valid;
-  assign transform_start = state == SEARCH && pss_done && cell_found && capture_done && !period_step && !search_valid;
+  assign transform_start = state == SEARCH && sampling_done && !period_step && !search_valid;
   assign detect_start    = state == TRANSFORM && transform_done && !search_valid;
-  assign report_found    = state == DETECT && detect_done && !search_valid;
+  assign report          = state == DETECT && detect_done && !search_valid;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       state <= IDLE;
     end else if (search_valid) begin
       state <= search_start ? SEARCH : IDLE;
-    end else if (report_missing || report_found) begin
+    end else if (report) begin
       state <= IDLE;
     end else if (transform_start) begin
       state <= TRANSFORM;
@@ -158,6 +156,13 @@ module cell_search (
       if (period_step && step_last && period_capture) begin
         block_phase <= line_index - 7'd1;
       end
+    end
+  end
+
+  // a sample that came before the last step would overwrite the one still to be written
+  always_ff @(posedge clk_sys) begin
+    if (sample_taken) begin
+      assert (!period_step || step_last);
     end
   end
 
@@ -319,18 +324,18 @@ module cell_search (
       result_valid <= 1'b0;
       result_found <= 1'b0;
     end else begin
-      result_valid <= report_missing || report_found;
-      if (report_missing || report_found) begin
-        result_found <= report_found;
+      result_valid <= report;
+      if (report) begin
+        result_found <= cell_found;
       end
     end
   end
 
-  assign result_cell_id      = result_found ? {best_group, 1'b0} + {1'b0, best_group} + {7'd0, peak_sector} : 9'd0;
-  assign result_half         = result_found && best_half;
+  assign result_cell_id      = {best_group, 1'b0} + {1'b0, best_group} + {7'd0, peak_sector};
+  assign result_half         = best_half;
   assign result_sector       = peak_sector;
   assign result_sample_count = peak_count;
   assign result_pss_metric   = peak;
-  assign result_sss_metric   = !result_found ? 16'd0 : (best_metric[21:16] != 6'd0) ? 16'hffff : best_metric[15:0];
+  assign result_sss_metric   = (best_metric[21:16] != 6'd0) ? 16'hffff : best_metric[15:0];
 
 endmodule
