@@ -36,7 +36,7 @@ module canceller #(
   input  logic [31:0] despread,
 
   output logic        update_valid,
-  output logic        update_power,
+  output logic        update_stored,
   output logic [31:0] update_estimate
 );
 
@@ -185,9 +185,9 @@ module canceller #(
     end
   end
 
-  // prediction s = h r~ conj(w) / 2^11 from the shared multiplier
   assign pilot_now = pilot_lead && re_scheduled;
 
+  // prediction s = h r~ conj(w) / 2^11 from the shared multiplier
   logic signed [16:0] subtract_i;
   logic signed [16:0] subtract_q;
 
@@ -270,7 +270,7 @@ module canceller #(
       update_port     <= pilot_port;
       update_cell     <= pilot_cell;
       update_group    <= pilot_group;
-      update_power    <= pilot_write;
+      update_stored    <= pilot_write;
     end
   end
 
@@ -282,19 +282,19 @@ module canceller #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_held <= 1'b0;
-    end else if (update_valid && update_power) begin
+    end else if (update_valid && update_stored) begin
       first_held <= !update_later;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid && update_power && !update_later) begin
+    if (update_valid && update_stored && !update_later) begin
       first_estimate <= update_estimate;
       first_group    <= update_group;
     end
   end
 
-  assign write_now   = update_valid && update_power && update_later && first_held && first_group == update_group;
+  assign write_now   = update_valid && update_stored && update_later && first_held && first_group == update_group;
   assign write_cell  = update_cell;
   assign write_group = update_group;
   assign write_data  = update_port ? {update_estimate, first_estimate} : {first_estimate, update_estimate};

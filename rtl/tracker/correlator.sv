@@ -26,7 +26,7 @@ module correlator (
   input  logic signed [16:0] limb_y_imaginary,
 
   input  logic        update_valid,
-  input  logic        update_power,
+  input  logic        update_stored,
   input  logic [31:0] update_estimate,
 
   input  logic        clear,
@@ -167,12 +167,12 @@ module correlator (
     if (!rst_n) begin
       square_valid <= 1'b0;
     end else begin
-      square_valid <= update_valid && update_power;
+      square_valid <= update_valid && update_stored;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid && update_power) begin
+    if (update_valid && update_stored) begin
       square_i <= updated_i * updated_i;
       square_q <= updated_q * updated_q;
     end

@@ -96,7 +96,7 @@ module loop_filter #(
     .gated_clk   (datapath_clock)
   );
 
-  // A = B_low + B_high and pilot power
+  // A = B_low + B_high, and the pilot power before the sums are cleared
   logic signed [41:0] sum_real;
   logic signed [41:0] sum_imaginary;
 
@@ -104,7 +104,9 @@ module loop_filter #(
     if (capture) begin
       sum_real      <= 42'(low_real) + 42'(high_real);
       sum_imaginary <= 42'(low_imaginary) + 42'(high_imaginary);
-      update_power  <= 32'(power_sum >> 10);
+    end
+    if (clear) begin
+      update_power <= 32'(power_sum >> 10);
     end
   end
 

@@ -51,12 +51,15 @@ module pilot_generator (
   localparam logic [30:0] X1_START = x1_jump();
   localparam jump_table_t X2_JUMP  = x2_jump();
 
-  // pilot positions from v_shift = N mod 6
+  // pilot positions from v_shift = N mod 6, settled long before the first RE
   logic [2:0] frequency_shift;
 
   assign frequency_shift = 3'(mode_cell_id % 9'd6);
-  assign pilot_offset    = 2'(mode_cell_id % 9'd3);
-  assign first_port      = (frequency_shift >= 3'd3) ^ (pass_symbol == 3'd4);
+
+  always_ff @(posedge clk) begin
+    pilot_offset <= 2'(mode_cell_id % 9'd3);
+    first_port   <= (frequency_shift >= 3'd3) ^ (pass_symbol == 3'd4);
+  end
 
   // c_init = 2^10 (7 (ns + 1) + l + 1)(2N + 1) + 2N + 1, the last term below 2^10
   logic [7:0]  symbol_factor;
