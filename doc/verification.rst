@@ -1,0 +1,87 @@
+Receiver verification
+=====================
+
+The top-level testbench ``receiver_tb`` checks the receiver at its ports against *Receiver interface* and *Receiver specification*. It was written from those documents alone. The same runs also test the tracker where it stands, as ``dut.u_tracker_0``, since every run has a cell in position 0 or 4 on symbols with pilots.
+
+Bench structure
+---------------
+
+The bench drives the FFT stream, the sample stream and both sides of the packet link, and it compares what comes back with a reference that it computes itself.
+
+Signal generator
+  Each transmitting cell has a cell ID, a level, a flat channel per receive antenna and antenna port, a carrier phase that advances with its Doppler from symbol to symbol, and a timing slope across the subcarriers that may drift at a timing rate. Symbols 0 and 4 of each slot carry the cell-specific reference signals of ports 0 and 1, built from the Gold sequence with the stated c_init, m' = m + 10 and v_shift. All other resource elements of a cell carry noise at an eighth of its pilot amplitude, and every element gets thermal noise. A level can step up and down at a given symbol.
+
+Chain reference
+  The reference follows the buffer passes, the four trackers and the sequencer as the two documents give them: the advance of the NCOs by the symbol counter difference, despreading, prediction and subtraction with the stated rounding, grid build and update, the loop filter, pilot power, coasting, the noise floor of the final residual, the reorder rule and the exchange of two positions. It gives the expected MEAS packet of every enabled position at the end of every subframe.
+
+Link checks
+  Every word that the receiver sends is framed and checked: marker, type, length, sequence number, trailer, no gap inside a packet while ``link_tx_ready`` is high, and the abort flag only on a packet cut by ``rst_sys_n``. MEAS packets are matched to the reference by symbol counter and position, STATUS packets to the bench's own counts, and SEARCH_RESULT to a search reference.
+
+Search reference
+  The bench computes the cell search on the stored sample stream with the specification's arithmetic: eight-bit samples, sign replicas of the three primary sequences, the metric, the threshold, the 62-bin transform with the rounded twiddles and all 336 secondary hypotheses. It also compares its result with the expected-result file that comes with the stream.
+
+Port rules
+  ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, and never follows ``fft_valid`` within a cycle. ``link_rx_ready`` and ``link_tx_valid`` are low while either reset holds their logic, with the exception of the completion words after ``rst_sys_n``.
+
+Exact and loose checks
+----------------------
+
+Packet fields, counts, sequence numbers, status words, symbol counters and numbers, positions, cell IDs, flags, the symbol spacing and the search result are compared exactly. The measurement values depend on rounding that the documents leave open in one place, the division inside the pseudo-angle, and the bench takes it toward minus infinity like every other rounding in the specification. A different choice moves a loop by a few units per update, and a phase that then crosses one of the 1,024 rotation steps changes the residual of a resource element. The bench therefore allows the following differences between a MEAS value and its reference.
+
+=======.. list-table::
+   :header-rows: 1
+   :widths: 12 50 24 14
+
+   * - Run
+     - What it shows
+     - Rules and findings
+     - Figures
+   * - workload
+     - Eight cells on all 14 symbols with the FFT offered back to back. One cell rises by 6 dB and stays, giving exactly one exchange. Every MEAS packet of every position is checked, the steady spacing of buffered symbols is 4,840 cycles and the spacing after the exchange stays within 4,840 + 200.
+     - *Passes*, *Reordering*, *Coasting and grids*, *Measurement reports*, R1, R10, R14, R15, M4, M5, B2
+     - symbol_cycles, worst_symbol_cycles
+   * - reset_sys
+     - ``rst_sys_n`` alone while a MEAS packet and a CELL packet are cut and the FFT streams. The cut MEAS packet is completed with zeros and the abort flag, the rest of the CELL packet is discarded though a word of it is a STATUS header, sequence numbers go on, the configuration and the system counters return to their reset values, and an FFT word and a link word offered in the first cycle after the reset are taken.
+     - *Resets*, *Resets and the link*, R3, R13
+     - none
+   * - reset_nav
+     - ``rst_nav_n`` alone in the same traffic. The next packet has sequence number 0, the malformed count is cleared, every other count, the configuration and the tracking are kept, and a STATUS request offered in the first cycle after the reset is answered.
+     - *Resets*, *Resets and the link*, R3
+     - none
+   * - hysteresis
+     - Two cells 0.5 dB apart on the same subcarriers never exchange, and a 6 dB rise that puts a pair out of order at one subframe end only causes no exchange.
+     - *Reordering*, R1
+     - none
+   * - broken
+     - A short buffered symbol and two symbols broken by a word out of order, one buffered and one not, are dropped and counted and leave the receiver unaligned. ALIGN packets sent after the stated symbol has started align it again. The FFT is offered with gaps, ``fft_ready`` is probed against ``fft_valid``, and one buffered symbol has a gap of 3,000 cycles.
+     - *FFT stream*, R8, R12, B3, B4
+     - none
+   * - backpressure
+     - Random gaps on both link directions, then ``link_tx_ready`` held low for five subframes. MEAS packets are skipped whole and counted, and the others arrive complete.
+     - *Link timing*, *Measurement reports*, R16
+     - none
+   * - malformed
+     - A bad marker, unknown types, wrong lengths, abort flags and values out of range are counted and not applied, and a valid CELL packet whose payload carries the marker is applied.
+     - *Packets into the receiver*
+     - none
+   * - tracking
+     - A cell with a Doppler offset and a drifting timing slope converges and stays continuous across an exchange with a stronger cell.
+     - *Loops and measurements*, R11, R14, M3
+     - tracking_frequency_error
+   * - search
+     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. MEAS packets flow meanwhile and share the link with the result.
+     - *Cell search*, *Where requests meet*
+     - none
+   * - requests
+     - A CELL packet for a slot-1 position during the passes of the symbol before, two CELL packets for one position, a position stopped and a mask change, each taking effect at the pass or symbol start that the documents give.
+     - *Where requests meet*, *Control words and passes*, M2
+     - none
+
+The tracking run compares the reported values of the followed cell with the transmitted ones from its fourth subframe on. The grid absorbs the carrier and timing phase that the cell had when its grid was built, so the phase and slope errors settle at a constant, and the bench bounds their spread rather than their value. The bounds come from the loop formulas applied to this signal by the chain reference, with a margin of about three: the frequency error stays within 2^23 (28 Hz at 14 symbols per millisecond), the spread of the phase error within 2^25 (0.008 cycle), and the spread of the slope error within 2^16, against the 3,000 per symbol that the slope drifts.
+
+Running
+-------
+
+Each run is one simulation of the bench with ``+test=NAME``, and the sign-off adds ``+period_ns=8.138`` for ``clk_sys``. ``clk_nav`` runs at 10 ns in every run. A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the number of failures, and each failed check prints its own ``BENCH FAIL`` line. A watchdog ends a run that does not finish within its cycle budget. The search run reads the stored sample stream and its expected result from the test cases folder, from the project root.
+
+The bench runs in the sign-off simulator with ``signoff run signoff/receiver.toml --only design,bench``, and in the team's four-state simulator with the same files and ``--top receiver_tb``.
