@@ -70,10 +70,10 @@ Layer                  Width       Use
 =====================  ==========  ==========================================================
 Metal1                 0.44 um     rails along the rows
 Metal5                 4.0 um      straps over the SRAMs, 20 um pitch, across their bars
-TopMetal1              3.2 um      upright stripes, VDD and VSS 37.8 um apart, 75.6 um pitch
+TopMetal1              3.2 um      upright stripes, VDD and VSS 18.9 um apart, 37.8 um pitch
 =====================  ==========  ==========================================================
 
-The TopMetal1 stripes are the tracker's supply pins; the top joins them from TopMetal2 by vias alone. The rails reach the stripes through via stacks, and the SRAM straps connect to the SRAM's Metal4 bars below and to the stripes above. ``VDD!`` and ``VDDARRAY!`` of the SRAMs join ``VDD``, and ``VSS!`` joins ``VSS``. The static drop of 1.5% per rail that the tracker may take has not been analysed yet.
+The TopMetal1 stripes are the tracker's supply pins; the top joins them from TopMetal2 by vias alone. The rails reach the stripes through via stacks, and the SRAM straps connect to the SRAM's Metal4 bars below and to the stripes above. ``VDD!`` and ``VDDARRAY!`` of the SRAMs join ``VDD``, and ``VSS!`` joins ``VSS``. The tracker may take 1.5% of static drop per rail. A vectorless estimate on the placed tracker, with an activity of 0.2 at the inputs, gives 39 mW and a worst drop of 1.67% on VDD, at a cluster of XOR gates to which the estimate gives about 0.1 mW each, while the mean drop is 0.005%. The stripe pitch was halved from 75.6 um for that estimate, which gave 5.75% before. The sign-off's analysis with the workload's activity decides.
 
 Routing and scan
 ----------------

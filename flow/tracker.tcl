@@ -23,9 +23,9 @@ set pin_groups {
 }
 
 # power grid
-set power_pitch 75.60
+set power_pitch 37.80
 set power_width 3.20
-set power_offset 18.90
+set power_offset 9.45
 set memory_strap_pitch 20.00
 set memory_strap_width 4.00
 set memory_strap_offset 5.00
