@@ -78,8 +78,14 @@ module correlator (
   logic signed [16:0] y_real;
   logic signed [16:0] y_imaginary;
 
+  // the stages never meet; z comes first as it leaves the multiplier late in its cycle
   always_ff @(posedge clk) begin
-    if (pilot_ahead) begin
+    if (pilot_1) begin
+      x_real      <= 18'(product_real >>> 12);
+      x_imaginary <= 18'(product_imaginary >>> 12);
+      y_real      <= 17'($signed(estimate[31:16]));
+      y_imaginary <= -17'($signed(estimate[15:0]));
+    end else if (pilot_ahead) begin
       x_real      <= 18'(weighted_i);
       x_imaginary <= 18'(weighted_q);
       y_real      <= 17'(rotation_i);
@@ -88,11 +94,6 @@ module correlator (
       x_real      <= real_i + imaginary_q;
       x_imaginary <= real_q - imaginary_i;
       y_imaginary <= -y_imaginary;
-    end else if (pilot_1) begin
-      x_real      <= 18'(product_real >>> 12);
-      x_imaginary <= 18'(product_imaginary >>> 12);
-      y_real      <= 17'($signed(estimate[31:16]));
-      y_imaginary <= -17'($signed(estimate[15:0]));
     end else if (limb_load) begin
       x_real      <= limb_x_real;
       x_imaginary <= limb_x_imaginary;
@@ -131,6 +132,16 @@ module correlator (
     end
   end
 
+  logic signed [40:0] selected_real;
+  logic signed [40:0] selected_imaginary;
+  logic signed [40:0] sum_real;
+  logic signed [40:0] sum_imaginary;
+
+  assign selected_real      = term_high ? high_real : low_real;
+  assign selected_imaginary = term_high ? high_imaginary : low_imaginary;
+  assign sum_real           = selected_real + 41'(term_real);
+  assign sum_imaginary      = selected_imaginary + 41'(term_imaginary);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_real       <= '0;
@@ -144,37 +155,38 @@ module correlator (
       high_imaginary <= '0;
     end else if (pilot_3 && term_accumulate) begin
       if (term_high) begin
-        high_real      <= high_real + 41'(term_real);
-        high_imaginary <= high_imaginary + 41'(term_imaginary);
+        high_real      <= sum_real;
+        high_imaginary <= sum_imaginary;
       end else begin
-        low_real      <= low_real + 41'(term_real);
-        low_imaginary <= low_imaginary + 41'(term_imaginary);
+        low_real      <= sum_real;
+        low_imaginary <= sum_imaginary;
       end
     end
   end
 
-  // pilot power of the updated estimates
-  logic signed [15:0] updated_i;
-  logic signed [15:0] updated_q;
+  // pilot power of the updated estimates, I and Q squared in turn
+  logic               square_first;
+  logic               square_second;
   logic               square_valid;
-  logic [31:0]        square_i;
-  logic [31:0]        square_q;
+  logic signed [15:0] square_operand;
+  logic [31:0]        square;
 
-  assign updated_i = update_estimate[31:16];
-  assign updated_q = update_estimate[15:0];
+  assign square_first   = update_valid && update_stored;
+  assign square_operand = square_second ? update_estimate[15:0] : update_estimate[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
+      square_second <= 1'b0;
+      square_valid  <= 1'b0;
     end else begin
-      square_valid <= update_valid && update_stored;
+      square_second <= square_first;
+      square_valid  <= square_first || square_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (update_valid && update_stored) begin
-      square_i <= updated_i * updated_i;
-      square_q <= updated_q * updated_q;
+    if (square_first || square_second) begin
+      square <= square_operand * square_operand;
     end
   end
 
@@ -184,7 +196,7 @@ module correlator (
     end else if (clear) begin
       power_sum <= '0;
     end else if (square_valid) begin
-      power_sum <= power_sum + 41'(square_i) + 41'(square_q);
+      power_sum <= power_sum + 41'(square);
     end
   end
 
