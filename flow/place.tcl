@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # scan chains by location
-set lengths [stitch_scan_chains $block $scan_chains]
+set lengths [stitch_scan_chains $block $scan_chains $scan_columns]
 puts "scan chains: $lengths"
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 

@@ -71,9 +71,9 @@ proc scan_flops {block} {
     return $flops
 }
 
-# each chain takes a band of columns from west to east and snakes through it,
-# down one column and up the next, so that it starts and ends at the north edge
-proc stitch_scan_chains {block chains} {
+# each chain takes a band of flops from west to east and snakes through an even number of
+# columns of it, down one and up the next, so that it starts and ends at the north edge
+proc stitch_scan_chains {block chains columns_per_chain} {
     set flops {}
     foreach inst [scan_flops $block] {
         lassign [$inst getLocation] x y
@@ -81,7 +81,6 @@ proc stitch_scan_chains {block chains} {
     }
     set flops [lsort -integer -index 0 $flops]
     set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
-    set columns_per_chain 8
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]

@@ -32,6 +32,7 @@ set memory_strap_offset 5.00
 
 # scan
 set scan_chains 2
+set scan_columns 8
 set scan_cells {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
