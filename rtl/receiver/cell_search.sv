@@ -1,6 +1,7 @@
 module cell_search (
   input  logic        clk_sys,
   input  logic        rst_sys_n,
+  input  logic        test_mode,
   input  logic        smp_valid,
   input  logic [31:0] smp_data,
   input  logic        search_valid,
@@ -104,7 +105,7 @@ module cell_search (
   end
 
   // search state
-  assign cell_found      = {1'b0, peak, 13'd0} > metric_sum;
+  assign cell_found      = {2'b0, peak, 12'd0} > metric_sum;
   assign sampling_done   = pss_done && capture_done;
   assign transform_start = state == SEARCH && sampling_done && !period_step && !search_valid;
   assign detect_start    = state == TRANSFORM && transform_done && !search_valid;
@@ -195,6 +196,7 @@ module cell_search (
 
   cell_search_ring u_delay_line (
     .clk       (clk_sys),
+    .test_mode (test_mode),
     .step      (line_step),
     .lower_in  (line_lower_in),
     .upper_in  (line_upper_in),
@@ -210,6 +212,7 @@ module cell_search (
 
   cell_search_ring u_block (
     .clk       (clk_sys),
+    .test_mode (test_mode),
     .step      (block_step),
     .lower_in  (block_lower_in),
     .upper_in  (block_upper_in),

@@ -1,5 +1,6 @@
 module cell_search_ring (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        step,
   input  logic [15:0] lower_in,
   input  logic [15:0] upper_in,
@@ -15,7 +16,7 @@ module cell_search_ring (
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (step),
-    .test_enable (1'b0),
+    .test_enable (test_mode),
     .gated_clk   (ring_clk)
   );
 
