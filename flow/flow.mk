@@ -61,7 +61,7 @@ $(TRACKER)/place/digest: $(TRACKER)/floorplan/floorplan.odb FORCE
 
 $(TRACKER)/place/place.odb: $(TRACKER)/place/digest
 	$(call layout_stage,place,tracker,$(TRACKER)/floorplan/floorplan.odb)
-	@grep -h -A3 "^worst slack" $(@D)/log.txt
+	@grep -h -e "^worst slack" -e "^tns" -e "^functional mode" $(@D)/log.txt
 
 # equivalence of the placed netlist with the RTL, in functional mode
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder

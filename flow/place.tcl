@@ -43,3 +43,10 @@ report_checks -path_delay max -to $memory_inputs -format end -group_path_count 4
 
 write_stage place
 write_verilog $stage_out/$design.v
+
+# functional mode alone, with the scan controls held
+set ::env(SIGNOFF_MODE) func
+read_sdc constraints/$level.sdc
+puts "functional mode:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
