@@ -11,6 +11,9 @@ PNR := laypnr
 LAYOUT = laypnr -threads $(FLOW_THREADS) -exit
 LAYOUT_VIEWER := openroad
 
+# gate-level simulation without delays: sources and plusargs
+SIMULATE = poppy sim -nospecify
+
 # reference and proof: the RTL as words, the netlist without its scan outputs
 REFERENCE = gatesyn ref $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
 EQUIVALENCE = eqcheck --config
