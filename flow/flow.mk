@@ -8,7 +8,7 @@ TRACKER_FLOW := flow/libraries.tcl flow/setup.tcl flow/tracker.tcl flow/checks.t
 RECEIVER_NETLIST := $(RECEIVER)/synth/receiver.v
 
 .PHONY: synth-tracker synth-receiver floorplan-tracker place-tracker eqcheck-tracker \
-	check-floorplan-tracker check-floorplan-bad picture-tracker ci-flow FORCE
+	check-floorplan-tracker check-floorplan-bad scan-shift-tracker picture-tracker ci-flow FORCE
 
 # a stage runs again only when the content of its inputs changes: its digest file is
 # rewritten only then, and the stage's results depend on that file alone
@@ -100,10 +100,23 @@ check-floorplan-bad: $(TRACKER)/place/place.odb
 	[ $$status -ne 0 ] || { echo "the check passed a bad floorplan"; exit 1; }; \
 	echo "the floorplan check failed the bad floorplan on every broken rule"
 
+# both chains shift a random stream through every scan flop of the placed netlist
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+scan-shift-tracker: $(TRACKER)/place/place.odb
+	@lengths=$$(sed -n 's/^scan chains: //p' $(TRACKER)/place/log.txt); \
+	set -- $$lengths; [ $$# -eq 2 ] || { echo "no chain lengths in the placement log"; exit 1; }; \
+	$(SIMULATE) --top scan_shift_tb scripts/scan_shift_tb.sv $(TRACKER)/place/tracker.v $(KIT_MODELS) \
+		+chain0=$$1 +chain1=$$2 > $(TRACKER)/scan_shift.log 2>&1 || { tail -5 $(TRACKER)/scan_shift.log; exit 1; }
+	@grep -h "shifts through" $(TRACKER)/scan_shift.log
+
 picture-tracker: $(TRACKER)/place/place.odb
 	FLOW_LEVEL=tracker FLOW_IN=$(TRACKER)/place/place.def FLOW_OUT=$(TRACKER)/place \
 		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TRACKER)/place/picture.log 2>&1
 
-ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-bad
+ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-bad scan-shift-tracker
 
 FORCE:

@@ -27,4 +27,13 @@ The floorplan check has its bad input in ``tests/cases/floorplan_bad.tcl``, and 
     fail  layers: routing up to TopMetal1, supply pins on TopMetal1, nothing above TopMetal1: VDD
     fail  scan_chains: lengths 1303 764, scan flops outside a chain 538, breaks: {chain 1 after 764 cells}
 
+The scan shift simulation (``make scan-shift-tracker``) sends a random stream into both chains of the placed netlist and expects it back after the stitched lengths. On the placed tracker it found both, and on the synthesized netlist, which has no chains, it failed:
+
+::
+
+    chain 0 shifts through 1289 flops
+    chain 1 shifts through 1288 flops
+
+    ERROR: scripts/scan_shift_tb.sv:62: chain 1 shifts through 0 flops, expected 1288
+
 The utilization rule is not broken by that input. It failed on the first placement in the plan's outline (run 001).
