@@ -98,7 +98,12 @@ proc stitch_scan_chains {block chains columns_per_chain} {
             set scan_input [$inst findITerm SCD]
             if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
             $scan_input connect $previous
-            set previous [[$inst findITerm Q] getNet]
+            set output [$inst findITerm Q]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                $output connect $previous
+            }
         }
         set port [$block findBTerm "scan_out\[$chain\]"]
         set old [$port getNet]
