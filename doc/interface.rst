@@ -248,20 +248,47 @@ Step from buffer read to write-back                      Cycles
 SRAM read into the register beside the bank              1
 Word and half selection into the chain output register   1
 Hop into tracker 0                                       1
-Each tracker, input register to output register (four)   12
+Each tracker, input register to output register (four)   8
 Hops 0 to 1, 1 to 2, 2 to 3 and 3 to top                 4
 Second RE of the word arriving                           1
 Write into the SRAM                                      1
-Total                                                    21
+Total                                                    17
 =======================================================  ======
 
-Each bank word holds two REs of one antenna, subcarrier 2j in [31:0] and 2j+1 in [63:32], at word 600 times the antenna plus j. A pass reads word w in cycle 2w after its first read, so reads take the even cycles of the bank and write-backs, 21 cycles after the read, the odd ones. A read never meets a write-back in one bank. The next pass reads its first word 22 cycles after the last read of the previous one, one cycle after that word has been written back, so a pass takes 2,420 cycles and a symbol 4,840. The chain carries control words only in the cycles between passes or when no pass runs. Between two passes there are 20 free cycles, of which the PASS_START word takes one.
+Each bank word holds two REs of one antenna, subcarrier 2j in [31:0] and 2j+1 in [63:32], at word 600 times the antenna plus j. A pass reads word w in cycle 2w after its first read, so reads take the even cycles of the bank and write-backs, 17 cycles after the read, the odd ones. A read never meets a write-back in one bank. The next pass reads its first word 22 cycles after the last read of the previous one, five cycles after that word has been written back, so a pass takes 2,420 cycles and a symbol 4,840. The sequencer keeps the 22-cycle figure, the requirement's bound on read to write-back, so that a longer chain needs no other change. The chain carries control words only in the cycles between passes or when no pass runs. Between two passes there are 20 free cycles, of which the PASS_START word takes one.
 
 Control words and passes
   The sequencer sends CONFIG and STATE_WRITE words only ahead of a pass's PASS_START, never between a PASS_START and the last RE of its pass. A CONFIG word with index 0 discards a loop update of its slot that is still pending, so the new cell starts with cleared loops.
 
 Coasting and grids
   A cell's grid is invalid after CONFIG index 0 or STATE_WRITE word 7. In its next pass on a symbol with pilots the cell subtracts nothing and builds its grid, and the grid is valid from then on. A cell coasts in a pass when its coast flag is set: it subtracts with its grid if that is valid, but holds its grid, loops and pilot power. The sequencer sets the coast flag of a position when any position of a lower number had an invalid grid at the start of the symbol. A cell also holds its loops in the pass that builds its grid.
+
+Further tracker rules
+  These complete the rules above.
+
+  ==========================================  ==========================================================================
+  Case                                        Rule
+  ==========================================  ==========================================================================
+  Broadcast bit set                           The word addresses every instance, whatever its opcode
+  STATE_READ index 8 or more, MEAS_READ 5     Answered as data with the value 0
+  or more
+  BUSY window                                 From the cycle after a PASS_START of a symbol with pilots that finds the
+                                              slot's cell enabled, until that pass's results are written, 50 cycles
+                                              after its last RE, whether the loops were updated or not
+  First advance after CONFIG index 0          d is 0
+  CONFIG index 0                              Clears theta, rho, P, the last errors, the update counter and the coast
+                                              bit, marks the grid invalid, and loads f and sigma from indexes 1 and 2
+                                              (0 when never written)
+  STATE_WRITE words 0 to 6                    Written into the live state at once
+  Pilot power                                 Updated in every pass in which the cell is enabled and does not coast,
+                                              the pass that builds the grid included. The loops, the last errors and
+                                              the update counter change only when the grid was valid at the start
+  Coasting bit of word 0                      The coast flag of the slot's last pass on a symbol with pilots
+  Rounding                                    q(x) rounds toward minus infinity, e - e_previous is exact before its
+                                              shift, and the rotation table is rounded to nearest
+  Estimates                                   Not saturated, since abs(z) stays below 32,764
+  RE out of its expected order                Passed unchanged and not used
+  ==========================================  ==========================================================================
 
 Reordering
   The sequencer ranks by pilot power against the noise floor of the final residual, which is common to every position. After the last pass of each subframe it takes the lowest position p whose pilot power is more than twice (3 dB) below that of some higher position q, and of those q the one with the most power. When the same pair of cells was found at the end of the previous subframe too, it exchanges them: it reads all eight state words of both positions, retrying after BUSY, and then writes each into the other position. No pass starts while an exchange is in progress, and at most one exchange happens per subframe. The noise floor is taken from the write-back of the second pass of a symbol with pilots (l = 0 or 4). That of a symbol in which any enabled cell had an invalid grid at its start is not used.

@@ -27,7 +27,7 @@ No deadlock, and an exchange can always finish                          Deadlock
 Model B, buffer pipeline
 ------------------------
 
-One rule of the model is one cycle of ``clk_sys``. The FFT side offers a word or a gap in every cycle, may break a symbol with a wrong word or an early symbol start, and may deliver an ALIGN at any time. Whether a symbol is buffered is chosen at its start. The ingest writes a bank word in the cycle after its second RE is taken. Each bank is scaled down to 12 words of two REs. With three or four words the reads of a pass would end before the first write-back, 21 cycles after the first read, and the odd-cycle rule would never be exercised. The latency keeps its real value and is built from the stages of the latency table in *Receiver interface*, section *Passes*: the read register, which holds the word for both halves, the chain output register, 17 chain stages, the register that pairs the two REs and the SRAM write. The model derives the write-back 21 cycles after the read from these stages rather than taking it as given.
+One rule of the model is one cycle of ``clk_sys``. The FFT side offers a word or a gap in every cycle, may break a symbol with a wrong word or an early symbol start, and may deliver an ALIGN at any time. Whether a symbol is buffered is chosen at its start. The ingest writes a bank word in the cycle after its second RE is taken. Each bank is scaled down to 12 words of two REs. With three or four words the reads of a pass would end before the first write-back, 17 cycles after the first read, and the odd-cycle rule would never be exercised. The latency keeps its real value and is built from the stages of the latency table in *Receiver interface*, section *Passes*: the read register, which holds the word for both halves, the chain output register, 13 chain stages, the register that pairs the two REs and the SRAM write. The model derives the write-back 17 cycles after the read from these stages rather than taking it as given.
 
 The sequencer issues PASS_START 18 cycles before the first read, so that the first RE leaves the chain output register 20 cycles after it. Pass 1 reads its first word exactly 22 cycles after the last read of pass 0. The first pass of the next symbol starts no earlier and may be delayed by any number of cycles, which stands for exchanges, CONFIG words and measurement reads. It starts only on a bank that holds a whole symbol, the oldest one first. A bank goes back to the FFT in the cycle after its last write-back of pass 1, and ``fft_ready`` is low while a symbol to be buffered finds no free bank.
 
@@ -55,7 +55,7 @@ Run                  Size                                        Result  States 
 ===================  ==========================================  ======  =======  =========  =========
 ``cell_move``        2 instances of 1 slot, 2 words, depth 2     Pass    37,004   129,216    2 s
 ``cell_move_slots``  1 instance of 2 slots, 2 words, depth 2     Pass    7,167    20,433     below 1 s
-``buffer_pipeline``  2 banks of 12 words, latency 21, gap 22     Pass    55,019   1,725,520  5 s
+``buffer_pipeline``  2 banks of 12 words, latency 17, gap 22     Pass    47,251   1,482,064  4 s
 ===================  ==========================================  ======  =======  =========  =========
 
 Each broken variant sets the constant ``BROKEN`` in its model and must fail.
@@ -69,7 +69,7 @@ Variant                          Broken rule                                    
 ``cell_move_broken4``            The last state word is written first                           State made active before all its words were written
 ``cell_move_broken5``            CONFIG index 0 leaves a pending loop update in place           Loop update of a replaced cell
 ``cell_move_broken6``            STATE_WRITE of the last word leaves the grid valid             A valid grid belongs to the cell in its slot
-``buffer_pipeline_broken1``      Trackers take 11 cycles, write-back 20 cycles after the read   Two accesses to one bank in one cycle
+``buffer_pipeline_broken1``      Trackers take 7 cycles, write-back 16 cycles after the read   Two accesses to one bank in one cycle
 ``buffer_pipeline_broken2``      The next pass reads 21 cycles after the last read              PASS_START meets an RE in the chain output register
 ``buffer_pipeline_broken3``      The bank goes back to the FFT after the last read of pass 1    Write-back into a bank not under passes
 ``buffer_pipeline_broken4``      The first pass starts while the FFT still fills the bank       Read of a word before its write
@@ -119,7 +119,7 @@ M4     receiver           Exchange of two positions right after the last pass of
 M5     receiver           Chain order around back-to-back passes. Expect PASS_START in the cycle after the last RE of the
                           previous pass and the first RE 20 cycles after PASS_START
 B1     residual_buffer    Full passes with the bank SRAM ports monitored. Expect reads only on even and write-backs only on
-                          odd cycles from the pass's first read, each write-back 21 cycles after its read
+                          odd cycles from the pass's first read, each write-back 17 cycles after its read
 B2     residual_buffer    Two buffered symbols delivered without gaps, then the start of a third. Expect ``fft_ready`` low on
                           its first word until the cycle after the last write-back of pass 1 of the first bank, and the word
                           taken in that cycle

@@ -108,6 +108,6 @@ SSS
 Latency and throughput
 ----------------------
 
-A pass takes 2,420 cycles and a symbol 4,840, within the shortest LTE symbol of 8,768 cycles (2,192 samples at 30.72 Msps). Buffer read to write-back takes 21 cycles, within the requirement of 22. The latency must stay odd, since reads take the even cycles of a bank and write-backs the odd ones.
+A pass takes 2,420 cycles and a symbol 4,840, within the shortest LTE symbol of 8,768 cycles (2,192 samples at 30.72 Msps). Buffer read to write-back takes 17 cycles, within the requirement of 22. The plan allowed three cycles from each tracker's input register to its output register and counted 21, but one stage between the port registers meets the clock, so each tracker takes two. The latency must stay odd, since reads take the even cycles of a bank and write-backs the odd ones.
 
 An exchange of two positions adds its own cycles ahead of the next pass: two reads of eight words and two writes of eight, each crossing the ring. It takes about 100 cycles, so a symbol that follows one starts within 4,840 + 200 cycles of the previous one.

@@ -45,7 +45,7 @@ $(MODEL_BUILD)/%.run: $(MODEL_BUILD)/%.c
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.run
 	@rm -f $@
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	echo "seconds $$(( $$(date +%s) - start ))" >> $(MODEL_BUILD)/$*.log; \
 	if [ $$status -ne 0 ]; then echo "$*: FAILED (exit $$status), see $(MODEL_BUILD)/$*.log"; exit 1; fi; \
 	grep -q "No error found" $(MODEL_BUILD)/$*.log || { echo "$*: no verdict"; exit 1; }; \
@@ -56,7 +56,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.run
 # a broken variant must stop on a property, not on a crash or the time limit
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.run
 	@rm -f $@
-	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "1 error(s) found" $(MODEL_BUILD)/$*.log; then \
 	  echo "$*: the broken rule was not caught (exit $$status)"; exit 1; fi; \
 	echo "$*: caught, $$(grep -m1 -E 'failed|violated|deadlock' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"; \

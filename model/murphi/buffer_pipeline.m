@@ -1,6 +1,6 @@
 const
   WORDS: 12;
-  TRACKER_CYCLES: 12;
+  TRACKER_CYCLES: 8;
   HOPS: 4;
   LEAD: 18;
   GAP: 22;
