@@ -26,9 +26,26 @@ Port rules
 Exact and loose checks
 ----------------------
 
-Packet fields, counts, sequence numbers, status words, symbol counters and numbers, positions, cell IDs, flags, the symbol spacing and the search result are compared exactly. The measurement values depend on rounding that the documents leave open in one place, the division inside the pseudo-angle, and the bench takes it toward minus infinity like every other rounding in the specification. A different choice moves a loop by a few units per update, and a phase that then crosses one of the 1,024 rotation steps changes the residual of a resource element. The bench therefore allows the following differences between a MEAS value and its reference.
+Packet fields, counts, sequence numbers, status words, symbol counters and numbers, positions, cell IDs, flags, the symbol spacing and the search result are compared exactly. So are the five measurement values of every MEAS packet, since *Receiver interface*, section *Further tracker rules*, fixes the rounding of the pseudo-angle and of the rotation table, the first advance after CONFIG and the passes that update pilot power. The reference computes the pseudo-angle with 128-bit integers, so that the timing error, a pseudo-angle of a product of two sums, is exact too. The only loose checks are those against the transmitted cell in the tracking run, described below the test plan.
 
-=======.. list-table::
+Readings of the documents
+-------------------------
+
+Where the documents allow more than one reading, the bench takes the following, and a run fails when the design takes another.
+
+* The reorder rule and the coast flags consider enabled positions only. The runs enable positions from 0 upwards, so that a disabled position never lies below an enabled one.
+* A STATUS request is answered with the state at the time of the answer. The enabled positions are compared only when no CELL packet is waiting for its pass.
+* A MEAS packet reports the state after the symbol named in its first word. At the end of a subframe with an exchange, the two positions may be reported before or after the exchange.
+* A word without the marker where a header is expected counts as one malformed packet, and the words after it up to the next marker are discarded without counting.
+* A broken symbol is counted whether or not it would have been buffered.
+* Whether the discarded rest of a packet cut by ``rst_sys_n`` counts as malformed is left open, and the bench accepts either count.
+
+Test plan
+---------
+
+Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4 those of *Protocol models*, section *Test cases from the counterexamples*. Cases M1 and B1 concern ports inside the receiver and are covered only through the exact MEAS values that depend on them.
+
+.. list-table::
    :header-rows: 1
    :widths: 12 50 24 14
 
