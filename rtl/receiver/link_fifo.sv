@@ -31,6 +31,8 @@ module link_fifo #(
   logic [ADDRESS_BITS:0] read_gray_synced;
   logic [ADDRESS_BITS:0] write_seen;
   logic [ADDRESS_BITS:0] read_seen;
+  logic [ADDRESS_BITS:0] write_stored;
+  logic [ADDRESS_BITS:0] read_available;
   logic [DEPTH-1:0]      row_clk;
   logic [WIDTH-1:0]      rows [DEPTH];
 
@@ -60,9 +62,10 @@ module link_fifo #(
     );
   end
 
-  // write side
+  // write side; the enable comes late and only selects the count
   assign write_pointer_next = write_pointer + 1'b1;
   assign read_seen = gray_to_binary(read_gray_synced);
+  assign write_stored = write_pointer - read_seen;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -78,7 +81,7 @@ module link_fifo #(
         write_pointer <= write_pointer_next;
         write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
       end
-      write_used <= (write_enable ? write_pointer_next : write_pointer) - read_seen;
+      write_used <= write_enable ? write_stored + 1'b1 : write_stored;
     end
   end
 
@@ -100,9 +103,10 @@ module link_fifo #(
     assign rows[row] = stored;
   end
 
-  // read side
+  // read side, alike
   assign read_pointer_next = read_pointer + 1'b1;
   assign write_seen = gray_to_binary(write_gray_synced);
+  assign read_available = write_seen - read_pointer;
   assign read_data = rows[read_pointer[ADDRESS_BITS-1:0]];
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -119,7 +123,7 @@ module link_fifo #(
         read_pointer <= read_pointer_next;
         read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
       end
-      read_used <= write_seen - (read_enable ? read_pointer_next : read_pointer);
+      read_used <= read_enable ? read_available - 1'b1 : read_available;
     end
   end
 

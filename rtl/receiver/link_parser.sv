@@ -71,10 +71,22 @@ module link_parser (
     payload_last   <= fifo_data[31:0];
   end
 
-  assign apply_align = closing && entry_type == TYPE_ALIGN;
-  assign apply_mask = closing && entry_type == TYPE_MASK;
-  assign apply_cell = closing && entry_type == TYPE_CELL;
-  assign apply_search = closing && entry_type == TYPE_SEARCH;
+  // one cycle from the closing entry to the outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_align    <= 1'b0;
+      apply_mask     <= 1'b0;
+      apply_cell     <= 1'b0;
+      apply_search   <= 1'b0;
+      status_request <= 1'b0;
+    end else begin
+      apply_align    <= closing && entry_type == TYPE_ALIGN;
+      apply_mask     <= closing && entry_type == TYPE_MASK;
+      apply_cell     <= closing && entry_type == TYPE_CELL;
+      apply_search   <= closing && entry_type == TYPE_SEARCH;
+      status_request <= closing && entry_type == TYPE_STATUS;
+    end
+  end
 
   // configuration outputs, each held until its next packet
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,13 +104,11 @@ module link_parser (
       cfg_cell_timing    <= '0;
       cfg_search_valid   <= 1'b0;
       cfg_search_start   <= 1'b0;
-      status_request     <= 1'b0;
     end else begin
       cfg_align_valid  <= apply_align;
       cfg_mask_valid   <= apply_mask;
       cfg_cell_valid   <= apply_cell;
       cfg_search_valid <= apply_search;
-      status_request   <= closing && entry_type == TYPE_STATUS;
       if (apply_align) begin
         cfg_align_counter <= payload_last[15:0];
         cfg_align_symbol  <= payload_last[23:16];

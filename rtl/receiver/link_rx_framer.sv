@@ -41,6 +41,7 @@ module link_rx_framer (
   logic        malformed;
   logic [15:0] malformed_count;
   logic [15:0] malformed_next;
+  logic [4:0]  used_after;
 
   // link input register
   assign taken = link_rx_valid && link_rx_ready;
@@ -137,11 +138,13 @@ module link_rx_framer (
   end
 
   // ready covers the word in the input register and the one taken now
+  assign used_after = 5'(fifo_used) + 5'(fifo_write);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_rx_ready <= 1'b0;
     end else begin
-      link_rx_ready <= link_live && 5'(fifo_used) + 5'(fifo_write) + 5'(taken) < 5'(FIFO_DEPTH);
+      link_rx_ready <= link_live && (taken ? used_after < 5'(FIFO_DEPTH - 1) : used_after < 5'(FIFO_DEPTH));
     end
   end
 
