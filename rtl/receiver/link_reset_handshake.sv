@@ -69,6 +69,6 @@ module link_reset_handshake (
     end
   end
 
-  assign live = open && peer_open_synced && peer_seen_closed;
+  assign live = peer_live && open && peer_open_synced && peer_seen_closed;
 
 endmodule

@@ -45,9 +45,12 @@ module link_tx_framer (
     endcase
   end
 
-  // whole packet stored; no word is read in the cycle before a start can use this
+  // whole packet stored; no word is read in the cycle before a start can use this.
+  // the head word is looked at only once the count says it has been written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_ready <= 1'b0;
+    end else if (fifo_used == '0) begin
       head_ready <= 1'b0;
     end else begin
       head_ready <= fifo_used >= 5'(head_length - 4'd1);
