@@ -70,7 +70,7 @@ module link_assembler (
   logic        start_other;
   logic [15:0] malformed_count;
 
-  // measurement words pass straight through; a link reset drops the rest of the packet
+  // measurement packets
   assign meas_start = meas_valid && meas_first;
   assign meas_write = meas_valid && link_live && (meas_start || (meas_open && meas_keep));
   assign meas_open_next = (meas_open || meas_start) && !(meas_valid && meas_last);
@@ -108,7 +108,7 @@ module link_assembler (
     held_sss_metric   <= result_sss_metric;
   end
 
-  // search result and status packets, written word by word
+  // search result and status packets
   assign sending = sending_result || sending_status;
   assign last_word = word_index == (sending_result ? 2'(RESULT_WORDS - 1) : 2'(STATUS_WORDS - 1));
   assign packet_done = sending && last_word && link_live;
@@ -151,7 +151,7 @@ module link_assembler (
     end
   end
 
-  // malformed count from the navigation side
+  // malformed count in binary
   for (genvar i = 0; i < 16; i++) begin : g_malformed
     assign malformed_count[i] = ^malformed_gray[15:i];
   end
@@ -178,7 +178,7 @@ module link_assembler (
     end
   end
 
-  // room for a whole measurement packet after this cycle's write, with nothing else open
+  // measurement room
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_room <= 1'b0;

@@ -62,7 +62,7 @@ module link_fifo #(
     );
   end
 
-  // write side; the enable comes late and only selects the count
+  // write side
   assign write_pointer_next = write_pointer + 1'b1;
   assign read_seen = gray_to_binary(read_gray_synced);
   assign write_stored = write_pointer - read_seen;
@@ -81,6 +81,7 @@ module link_fifo #(
         write_pointer <= write_pointer_next;
         write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
       end
+      // the enables come late, so they only select between two counts
       write_used <= write_enable ? write_stored + 1'b1 : write_stored;
     end
   end
@@ -103,7 +104,7 @@ module link_fifo #(
     assign rows[row] = stored;
   end
 
-  // read side, alike
+  // read side
   assign read_pointer_next = read_pointer + 1'b1;
   assign write_seen = gray_to_binary(write_gray_synced);
   assign read_available = write_seen - read_pointer;

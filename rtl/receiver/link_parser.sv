@@ -47,11 +47,11 @@ module link_parser (
   logic        apply_cell;
   logic        apply_search;
 
-  // entries: payload words, then one closing entry with the packet type
+  // receive FIFO entries
   assign entry_end = fifo_data[32];
   assign entry_type = fifo_data[3:0];
 
-  // a second status request waits until the first has been answered
+  // status requests one at a time
   assign status_wait = entry_end && entry_type == TYPE_STATUS && (status_pending || status_request);
   assign fifo_read = link_live && fifo_used != '0 && !status_wait;
   assign shift = fifo_read && !entry_end;
@@ -71,7 +71,7 @@ module link_parser (
     payload_last   <= fifo_data[31:0];
   end
 
-  // one cycle from the closing entry to the outputs
+  // closing entry decode
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_align    <= 1'b0;
@@ -88,7 +88,7 @@ module link_parser (
     end
   end
 
-  // configuration outputs, each held until its next packet
+  // configuration outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_align_valid    <= 1'b0;

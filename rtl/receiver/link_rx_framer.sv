@@ -105,7 +105,7 @@ module link_rx_framer (
     end
   end
 
-  // a packet cut by a link reset is dropped to its end
+  // packets cut by a reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward <= 1'b0;
@@ -116,7 +116,7 @@ module link_rx_framer (
     end
   end
 
-  // payload words, then one closing entry with the type
+  // receive FIFO entries
   assign complete = values_ok && !word[31];
   assign fifo_write = word_valid && in_packet && header_ok && values_ok && forward && link_live
                    && !(trailer && word[31]);

@@ -26,7 +26,7 @@ module link_tx_framer (
   logic       cut;
   logic [7:0] sequence_number;
 
-  // the first stored word names the packet; header and trailer are made here
+  // header and trailer are made here; the first stored word names the packet
   always_comb begin
     case (fifo_data[33:32])
       KIND_MEAS: begin
@@ -91,7 +91,7 @@ module link_tx_framer (
     end
   end
 
-  // completion of a packet cut by a system reset
+  // completion after a system reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aborting <= 1'b0;

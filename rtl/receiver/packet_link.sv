@@ -159,7 +159,7 @@ module packet_link (
     .cfg_search_start   (cfg_search_start)
   );
 
-  // malformed count into the system domain
+  // malformed count crossing
   for (genvar i = 0; i < 16; i++) begin : g_malformed_sync
     sync_cell u_sync (
       .clk   (clk_sys),
