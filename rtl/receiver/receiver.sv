@@ -78,19 +78,20 @@ module receiver (
   logic [15:0] waiting_counter;
   logic [3:0]  waiting_subframe;
   logic [3:0]  waiting_index;
-  logic        waiting_claim;
   logic        pass_request;
   logic        pass_slot;
   logic [31:0] pass_word;
   logic        pass_accept;
-  logic        pass_written;
+  logic        pass_running;
   logic        control_valid;
   logic [31:0] control_data;
   logic [15:0] control_tag;
   logic        control_ready;
   logic        return_valid;
+  logic [3:0]  return_opcode;
+  logic [2:0]  return_position;
+  logic [2:0]  return_index;
   logic [31:0] return_data;
-  logic [15:0] return_tag;
   logic        noise_valid;
   logic [31:0] noise_floor;
 
@@ -125,19 +126,20 @@ module receiver (
     .waiting_counter       (waiting_counter),
     .waiting_subframe      (waiting_subframe),
     .waiting_index         (waiting_index),
-    .waiting_claim         (waiting_claim),
     .pass_request          (pass_request),
     .pass_slot             (pass_slot),
     .pass_word             (pass_word),
     .pass_accept           (pass_accept),
-    .pass_written          (pass_written),
+    .pass_running          (pass_running),
     .control_valid         (control_valid),
     .control_data          (control_data),
     .control_tag           (control_tag),
     .control_ready         (control_ready),
     .return_valid          (return_valid),
+    .return_opcode         (return_opcode),
+    .return_position       (return_position),
+    .return_index          (return_index),
     .return_data           (return_data),
-    .return_tag            (return_tag),
     .noise_valid           (noise_valid),
     .noise_floor           (noise_floor)
   );
@@ -216,23 +218,25 @@ module receiver (
     .cfg_cell_id        (cfg_cell_id),
     .cfg_cell_frequency (cfg_cell_frequency),
     .cfg_cell_timing    (cfg_cell_timing),
+    .symbol_mask        (status_mask),
     .waiting_valid      (waiting_valid),
     .waiting_counter    (waiting_counter),
     .waiting_subframe   (waiting_subframe),
     .waiting_index      (waiting_index),
-    .waiting_claim      (waiting_claim),
     .pass_request       (pass_request),
     .pass_slot          (pass_slot),
     .pass_word          (pass_word),
     .pass_accept        (pass_accept),
-    .pass_written       (pass_written),
+    .pass_running       (pass_running),
     .control_valid      (control_valid),
     .control_data       (control_data),
     .control_tag        (control_tag),
     .control_ready      (control_ready),
     .return_valid       (return_valid),
+    .return_opcode      (return_opcode),
+    .return_position    (return_position),
+    .return_index       (return_index),
     .return_data        (return_data),
-    .return_tag         (return_tag),
     .noise_valid        (noise_valid),
     .noise_floor        (noise_floor),
     .meas_room          (meas_room),
@@ -248,6 +252,7 @@ module receiver (
   cell_search u_cell_search (
     .clk_sys             (clk_sys),
     .rst_sys_n           (rst_sync_n),
+    .test_mode           (test_mode),
     .smp_valid           (smp_valid),
     .smp_data            (smp_data),
     .search_valid        (cfg_search_valid),

@@ -1,0 +1,292 @@
+module position_readout (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        report_start,
+  input  logic [7:0]  report_positions,
+  input  logic [1:0]  slot_readable,
+  input  logic [15:0] report_counter,
+  input  logic [7:0]  report_number,
+  input  logic [7:0]  grid_valid,
+  input  logic [7:0]  coasting,
+  input  logic [8:0]  cell_id [8],
+  input  logic        noise_ready,
+  input  logic [31:0] noise_floor,
+  output logic        collected,
+  output logic        skipped,
+
+  input  logic        meas_room,
+  output logic        meas_valid,
+  output logic        meas_first,
+  output logic        meas_last,
+  output logic [31:0] meas_data,
+
+  input  logic        exchange_start,
+  input  logic [2:0]  exchange_low,
+  input  logic [2:0]  exchange_high,
+  input  logic        exchange_allowed,
+  output logic        exchange_done,
+
+  output logic        busy,
+
+  output logic        control_valid,
+  output logic [31:0] control_data,
+  output logic [15:0] control_tag,
+  input  logic        control_ready,
+
+  input  logic        return_valid,
+  input  logic [3:0]  return_opcode,
+  input  logic [2:0]  return_position,
+  input  logic [2:0]  return_index,
+  input  logic [31:0] return_data
+);
+
+  localparam logic [3:0] OP_STATE_READ  = 4'd2;
+  localparam logic [3:0] OP_STATE_DATA  = 4'd3;
+  localparam logic [3:0] OP_BUSY        = 4'd4;
+  localparam logic [3:0] OP_STATE_WRITE = 4'd5;
+  localparam logic [3:0] OP_MEAS_READ   = 4'd6;
+  localparam logic [3:0] OP_MEAS_DATA   = 4'd7;
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_MEAS,
+    MODE_READ,
+    MODE_WRITE
+  } mode_t;
+
+  mode_t mode;
+
+  // entries: measurement words 1 to 4 of a position at {position, word - 1};
+  // state words of the low position at {0, word} and of the high one at {1, word}
+  logic [31:0] words [32];
+  logic [31:0] wanted;
+  logic [31:0] done;
+  logic [31:0] expected;
+  logic [2:0]  low;
+  logic [2:0]  high;
+
+  // next read
+  logic [31:0] candidates;
+  logic        candidate_found;
+  logic [4:0]  candidate;
+
+  always_comb begin
+    if (mode == MODE_MEAS) begin
+      candidates = wanted & {{16{slot_readable[1]}}, {16{slot_readable[0]}}};
+    end else if (mode == MODE_READ && exchange_allowed) begin
+      candidates = wanted;
+    end else begin
+      candidates = '0;
+    end
+  end
+
+  always_comb begin
+    candidate_found = 1'b0;
+    candidate       = '0;
+    for (int e = 31; e >= 0; e--) begin
+      if (candidates[e]) begin
+        candidate_found = 1'b1;
+        candidate       = 5'(e);
+      end
+    end
+  end
+
+  // control words
+  logic [3:0] write_step;
+  logic [2:0] read_position;
+  logic [2:0] write_position;
+  logic       issued;
+
+  assign read_position  = candidate[3] ? high : low;
+  assign write_position = write_step[3] ? low : high;
+
+  always_comb begin
+    control_valid = 1'b0;
+    control_data  = '0;
+    control_tag   = '0;
+    case (mode)
+      MODE_MEAS: begin
+        control_valid = candidate_found;
+        control_tag   = {2'b01, candidate[3:2], candidate[4], 1'b0, OP_MEAS_READ, 6'(candidate[1:0]) + 6'd1};
+      end
+      MODE_READ: begin
+        control_valid = candidate_found;
+        control_tag   = {2'b01, read_position[1:0], read_position[2], 1'b0, OP_STATE_READ, 3'd0, candidate[2:0]};
+      end
+      MODE_WRITE: begin
+        control_valid = exchange_allowed;
+        control_data  = words[{1'b0, write_step}];
+        control_tag   = {2'b01, write_position[1:0], write_position[2], 1'b0, OP_STATE_WRITE, 3'd0, write_step[2:0]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign issued = control_valid && control_ready;
+
+  // answers
+  logic       answer_data;
+  logic       answer_busy;
+  logic [4:0] answer_entry;
+  logic       answer_taken;
+
+  assign answer_data = return_valid && return_opcode == (mode == MODE_MEAS ? OP_MEAS_DATA : OP_STATE_DATA);
+  assign answer_busy = return_valid && return_opcode == OP_BUSY;
+
+  always_comb begin
+    if (mode == MODE_MEAS) begin
+      answer_entry = {return_position, 2'(return_index - 3'd1)};
+      answer_taken = expected[answer_entry];
+    end else begin
+      answer_entry = {1'b0, return_position == high, return_index};
+      answer_taken = mode == MODE_READ && (return_position == low || return_position == high);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_data && answer_taken) begin
+      words[answer_entry] <= return_data;
+    end
+  end
+
+  // emission of one MEAS packet per position
+  logic [2:0] emit_position;
+  logic [2:0] emit_word;
+  logic       emitting;
+  logic       emission_over;
+  logic       position_ready;
+  logic [3:0] position_done;
+
+  assign position_done  = done[{emit_position, 2'd0} +: 4];
+  assign position_ready = &position_done && noise_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode          <= MODE_IDLE;
+      wanted        <= '0;
+      done          <= '0;
+      expected      <= '0;
+      low           <= '0;
+      high          <= '0;
+      write_step    <= '0;
+      emit_position <= '0;
+      emit_word     <= '0;
+      emitting      <= 1'b0;
+      emission_over <= 1'b0;
+      exchange_done <= 1'b0;
+      skipped       <= 1'b0;
+      meas_valid    <= 1'b0;
+      meas_first    <= 1'b0;
+      meas_last     <= 1'b0;
+      meas_data     <= '0;
+    end else begin
+      exchange_done <= 1'b0;
+      skipped       <= 1'b0;
+      meas_valid    <= 1'b0;
+      meas_first    <= 1'b0;
+      meas_last     <= 1'b0;
+
+      if (issued && mode != MODE_WRITE) begin
+        wanted[candidate] <= 1'b0;
+      end
+      if (answer_taken && answer_data) begin
+        done[answer_entry] <= 1'b1;
+      end
+      if (answer_taken && answer_busy) begin
+        wanted[answer_entry] <= 1'b1;
+      end
+
+      case (mode)
+        MODE_IDLE: begin
+          if (report_start) begin
+            mode          <= MODE_MEAS;
+            done          <= '0;
+            emit_position <= '0;
+            emit_word     <= '0;
+            emitting      <= 1'b0;
+            emission_over <= 1'b0;
+            for (int p = 0; p < 8; p++) begin
+              wanted[4 * p +: 4]   <= {4{report_positions[p]}};
+              expected[4 * p +: 4] <= {4{report_positions[p]}};
+            end
+          end else if (exchange_start) begin
+            mode     <= MODE_READ;
+            done     <= '0;
+            wanted   <= 32'h0000_ffff;
+            expected <= 32'h0000_ffff;
+            low      <= exchange_low;
+            high     <= exchange_high;
+          end
+        end
+
+        MODE_MEAS: begin
+          if (emission_over) begin
+            mode <= MODE_IDLE;
+          end else if (emitting) begin
+            meas_valid <= 1'b1;
+            meas_last  <= emit_word == 3'd7;
+            case (emit_word)
+              3'd2:    meas_data <= {1'b1, grid_valid[emit_position], coasting[emit_position], 4'd0,
+                                     cell_id[emit_position], 16'd0};
+              3'd7:    meas_data <= noise_floor;
+              default: meas_data <= words[{emit_position, 2'(emit_word - 3'd3)}];
+            endcase
+            if (emit_word == 3'd7) begin
+              emitting      <= 1'b0;
+              emit_position <= emit_position + 3'd1;
+              emission_over <= emit_position == 3'd7;
+            end else begin
+              emit_word <= emit_word + 3'd1;
+            end
+          end else if (!expected[{emit_position, 2'd0}]) begin
+            emit_position <= emit_position + 3'd1;
+            emission_over <= emit_position == 3'd7;
+          end else if (position_ready) begin
+            if (meas_room) begin
+              emitting   <= 1'b1;
+              emit_word  <= 3'd2;
+              meas_valid <= 1'b1;
+              meas_first <= 1'b1;
+              meas_data  <= {report_counter, report_number, 5'd0, emit_position};
+            end else begin
+              skipped       <= 1'b1;
+              emit_position <= emit_position + 3'd1;
+              emission_over <= emit_position == 3'd7;
+            end
+          end
+        end
+
+        MODE_READ: begin
+          if (&done[15:0]) begin
+            mode       <= MODE_WRITE;
+            write_step <= '0;
+          end
+        end
+
+        MODE_WRITE: begin
+          if (issued) begin
+            write_step <= write_step + 4'd1;
+            if (write_step == 4'd15) begin
+              mode          <= MODE_IDLE;
+              exchange_done <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          mode <= MODE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign collected = (done & expected) == expected;
+  assign busy      = mode != MODE_IDLE;
+
+  // checks
+  starts_when_idle: assert property (@(posedge clk)
+    report_start || exchange_start |-> mode == MODE_IDLE);
+
+endmodule
