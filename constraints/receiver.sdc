@@ -71,7 +71,7 @@ set_false_path -hold -from [get_ports {rst_sys_n rst_nav_n}]
 
 # each tracker synchronizes its reset again, so the top's released reset only has to reach
 # the tracker pins within a bound; the tracker bounds its own part
-set_max_delay -ignore_clock_latency 3.0 -to [get_pins u_tracker_*/rst_sys_n]
+set_max_delay -ignore_clock_latency 3.0 -from [get_cells u_reset_sync.u_sync.q*] -to [get_pins u_tracker_*/rst_sys_n]
 set_false_path -hold -to [get_pins u_tracker_*/rst_sys_n]
 
 # crossings between clk_sys and clk_nav

@@ -53,7 +53,7 @@ Every port has a delay in both modes, since the sign-off asks it of every port t
 Receiver port budgets
 ---------------------
 
-The receiver's budgets are the specification's: ``fft_*`` 3.7 ns in and out, ``smp_*`` 3.3 ns in, ``link_*`` 5.0 ns in and out on ``clk_nav``, and ``scan_*`` half the period outside, 20 ns in ``shift``. Minimum delays are 0.
+The receiver's budgets are the specification's: ``fft_*`` 3.7 ns in and out, ``smp_*`` 3.3 ns in, ``link_*`` 5.0 ns in and out on ``clk_nav``, and ``scan_*`` half the period outside, 20 ns in ``shift``. Minimum delays are 0. The specification gives the stream and link budgets for ``func`` and the scan budget for ``shift`` only, so ``signoff/receiver.ports.toml`` gives each the same budget in the other mode, with the scan ports at half of 8.138 ns in ``func``.
 
 Exceptions
 ----------
@@ -62,7 +62,7 @@ Exceptions
 Exception                                               Reason
 ======================================================  ================================================================
 ``rst_sys_n`` and ``rst_nav_n``, 5.0 ns                 asynchronous, released through a synchronizer in its own domain
-Top reset to the tracker pins ``rst_sys_n``, 3.0 ns     each tracker synchronizes the reset again and bounds its own part
+Top reset synchronizer to the tracker pins, 3.0 ns      each tracker synchronizes the reset again and bounds its own part
 ``clk_sys`` to ``clk_nav`` and back, 8.138 ns           Gray pointers behind synchronizers in ``packet_link``, ``func`` only
 ======================================================  ================================================================
 
