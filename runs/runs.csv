@@ -3,3 +3,4 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 001,2026-12-22,tracker,f3904ba,place,0.305,0.000,,,,719531,27241,same netlist in the derived 1300.80 x 1111.32 um outline; utilization 51.6%
 002,2026-12-22,tracker,5c25db0,place,0.494,0.000,,,,719498,27098,platform views; early sign-off passes sdc constrained and exceptions
 004,2026-12-22,tracker,f52427f,place,0.537,0.000,,,,713228,26493,TopMetal1 stripes at 37.8 um; vectorless drop 1.67% on VDD (5.75% at 75.6 um)
+005,2026-12-22,receiver,53ecbda,synth,0.05,,,,,1596926,33918,trackers as black boxes; estimate of synthesis; early sign-off passes sdc constrained and exceptions
