@@ -41,12 +41,12 @@ report_checks -path_delay max -through $memory_outputs -format end -group_path_c
 set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ $macro_pattern"] -filter "direction == input"]
 report_checks -path_delay max -to $memory_inputs -format end -group_path_count 4 -digits 3
 
-write_stage place
-write_verilog $stage_out/$design.v
-
 # functional mode alone, with the scan controls held
 set ::env(SIGNOFF_MODE) func
 read_sdc constraints/$level.sdc
 puts "functional mode:"
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+write_stage place
+write_verilog $stage_out/$design.v
