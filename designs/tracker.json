@@ -1,0 +1,103 @@
+{
+  "top": "tracker",
+  "files": [
+    "rtl/common/sync_cell.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/gated_register.sv",
+    "rtl/common/sram_512x64.sv",
+    "rtl/tracker/pseudo_angle.sv",
+    "rtl/tracker/pilot_generator.sv",
+    "rtl/tracker/carrier_nco.sv",
+    "rtl/tracker/timing_nco.sv",
+    "rtl/tracker/correlator.sv",
+    "rtl/tracker/loop_filter.sv",
+    "rtl/tracker/canceller.sv",
+    "rtl/tracker/cell_context.sv",
+    "rtl/tracker/chain_port.sv",
+    "rtl/tracker/tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_sys",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    }
+  ],
+  "reset": {
+    "port": "rst_sys_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "receiver_tb",
+    "files": [
+      "rtl/receiver/fft_ingest.sv",
+      "rtl/receiver/buffer_bank.sv",
+      "rtl/receiver/chain_issue.sv",
+      "rtl/receiver/write_back.sv",
+      "rtl/receiver/residual_buffer.sv",
+      "rtl/receiver/reorder_rule.sv",
+      "rtl/receiver/position_readout.sv",
+      "rtl/receiver/sequencer.sv",
+      "rtl/receiver/cell_search_pss_correlator.sv",
+      "rtl/receiver/cell_search_ring.sv",
+      "rtl/receiver/cell_search_sss_detector.sv",
+      "rtl/receiver/cell_search_sss_sequence.sv",
+      "rtl/receiver/cell_search_sss_transform.sv",
+      "rtl/receiver/cell_search.sv",
+      "rtl/receiver/link_assembler.sv",
+      "rtl/receiver/link_fifo.sv",
+      "rtl/receiver/link_parser.sv",
+      "rtl/receiver/link_reset_handshake.sv",
+      "rtl/receiver/link_rx_framer.sv",
+      "rtl/receiver/link_tx_framer.sv",
+      "rtl/receiver/packet_link.sv",
+      "rtl/receiver/receiver.sv",
+      "tb/receiver_tb_pkg.sv",
+      "tb/receiver_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_sys",
+      "+test=reset_nav",
+      "+test=hysteresis",
+      "+test=broken",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=tracking",
+      "+test=search",
+      "+test=requests"
+    ],
+    "instance": "dut.u_tracker_0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vectors.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tracker.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
