@@ -1,0 +1,135 @@
+Checks beside the sign-off
+==========================
+
+The sign-off judges each level on its own. Seven checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, and the state of the control outputs after reset. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
+
+Limits
+------
+
+=====================  ============================================================  ========================================
+Target                 Figure                                                        Limit
+=====================  ============================================================  ========================================
+``clock-report``       insertion from the ``clk_sys`` pin to any flop or SRAM        5.1 ns at most
+                       clock pin, and the spread over the ``clk_sys`` domain         0.8 ns at most
+``flat-timing``        setup and hold slack of the flat receiver, and of each of     not negative
+                       the five chain hops
+``hold-share``         area of hold buffers over the standard-cell area, per level   under 10%
+``utilization``        standard cells and macros over the core of the routed         53%, within 2 points either way
+                       tracker
+``channels``           gap between neighbouring tracker instances                    60 um at most
+``ir-share``           the tracker's and the top's worst static drop, added per      3% of the supply
+                       rail
+``xcheck``             control outputs during and after reset, from an unknown       0 or 1 in every checked cycle
+                       start
+=====================  ============================================================  ========================================
+
+The limits are the specification's, and the clock limits and windows are those of *Clocking*, section *Budget*. The utilization is a target, and its tolerance is explained below.
+
+Running the checks
+------------------
+
+Each target runs on its own, for example ``make -f scripts/checks.mk clock-report``, and ``make -f scripts/checks.mk checks`` runs all seven. The inputs are make variables. By default they name the final layouts and partition views that the sign-off reads, and the sign-off's own netlists, extracted parasitics and reports under ``build/signoff``. Any of them can be set on the command line, for example to run a check on a database of an earlier stage:
+
+::
+
+    make -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_TRACKER_LAYOUT=build/flow/tracker/cts/cts.odb
+
+=========================================  ================================================================
+Variable                                   Default
+=========================================  ================================================================
+``CHECK_TRACKER_LAYOUT``                   ``build/tracker/final/tracker.def``, or any ``.odb`` of the
+                                           tracker
+``CHECK_RECEIVER_LAYOUT``                  ``build/receiver/final/receiver.def``, or any ``.odb`` of the top
+``CHECK_TRACKER_LEF``                      ``build/tracker/final/tracker.lef``, read with a DEF of the top
+``CHECK_TRACKER_LIB_slow``, ``_fast``      ``build/tracker/final/tracker_slow.lib`` and ``tracker_fast.lib``
+``CHECK_TRACKER_NETLIST``                  ``build/signoff/tracker/layout/final.v``
+``CHECK_RECEIVER_NETLIST``                 ``build/signoff/receiver/layout/final.v``
+``CHECK_TRACKER_SPEF_slow``, ``_fast``     ``build/signoff/tracker/parasitics/slow_1p08V_125C.spef`` and
+                                           ``fast_1p32V_m40C.spef``
+``CHECK_RECEIVER_SPEF_slow``, ``_fast``    the same under ``build/signoff/receiver``
+``CHECK_TRACKER_REPORT``                   ``build/signoff/tracker/report.json``
+``CHECK_RECEIVER_REPORT``                  ``build/signoff/receiver/report.json``
+``CLOCK_FORMS``                            ``tracker receiver flat``
+``CHECK_CORNERS``, ``CHECK_MODES``         ``slow fast`` and ``func shift``
+``CHECK_THREADS``                          3
+=========================================  ================================================================
+
+Each session writes its log and its report to ``build/checks``, and the report is printed. The layout checks run in the router's program, by the command that ``tools/tools.mk`` gives, and ``xcheck`` in the simulator.
+
+Clock report
+------------
+
+``clock-report`` reads a layout with a built clock tree and reports the clock arrival at every flop and SRAM clock pin of ``clk_sys``, in the functional mode, at the slow and the fast corner. It has three forms. The ``tracker`` form reads the tracker alone and gives the insertion from its clock pin. The ``receiver`` form reads the top with the trackers as macros and gives the latency from the ``clk_sys`` pin to each tracker's clock pin and to the top's own flops and SRAMs. The ``flat`` form links both levels' final netlists with their extracted parasitics and gives, for each tracker instance, the top's latency to its clock pin and the insertion inside it to its flops and its SRAMs, with the least, the mean and the largest value.
+
+The report shows each figure beside its window in *Clocking*, section *Budget*, without judging the windows, which are the tree's design budget. It judges the two limits. The largest arrival and the spread between the earliest and the latest arrival are taken with the constraints' 5% derates, late for the largest and early for the smallest, which is stricter than the budget's figures without derates, and both are printed. A level alone can only be held to these limits for its own sinks, so the ``flat`` form is the one that decides.
+
+A sink whose net is not driven by a buffer or an inverter means that there is no tree. The check then fails with ``no tree`` and reports nothing else.
+
+It leaves out the falling clock edge, the clock gates' own clock pins and ``clk_nav``. The level forms estimate the wires from the placement at both corners, with the platform's one set of wire values. In the ``flat`` form the time at a tracker's clock pin is the timer's arrival at that pin of the hierarchy.
+
+Flat timing
+-----------
+
+``flat-timing`` times the whole receiver across both levels. It reads the tracker's and the top's final netlists, links the top with its four tracker instances, reads the top's extracted parasitics and the tracker's once for each instance at its hierarchical path, and reads ``constraints/receiver.sdc`` in the mode that ``SIGNOFF_MODE`` names, with the clock tree as built. It runs once for each mode (``func`` and ``shift``) and each corner (slow and fast). Each run reports the worst and the total negative slack for setup and for hold, and the worst setup and hold path of each chain hop, with its start and end: the paths through the ``res_in`` pins of ``u_tracker_0`` to ``u_tracker_3`` for the first four hops, and through the ``res_out`` pins of ``u_tracker_3`` for the hop back to the top. A hop without a timed path fails in ``func`` and is noted in ``shift``, where the scan multiplexers may block it.
+
+The top's constraints alone are read, as the flat receiver has no others. Their bound on the reset at the trackers' ``rst_sys_n`` pins names pins of the hierarchy, at which no path ends in the flat design, so the timer warns and the reset is timed into each tracker's synchronizer instead. The SRAM's fast view is at -55 C and the cells' at -40 C, as the platform has them.
+
+Hold-buffer share
+-----------------
+
+``hold-share`` counts, for each level, the cells that the hold repair inserted, which it names ``hold`` followed by a number, and divides their area by the area of all standard cells without fill, decap and taps. The limit is under 10% per level. Hold repair follows the clock tree, so a layout without a tree fails with ``no tree`` rather than reporting a share of zero.
+
+It leaves out delay cells that another step inserts under another name, and it cannot tell whether a cell so named was later resized into something else.
+
+Partition utilization
+---------------------
+
+``utilization`` divides the area of the tracker's standard cells, without fill, decap and taps, plus its two SRAMs, by its core area. It also requires the layout to be routed, since the target is that of the routed partition.
+
+The target of 53% is the figure from which the tracker's outline was derived (*Tracker floorplan*, section *Outline*). It is a target, not a ceiling, so the check fails on either side of a band of 2 points. Two points of the core are about 27,900 um2, some 6% of the standard-cell area expected after routing, which is more than the 4% allowed there for the clock tree and hold buffers. A routed tracker outside the band means that the growth figures behind the outline were wrong by more than that allowance, and the outline is to be derived again: below the band the four partitions waste die area at the top, and above it the routing margin that the target leaves is used up.
+
+Channels
+--------
+
+``channels`` finds the tracker instances of the top by their master, takes the placed outline of each, and measures the gap between every pair that face each other with no third tracker between them. Each gap must be 60 um at most. It fails if the top holds other than four trackers, if two of them overlap, or if a tracker faces no other.
+
+It measures outlines only. Halos, blockages and the 30 um between the tracker block and the top's column, which is not a channel between partitions, are not judged.
+
+IR-drop share
+-------------
+
+``ir-share`` reads both levels' sign-off reports, takes each rail's worst static drop from the items of the check ``ir`` and checks that the tracker's and the top's drop on the same rail add up to 3% of the supply at most. It fails if a report is missing, belongs to the other level, has no figure ``ir_drop_pct``, has a rail item without a value, or if the levels' rails differ, and it checks that the worst rail equals the figure.
+
+The sum is an upper bound, since the tracker's worst cell need not lie under the top's worst point. Each level's own share of 1.5% is judged by the sign-off.
+
+Reset check
+-----------
+
+``xcheck`` simulates the receiver's RTL in four states from an unknown start, with the kit's cell and SRAM models. Both clocks run, both resets are asserted from an unknown value and released a few cycles apart, the inputs are held at their idle values and ``link_tx_ready`` is high. From four ``clk_nav`` cycles into the reset until 400 ``clk_sys`` cycles after it, the bench checks in the middle of each cycle of its clock that ``fft_ready``, ``link_rx_ready``, ``link_tx_valid`` and ``scan_out`` are 0 or 1, and that ``link_tx_data`` is known whenever ``link_tx_valid`` is high.
+
+RTL simulation is optimistic about unknowns: an ``if`` on an unknown condition takes one branch and gives a known value where gates might not. The check therefore does not replace a simulation of the netlist from an unknown start. It also covers only the idle inputs and one order of the two resets.
+
+Bad inputs
+----------
+
+``make -f scripts/checks.mk checks-bad`` runs each check on an input that breaks it, kept in ``tests/cases/checks``, and passes only if every check fails with the expected finding.
+
+=================  ==========================  ==========================================  =============================================
+Check              File                        Bad input                                   Finding
+=================  ==========================  ==========================================  =============================================
+``clock-report``   ``clock_bad.def``           one flop behind a chain of 60 buffers       insertion 6.860 ns and skew 6.785 ns, with
+                                                                                           derates
+``flat-timing``    ``flat_tracker.v``,         trackers whose chain output passes 20       setup slack -4.962 ns on each hop from
+                   ``flat_receiver.v``         delay cells                                 ``u_tracker_0`` on
+``hold-share``     ``hold_bad.def``            delay cells named as the hold repair        22.93% of the standard-cell area
+                                               names them, on every data input
+``utilization``    ``utilization_bad.def``     a routed tracker core with two flops        0.09%
+``channels``       ``channels_bad.def``        ``u_tracker_3`` 80 um from ``u_tracker_2``  80.00 um between ``u_tracker_2`` and
+                                                                                           ``u_tracker_3``
+``ir-share``       ``ir_tracker.json``,        1.62% and 1.45% on VDD                      3.070% on VDD
+                   ``ir_receiver.json``
+``xcheck``         ``xcheck_force.sv``         ``link_tx_valid`` forced unknown after      ``link_tx_valid is x`` from 240 ns on
+                                               reset
+=================  ==========================  ==========================================  =============================================
+
+A layout without a clock tree, such as the placed tracker, makes ``clock-report`` and ``hold-share`` fail with ``no tree``.

@@ -1,0 +1,136 @@
+ifndef PNR
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD ?= build
+include tools/tools.mk
+endif
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 3
+CHECK_RUN = $(PNR) -threads $(CHECK_THREADS) -exit
+CHECK_CASES := tests/cases/checks
+
+# final layouts and partition views, as the sign-off reads them
+export CHECK_TRACKER_LAYOUT ?= $(BUILD)/tracker/final/tracker.def
+export CHECK_RECEIVER_LAYOUT ?= $(BUILD)/receiver/final/receiver.def
+export CHECK_TRACKER_LEF ?= $(BUILD)/tracker/final/tracker.lef
+export CHECK_TRACKER_LIB_slow ?= $(BUILD)/tracker/final/tracker_slow.lib
+export CHECK_TRACKER_LIB_fast ?= $(BUILD)/tracker/final/tracker_fast.lib
+export CHECK_TRACKER_SDC ?= constraints/tracker.sdc
+export CHECK_RECEIVER_SDC ?= constraints/receiver.sdc
+
+# the sign-off's final netlists, extracted parasitics and reports
+export CHECK_TRACKER_NETLIST ?= $(BUILD)/signoff/tracker/layout/final.v
+export CHECK_RECEIVER_NETLIST ?= $(BUILD)/signoff/receiver/layout/final.v
+export CHECK_TRACKER_SPEF_slow ?= $(BUILD)/signoff/tracker/parasitics/slow_1p08V_125C.spef
+export CHECK_TRACKER_SPEF_fast ?= $(BUILD)/signoff/tracker/parasitics/fast_1p32V_m40C.spef
+export CHECK_RECEIVER_SPEF_slow ?= $(BUILD)/signoff/receiver/parasitics/slow_1p08V_125C.spef
+export CHECK_RECEIVER_SPEF_fast ?= $(BUILD)/signoff/receiver/parasitics/fast_1p32V_m40C.spef
+CHECK_TRACKER_REPORT ?= $(BUILD)/signoff/tracker/report.json
+CHECK_RECEIVER_REPORT ?= $(BUILD)/signoff/receiver/report.json
+
+CLOCK_FORMS ?= tracker receiver flat
+CHECK_CORNERS ?= slow fast
+CHECK_MODES ?= func shift
+
+CHECK_RTL = $(sort $(wildcard rtl/common/*.sv rtl/receiver/*.sv rtl/tracker/*.sv))
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: checks clock-report flat-timing hold-share utilization channels ir-share xcheck checks-bad
+
+checks: clock-report flat-timing hold-share utilization channels ir-share xcheck
+
+# one session of a check: its log, its report on the screen, and a pass only when it
+# exits with 0, reports a pass and reports no failure
+define session
+	rm -f $(2).txt; code=0; CHECK_REPORT=$(2).txt $(1) > $(2).log 2>&1 || code=$$?; \
+	touch $(2).txt; cat $(2).txt; \
+	if [ $$code -ne 0 ] && ! grep -q '^fail ' $(2).txt; then tail -5 $(2).log; fi; \
+	[ $$code -eq 0 ] && grep -q '^pass ' $(2).txt && ! grep -q '^fail ' $(2).txt
+endef
+
+clock-report:
+	@mkdir -p $(CHECKS)/clock
+	@status=0; \
+	for form in $(CLOCK_FORMS); do for corner in $(CHECK_CORNERS); do \
+		echo "clock report, $$form, $$corner corner"; \
+		( $(call session,CLOCK_FORM=$$form CHECK_CORNER=$$corner $(CHECK_RUN) scripts/clock_report.tcl,$(CHECKS)/clock/$$form-$$corner) ) || status=1; \
+	done; done; \
+	exit $$status
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		echo "flat timing, $$mode mode, $$corner corner"; \
+		( $(call session,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_RUN) scripts/flat_timing.tcl,$(CHECKS)/flat/$$mode-$$corner) ) || status=1; \
+	done; done; \
+	exit $$status
+
+hold-share:
+	@mkdir -p $(CHECKS)/hold
+	@status=0; \
+	for level in tracker receiver; do \
+		echo "hold share, $$level"; \
+		( $(call session,CHECK_LEVEL=$$level $(CHECK_RUN) scripts/hold_share.tcl,$(CHECKS)/hold/$$level) ) || status=1; \
+	done; \
+	exit $$status
+
+utilization:
+	@mkdir -p $(CHECKS)
+	@$(call session,$(CHECK_RUN) scripts/utilization.tcl,$(CHECKS)/utilization)
+
+channels:
+	@mkdir -p $(CHECKS)
+	@$(call session,$(CHECK_RUN) scripts/channels.tcl,$(CHECKS)/channels)
+
+ir-share:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/ir_share.py $(CHECK_TRACKER_REPORT) $(CHECK_RECEIVER_REPORT) | tee $(CHECKS)/ir_share.txt
+
+# the receiver's RTL from X, with its inputs idle
+xcheck:
+	@mkdir -p $(CHECKS)
+	@$(SIMULATE) --top xcheck_tb scripts/xcheck_tb.sv $(CHECK_RTL) $(CHECK_KIT_MODELS) > $(CHECKS)/xcheck.log 2>&1 \
+		|| { tail -15 $(CHECKS)/xcheck.log; exit 1; }
+	@grep -h "^xcheck:" $(CHECKS)/xcheck.log
+	@grep -q "^xcheck: .*, 0 unknown values" $(CHECKS)/xcheck.log
+
+# each check on its bad input must fail, and for the reason given
+BAD := $(CHECKS)/bad
+
+define expect_failure
+	echo "$(1)"; \
+	if { $(2); } > $(BAD)/$(1).log 2>&1; then \
+		echo "  passed a bad input"; status=1; \
+	elif grep -q -e '$(3)' $(BAD)/$(1).log; then \
+		grep -h -m 3 -e '$(3)' $(BAD)/$(1).log | sed 's/^/  /'; \
+	else \
+		echo "  failed without the expected finding '$(3)'"; tail -5 $(BAD)/$(1).log; status=1; \
+	fi
+endef
+
+checks-bad:
+	@mkdir -p $(BAD)
+	@status=0; \
+	$(call expect_failure,clock-report,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow \
+		CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/clock_bad.def CHECK_TRACKER_SDC=$(CHECK_CASES)/clock_bad.sdc CHECKS=$(BAD)/clock,^fail  insertion); \
+	$(call expect_failure,flat-timing,$(MAKE) -s -f scripts/checks.mk flat-timing CHECK_MODES=func CHECK_CORNERS=slow \
+		CHECK_RECEIVER_NETLIST=$(CHECK_CASES)/flat_receiver.v CHECK_TRACKER_NETLIST=$(CHECK_CASES)/flat_tracker.v \
+		CHECK_RECEIVER_SPEF_slow=$(CHECK_CASES)/flat_receiver.spef CHECK_TRACKER_SPEF_slow=$(CHECK_CASES)/flat_tracker.spef \
+		CHECKS=$(BAD)/flat,^fail  setup u_tracker_0 to u_tracker_1); \
+	$(call expect_failure,hold-share,CHECK_LEVEL=tracker CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/hold_bad.def \
+		$(CHECK_RUN) scripts/hold_share.tcl,^fail  hold_share); \
+	$(call expect_failure,utilization,CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/utilization_bad.def \
+		$(CHECK_RUN) scripts/utilization.tcl,^fail  utilization); \
+	$(call expect_failure,channels,CHECK_RECEIVER_LAYOUT=$(CHECK_CASES)/channels_bad.def CHECK_TRACKER_LEF=$(CHECK_CASES)/tracker_outline.lef \
+		$(CHECK_RUN) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
+	$(call expect_failure,ir-share,python3 scripts/ir_share.py $(CHECK_CASES)/ir_tracker.json $(CHECK_CASES)/ir_receiver.json,^fail  drop/VDD); \
+	$(call expect_failure,xcheck,$(SIMULATE) --top xcheck_tb --top xcheck_force scripts/xcheck_tb.sv $(CHECK_CASES)/xcheck_force.sv \
+		$(CHECK_RTL) $(CHECK_KIT_MODELS),link_tx_valid is x); \
+	if [ $$status -eq 0 ]; then echo "every check failed its bad input"; fi; \
+	exit $$status
