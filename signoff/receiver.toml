@@ -1,20 +1,18 @@
-include = "signoff/receiver.limits.toml"
+include = ["signoff/receiver.limits.toml", "signoff/receiver.ports.toml"]
 design = "design.json"
 
 [files]
-synth = "build/receiver/synth/receiver.v"
+synth = "build/flow/receiver/synth/receiver.v"
 def = "build/receiver/final/receiver.def"
 gds = "build/receiver/final/receiver.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/receiver.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/receiver.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -30,3 +28,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's scan segments are stitched into the placed netlist after the trackers' chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sys_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer of the system clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_nav_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer of the navigation clock"

@@ -1,20 +1,18 @@
-include = "signoff/tracker.limits.toml"
+include = ["signoff/tracker.limits.toml", "signoff/tracker.ports.toml"]
 design = "designs/tracker.json"
 
 [files]
-synth = "build/tracker/synth/tracker.v"
+synth = "build/flow/tracker/synth/tracker.v"
 def = "build/tracker/final/tracker.def"
 gds = "build/tracker/final/tracker.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tracker.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tracker.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -24,3 +22,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched into the placed netlist, so the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sys_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer of the system clock"
