@@ -4,10 +4,9 @@ SHELL := bash
 BUILD ?= build
 include tools/tools.mk
 endif
+include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
-CHECK_THREADS ?= 3
-CHECK_RUN = $(PNR) -threads $(CHECK_THREADS) -exit
 CHECK_CASES := tests/cases/checks
 
 # final layouts and partition views, as the sign-off reads them
@@ -58,7 +57,7 @@ clock-report:
 	@status=0; \
 	for form in $(CLOCK_FORMS); do for corner in $(CHECK_CORNERS); do \
 		echo "clock report, $$form, $$corner corner"; \
-		( $(call session,CLOCK_FORM=$$form CHECK_CORNER=$$corner $(CHECK_RUN) scripts/clock_report.tcl,$(CHECKS)/clock/$$form-$$corner) ) || status=1; \
+		( $(call session,CLOCK_FORM=$$form CHECK_CORNER=$$corner $(CHECK_LAYOUT) scripts/clock_report.tcl,$(CHECKS)/clock/$$form-$$corner) ) || status=1; \
 	done; done; \
 	exit $$status
 
@@ -67,7 +66,7 @@ flat-timing:
 	@status=0; \
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		echo "flat timing, $$mode mode, $$corner corner"; \
-		( $(call session,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_RUN) scripts/flat_timing.tcl,$(CHECKS)/flat/$$mode-$$corner) ) || status=1; \
+		( $(call session,CHECK_MODE=$$mode CHECK_CORNER=$$corner $(CHECK_LAYOUT) scripts/flat_timing.tcl,$(CHECKS)/flat/$$mode-$$corner) ) || status=1; \
 	done; done; \
 	exit $$status
 
@@ -76,17 +75,17 @@ hold-share:
 	@status=0; \
 	for level in tracker receiver; do \
 		echo "hold share, $$level"; \
-		( $(call session,CHECK_LEVEL=$$level $(CHECK_RUN) scripts/hold_share.tcl,$(CHECKS)/hold/$$level) ) || status=1; \
+		( $(call session,CHECK_LEVEL=$$level $(CHECK_LAYOUT) scripts/hold_share.tcl,$(CHECKS)/hold/$$level) ) || status=1; \
 	done; \
 	exit $$status
 
 utilization:
 	@mkdir -p $(CHECKS)
-	@$(call session,$(CHECK_RUN) scripts/utilization.tcl,$(CHECKS)/utilization)
+	@$(call session,$(CHECK_LAYOUT) scripts/utilization.tcl,$(CHECKS)/utilization)
 
 channels:
 	@mkdir -p $(CHECKS)
-	@$(call session,$(CHECK_RUN) scripts/channels.tcl,$(CHECKS)/channels)
+	@$(call session,$(CHECK_LAYOUT) scripts/channels.tcl,$(CHECKS)/channels)
 
 ir-share:
 	@mkdir -p $(CHECKS)
@@ -95,7 +94,7 @@ ir-share:
 # the receiver's RTL from X, with its inputs idle
 xcheck:
 	@mkdir -p $(CHECKS)
-	@$(SIMULATE) --top xcheck_tb scripts/xcheck_tb.sv $(CHECK_RTL) $(CHECK_KIT_MODELS) > $(CHECKS)/xcheck.log 2>&1 \
+	@$(CHECK_SIMULATE) --top xcheck_tb scripts/xcheck_tb.sv $(CHECK_RTL) $(CHECK_KIT_MODELS) > $(CHECKS)/xcheck.log 2>&1 \
 		|| { tail -15 $(CHECKS)/xcheck.log; exit 1; }
 	@grep -h "^xcheck:" $(CHECKS)/xcheck.log
 	@grep -q "^xcheck: .*, 0 unknown values" $(CHECKS)/xcheck.log
@@ -124,13 +123,13 @@ checks-bad:
 		CHECK_RECEIVER_SPEF_slow=$(CHECK_CASES)/flat_receiver.spef CHECK_TRACKER_SPEF_slow=$(CHECK_CASES)/flat_tracker.spef \
 		CHECKS=$(BAD)/flat,^fail  setup u_tracker_0 to u_tracker_1); \
 	$(call expect_failure,hold-share,CHECK_LEVEL=tracker CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/hold_bad.def \
-		$(CHECK_RUN) scripts/hold_share.tcl,^fail  hold_share); \
+		$(CHECK_LAYOUT) scripts/hold_share.tcl,^fail  hold_share); \
 	$(call expect_failure,utilization,CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/utilization_bad.def \
-		$(CHECK_RUN) scripts/utilization.tcl,^fail  utilization); \
+		$(CHECK_LAYOUT) scripts/utilization.tcl,^fail  utilization); \
 	$(call expect_failure,channels,CHECK_RECEIVER_LAYOUT=$(CHECK_CASES)/channels_bad.def CHECK_TRACKER_LEF=$(CHECK_CASES)/tracker_outline.lef \
-		$(CHECK_RUN) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
+		$(CHECK_LAYOUT) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
 	$(call expect_failure,ir-share,python3 scripts/ir_share.py $(CHECK_CASES)/ir_tracker.json $(CHECK_CASES)/ir_receiver.json,^fail  drop/VDD); \
-	$(call expect_failure,xcheck,$(SIMULATE) --top xcheck_tb --top xcheck_force scripts/xcheck_tb.sv $(CHECK_CASES)/xcheck_force.sv \
+	$(call expect_failure,xcheck,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force scripts/xcheck_tb.sv $(CHECK_CASES)/xcheck_force.sv \
 		$(CHECK_RTL) $(CHECK_KIT_MODELS),link_tx_valid is x); \
 	if [ $$status -eq 0 ]; then echo "every check failed its bad input"; fi; \
 	exit $$status
