@@ -14,7 +14,13 @@ module reset_sync (
     .q     (released)
   );
 
-  // in test mode the reset pin drives the flops directly so that scan controls them
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  // in test mode the reset pin drives the flops directly so that scan controls them; a kit
+  // multiplexer keeps synthesis from building the select out of gates that could glitch a reset
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_n_out),
+    .A0 (released),
+    .A1 (rst_n_in),
+    .S  (test_mode)
+  );
 
 endmodule
