@@ -54,7 +54,7 @@ Variable                                   Default
 ``CHECK_THREADS``                          3
 =========================================  ================================================================
 
-Each session writes its log and its report to ``build/checks``, and the report is printed. The layout checks run in the router's program, by the command that ``tools/tools.mk`` gives, and ``xcheck`` in the simulator.
+Each session writes its log and its report to ``build/checks``, and the report is printed. The layout checks run in the router's program and ``xcheck`` in the simulator, by the command lines in ``tools/checks.mk``, with at most ``CHECK_THREADS`` threads.
 
 Clock report
 ------------
