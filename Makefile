@@ -9,6 +9,7 @@ JOBS ?= 8
 -include flow/flow.mk
 -include flow/receiver.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 .PHONY: help ci ci-function ci-early lock
 
@@ -25,4 +26,4 @@ ci-function:
 	signoff run signoff/tracker.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/tracker
 	signoff run signoff/receiver.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/receiver
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early checks-bad
