@@ -34,6 +34,7 @@ Readings of the documents
 Where the documents allow more than one reading, the bench takes the following, and a run fails when the design takes another.
 
 * The reorder rule and the coast flags consider enabled positions only. The runs enable positions from 0 upwards, so that a disabled position never lies below an enabled one.
+* The FFT symbol counter that STATUS reports is the number of symbol starts since reset, the value that the next symbol will carry.
 * A STATUS request is answered with the state at the time of the answer. The enabled positions are compared only when no CELL packet is waiting for its pass.
 * A MEAS packet reports the state after the symbol named in its first word. At the end of a subframe with an exchange, the two positions may be reported before or after the exchange.
 * A word without the marker where a header is expected counts as one malformed packet, and the words after it up to the next marker are discarded without counting.
