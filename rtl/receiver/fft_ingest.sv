@@ -74,6 +74,9 @@ module fft_ingest (
   logic [17:0] align_divisor;
   logic        align_subtract;
   logic        align_done;
+  logic        align_apply;
+  logic [3:0]  align_subframe;
+  logic [3:0]  align_index;
 
   always_comb begin
     if (align_step < 4'd10) begin
@@ -112,6 +115,21 @@ module fft_ingest (
     end
   end
 
+  // the offset takes effect a cycle after the division ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_apply    <= 1'b0;
+      align_subframe <= '0;
+      align_index    <= '0;
+    end else begin
+      align_apply <= align_done;
+      if (align_done) begin
+        align_subframe <= {align_quotient, align_subtract};
+        align_index    <= 4'(align_subtract ? align_remainder - align_divisor : align_remainder);
+      end
+    end
+  end
+
   // word decode
   logic take;
   logic is_start;
@@ -135,10 +153,9 @@ module fft_ingest (
   logic        unaligns;
 
   assign unaligns             = breaks || (take && is_start && in_symbol);
-  assign aligned_next         = align_done || (aligned && !unaligns);
-  assign offset_subframe_next = align_done ? {align_quotient, align_subtract} : offset_subframe;
-  assign offset_index_next    = align_done ? 4'(align_subtract ? align_remainder - align_divisor : align_remainder)
-                                           : offset_index;
+  assign aligned_next         = align_apply || (aligned && !unaligns);
+  assign offset_subframe_next = align_apply ? align_subframe : offset_subframe;
+  assign offset_index_next    = align_apply ? align_index : offset_index;
   assign mask_next            = cfg_mask_valid ? cfg_mask : mask;
 
   // number of the next symbol from the counter and the alignment offset

@@ -1,6 +1,7 @@
 module position_readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        report_start,
   input  logic [7:0]  report_positions,
@@ -12,7 +13,7 @@ module position_readout (
   input  logic [8:0]  cell_id [8],
   input  logic        noise_ready,
   input  logic [31:0] noise_floor,
-  output logic        collected,
+  output logic        report_done,
   output logic        skipped,
 
   input  logic        meas_room,
@@ -57,37 +58,39 @@ module position_readout (
 
   mode_t mode;
 
-  // entries: measurement words 1 to 4 of a position at {position, word - 1};
-  // state words of the low position at {0, word} and of the high one at {1, word}
-  logic [31:0] words [32];
-  logic [31:0] wanted;
-  logic [31:0] done;
-  logic [31:0] expected;
+  // sixteen words: in a report, row i holds measurement words 1 to 4 of position i, then of
+  // position i + 4 once position i is sent; in an exchange, the low position's state words
+  // come first and the high position's after them
+  logic [31:0] words [16];
+  logic [15:0] wanted;
+  logic [15:0] done;
+  logic [3:0]  row_slot;
+  logic [7:0]  positions;
   logic [2:0]  low;
   logic [2:0]  high;
 
   // next read
-  logic [31:0] candidates;
+  logic [15:0] candidates;
   logic        candidate_found;
-  logic [4:0]  candidate;
+  logic [3:0]  candidate;
 
   always_comb begin
-    if (mode == MODE_MEAS) begin
-      candidates = wanted & {{16{slot_readable[1]}}, {16{slot_readable[0]}}};
-    end else if (mode == MODE_READ && exchange_allowed) begin
-      candidates = wanted;
-    end else begin
-      candidates = '0;
+    for (int e = 0; e < 16; e++) begin
+      case (mode)
+        MODE_MEAS: candidates[e] = wanted[e] && slot_readable[row_slot[e / 4]];
+        MODE_READ: candidates[e] = wanted[e] && exchange_allowed;
+        default:   candidates[e] = 1'b0;
+      endcase
     end
   end
 
   always_comb begin
     candidate_found = 1'b0;
     candidate       = '0;
-    for (int e = 31; e >= 0; e--) begin
+    for (int e = 15; e >= 0; e--) begin
       if (candidates[e]) begin
         candidate_found = 1'b1;
-        candidate       = 5'(e);
+        candidate       = 4'(e);
       end
     end
   end
@@ -103,12 +106,13 @@ module position_readout (
 
   always_comb begin
     control_valid = 1'b0;
-    control_data  = '0;
+    control_data  = words[write_step];
     control_tag   = '0;
     case (mode)
       MODE_MEAS: begin
         control_valid = candidate_found;
-        control_tag   = {2'b01, candidate[3:2], candidate[4], 1'b0, OP_MEAS_READ, 6'(candidate[1:0]) + 6'd1};
+        control_tag   = {2'b01, candidate[3:2], row_slot[candidate[3:2]], 1'b0, OP_MEAS_READ,
+                         6'(candidate[1:0]) + 6'd1};
       end
       MODE_READ: begin
         control_valid = candidate_found;
@@ -116,7 +120,6 @@ module position_readout (
       end
       MODE_WRITE: begin
         control_valid = exchange_allowed;
-        control_data  = words[{1'b0, write_step}];
         control_tag   = {2'b01, write_position[1:0], write_position[2], 1'b0, OP_STATE_WRITE, 3'd0, write_step[2:0]};
       end
       default: begin
@@ -129,7 +132,7 @@ module position_readout (
   // answers
   logic       answer_data;
   logic       answer_busy;
-  logic [4:0] answer_entry;
+  logic [3:0] answer_entry;
   logic       answer_taken;
 
   assign answer_data = return_valid && return_opcode == (mode == MODE_MEAS ? OP_MEAS_DATA : OP_STATE_DATA);
@@ -137,44 +140,52 @@ module position_readout (
 
   always_comb begin
     if (mode == MODE_MEAS) begin
-      answer_entry = {return_position, 2'(return_index - 3'd1)};
-      answer_taken = expected[answer_entry];
+      answer_entry = {return_position[1:0], 2'(return_index - 3'd1)};
+      answer_taken = row_slot[return_position[1:0]] == return_position[2];
     end else begin
-      answer_entry = {1'b0, return_position == high, return_index};
+      answer_entry = {return_position == high, return_index};
       answer_taken = mode == MODE_READ && (return_position == low || return_position == high);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer_data && answer_taken) begin
-      words[answer_entry] <= return_data;
-    end
+  for (genvar e = 0; e < 16; e++) begin : g_word
+    gated_register #(.WIDTH(32)) u_word (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .enable      (answer_data && answer_taken && answer_entry == 4'(e)),
+      .d           (return_data),
+      .q           (words[e])
+    );
   end
 
-  // emission of one MEAS packet per position
+  // MEAS packets, one per position in position order
   logic [2:0] emit_position;
   logic [2:0] emit_word;
   logic       emitting;
-  logic       emission_over;
   logic       position_ready;
-  logic [3:0] position_done;
+  logic       position_over;
+  logic [1:0] emit_row;
 
-  assign position_done  = done[{emit_position, 2'd0} +: 4];
-  assign position_ready = &position_done && noise_ready;
+  assign emit_row       = emit_position[1:0];
+  assign position_ready = row_slot[emit_row] == emit_position[2] && &done[4 * emit_row +: 4] && noise_ready;
+  assign position_over  = (emitting && emit_word == 3'd7) || !positions[emit_position]
+                          || (position_ready && !emitting && !meas_room);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode          <= MODE_IDLE;
       wanted        <= '0;
       done          <= '0;
-      expected      <= '0;
+      row_slot      <= '0;
+      positions     <= '0;
       low           <= '0;
       high          <= '0;
       write_step    <= '0;
       emit_position <= '0;
       emit_word     <= '0;
       emitting      <= 1'b0;
-      emission_over <= 1'b0;
+      report_done   <= 1'b0;
       exchange_done <= 1'b0;
       skipped       <= 1'b0;
       meas_valid    <= 1'b0;
@@ -182,6 +193,7 @@ module position_readout (
       meas_last     <= 1'b0;
       meas_data     <= '0;
     end else begin
+      report_done   <= 1'b0;
       exchange_done <= 1'b0;
       skipped       <= 1'b0;
       meas_valid    <= 1'b0;
@@ -200,66 +212,63 @@ module position_readout (
 
       case (mode)
         MODE_IDLE: begin
+          done <= '0;
           if (report_start) begin
             mode          <= MODE_MEAS;
-            done          <= '0;
+            positions     <= report_positions;
             emit_position <= '0;
-            emit_word     <= '0;
             emitting      <= 1'b0;
-            emission_over <= 1'b0;
-            for (int p = 0; p < 8; p++) begin
-              wanted[4 * p +: 4]   <= {4{report_positions[p]}};
-              expected[4 * p +: 4] <= {4{report_positions[p]}};
+            for (int i = 0; i < 4; i++) begin
+              row_slot[i]       <= !report_positions[i];
+              wanted[4 * i +: 4] <= {4{report_positions[i] || report_positions[i + 4]}};
             end
           end else if (exchange_start) begin
-            mode     <= MODE_READ;
-            done     <= '0;
-            wanted   <= 32'h0000_ffff;
-            expected <= 32'h0000_ffff;
-            low      <= exchange_low;
-            high     <= exchange_high;
+            mode   <= MODE_READ;
+            wanted <= '1;
+            low    <= exchange_low;
+            high   <= exchange_high;
           end
         end
 
         MODE_MEAS: begin
-          if (emission_over) begin
-            mode <= MODE_IDLE;
-          end else if (emitting) begin
+          if (emitting) begin
             meas_valid <= 1'b1;
             meas_last  <= emit_word == 3'd7;
             case (emit_word)
               3'd2:    meas_data <= {1'b1, grid_valid[emit_position], coasting[emit_position], 4'd0,
                                      cell_id[emit_position], 16'd0};
               3'd7:    meas_data <= noise_floor;
-              default: meas_data <= words[{emit_position, 2'(emit_word - 3'd3)}];
+              default: meas_data <= words[{emit_row, 2'(emit_word - 3'd3)}];
             endcase
-            if (emit_word == 3'd7) begin
-              emitting      <= 1'b0;
-              emit_position <= emit_position + 3'd1;
-              emission_over <= emit_position == 3'd7;
-            end else begin
-              emit_word <= emit_word + 3'd1;
-            end
-          end else if (!expected[{emit_position, 2'd0}]) begin
-            emit_position <= emit_position + 3'd1;
-            emission_over <= emit_position == 3'd7;
+            emit_word <= emit_word + 3'd1;
+          end else if (position_ready && meas_room) begin
+            emitting   <= 1'b1;
+            emit_word  <= 3'd2;
+            meas_valid <= 1'b1;
+            meas_first <= 1'b1;
+            meas_data  <= {report_counter, report_number, 5'd0, emit_position};
           end else if (position_ready) begin
-            if (meas_room) begin
-              emitting   <= 1'b1;
-              emit_word  <= 3'd2;
-              meas_valid <= 1'b1;
-              meas_first <= 1'b1;
-              meas_data  <= {report_counter, report_number, 5'd0, emit_position};
-            end else begin
-              skipped       <= 1'b1;
-              emit_position <= emit_position + 3'd1;
-              emission_over <= emit_position == 3'd7;
+            skipped <= 1'b1;
+          end
+
+          // a row passes from position i to position i + 4
+          if (position_over) begin
+            emitting      <= 1'b0;
+            emit_position <= emit_position + 3'd1;
+            if (!row_slot[emit_row] && positions[emit_position + 3'd4]) begin
+              row_slot[emit_row]        <= 1'b1;
+              wanted[4 * emit_row +: 4] <= '1;
+              done[4 * emit_row +: 4]   <= '0;
+            end
+            if (emit_position == 3'd7) begin
+              mode        <= MODE_IDLE;
+              report_done <= 1'b1;
             end
           end
         end
 
         MODE_READ: begin
-          if (&done[15:0]) begin
+          if (&done) begin
             mode       <= MODE_WRITE;
             write_step <= '0;
           end
@@ -282,8 +291,7 @@ module position_readout (
     end
   end
 
-  assign collected = (done & expected) == expected;
-  assign busy      = mode != MODE_IDLE;
+  assign busy = mode != MODE_IDLE;
 
   // checks
   starts_when_idle: assert property (@(posedge clk)

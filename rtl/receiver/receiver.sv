@@ -212,6 +212,7 @@ module receiver (
   sequencer u_sequencer (
     .clk_sys            (clk_sys),
     .rst_sys_n          (rst_sync_n),
+    .scan_en            (scan_en),
     .cfg_cell_valid     (cfg_cell_valid),
     .cfg_cell_position  (cfg_cell_position),
     .cfg_cell_enable    (cfg_cell_enable),

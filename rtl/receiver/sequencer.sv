@@ -1,6 +1,7 @@
 module sequencer (
   input  logic        clk_sys,
   input  logic        rst_sys_n,
+  input  logic        scan_en,
 
   input  logic        cfg_cell_valid,
   input  logic [2:0]  cfg_cell_position,
@@ -87,18 +88,45 @@ module sequencer (
     assign coast[p] = |(invalid & 8'((9'd1 << p) - 9'd1));
   end
 
-  // numbers of the waiting symbol
-  logic       waiting_second_slot;
-  logic [4:0] waiting_ns;
-  logic [2:0] waiting_l;
-  logic       waiting_pilots;
-  logic [7:0] waiting_number;
+  // the waiting symbol and its numbers, registered a cycle after the buffer shows them
+  logic        next_valid;
+  logic [15:0] next_counter;
+  logic [3:0]  next_subframe;
+  logic [3:0]  next_index;
+  logic [4:0]  next_ns;
+  logic [2:0]  next_l;
+  logic        next_pilots;
+  logic [7:0]  next_number;
+  logic        next_in_new_subframe;
+  logic        waiting_second_slot;
+  logic [2:0]  waiting_l;
 
   assign waiting_second_slot = waiting_index >= 4'd7;
-  assign waiting_ns          = {waiting_subframe, waiting_second_slot};
   assign waiting_l           = 3'(waiting_second_slot ? waiting_index - 4'd7 : waiting_index);
-  assign waiting_pilots      = waiting_l == 3'd0 || waiting_l == 3'd4;
-  assign waiting_number      = 8'(waiting_subframe) * 8'd14 + 8'(waiting_index);
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      next_valid           <= 1'b0;
+      next_counter         <= '0;
+      next_subframe        <= '0;
+      next_index           <= '0;
+      next_ns              <= '0;
+      next_l               <= '0;
+      next_pilots          <= 1'b0;
+      next_number          <= '0;
+      next_in_new_subframe <= 1'b0;
+    end else begin
+      next_valid           <= waiting_valid;
+      next_counter         <= waiting_counter;
+      next_subframe        <= waiting_subframe;
+      next_index           <= waiting_index;
+      next_ns              <= {waiting_subframe, waiting_second_slot};
+      next_l               <= waiting_l;
+      next_pilots          <= waiting_l == 3'd0 || waiting_l == 3'd4;
+      next_number          <= 8'(waiting_subframe) * 8'd14 + 8'(waiting_index);
+      next_in_new_subframe <= waiting_subframe != symbol_subframe || waiting_counter - symbol_counter >= 16'd14;
+    end
+  end
 
   // last buffered symbol of a subframe under the current mask
   logic [3:0] last_masked;
@@ -145,7 +173,7 @@ module sequencer (
       pass_was_running <= pass_running;
       if (pass_accept) begin
         running_slot   <= pass_slot;
-        running_pilots <= pass_slot ? symbol_pilots : waiting_pilots;
+        running_pilots <= pass_slot ? symbol_pilots : next_pilots;
       end
     end
   end
@@ -189,19 +217,16 @@ module sequencer (
   logic [15:0] report_counter;
   logic [7:0]  report_number;
   logic [7:0]  report_positions;
-  logic        report_ranked;
-  logic        new_subframe;
   logic        opens_at_start;
   logic        opens_late;
 
-  assign opens_at_start = state == STATE_FIRST_PASS && pass_accept && waiting_index >= last_masked;
-  assign new_subframe   = waiting_subframe != symbol_subframe || waiting_counter - symbol_counter >= 16'd14;
-  assign opens_late     = state == STATE_IDLE && report_owed && !report_active && waiting_valid && new_subframe;
+  assign opens_at_start = state == STATE_FIRST_PASS && pass_accept && next_index >= last_masked;
+  assign opens_late     = state == STATE_IDLE && report_owed && !report_active && next_valid && next_in_new_subframe;
   assign report_start   = opens_at_start || opens_late;
 
   // readout of measurements and state words
   logic        readout_busy;
-  logic        collected;
+  logic        report_done;
   logic        skipped;
   logic        exchange_start;
   logic        exchange_done;
@@ -234,19 +259,17 @@ module sequencer (
       report_counter    <= '0;
       report_number     <= '0;
       report_positions  <= '0;
-      report_ranked     <= 1'b0;
     end else begin
       if (report_start) begin
         report_owed       <= 1'b0;
         report_active     <= 1'b1;
         report_second     <= 1'b0;
-        report_ranked     <= 1'b0;
         report_positions  <= enabled;
         if (opens_at_start) begin
-          report_noise_wait <= waiting_pilots;
-          report_final      <= {2{!waiting_pilots}};
-          report_counter    <= waiting_counter;
-          report_number     <= waiting_number;
+          report_noise_wait <= next_pilots;
+          report_final      <= {2{!next_pilots}};
+          report_counter    <= next_counter;
+          report_number     <= next_number;
         end else begin
           report_noise_wait <= 1'b0;
           report_final      <= 2'b11;
@@ -267,28 +290,13 @@ module sequencer (
           report_noise_wait <= 1'b0;
         end
         if (rank_done) begin
-          report_ranked <= 1'b1;
-        end
-        if (report_ranked && !readout_busy) begin
           report_active <= 1'b0;
         end
       end
     end
   end
 
-  logic rank_running;
-
-  assign rank_start = report_active && !report_ranked && collected && !rank_running;
-
-  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
-    if (!rst_sys_n) begin
-      rank_running <= 1'b0;
-    end else if (rank_start) begin
-      rank_running <= 1'b1;
-    end else if (rank_done) begin
-      rank_running <= 1'b0;
-    end
-  end
+  assign rank_start = report_done;
 
   reorder_rule u_reorder_rule (
     .clk     (clk_sys),
@@ -340,6 +348,7 @@ module sequencer (
   position_readout u_position_readout (
     .clk              (clk_sys),
     .rst_n            (rst_sys_n),
+    .test_enable      (scan_en),
     .report_start     (report_start),
     .report_positions (enabled),
     .slot_readable    (report_final & quiet),
@@ -350,7 +359,7 @@ module sequencer (
     .cell_id          (cell_id),
     .noise_ready      (!report_noise_wait),
     .noise_floor      (noise_latest),
-    .collected        (collected),
+    .report_done      (report_done),
     .skipped          (skipped),
     .meas_room        (meas_room),
     .meas_valid       (meas_valid),
@@ -441,13 +450,15 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk_sys) begin
-    if (cfg_cell_valid) begin
-      pending_enable[cfg_cell_position]    <= cfg_cell_enable;
-      pending_id[cfg_cell_position]        <= cfg_cell_id;
-      pending_frequency[cfg_cell_position] <= cfg_cell_frequency;
-      pending_timing[cfg_cell_position]    <= cfg_cell_timing;
-    end
+  for (genvar p = 0; p < 8; p++) begin : g_pending
+    gated_register #(.WIDTH(74)) u_cell (
+      .clk         (clk_sys),
+      .rst_n       (rst_sys_n),
+      .test_enable (scan_en),
+      .enable      (cfg_cell_valid && cfg_cell_position == 3'(p)),
+      .d           ({cfg_cell_enable, cfg_cell_id, cfg_cell_frequency, cfg_cell_timing}),
+      .q           ({pending_enable[p], pending_id[p], pending_frequency[p], pending_timing[p]})
+    );
   end
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
@@ -473,7 +484,7 @@ module sequencer (
   logic       withdraw;
   logic       report_holds;
 
-  assign report_holds = report_active || rank_running;
+  assign report_holds = report_active;
   assign withdraw     = cfg_cell_valid && !pass_accept;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
@@ -496,12 +507,12 @@ module sequencer (
             state <= STATE_EXCHANGE;
           end else if (pending != '0) begin
             state <= STATE_CONFIG;
-          end else if (waiting_valid) begin
+          end else if (next_valid) begin
             state        <= STATE_FIRST_PASS;
             pass_request <= 1'b1;
             pass_slot    <= 1'b0;
-            pass_word    <= {waiting_counter, 3'd0, coast[3:0], 1'b0, waiting_l, waiting_ns};
-            second_word  <= {waiting_counter, 3'd0, coast[7:4], 1'b1, waiting_l, waiting_ns};
+            pass_word    <= {next_counter, 3'd0, coast[3:0], 1'b0, next_l, next_ns};
+            second_word  <= {next_counter, 3'd0, coast[7:4], 1'b1, next_l, next_ns};
           end
         end
 
@@ -522,11 +533,11 @@ module sequencer (
             state             <= STATE_SECOND_PASS;
             pass_slot         <= 1'b1;
             pass_word         <= second_word;
-            symbol_pilots     <= waiting_pilots;
-            symbol_noise_used <= waiting_pilots && invalid == '0;
-            symbol_counter    <= waiting_counter;
-            symbol_subframe   <= waiting_subframe;
-            symbol_number     <= waiting_number;
+            symbol_pilots     <= next_pilots;
+            symbol_noise_used <= next_pilots && invalid == '0;
+            symbol_counter    <= next_counter;
+            symbol_subframe   <= next_subframe;
+            symbol_number     <= next_number;
           end else if (withdraw) begin
             state        <= STATE_IDLE;
             pass_request <= 1'b0;
@@ -565,30 +576,49 @@ module sequencer (
           coasting[p]   <= 1'b0;
         end else if (symbol_starts && enabled[p]) begin
           coasting[p] <= coast[p];
-          if (waiting_pilots && !coast[p]) begin
+          if (next_pilots && !coast[p]) begin
             grid_valid[p] <= 1'b1;
           end
-        end else if (exchange_done && (3'(p) == exchange_low || 3'(p) == exchange_high)) begin
+        end else if (exchange_done && 3'(p) == exchange_low) begin
           grid_valid[p] <= 1'b0;
-          coasting[p]   <= coasting[3'(p) == exchange_low ? exchange_high : exchange_low];
+          coasting[p]   <= coasting[exchange_high];
+        end else if (exchange_done && 3'(p) == exchange_high) begin
+          grid_valid[p] <= 1'b0;
+          coasting[p]   <= coasting[exchange_low];
         end
       end
     end
   end
 
+  // the low and the high position of an exchange trade cell IDs and coast flags
+  logic [8:0] low_id;
+  logic [8:0] high_id;
+
+  assign low_id  = cell_id[exchange_low];
+  assign high_id = cell_id[exchange_high];
+
   always_ff @(posedge clk_sys) begin
     for (int p = 0; p < 8; p++) begin
       if (config_restarts && config_current == 3'(p) && pending_enable[p]) begin
         cell_id[p] <= pending_id[p];
-        power[p]   <= '0;
-      end else if (exchange_done && (3'(p) == exchange_low || 3'(p) == exchange_high)) begin
-        cell_id[p] <= cell_id[3'(p) == exchange_low ? exchange_high : exchange_low];
-        power[p]   <= power[3'(p) == exchange_low ? exchange_high : exchange_low];
-      end else if (return_valid && return_opcode == OP_MEAS_DATA && return_index == 3'd4
-                   && return_position == 3'(p)) begin
-        power[p] <= return_data;
+      end else if (exchange_done && 3'(p) == exchange_low) begin
+        cell_id[p] <= high_id;
+      end else if (exchange_done && 3'(p) == exchange_high) begin
+        cell_id[p] <= low_id;
       end
     end
+  end
+
+  // pilot powers are read afresh in every report before they are ranked
+  for (genvar p = 0; p < 8; p++) begin : g_power
+    gated_register #(.WIDTH(32)) u_power (
+      .clk         (clk_sys),
+      .rst_n       (rst_sys_n),
+      .test_enable (scan_en),
+      .enable      (return_valid && return_opcode == OP_MEAS_DATA && return_index == 3'd4 && return_position == 3'(p)),
+      .d           (return_data),
+      .q           (power[p])
+    );
   end
 
   // status

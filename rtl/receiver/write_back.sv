@@ -69,49 +69,67 @@ module write_back (
   assign return_index    = port_tag[2:0];
   assign return_data     = port_data;
 
-  // noise floor over the second pass
-  logic signed [15:0] element_i;
-  logic signed [15:0] element_q;
-  logic               square_valid;
-  logic               square_first;
-  logic               square_last;
-  logic [31:0]        square_i;
-  logic [31:0]        square_q;
-  logic               power_valid;
-  logic               power_first;
-  logic               power_last;
-  logic [31:0]        power;
-  logic               sum_last;
-  logic [42:0]        sum;
-
-  assign element_i = port_data[31:16];
-  assign element_q = port_data[15:0];
+  // noise floor over the second pass: magnitudes, byte products, power, sum
+  logic        magnitude_valid;
+  logic        magnitude_first;
+  logic        magnitude_last;
+  logic [15:0] magnitude_i;
+  logic [15:0] magnitude_q;
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
+  logic [15:0] high_i;
+  logic [15:0] cross_i;
+  logic [15:0] low_i;
+  logic [15:0] high_q;
+  logic [15:0] cross_q;
+  logic [15:0] low_q;
+  logic        power_valid;
+  logic        power_first;
+  logic        power_last;
+  logic [31:0] power;
+  logic        sum_last;
+  logic [42:0] sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_valid <= 1'b0;
-      power_valid  <= 1'b0;
-      sum_last     <= 1'b0;
-      noise_valid  <= 1'b0;
+      magnitude_valid <= 1'b0;
+      product_valid   <= 1'b0;
+      power_valid     <= 1'b0;
+      sum_last        <= 1'b0;
+      noise_valid     <= 1'b0;
     end else begin
-      square_valid <= is_element && port_tag[12];
-      power_valid  <= square_valid;
-      sum_last     <= power_valid && power_last;
-      noise_valid  <= sum_last;
+      magnitude_valid <= is_element && port_tag[12];
+      product_valid   <= magnitude_valid;
+      power_valid     <= product_valid;
+      sum_last        <= power_valid && power_last;
+      noise_valid     <= sum_last;
     end
   end
 
+  // the negation of -32768 is 32768, which the unsigned magnitude holds
   always_ff @(posedge clk) begin
     if (is_element && port_tag[12]) begin
-      square_first <= !antenna && subcarrier == 11'd0;
-      square_last  <= antenna && subcarrier == 11'd1199;
-      square_i     <= element_i * element_i;
-      square_q     <= element_q * element_q;
+      magnitude_first <= !antenna && subcarrier == 11'd0;
+      magnitude_last  <= antenna && subcarrier == 11'd1199;
+      magnitude_i     <= port_data[31] ? 16'd0 - port_data[31:16] : port_data[31:16];
+      magnitude_q     <= port_data[15] ? 16'd0 - port_data[15:0] : port_data[15:0];
     end
-    if (square_valid) begin
-      power_first <= square_first;
-      power_last  <= square_last;
-      power       <= square_i + square_q;
+    if (magnitude_valid) begin
+      product_first <= magnitude_first;
+      product_last  <= magnitude_last;
+      high_i        <= magnitude_i[15:8] * magnitude_i[15:8];
+      cross_i       <= magnitude_i[15:8] * magnitude_i[7:0];
+      low_i         <= magnitude_i[7:0] * magnitude_i[7:0];
+      high_q        <= magnitude_q[15:8] * magnitude_q[15:8];
+      cross_q       <= magnitude_q[15:8] * magnitude_q[7:0];
+      low_q         <= magnitude_q[7:0] * magnitude_q[7:0];
+    end
+    if (product_valid) begin
+      power_first <= product_first;
+      power_last  <= product_last;
+      power       <= {high_i, 16'd0} + {7'd0, cross_i, 9'd0} + {16'd0, low_i}
+                   + {high_q, 16'd0} + {7'd0, cross_q, 9'd0} + {16'd0, low_q};
     end
   end
 
