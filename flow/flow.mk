@@ -120,3 +120,66 @@ picture-tracker: $(TRACKER)/place/place.odb
 ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-bad scan-shift-tracker
 
 FORCE:
+
+# tracker clock tree, routes and views
+TRACKER_LATE_FLOW := $(TRACKER_FLOW) flow/clocks.tcl flow/reports.tcl
+TRACKER_FINAL := $(TRACKER)/final
+TRACKER_VIEWS := $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
+GDS_MERGE = $(PYTHON_EXE) flow/gds.py
+
+.PHONY: cts-tracker groute-tracker route-tracker finish-tracker signoff-tracker
+
+cts-tracker: $(TRACKER)/cts/cts.odb
+groute-tracker: $(TRACKER)/groute/groute.odb
+route-tracker: $(TRACKER)/route/route.odb
+finish-tracker: $(TRACKER_FINAL)/tracker.gds $(TRACKER_FINAL)/tracker.lef $(TRACKER_VIEWS)
+
+$(TRACKER)/cts/digest: $(TRACKER)/place/place.odb FORCE
+	$(call digest,$< $(TRACKER_LATE_FLOW) flow/cts.tcl)
+
+$(TRACKER)/cts/cts.odb: $(TRACKER)/cts/digest
+	$(call layout_stage,cts,tracker,$(TRACKER)/place/place.odb)
+	@sed -n '/^after repair/,/^hold buffers/p' $(@D)/log.txt
+
+$(TRACKER)/groute/digest: $(TRACKER)/cts/cts.odb FORCE
+	$(call digest,$< $(TRACKER_LATE_FLOW) flow/groute.tcl)
+
+$(TRACKER)/groute/groute.odb: $(TRACKER)/groute/digest
+	$(call layout_stage,groute,tracker,$(TRACKER)/cts/cts.odb)
+	@grep -h "GRT-9010" $(@D)/log.txt | tail -1
+	@sed -n '/^after repair/,/^hold buffers/p' $(@D)/log.txt
+
+$(TRACKER)/route/digest: $(TRACKER)/groute/groute.odb FORCE
+	$(call digest,$< $(TRACKER_LATE_FLOW) flow/route.tcl)
+
+$(TRACKER)/route/route.odb: $(TRACKER)/route/digest
+	$(call layout_stage,route,tracker,$(TRACKER)/groute/groute.odb)
+	@grep -h -e "^detailed route:" -e "DRT-0199" -e "^wiring faults" $(@D)/log.txt
+	@sed -n '/^corner check/,/^hold buffers/p' $(@D)/log.txt
+
+# final layout, netlist and abstract
+$(TRACKER_FINAL)/digest: $(TRACKER)/route/route.odb FORCE
+	$(call digest,$< $(TRACKER_FLOW) flow/finish.tcl)
+
+$(TRACKER_FINAL)/tracker.lef: $(TRACKER_FINAL)/digest
+	$(call layout_stage,finish,tracker,$(TRACKER)/route/route.odb)
+
+# the kit's layouts of the cells and SRAMs merged into the routed DEF
+$(TRACKER_FINAL)/gds.digest: $(TRACKER_FINAL)/tracker.lef FORCE
+	$(call digest,$(TRACKER_FINAL)/tracker.def flow/gds.py)
+
+$(TRACKER_FINAL)/tracker.gds: $(TRACKER_FINAL)/gds.digest
+	$(GDS_MERGE) tracker $(TRACKER_FINAL)/tracker.def $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/gds.log
+
+# one timing view a session, so that no corner takes another's delays
+$(TRACKER_FINAL)/views.digest: $(TRACKER_FINAL)/tracker.lef FORCE
+	$(call digest,$(TRACKER_FINAL)/tracker.odb $(TRACKER_FLOW) flow/views.tcl)
+
+$(TRACKER_FINAL)/tracker_%.lib: $(TRACKER_FINAL)/views.digest
+	@echo "views, $* corner: log in $(@D)/views_$*.log"
+	@FLOW_CORNER=$* FLOW_LEVEL=tracker FLOW_IN=$(TRACKER_FINAL)/tracker.odb FLOW_OUT=$(@D) \
+		$(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -25 $(@D)/views_$*.log; exit 1; }
+
+signoff-tracker: finish-tracker
+	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tracker

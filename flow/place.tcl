@@ -12,6 +12,8 @@ puts "scan chains: $lengths"
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # design repair
+# every switching port gets a buffer of its own
+buffer_ports
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1

@@ -13,10 +13,11 @@ if {[file extension $stage_in] eq ".odb"} {
 }
 
 # constraints that match nothing stop the stage
-with_output_to_variable sdc_messages { read_sdc constraints/$level.sdc }
+if {![info exists sdc]} { set sdc constraints/$level.sdc }
+with_output_to_variable sdc_messages { read_sdc $sdc }
 puts $sdc_messages
 if {[regexp -line {^.*(not found|matches nothing).*$} $sdc_messages unmatched]} {
-    error "constraints/$level.sdc: $unmatched"
+    error "$sdc: $unmatched"
 }
 
 source $platform/setRC.tcl

@@ -3,8 +3,8 @@ design = "designs/tracker.json"
 
 [files]
 synth = "build/flow/tracker/synth/tracker.v"
-def = "build/tracker/final/tracker.def"
-gds = "build/tracker/final/tracker.gds"
+def = "build/flow/tracker/final/tracker.def"
+gds = "build/flow/tracker/final/tracker.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,53 @@
+set corners {slow fast}
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/clocks.tcl
+source flow/reports.tcl
+set block [ord::get_db_block]
+set reports $stage_out/reports
+file mkdir $reports
+
+# clock tree
+# the library's fanout limit of 8 binds the tree's nets too; 0.15 ns of skew on purpose lets
+# the SRAM clocks lead the flops that capture the SRAM outputs
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -may_skew 0.15
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion
+report_clock_skew -digits 3
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+puts "before repair:"
+report_corners
+
+# repair at both corners
+# hold into the SRAMs needs a margin of 0.1 ns
+repair_design
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# checks
+check_macros $block
+global_connect
+check_supplies $block
+check_constrained
+
+# timing
+puts "after repair:"
+report_corners
+report_hold_share $block
+report_insertion
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/hold_ends.txt
+report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/setup_worst.txt
+report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $reports/hold_worst.txt
+
+write_stage cts
