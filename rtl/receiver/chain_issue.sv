@@ -1,6 +1,7 @@
 module chain_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        open,
 
   input  logic        pass_request,
   input  logic        pass_bank,
@@ -32,20 +33,6 @@ module chain_issue (
   localparam logic [11:0] LAST_READ_STEP  = 12'd2414;
   localparam logic [11:0] FIRST_RE_STEP   = 12'd19;
   localparam logic [11:0] PASS_STEPS      = 12'd2419;
-
-  // chain traffic waits 16 cycles after reset
-  logic [4:0] opening;
-  logic       open;
-
-  assign open = opening[4];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      opening <= '0;
-    end else if (!open) begin
-      opening <= opening + 5'd1;
-    end
-  end
 
   // pass schedule
   logic [11:0] step;

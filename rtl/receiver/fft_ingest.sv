@@ -51,6 +51,9 @@ module fft_ingest (
   logic [3:0]  counter_subframe;
   logic [3:0]  counter_index;
   logic        aligned;
+  logic        align_pending;
+  logic        completed;
+  logic [13:0] applied_mask;
   logic [3:0]  offset_subframe;
   logic [3:0]  offset_index;
   logic [13:0] mask;
@@ -135,28 +138,44 @@ module fft_ingest (
   logic is_start;
   logic in_order;
   logic breaks;
+  logic overruns;
   logic completes;
   logic odd_word;
 
   assign take      = fft_valid && fft_ready;
   assign is_start  = fft_tag == 12'd0;
   assign in_order  = in_symbol && fft_tag == expected_tag;
+  assign overruns  = take && completed && !is_start;
   assign breaks    = take && in_symbol && !is_start && !in_order;
   assign completes = take && !is_start && in_order && expect_last;
   assign odd_word  = fft_tag[0];
 
-  // alignment and mask as they stand after this cycle
+  // an ALIGN takes effect at the next symbol start, even where that start or an earlier word
+  // broke a symbol; a word after a whole symbol other than a start breaks the order too
   logic        aligned_next;
+  logic        align_pending_next;
+  logic        start_aligned;
   logic [3:0]  offset_subframe_next;
   logic [3:0]  offset_index_next;
   logic [13:0] mask_next;
   logic        unaligns;
 
-  assign unaligns             = breaks || (take && is_start && in_symbol);
-  assign aligned_next         = align_apply || (aligned && !unaligns);
+  assign unaligns             = breaks || overruns || (take && is_start && in_symbol);
+  assign start_aligned        = align_pending || (aligned && !in_symbol);
+  assign align_pending_next   = align_apply || (align_pending && !starts);
   assign offset_subframe_next = align_apply ? align_subframe : offset_subframe;
   assign offset_index_next    = align_apply ? align_index : offset_index;
   assign mask_next            = cfg_mask_valid ? cfg_mask : mask;
+
+  always_comb begin
+    if (starts) begin
+      aligned_next = start_aligned;
+    end else if (unaligns) begin
+      aligned_next = 1'b0;
+    end else begin
+      aligned_next = aligned;
+    end
+  end
 
   // number of the next symbol from the counter and the alignment offset
   logic [4:0] index_sum;
@@ -172,8 +191,7 @@ module fft_ingest (
   assign subframe_sum  = {1'b0, counter_subframe} + {1'b0, offset_subframe} + {4'd0, index_carry};
   assign next_subframe = subframe_sum >= 5'd10 ? 4'(subframe_sum - 5'd10) : subframe_sum[3:0];
 
-  // a start while a symbol is open ends that symbol short, which unaligns the receiver
-  assign next_buffered = aligned && !in_symbol && mask[next_index];
+  assign next_buffered = start_aligned && mask[next_index];
 
   // whether the symbol after this cycle would be buffered; only read when no symbol starts in it
   logic [4:0] ahead_index_sum;
@@ -182,7 +200,7 @@ module fft_ingest (
 
   assign ahead_index_sum = {1'b0, counter_index} + {1'b0, offset_index_next};
   assign ahead_index     = ahead_index_sum >= 5'd14 ? 4'(ahead_index_sum - 5'd14) : ahead_index_sum[3:0];
-  assign ahead_buffered  = aligned_next && mask_next[ahead_index];
+  assign ahead_buffered  = (align_pending_next || aligned_next) && mask_next[ahead_index];
 
   // bank choice
   logic free_available;
@@ -278,10 +296,12 @@ module fft_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned         <= 1'b0;
+      align_pending   <= 1'b0;
       offset_subframe <= '0;
       offset_index    <= '0;
     end else begin
       aligned         <= aligned_next;
+      align_pending   <= align_pending_next;
       offset_subframe <= offset_subframe_next;
       offset_index    <= offset_index_next;
     end
@@ -289,9 +309,15 @@ module fft_ingest (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mask <= 14'h0891;
+      mask         <= 14'h0891;
+      applied_mask <= 14'h0891;
+      completed    <= 1'b0;
     end else begin
       mask <= mask_next;
+      if (starts) begin
+        applied_mask <= mask;
+      end
+      completed <= completes || (completed && !take);
     end
   end
 
@@ -396,7 +422,7 @@ module fft_ingest (
   // status
   assign status_symbol_counter = counter;
   assign status_aligned        = aligned;
-  assign status_mask           = mask;
+  assign status_mask           = applied_mask;
 
   // checks
   buffered_start_finds_bank: assert property (@(posedge clk)

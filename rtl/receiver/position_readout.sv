@@ -166,11 +166,16 @@ module position_readout (
   logic       position_ready;
   logic       position_over;
   logic [1:0] emit_row;
+  logic [5:0] room_wait;
+  logic       link_stalled;
+  logic       gives_up;
 
+  // the transmit FIFO drains a packet in about 12 cycles when the link runs; a packet that
+  // finds no room for 64 cycles is skipped, and so is every later one of the report without room
   assign emit_row       = emit_position[1:0];
   assign position_ready = row_slot[emit_row] == emit_position[2] && &done[4 * emit_row +: 4] && noise_ready;
-  assign position_over  = (emitting && emit_word == 3'd7) || !positions[emit_position]
-                          || (position_ready && !emitting && !meas_room);
+  assign gives_up       = position_ready && !emitting && !meas_room && (link_stalled || &room_wait);
+  assign position_over  = (emitting && emit_word == 3'd7) || !positions[emit_position] || gives_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,6 +190,8 @@ module position_readout (
       emit_position <= '0;
       emit_word     <= '0;
       emitting      <= 1'b0;
+      room_wait     <= '0;
+      link_stalled  <= 1'b0;
       report_done   <= 1'b0;
       exchange_done <= 1'b0;
       skipped       <= 1'b0;
@@ -218,6 +225,8 @@ module position_readout (
             positions     <= report_positions;
             emit_position <= '0;
             emitting      <= 1'b0;
+            room_wait     <= '0;
+            link_stalled  <= 1'b0;
             for (int i = 0; i < 4; i++) begin
               row_slot[i]       <= !report_positions[i];
               wanted[4 * i +: 4] <= {4{report_positions[i] || report_positions[i + 4]}};
@@ -247,13 +256,17 @@ module position_readout (
             meas_valid <= 1'b1;
             meas_first <= 1'b1;
             meas_data  <= {report_counter, report_number, 5'd0, emit_position};
+          end else if (gives_up) begin
+            skipped      <= 1'b1;
+            link_stalled <= 1'b1;
           end else if (position_ready) begin
-            skipped <= 1'b1;
+            room_wait <= room_wait + 6'd1;
           end
 
           // a row passes from position i to position i + 4
           if (position_over) begin
             emitting      <= 1'b0;
+            room_wait     <= '0;
             emit_position <= emit_position + 3'd1;
             if (!row_slot[emit_row] && positions[emit_position + 3'd4]) begin
               row_slot[emit_row]        <= 1'b1;

@@ -88,6 +88,14 @@ module sequencer (
     assign coast[p] = |(invalid & 8'((9'd1 << p) - 9'd1));
   end
 
+  // symbol under passes
+  logic        symbol_pilots;
+  logic        symbol_noise_used;
+  logic [15:0] symbol_counter;
+  logic [3:0]  symbol_subframe;
+  logic [7:0]  symbol_number;
+  logic [31:0] second_word;
+
   // the waiting symbol and its numbers, registered a cycle after the buffer shows them
   logic        next_valid;
   logic [15:0] next_counter;
@@ -151,7 +159,7 @@ module sequencer (
   assign pass_ends = pass_was_running && !pass_running;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign quiet[s] = quiet_count[s] == '0 && !(pass_running && running_slot == s[0] && running_pilots);
+    assign quiet[s] = quiet_count[s] == '0 && !((pass_running || pass_was_running) && running_slot == s[0] && running_pilots);
 
     always_ff @(posedge clk_sys or negedge rst_sys_n) begin
       if (!rst_sys_n) begin
@@ -177,14 +185,6 @@ module sequencer (
       end
     end
   end
-
-  // symbol under passes
-  logic        symbol_pilots;
-  logic        symbol_noise_used;
-  logic [15:0] symbol_counter;
-  logic [3:0]  symbol_subframe;
-  logic [7:0]  symbol_number;
-  logic [31:0] second_word;
 
   // noise floor of the final residual
   logic        noise_expected;
@@ -574,9 +574,9 @@ module sequencer (
           enabled[p]    <= pending_enable[p];
           grid_valid[p] <= 1'b0;
           coasting[p]   <= 1'b0;
-        end else if (symbol_starts && enabled[p]) begin
+        end else if (symbol_starts && enabled[p] && next_pilots) begin
           coasting[p] <= coast[p];
-          if (next_pilots && !coast[p]) begin
+          if (!coast[p]) begin
             grid_valid[p] <= 1'b1;
           end
         end else if (exchange_done && 3'(p) == exchange_low) begin
