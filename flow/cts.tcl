@@ -3,7 +3,9 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/clocks.tcl
 source flow/reports.tcl
+source flow/parasitics.tcl
 set block [ord::get_db_block]
+scale_estimates
 set reports $stage_out/reports
 file mkdir $reports
 

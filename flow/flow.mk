@@ -122,7 +122,7 @@ ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-b
 FORCE:
 
 # tracker clock tree, routes and views
-TRACKER_LATE_FLOW := $(TRACKER_FLOW) flow/clocks.tcl flow/reports.tcl
+TRACKER_LATE_FLOW := $(TRACKER_FLOW) flow/clocks.tcl flow/reports.tcl flow/parasitics.tcl
 TRACKER_FINAL := $(TRACKER)/final
 TRACKER_VIEWS := $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
 GDS_MERGE = $(PYTHON_EXE) flow/gds.py
@@ -174,7 +174,7 @@ $(TRACKER_FINAL)/tracker.gds: $(TRACKER_FINAL)/gds.digest
 
 # one timing view a session, so that no corner takes another's delays
 $(TRACKER_FINAL)/views.digest: $(TRACKER_FINAL)/tracker.lef FORCE
-	$(call digest,$(TRACKER_FINAL)/tracker.odb $(TRACKER_FLOW) flow/views.tcl)
+	$(call digest,$(TRACKER_FINAL)/tracker.odb $(TRACKER_FLOW) flow/parasitics.tcl flow/views.tcl)
 
 $(TRACKER_FINAL)/tracker_%.lib: $(TRACKER_FINAL)/views.digest
 	@echo "views, $* corner: log in $(@D)/views_$*.log"

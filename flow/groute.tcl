@@ -3,7 +3,9 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/reports.tcl
+source flow/parasitics.tcl
 set block [ord::get_db_block]
+scale_estimates
 set reports $stage_out/reports
 file mkdir $reports
 
@@ -42,9 +44,10 @@ puts "global route:"
 report_corners
 
 # repair on the routes
+# detailed routes read about 0.25 ns later than the global ones on the worst paths
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0.1
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

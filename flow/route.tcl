@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/reports.tcl
+source flow/parasitics.tcl
 set block [ord::get_db_block]
 set reports $stage_out/reports
 file mkdir $reports
@@ -25,8 +26,7 @@ puts "wiring faults: [check_wiring]"
 detailed_route -check_only -output_drc $reports/check_drc.rpt
 
 # timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+extract_corners $stage_out/route.spef
 report_corners
 report_hold_share $block
 report_design_area

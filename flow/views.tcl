@@ -11,8 +11,8 @@ puts -nonewline $out [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $out
 
 source flow/setup.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+source flow/parasitics.tcl
+extract_corners $stage_out/views_$corners.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name ${design}_$corners -cell_name $design $stage_out/${design}_$corners.lib
