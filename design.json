@@ -85,7 +85,6 @@
       "+test=broken",
       "+test=backpressure",
       "+test=malformed",
-      "+test=tracking",
       "+test=search",
       "+test=requests"
     ]

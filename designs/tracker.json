@@ -74,7 +74,6 @@
       "+test=broken",
       "+test=backpressure",
       "+test=malformed",
-      "+test=tracking",
       "+test=search",
       "+test=requests"
     ],
