@@ -82,20 +82,24 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - A bad marker, unknown types, wrong lengths, abort flags and values out of range are counted and not applied, and a valid CELL packet whose payload carries the marker is applied.
      - *Packets into the receiver*
      - none
-   * - tracking
-     - A cell with a Doppler offset and a drifting timing slope converges and stays continuous across an exchange with a stronger cell.
-     - *Loops and measurements*, R11, R14, M3
-     - tracking_frequency_error
    * - search
-     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. MEAS packets flow meanwhile and share the link with the result.
-     - *Cell search*, *Where requests meet*
-     - none
+     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. MEAS packets share the link with the search result.
+     - *Cell search*, *Loops and measurements*, *Where requests meet*, R11, R14, M3
+     - tracking_frequency_error
    * - requests
      - A CELL packet for a slot-1 position during the passes of the symbol before, two CELL packets for one position, a position stopped and a mask change, each taking effect at the pass or symbol start that the documents give.
      - *Where requests meet*, *Control words and passes*, M2
      - none
 
-The tracking run compares the reported values of the followed cell with the transmitted ones from its fourth subframe on. The grid absorbs the carrier and timing phase that the cell had when its grid was built, so the phase and slope errors settle at a constant, and the bench bounds their spread rather than their value. The bounds come from the loop formulas applied to this signal by the chain reference, with a margin of about three: the frequency error stays within 2^23 (28 Hz at 14 symbols per millisecond), the spread of the phase error within 2^25 (0.008 cycle), and the spread of the slope error within 2^16, against the 3,000 per symbol that the slope drifts.
+The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier and timing phase that the cell had when its grid was built, so the phase and slope errors settle at a constant, and the bench bounds their spread rather than their value. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.1 x 10^7, a phase spread of 3.3 x 10^7 and a slope spread of 5.8 x 10^4. The bench allows about twice that.
+
+=====================  ==============  ===============================================================
+Quantity               Bound           Meaning
+=====================  ==============  ===============================================================
+Frequency error        2^24            55 Hz at 14 symbols per millisecond, against 130 Hz at the start
+Spread of phase error  2^26            0.016 cycle
+Spread of slope error  2^17            About 40 symbols of the 3,000 per symbol drift
+=====================  ==============  ===============================================================
 
 Running
 -------
