@@ -226,7 +226,7 @@ module residual_buffer (
   );
 
   // every word read for a pass is written back at most 22 cycles later; written_after(d)
-  // is a write-back of that word 22 - d cycles after its read. The chain opens 16 cycles after
+  // is a write-back of that word 22 - d cycles after its read; the chain opens 16 cycles after
   // a reset, so a chain open now and 6 cycles ago saw no reset since the read
   /* verilator lint_off TICKCOUNT */
   let written_after(d) = $past(write, d) && $past({write_bank, write_word}, d) == $past({read_bank, read_word}, 22);
