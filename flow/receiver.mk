@@ -1,25 +1,16 @@
 RECEIVER_FLOW := $(BUILD)/flow_receiver
 RECEIVER_THREADS ?= 4
 RECEIVER_NETLIST ?= $(BUILD)/flow/receiver/synth/receiver.v
-TRACKER_PLACED ?= $(BUILD)/flow/tracker/place/place.odb
 RECEIVER_SETUP := flow/receiver/settings.tcl flow/receiver/setup.tcl constraints/receiver.sdc tools/tools.mk
 
-# tracker views
-# the partition's own abstract and slow view where its flow has written them, else views made
-# here from its placement, which serve until then
-TRACKER_VIEWS ?= $(BUILD)/tracker/final
-ifneq ($(wildcard $(TRACKER_VIEWS)/tracker.lef),)
-TRACKER_LEF := $(TRACKER_VIEWS)/tracker.lef
-TRACKER_LIB := $(TRACKER_VIEWS)/tracker_slow.lib
-else
-TRACKER_LEF := $(RECEIVER_FLOW)/tracker_views/tracker.lef
-TRACKER_LIB := $(RECEIVER_FLOW)/tracker_views/tracker_slow.lib
-endif
+# the partition's abstract and slow view from its own flow
+TRACKER_LEF ?= $(BUILD)/flow/tracker/final/tracker.lef
+TRACKER_LIB ?= $(BUILD)/flow/tracker/final/tracker_slow.lib
 
 RECEIVER_LAYOUT = FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
 	TRACKER_LIB=$(abspath $(TRACKER_LIB)) $(PNR) -threads $(RECEIVER_THREADS) -exit
 
-.PHONY: floorplan-receiver place-receiver groute-receiver tracker-views-receiver
+.PHONY: floorplan-receiver place-receiver groute-receiver
 
 # a stage's digest is rewritten only when the content of its inputs changes, and its results
 # depend on the digest alone
@@ -41,23 +32,15 @@ define receiver_picture
 		$(LAYOUT_VIEWER) -exit flow/receiver/image.tcl > $(basename $(2)).log 2>&1
 endef
 
-tracker-views-receiver: $(TRACKER_LEF)
-
-$(RECEIVER_FLOW)/tracker_views/digest: $(TRACKER_PLACED) FORCE
-	$(call receiver_digest,$< constraints/tracker.sdc flow/receiver/settings.tcl flow/receiver/tracker_views.tcl tools/tools.mk)
-
-$(RECEIVER_FLOW)/tracker_views/tracker.lef $(RECEIVER_FLOW)/tracker_views/tracker_slow.lib &: $(RECEIVER_FLOW)/tracker_views/digest
-	$(call receiver_stage,tracker_views,$(TRACKER_PLACED))
-
 # floorplan and power grid
 floorplan-receiver: $(RECEIVER_FLOW)/pdn/pdn.odb
 
-$(RECEIVER_FLOW)/floorplan/digest: $(RECEIVER_NETLIST) $(TRACKER_LEF) FORCE
+$(RECEIVER_FLOW)/floorplan/digest: $(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIB) FORCE
 	$(call receiver_digest,$(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIB) $(RECEIVER_SETUP) flow/receiver/floorplan.tcl)
 
 $(RECEIVER_FLOW)/floorplan/floorplan.odb: $(RECEIVER_FLOW)/floorplan/digest
 	$(call receiver_stage,floorplan,$(RECEIVER_NETLIST))
-	@grep -h "^die \|^macros:" $(@D)/log.txt
+	@grep -h "^die \|^column:\|^macros:" $(@D)/log.txt
 
 $(RECEIVER_FLOW)/pdn/digest: $(RECEIVER_FLOW)/floorplan/floorplan.odb FORCE
 	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/pdn.tcl)
@@ -75,7 +58,7 @@ $(RECEIVER_FLOW)/place/digest: $(RECEIVER_FLOW)/pdn/pdn.odb FORCE
 
 $(RECEIVER_FLOW)/place/place.odb: $(RECEIVER_FLOW)/place/digest
 	$(call receiver_stage,place,$(RECEIVER_FLOW)/pdn/pdn.odb)
-	@grep -h "^column:\|^keep-out:\|^worst slack\|^tns" $(@D)/log.txt
+	@grep -h "^column:\|^keep-out:\|^worst slack\|^tns\|^functional\|^both" $(@D)/log.txt
 	$(call receiver_picture,$(@D)/place.def,$(@D)/place.png,0)
 
 # global routing of the placement, for its overflow
@@ -86,6 +69,6 @@ $(RECEIVER_FLOW)/groute/digest: $(RECEIVER_FLOW)/place/place.odb FORCE
 
 $(RECEIVER_FLOW)/groute/groute.odb: $(RECEIVER_FLOW)/groute/digest
 	$(call receiver_stage,groute,$(RECEIVER_FLOW)/place/place.odb)
-	@grep -h "GRT-9011\|GRT-9010\|^worst slack" $(@D)/log.txt || true
+	@grep -h "GRT-9011\|GRT-9010\|^worst slack\|^tns\|^functional\|^both" $(@D)/log.txt
 
 FORCE:

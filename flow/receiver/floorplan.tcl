@@ -24,11 +24,33 @@ set tracker_height [expr {double([$tracker_cell getHeight]) / $dbu}]
 set block_width [expr {2 * $tracker_width + $channel}]
 set block_height [expr {2 * $tracker_height + $channel}]
 set core_rows [expr {int(ceil($block_height / $row_height - 1e-6))}]
-set core_sites [expr {int(ceil(($block_width + $tracker_halo + $column_width) / $site_width - 1e-6))}]
+set core_height [expr {$core_rows * $row_height}]
 set core_left [expr {ceil($core_margin / $grid_step - 1e-6) * $grid_step}]
 set core_bottom $core_left
+
+set cell_area 0.0
+set sram_cell [$db findMaster $sram_master]
+set sram_area [expr {double([$sram_cell getWidth]) * [$sram_cell getHeight] / $dbu / $dbu}]
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[$master getName] eq $sram_master} {
+            incr sram_count
+        }
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set keepout_core_area [expr {pow($keepout_size - $core_margin, 2)}]
+set column_area [expr {$cell_area * (1 + $cell_growth) / $column_utilization + $sram_count * $sram_area + $keepout_core_area}]
+set column_width [expr {max($column_min_width, $column_area / $core_height - $tracker_halo)}]
+puts [format "column: %.0f um2 of cells, %.0f um2 with growth, %.2f um wide" \
+    $cell_area [expr {$cell_area * (1 + $cell_growth)}] $column_width]
+
+set core_sites [expr {int(ceil(($block_width + $tracker_halo + $column_width) / $site_width - 1e-6))}]
 set core_right [expr {$core_left + $core_sites * $site_width}]
-set core_top [expr {$core_bottom + $core_rows * $row_height}]
+set core_top [expr {$core_bottom + $core_height}]
 set die_width [expr {$core_right + $core_left}]
 set die_height [expr {$core_top + $core_bottom}]
 
@@ -82,7 +104,6 @@ foreach layer [[$db getTech] getLayers] {
 }
 
 # buffer SRAMs, three face-to-face pairs above the keep-out
-set sram_cell [$db findMaster $sram_master]
 set sram_width [expr {double([$sram_cell getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_cell getHeight]) / $dbu}]
 set srams [instances_of $sram_master]

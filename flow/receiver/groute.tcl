@@ -9,10 +9,19 @@ global_route -allow_congestion -verbose \
     -congestion_report_file $stage_out/congestion.txt
 
 estimate_parasitics -global_routing
-report_tns
-report_wns
-report_worst_slack -max
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $stage_out/setup_paths.txt
+puts "both modes:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# functional mode alone
+set ::env(SIGNOFF_MODE) func
+read_constraints $sdc_file
+estimate_parasitics -global_routing
+puts "functional mode:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $stage_out/setup_ends.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $stage_out/setup_paths.txt
 
 write_db $stage_out/groute.odb

@@ -29,11 +29,33 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# both modes at once, as the constraints stand
+estimate_parasitics -placement
+puts "both modes:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $stage_out/setup_ends_both.txt
+
+# functional mode alone, with the scan controls held
+# shift runs at 40 ns and leaves only the reset's bound, which the reset tree is built for later
+set ::env(SIGNOFF_MODE) func
+read_constraints $sdc_file
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # reports
 estimate_parasitics -placement
 report_design_area
+puts "functional mode:"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $stage_out/setup_ends.txt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $stage_out/setup_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_out/limits.txt
 
 # use of the top's column
 # the column counts from the trackers' east edge, its halo included
@@ -78,14 +100,6 @@ puts "keep-out: $keepout_cells cells"
 if {$keepout_cells > 0} {
     error "cells lie in the keep-out"
 }
-
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $stage_out/setup_paths.txt
-report_checks -path_delay max -group_path_count 1 -format end
-report_tns
-report_wns
-report_worst_slack -max
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $stage_out/place.odb
 write_def $stage_out/place.def

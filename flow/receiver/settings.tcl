@@ -4,7 +4,6 @@ set stage_in $::env(FLOW_IN)
 set stage_out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sdc_file constraints/receiver.sdc
-set tracker_sdc constraints/tracker.sdc
 set tracker_lef [expr {[info exists ::env(TRACKER_LEF)] ? $::env(TRACKER_LEF) : ""}]
 set tracker_lib [expr {[info exists ::env(TRACKER_LIB)] ? $::env(TRACKER_LIB) : ""}]
 set threads $::env(FLOW_THREADS)
@@ -28,9 +27,14 @@ set core_margin 30.0
 # the core's corner lies on both the site width and the Metal1 track pitch
 set grid_step 3.36
 set tracker_halo 30.0
-set column_width 920.0
+
+# column width from the top's cell area
+# synthesis area grows by repair, scan flops, the clock tree and hold buffers before routing
+set column_min_width 920.0
+set cell_growth 0.35
+set column_utilization 0.60
 set keepout_size 450.0
-set sram_strip 60.0
+set sram_strip 90.0
 set sram_pair_gap 10.0
 set sram_keepout_gap 20.0
 # rails on a row edge that meets a macro would lie on its Metal1 obstruction
@@ -55,9 +59,11 @@ set top2_strap_pitch 100.0
 
 # placement
 set placement_density 0.60
+
+# routing layers
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
 # global route
 # Metal2 and Metal3 reach the cell pins and are held back most
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set routing_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
