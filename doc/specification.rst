@@ -111,3 +111,21 @@ Latency and throughput
 A pass takes 2,420 cycles and a symbol 4,840, within the shortest LTE symbol of 8,768 cycles (2,192 samples at 30.72 Msps). Buffer read to write-back takes 17 cycles, within the requirement of 22. The plan allowed three cycles from each tracker's input register to its output register and counted 21, but one stage between the port registers meets the clock, so each tracker takes two. The latency must stay odd, since reads take the even cycles of a bank and write-backs the odd ones.
 
 An exchange of two positions adds its own cycles ahead of the next pass: two reads of eight words and two writes of eight, each crossing the ring. It takes about 100 cycles, so a symbol that follows one starts within 4,840 + 200 cycles of the previous one.
+
+Size
+----
+
+The plan put the tracker at 16,000 standard cells, the top's own logic at 14,000 and the whole receiver at about 78,000 as placed. Synthesis at ``TRACKED_CELLS`` = 2 gives more at both levels, so the planned sizes are corrected here. No logic was added or cut to reach a figure.
+
+============================  =======  ==========  ===========  ================================================
+Level                         Plan     Synthesis   Registers    Where the difference lies
+============================  =======  ==========  ===========  ================================================
+tracker                       16,000   25,840      2,579        multipliers and squarers built as adder arrays,
+                                                                since the kit has no full-adder cell, and the
+                                                                exact pseudo-angle dividers of the loop filter
+receiver, own logic           14,000   25,269      9,299        the cell search's two 128-sample rings (4,096
+                                                                flops) and the link FIFOs (808 flops)
+receiver, whole               78,000   128,629                  four trackers and the top's own logic
+============================  =======  ==========  ===========  ================================================
+
+The figures are those of run 006 in the run records, before scan insertion, clock trees and repair. The outlines follow from the measured areas (*Tracker floorplan* and *Receiver floorplan*).

@@ -4,3 +4,5 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 002,2026-12-22,tracker,5c25db0,place,0.494,0.000,,,,719498,27098,platform views; early sign-off passes sdc constrained and exceptions
 004,2026-12-22,tracker,f52427f,place,0.537,0.000,,,,713228,26493,TopMetal1 stripes at 37.8 um; vectorless drop 1.67% on VDD (5.75% at 75.6 um)
 005,2026-12-22,receiver,53ecbda,synth,0.05,,,,,1596926,33918,trackers as black boxes; estimate of synthesis; early sign-off passes sdc constrained and exceptions
+006,2026-12-22,tracker,929b67c,synth,0.09,,,,,648142,25840,synthesis estimate; 2579 registers
+006,2026-12-22,receiver,af4186c,synth,0.02,,,,,1505287,25269,synthesis estimate with the trackers as black boxes; 9299 registers
