@@ -26,4 +26,9 @@ ci-function:
 	signoff run signoff/tracker.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/tracker
 	signoff run signoff/receiver.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/receiver
 
+# constraints of both levels before routing: the placed tracker and the receiver's netlist
+ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/receiver.v
+	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
+	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
+
 ci: ci-function ci-flow ci-early checks-bad

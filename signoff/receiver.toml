@@ -19,9 +19,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "tracker"
-lef = "build/tracker/final/tracker.lef"
-gds = "build/tracker/final/tracker.gds"
-lib = { slow = "build/tracker/final/tracker_slow.lib", typical = "build/tracker/final/tracker_typ.lib", fast = "build/tracker/final/tracker_fast.lib" }
+lef = "build/flow/tracker/final/tracker.lef"
+gds = "build/flow/tracker/final/tracker.gds"
+lib = { slow = "build/flow/tracker/final/tracker_slow.lib", typical = "build/flow/tracker/final/tracker_typ.lib", fast = "build/flow/tracker/final/tracker_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
