@@ -6,3 +6,7 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 005,2026-12-22,receiver,53ecbda,synth,0.05,,,,,1596926,33918,trackers as black boxes; estimate of synthesis; early sign-off passes sdc constrained and exceptions
 006,2026-12-22,tracker,929b67c,synth,0.09,,,,,648142,25840,synthesis estimate; 2579 registers
 006,2026-12-22,receiver,af4186c,synth,0.02,,,,,1505287,25269,synthesis estimate with the trackers as black boxes; 9299 registers
+007,2026-12-22,receiver,62cff26,place,-2.210,-1632.930,,903,,645268,29922,920 um column 61.5% used before scan; both modes at once; flow of 4c3213e with the tracker's own views
+008,2026-12-22,receiver,62cff26,place,-1.783,-6.976,,56,,644513,30052,1037 um column from cell area; 24-row SRAM strips; no regions (fences tried: 3243 to 9314 tracks); functional mode; column cells only
+009,2026-12-22,receiver,af4186c,place,0.218,0.000,,,,641653,29848,functional repair at placement; column 48.6% used; both modes at once -1.972 ns from the reset bypass
+009,2026-12-22,receiver,af4186c,groute,-0.521,-3.345,,63,,641653,29848,global route with congestion allowed; functional mode on route estimates
