@@ -66,4 +66,4 @@ Top reset synchronizer to the tracker pins, 3.0 ns      each tracker synchronize
 ``clk_sys`` to ``clk_nav`` and back, 8.138 ns           Gray pointers behind synchronizers in ``packet_link``, ``func`` only
 ======================================================  ================================================================
 
-Each of these is a maximum delay with ``-ignore_clock_latency`` and a false path for hold. The crossing's bound is the shorter period, which keeps the pointer bits within one write. In ``shift`` both clocks come from one tester clock, so the paths between them are timed as synchronous and the chains cross through lockup latches. There is no false path or multicycle path inside one clock.
+Each of these is a maximum delay with ``-ignore_clock_latency`` and a false path for hold. The crossing's bound is the shorter period, which keeps the pointer bits within one write. In ``shift`` both clocks come from one tester clock, so the paths between them are timed as synchronous and the chains cross through lockup latches. The hold false path from the top's reset synchronizer to the tracker pins is the only exception inside one clock. It holds because a tracker's ``rst_sys_n`` reaches nothing but the asynchronous clears of its own reset synchronizer and the test bypass of that synchronizer, which ``make reset-fanout`` proves on the tracker's final netlist. A release that misses removal at the first synchronizer flop is taken one cycle later, which the two-flop synchronizer allows. There is no multicycle path.

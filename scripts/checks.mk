@@ -10,11 +10,11 @@ CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 
 # final layouts and partition views, as the sign-off reads them
-export CHECK_TRACKER_LAYOUT ?= $(BUILD)/tracker/final/tracker.def
-export CHECK_RECEIVER_LAYOUT ?= $(BUILD)/receiver/final/receiver.def
-export CHECK_TRACKER_LEF ?= $(BUILD)/tracker/final/tracker.lef
-export CHECK_TRACKER_LIB_slow ?= $(BUILD)/tracker/final/tracker_slow.lib
-export CHECK_TRACKER_LIB_fast ?= $(BUILD)/tracker/final/tracker_fast.lib
+export CHECK_TRACKER_LAYOUT ?= $(BUILD)/flow/tracker/final/tracker.def
+export CHECK_RECEIVER_LAYOUT ?= $(BUILD)/flow_receiver/final/receiver.def
+export CHECK_TRACKER_LEF ?= $(BUILD)/flow/tracker/final/tracker.lef
+export CHECK_TRACKER_LIB_slow ?= $(BUILD)/flow/tracker/final/tracker_slow.lib
+export CHECK_TRACKER_LIB_fast ?= $(BUILD)/flow/tracker/final/tracker_fast.lib
 export CHECK_TRACKER_SDC ?= constraints/tracker.sdc
 export CHECK_RECEIVER_SDC ?= constraints/receiver.sdc
 
@@ -39,7 +39,7 @@ CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks clock-report flat-timing hold-share utilization channels ir-share xcheck checks-bad
+.PHONY: checks clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck checks-bad
 
 checks: clock-report flat-timing hold-share utilization channels ir-share xcheck
 
@@ -99,6 +99,12 @@ xcheck:
 	@grep -h "^xcheck:" $(CHECKS)/xcheck.log
 	@grep -q "^xcheck: .*, 0 unknown values" $(CHECKS)/xcheck.log
 
+# the tracker's reset pin reaches only its reset synchronizer, which the hold exception on it needs
+RESET_FANOUT := tracker rst_sys_n 'u_reset_sync.u_sync.*/RESET_B' 'u_reset_sync.u_bypass/A1'
+
+reset-fanout:
+	python3 scripts/reset_fanout.py $(BUILD)/flow/tracker/final/tracker.v $(RESET_FANOUT)
+
 # each check on its bad input must fail, and for the reason given
 BAD := $(CHECKS)/bad
 
@@ -129,6 +135,7 @@ checks-bad:
 	$(call expect_failure,channels,CHECK_RECEIVER_LAYOUT=$(CHECK_CASES)/channels_bad.def CHECK_TRACKER_LEF=$(CHECK_CASES)/tracker_outline.lef \
 		$(CHECK_LAYOUT) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
 	$(call expect_failure,ir-share,python3 scripts/ir_share.py $(CHECK_CASES)/ir_tracker.json $(CHECK_CASES)/ir_receiver.json,^fail  drop/VDD); \
+	$(call expect_failure,reset-fanout,python3 scripts/reset_fanout.py $(CHECK_CASES)/reset_fanout_bad.v $(RESET_FANOUT),^fail  rst_sys_n reaches u_datapath); \
 	$(call expect_failure,xcheck,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force scripts/xcheck_tb.sv $(CHECK_CASES)/xcheck_force.sv \
 		$(CHECK_RTL) $(CHECK_KIT_MODELS),link_tx_valid is x); \
 	if [ $$status -eq 0 ]; then echo "every check failed its bad input"; fi; \
