@@ -114,7 +114,7 @@ scan-shift-tracker: $(TRACKER)/place/place.odb
 	@grep -h "shifts through" $(TRACKER)/scan_shift.log
 
 picture-tracker: $(TRACKER)/place/place.odb
-	FLOW_LEVEL=tracker FLOW_IN=$(TRACKER)/place/place.def FLOW_OUT=$(TRACKER)/place \
+	FLOW_LEVEL=tracker FLOW_STAGE=place FLOW_IN=$(TRACKER)/place/place.def FLOW_OUT=$(TRACKER)/place \
 		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TRACKER)/place/picture.log 2>&1
 
 ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-bad scan-shift-tracker
@@ -127,7 +127,7 @@ TRACKER_FINAL := $(TRACKER)/final
 TRACKER_VIEWS := $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
 GDS_MERGE = $(PYTHON_EXE) flow/gds.py
 
-.PHONY: cts-tracker groute-tracker route-tracker finish-tracker signoff-tracker
+.PHONY: cts-tracker groute-tracker route-tracker finish-tracker picture-tracker-final signoff-tracker
 
 cts-tracker: $(TRACKER)/cts/cts.odb
 groute-tracker: $(TRACKER)/groute/groute.odb
@@ -180,6 +180,10 @@ $(TRACKER_FINAL)/tracker_%.lib: $(TRACKER_FINAL)/views.digest
 	@echo "views, $* corner: log in $(@D)/views_$*.log"
 	@FLOW_CORNER=$* FLOW_LEVEL=tracker FLOW_IN=$(TRACKER_FINAL)/tracker.odb FLOW_OUT=$(@D) \
 		$(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -25 $(@D)/views_$*.log; exit 1; }
+
+picture-tracker-final: $(TRACKER_FINAL)/tracker.lef
+	FLOW_LEVEL=tracker FLOW_STAGE=final FLOW_IN=$(TRACKER_FINAL)/tracker.def FLOW_OUT=$(TRACKER_FINAL) \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TRACKER_FINAL)/picture.log 2>&1
 
 signoff-tracker: finish-tracker
 	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tracker

@@ -20,7 +20,7 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst [odb::dbInst_create $block $diode "antenna_[$port getName]_[incr diodes]"]
+        set inst [odb::dbInst_create $block $diode "pin_diode_[incr diodes]"]
         lassign [[$iterm getInst] getLocation] x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
