@@ -10,3 +10,7 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 008,2026-12-22,receiver,62cff26,place,-1.783,-6.976,,56,,644513,30052,1037 um column from cell area; 24-row SRAM strips; no regions (fences tried: 3243 to 9314 tracks); functional mode; column cells only
 009,2026-12-22,receiver,af4186c,place,0.218,0.000,,,,641653,29848,functional repair at placement; column 48.6% used; both modes at once -1.972 ns from the reset bypass
 009,2026-12-22,receiver,af4186c,groute,-0.521,-3.345,,63,,641653,29848,global route with congestion allowed; functional mode on route estimates
+010,2026-12-22,tracker,99b9eb1,cts,0.145,0.000,0.103,,,715750,29034,tree of 447 buffers; skew bound 0.25 ns with 0.15 on purpose; repair at slow and fast with 0.1 ns hold margin; estimates scaled as the sign-off's corners
+011,2026-12-22,tracker,99b9eb1,groute,0.479,0.000,0.100,14,,727148,29751,Metal2 cut 40%; 0.3 ns setup margin in repair; overflow against adjusted capacity only
+011,2026-12-22,tracker,99b9eb1,route,0.587,0.000,0.031,,0,727148,29751,detailed route 2 s; extraction scaled as the sign-off's corners; fill cells alone
+011,2026-12-22,tracker,99b9eb1,signoff,0.721,0.000,0.067,,0,727148,29751,whole run FAIL: bench search run and with it coverage mutants gatesim; record has no row; drc lvs ir slack pass
