@@ -7,7 +7,6 @@ source flow/parasitics.tcl
 set block [ord::get_db_block]
 scale_estimates
 set reports $stage_out/reports
-file mkdir $reports
 
 # clock tree
 # the library's fanout limit of 8 binds the tree's nets too; 0.15 ns of skew on purpose lets
@@ -46,10 +45,6 @@ report_corners
 report_hold_share $block
 report_insertion
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/setup_ends.txt
-report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/hold_ends.txt
-report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/setup_worst.txt
-report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $reports/hold_worst.txt
+write_path_reports $reports
 
 write_stage cts

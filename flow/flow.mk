@@ -125,6 +125,7 @@ FORCE:
 TRACKER_LATE_FLOW := $(TRACKER_FLOW) flow/clocks.tcl flow/reports.tcl flow/parasitics.tcl
 TRACKER_FINAL := $(TRACKER)/final
 TRACKER_VIEWS := $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
+PYTHON_EXE ?= python3
 GDS_MERGE = $(PYTHON_EXE) flow/gds.py
 
 .PHONY: cts-tracker groute-tracker route-tracker finish-tracker picture-tracker-final signoff-tracker

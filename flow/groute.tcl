@@ -10,8 +10,8 @@ set reports $stage_out/reports
 file mkdir $reports
 
 # partition pins
-# the top sees the pins through an abstract without antenna figures, so each input gets a diode
-# at its first cell and the top's wires into it stay protected
+# each input gets a diode at its first cell, so that the top's wires into the pin stay protected
+# whatever the top's router makes of the abstract
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach port [$block getBTerms] {
@@ -33,7 +33,7 @@ detailed_placement
 check_placement -verbose
 
 # global route
-# upper layers take less of the tracks than the crowded lower ones
+# the strip's wires run upright in the columns beside the SRAM pair, where Metal2 is needed most
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
@@ -62,10 +62,6 @@ puts "after repair:"
 report_corners
 report_hold_share $block
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/setup_ends.txt
-report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/hold_ends.txt
-report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $reports/setup_worst.txt
-report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $reports/hold_worst.txt
+write_path_reports $reports
 
 write_stage groute

@@ -34,3 +34,12 @@ proc report_hold_share {block} {
     puts [format "hold buffers: %d cells, %.0f of %.0f um2 of standard cells, %.2f%%" \
         $hold_cells $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
 }
+
+proc write_path_reports {folder} {
+    file mkdir $folder
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $folder/setup_ends.txt
+    report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $folder/hold_ends.txt
+    report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $folder/setup_worst.txt
+    report_checks -path_delay min -digits 3 -fields {slew cap fanout} > $folder/hold_worst.txt
+}
