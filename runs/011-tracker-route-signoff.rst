@@ -8,6 +8,11 @@ The tracker was routed from its tree (flow of 99b9eb1) on Metal2 to TopMetal1, w
     [INFO GRT-9010] 107 gcell edges exceed the adjusted capacity by 124 tracks; all have free tracks.
     [INFO GRT-9011] Tightest area (518.4, 374.4) (547.2, 403.2) um: 96% of what detailed routing can fill
 
+.. figure:: ../doc/tracker_final.png
+   :width: 600
+
+   The routed tracker of this run, written by ``make picture-tracker-final`` and reduced to 64 colours.
+
 Metal2 is now cut by 40%. A cut that took more of Metal2 only in the columns made the overflow worse (200 tracks), and a Metal3 cut of 40% moved it without lowering it. 14 tracks on 14 gcell edges remain over the adjusted capacity after repair, at the upper SRAM's north-west corner and in the strip, all with free tracks. The detailed route took 2 s and ended with no violation; antennas, fill (fill cells alone) and the wiring check are clean.
 
 On the tree before the capacitance scaling of run 010, Metal3 cut by 50% and the upper layers by 15%:
