@@ -21,7 +21,10 @@ Search reference
   The bench computes the cell search on the stored sample stream with the specification's arithmetic: eight-bit samples, sign replicas of the three primary sequences, the metric, the threshold, the 62-bin transform with the rounded twiddles and all 336 secondary hypotheses. It also compares its result with the expected-result file that comes with the stream.
 
 Port rules
-  ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, and never follows ``fft_valid`` within a cycle. ``link_rx_ready`` and ``link_tx_valid`` are low while either reset holds their logic, with the exception of the completion words after ``rst_sys_n``.
+  ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, and never follows ``fft_valid`` within a cycle. ``link_rx_ready`` and ``link_tx_valid`` are low while ``rst_nav_n`` is asserted. During ``rst_sys_n``, ``link_rx_ready`` is low from the third ``clk_nav`` edge on, the time the reset needs to cross into the navigation domain, and ``link_tx_valid`` is high only for the completion of a cut packet.
+
+Drive timing
+  The FFT and sample streams and ``link_tx_ready`` change on the rising edge of their clock, like the outputs of a register. The packet words into the receiver and both resets change on the falling edge. A process that waits for an edge and then changes an input in the same time step can otherwise race the register that samples it, and an optimised two-state build resolved that race the other way round for ``link_rx_data``. The resets fall 1 ns after time 0, so that every asynchronous reset sees an edge.
 
 Exact and loose checks
 ----------------------
@@ -40,6 +43,8 @@ Where the documents allow more than one reading, the bench takes the following, 
 * A word without the marker where a header is expected counts as one malformed packet, and the words after it up to the next marker are discarded without counting.
 * A broken symbol is counted whether or not it would have been buffered.
 * Whether the discarded rest of a packet cut by ``rst_sys_n`` counts as malformed is left open, and the bench accepts either count.
+* The completion of a packet cut by ``rst_sys_n`` may begin with the word that was on offer when the reset came, since an offered word is held until it is taken. Every later word of the packet is zero and the trailer carries the abort flag.
+* The search has no stated latency. The bench waits up to 300,000 cycles after the window for its result, which comes about 218,000 cycles after the secondary symbol.
 
 Test plan
 ---------
@@ -59,11 +64,11 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *Passes*, *Reordering*, *Coasting and grids*, *Measurement reports*, R1, R10, R14, R15, M4, M5, B2
      - symbol_cycles, worst_symbol_cycles
    * - reset_sys
-     - ``rst_sys_n`` alone while a MEAS packet and a CELL packet are cut and the FFT streams. The cut MEAS packet is completed with zeros and the abort flag, the rest of the CELL packet is discarded though a word of it is a STATUS header, sequence numbers go on, the configuration and the system counters return to their reset values, and an FFT word and a link word offered in the first cycle after the reset are taken.
+     - After an exchange, a dropped symbol and a malformed packet, a MEAS packet is stalled after its header through the next subframe end, so that later packets are skipped, and a CELL packet is cut after its first word. ``rst_sys_n`` then comes alone while the FFT streams. The cut MEAS packet is completed with zeros and the abort flag, the rest of the CELL packet is discarded though a word of it is a STATUS header, sequence numbers go on, the configuration and every system count return to their reset values, the malformed count is kept, and an FFT word and a link word offered in the first cycle after the reset are taken.
      - *Resets*, *Resets and the link*, R3, R13
      - none
    * - reset_nav
-     - ``rst_nav_n`` alone in the same traffic. The next packet has sequence number 0, the malformed count is cleared, every other count, the configuration and the tracking are kept, and a STATUS request offered in the first cycle after the reset is answered.
+     - ``rst_nav_n`` alone in the same traffic, after the same counts have been raised. The next packet has sequence number 0, the malformed count is cleared, the dropped and reorder counts, the configuration and the tracking are kept, the skipped count grows by no more than the packets that were lost, and a STATUS request offered in the first cycle after the reset is answered.
      - *Resets*, *Resets and the link*, R3
      - none
    * - hysteresis
@@ -83,7 +88,7 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *Packets into the receiver*
      - none
    * - search
-     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. MEAS packets share the link with the search result.
+     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. MEAS packets share the link with the search result.
      - *Cell search*, *Loops and measurements*, *Where requests meet*, R11, R14, M3
      - tracking_frequency_error
    * - requests
@@ -100,6 +105,30 @@ Frequency error        2^24            55 Hz at 14 symbols per millisecond, agai
 Spread of phase error  2^26            0.016 cycle
 Spread of slope error  2^17            About 40 symbols of the 3,000 per symbol drift
 =====================  ==============  ===============================================================
+
+Checks seen to fail
+-------------------
+
+Each of these changes was made to a copy of the design outside the repository, and every run was repeated on it. Each change fails the runs listed, and every run passes on the design as it is.
+
+=====================================================================  ================================================
+Change                                                                 Runs that fail
+=====================================================================  ================================================
+A pass of 2,422 cycles instead of 2,420                                workload
+Frequency gain e / 16 instead of e / 32                                all nine
+Grid step (z - h) / 4 instead of / 8, real part                        all nine
+Sequence number stepping by 2                                          all nine
+Reorder threshold of once instead of twice the power                   workload, hysteresis
+ALIGN symbol number 140 accepted                                       malformed
+No coast flags                                                         all but malformed
+Sequence number not cleared by ``rst_nav_n``                           reset_nav
+Pilot power divided by 512 instead of 1,024                            all nine
+Skipped count not incremented                                          backpressure
+Dropped count stepping by 2                                            broken
+Despread real part rounded up by one unit                              all but malformed
+Skipped count not cleared by ``rst_sys_n``                             reset_sys
+Reorder count not cleared by ``rst_sys_n``                             reset_sys
+=====================================================================  ================================================
 
 Running
 -------
