@@ -80,7 +80,7 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *FFT stream*, R8, R12, B3, B4
      - none
    * - backpressure
-     - Random gaps on both link directions, then ``link_tx_ready`` held low for five subframes. MEAS packets are skipped whole and counted, and the others arrive complete.
+     - Random gaps on both link directions, then ``link_tx_ready`` held low for three subframes. MEAS packets are skipped whole and counted, and the others arrive complete. A burst of twelve STATUS requests sent while the transmit side is held fills the receive FIFO, so that ``link_rx_ready`` falls, and all twelve are answered once the link moves again.
      - *Link timing*, *Measurement reports*, R16
      - none
    * - malformed
