@@ -12,13 +12,13 @@ Signal generator
   Each transmitting cell has a cell ID, a level, a flat channel per receive antenna and antenna port, a carrier phase that advances with its Doppler from symbol to symbol, and a timing slope across the subcarriers that may drift at a timing rate. Symbols 0 and 4 of each slot carry the cell-specific reference signals of ports 0 and 1, built from the Gold sequence with the stated c_init, m' = m + 10 and v_shift. All other resource elements of a cell carry noise at an eighth of its pilot amplitude, and every element gets thermal noise. A level can step up and down at a given symbol.
 
 Chain reference
-  The reference follows the buffer passes, the four trackers and the sequencer as the two documents give them: the advance of the NCOs by the symbol counter difference, despreading, prediction and subtraction with the stated rounding, grid build and update, the loop filter, pilot power, coasting, the noise floor of the final residual, the reorder rule and the exchange of two positions. It gives the expected MEAS packet of every enabled position at the end of every subframe.
+  The reference follows the buffer passes, the four trackers and the sequencer as the two documents give them. It advances the NCOs by the symbol counter difference, despreads, predicts and subtracts with the stated rounding, builds and updates the grids, runs the loop filter and the pilot power, and applies coasting, the noise floor of the final residual, the reorder rule and the exchange of two positions. It gives the expected MEAS packet of every enabled position at the end of every subframe.
 
 Link checks
-  Every word that the receiver sends is framed and checked: marker, type, length, sequence number, trailer, no gap inside a packet while ``link_tx_ready`` is high, and the abort flag only on a packet cut by ``rst_sys_n``. MEAS packets are matched to the reference by symbol counter and position, STATUS packets to the bench's own counts, and SEARCH_RESULT to a search reference.
+  Every word that the receiver sends is framed and checked for its marker, type, length, sequence number and trailer. No packet may have a gap while ``link_tx_ready`` is high, and only a packet cut by ``rst_sys_n`` may carry the abort flag. MEAS packets are matched to the reference by symbol counter and position, STATUS packets to the bench's own counts, and SEARCH_RESULT to a search reference.
 
 Search reference
-  The bench computes the cell search on the stored sample stream with the specification's arithmetic: eight-bit samples, sign replicas of the three primary sequences, the metric, the threshold, the 62-bin transform with the rounded twiddles and all 336 secondary hypotheses. It also compares its result with the expected-result file that comes with the stream.
+  The bench computes the cell search on the stored sample stream with the specification's arithmetic, from eight-bit samples and the sign replicas of the three primary sequences, through the metric and the threshold, to the 62-bin transform with its rounded twiddles and all 336 secondary hypotheses. It also compares its result with the expected-result file that comes with the stream.
 
 Port rules
   ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, never stays low for more than 9,880 cycles (two symbols of passes and an exchange) while a word is offered, and never follows ``fft_valid`` within a cycle. A run whose FFT stream is stuck ends there. ``link_rx_ready`` and ``link_tx_valid`` are low while ``rst_nav_n`` is asserted. During ``rst_sys_n``, ``link_rx_ready`` is low from the third ``clk_nav`` edge on, the time the reset needs to cross into the navigation domain, and ``link_tx_valid`` is high only for the completion of a cut packet.
