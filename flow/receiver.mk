@@ -1,16 +1,17 @@
 RECEIVER_FLOW := $(BUILD)/flow_receiver
-RECEIVER_THREADS ?= 4
+RECEIVER_THREADS ?= 5
 RECEIVER_NETLIST ?= $(BUILD)/flow/receiver/synth/receiver.v
 RECEIVER_SETUP := flow/receiver/settings.tcl flow/receiver/setup.tcl constraints/receiver.sdc tools/tools.mk
 
-# the partition's abstract and slow view from its own flow
-TRACKER_LEF ?= $(BUILD)/flow/tracker/final/tracker.lef
-TRACKER_LIB ?= $(BUILD)/flow/tracker/final/tracker_slow.lib
+# the partition's abstract and timing views from its own flow
+TRACKER_FINAL ?= $(BUILD)/flow/tracker/final
+TRACKER_LEF ?= $(TRACKER_FINAL)/tracker.lef
+TRACKER_LIBS ?= $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
 
 RECEIVER_LAYOUT = FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
-	TRACKER_LIB=$(abspath $(TRACKER_LIB)) $(PNR) -threads $(RECEIVER_THREADS) -exit
+	TRACKER_VIEWS=$(abspath $(TRACKER_FINAL)) $(PNR) -threads $(RECEIVER_THREADS) -exit
 
-.PHONY: floorplan-receiver place-receiver groute-receiver
+.PHONY: floorplan-receiver place-receiver groute-receiver cts-receiver
 
 # a stage's digest is rewritten only when the content of its inputs changes, and its results
 # depend on the digest alone
@@ -35,12 +36,12 @@ endef
 # floorplan and power grid
 floorplan-receiver: $(RECEIVER_FLOW)/pdn/pdn.odb
 
-$(RECEIVER_FLOW)/floorplan/digest: $(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIB) FORCE
-	$(call receiver_digest,$(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIB) $(RECEIVER_SETUP) flow/receiver/floorplan.tcl)
+$(RECEIVER_FLOW)/floorplan/digest: $(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIBS) FORCE
+	$(call receiver_digest,$(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIBS) $(RECEIVER_SETUP) flow/scan.tcl flow/receiver/floorplan.tcl)
 
 $(RECEIVER_FLOW)/floorplan/floorplan.odb: $(RECEIVER_FLOW)/floorplan/digest
 	$(call receiver_stage,floorplan,$(RECEIVER_NETLIST))
-	@grep -h "^die \|^column:\|^macros:" $(@D)/log.txt
+	@grep -h "^die \|^column:\|^macros:\|^scan flops:" $(@D)/log.txt
 
 $(RECEIVER_FLOW)/pdn/digest: $(RECEIVER_FLOW)/floorplan/floorplan.odb FORCE
 	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/pdn.tcl)
@@ -54,11 +55,13 @@ $(RECEIVER_FLOW)/pdn/pdn.odb: $(RECEIVER_FLOW)/pdn/digest
 place-receiver: $(RECEIVER_FLOW)/place/place.odb
 
 $(RECEIVER_FLOW)/place/digest: $(RECEIVER_FLOW)/pdn/pdn.odb FORCE
-	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/place.tcl)
+	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/parasitics.tcl flow/receiver/reports.tcl \
+		flow/reports.tcl flow/clocks.tcl flow/scan.tcl flow/receiver/scan.tcl flow/receiver/reset.tcl flow/receiver/place.tcl)
 
 $(RECEIVER_FLOW)/place/place.odb: $(RECEIVER_FLOW)/place/digest
 	$(call receiver_stage,place,$(RECEIVER_FLOW)/pdn/pdn.odb)
-	@grep -h "^column:\|^keep-out:\|^worst slack\|^tns\|^functional\|^both" $(@D)/log.txt
+	@sed -n '/^after repair/,/^shift_slow/p' $(@D)/log.txt
+	@grep -h "^scan segments:\|^reset tree:\|^column:\|^channels:\|^keep-out:" $(@D)/log.txt
 	$(call receiver_picture,$(@D)/place.def,$(@D)/place.png,0)
 
 # global routing of the placement, for its overflow
@@ -72,3 +75,16 @@ $(RECEIVER_FLOW)/groute/groute.odb: $(RECEIVER_FLOW)/groute/digest
 	@grep -h "GRT-9011\|GRT-9010\|^worst slack\|^tns\|^functional\|^both" $(@D)/log.txt
 
 FORCE:
+
+# clock trees and repair at both corners in both modes
+cts-receiver: $(RECEIVER_FLOW)/cts/cts.odb
+
+RECEIVER_LATE := $(RECEIVER_SETUP) flow/receiver/parasitics.tcl flow/receiver/reports.tcl \
+	flow/reports.tcl flow/clocks.tcl flow/checks.tcl
+
+$(RECEIVER_FLOW)/cts/digest: $(RECEIVER_FLOW)/place/place.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_LATE) flow/receiver/cts.tcl)
+
+$(RECEIVER_FLOW)/cts/cts.odb: $(RECEIVER_FLOW)/cts/digest
+	$(call receiver_stage,cts,$(RECEIVER_FLOW)/place/place.odb)
+	@sed -n '/^after repair/,/^Design area/p' $(@D)/log.txt

@@ -51,14 +51,31 @@ puts [format "column: %.0f um2 of cells, %.0f um2 with growth, %.2f um wide" \
 set core_sites [expr {int(ceil(($block_width + $tracker_halo + $column_width) / $site_width - 1e-6))}]
 set core_right [expr {$core_left + $core_sites * $site_width}]
 set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $core_left}]
-set die_height [expr {$core_top + $core_bottom}]
+
+# outline
+# the die's width is the fewest grid steps that hold the core and give a height of whole steps at
+# the aspect; the core takes every whole row that the height leaves
+set die_steps [expr {int(ceil(($core_right + $core_left) / $grid_step - 1e-6))}]
+while {abs(fmod($die_steps / $die_aspect, 1.0)) > 1e-6 || $die_steps * $grid_step / $die_aspect < $core_top + $core_margin} {
+    incr die_steps
+}
+set die_width [expr {$die_steps * $grid_step}]
+set die_height [expr {$die_width / $die_aspect}]
+set core_right [expr {$die_width - $core_left}]
+set core_rows [expr {int(floor(($die_height - $core_bottom - $core_margin) / $row_height + 1e-6))}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top] \
     -site $site
-puts [format "die %.2f x %.2f um, core %.2f x %.2f um" \
-    $die_width $die_height [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+puts [format "die %.2f x %.2f um, aspect %.4f, core %.2f x %.2f um in %d rows" \
+    $die_width $die_height [expr {$die_width / $die_height}] \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_rows]
+
+# scan flops, before the power grid
+source flow/scan.tcl
+set block [ord::get_db_block]
+puts "scan flops: [replace_scan_flops $block $scan_cells scan_en]"
 
 # routing tracks
 # the lower layers take the cells' grid of 0.48 by 0.42 rather than the layers' own pitches
@@ -178,8 +195,12 @@ set south_right [expr {$keepout_left - $pin_keepout_gap}]
 set column_right $core_right
 set channel_bottom [expr {$core_bottom + $tracker_height}]
 set channel_top [expr {$channel_bottom + $channel}]
+# clk_sys enters beside the keep-out, where the trunk starts
+set clock_x [expr {$site_width * round(($south_right - $pin_spacing) / $site_width)}]
+place_pin -pin_name clk_sys -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
+set south_right [expr {$clock_x - 2 * $pin_spacing}]
 set_io_pin_constraint -region bottom:$south_left-$south_right \
-    -pin_names [concat {clk_sys rst_sys_n} [get_ports {fft_* smp_*}]]
+    -pin_names [concat {rst_sys_n} [get_ports {fft_* smp_*}]]
 set_io_pin_constraint -region top:$column_left-$column_right \
     -pin_names [concat {clk_nav rst_nav_n} [get_ports link_*]]
 set_io_pin_constraint -region left:$channel_bottom-$channel_top \

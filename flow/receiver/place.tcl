@@ -1,4 +1,7 @@
+set modes {func shift}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 # channels between the trackers
 # soft blockages keep the bulk of the logic out of the partition channels,
@@ -20,9 +23,23 @@ set horizontal [list $core_left [expr {$core_bottom + $tracker_height}] \
 create_blockage -region $vertical -soft
 create_blockage -region $horizontal -soft
 
-# global placement
+# first placement
 global_placement -timing_driven -density $placement_density
+
+# scan chains by location
+source [file join [file dirname [info script]] scan.tcl]
+set lengths [stitch_receiver_chains $block 4 2 $scan_stripes]
+puts "scan segments: $lengths"
+set out [open $stage_out/scan_segments.txt w]
+puts $out $lengths
+close $out
+global_placement -incremental -timing_driven -density $placement_density
 write_db $stage_out/global.odb
+
+# reset tree
+source [file join [file dirname [info script]] reset.tcl]
+lassign [build_reset_tree $block $reset_driver $reset_group $reset_fanout $reset_buffer reset_tree] loads removed added
+puts "reset tree: $loads loads, $added buffers in place of $removed"
 
 # repair and legalize
 estimate_parasitics -placement
@@ -30,18 +47,10 @@ repair_design
 detailed_placement
 improve_placement
 
-# both modes at once, as the constraints stand
+# setup in both modes, each with its own constraints
 estimate_parasitics -placement
-puts "both modes:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $stage_out/setup_ends_both.txt
-
-# functional mode alone, with the scan controls held
-# shift runs at 40 ns and leaves only the reset's bound, which the reset tree is built for later
-set ::env(SIGNOFF_MODE) func
-read_constraints $sdc_file
-estimate_parasitics -placement
+puts "before repair:"
+report_setup
 repair_timing -setup
 detailed_placement
 check_placement -verbose
@@ -49,12 +58,13 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 report_design_area
-puts "functional mode:"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $stage_out/setup_ends.txt
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $stage_out/setup_paths.txt
+puts "after repair:"
+report_setup
+foreach scene [scene_names] {
+    report_checks -scene $scene -path_delay max -group_path_count 20 -format end -digits 3 > $stage_out/setup_ends_$scene.txt
+    report_checks -scene $scene -path_delay max -group_path_count 3 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 3 > $stage_out/setup_paths_$scene.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_out/limits.txt
 
 # use of the top's column
@@ -101,5 +111,5 @@ if {$keepout_cells > 0} {
     error "cells lie in the keep-out"
 }
 
-write_db $stage_out/place.odb
-write_def $stage_out/place.def
+write_stage place
+write_verilog $stage_out/$design.v

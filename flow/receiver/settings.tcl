@@ -5,16 +5,19 @@ set stage_out $::env(FLOW_OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sdc_file constraints/receiver.sdc
 set tracker_lef [expr {[info exists ::env(TRACKER_LEF)] ? $::env(TRACKER_LEF) : ""}]
-set tracker_lib [expr {[info exists ::env(TRACKER_LIB)] ? $::env(TRACKER_LIB) : ""}]
+set tracker_views [expr {[info exists ::env(TRACKER_VIEWS)] ? $::env(TRACKER_VIEWS) : ""}]
 set threads $::env(FLOW_THREADS)
 
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
-set slow_libs [list \
-    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+# the SRAM has no view at -40 C, so its -55 C view stands in at the fast corner
+set corner_libraries [list \
+    slow [list sg13g2_stdcell_slow_1p08V_125C.lib ${sram_master}_slow_1p08V_125C.lib] \
+    typ [list sg13g2_stdcell_typ_1p20V_25C.lib ${sram_master}_typ_1p20V_25C.lib] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C.lib ${sram_master}_fast_1p32V_m55C.lib]]
+set liberty_copies [file join [file dirname $stage_out] liberty]
 set dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # floorplan
@@ -26,6 +29,8 @@ set channel 60.0
 set core_margin 30.0
 # the core's corner lies on both the site width and the Metal1 track pitch
 set grid_step 3.36
+# the specification's outline, width over height
+set die_aspect 1.6
 set tracker_halo 30.0
 
 # column width from the top's cell area
@@ -40,11 +45,22 @@ set sram_keepout_gap 20.0
 # rails on a row edge that meets a macro would lie on its Metal1 obstruction
 set row_halo 1.0
 
+# scan flops in place of plain ones
+set scan_cells {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+}
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+set scan_stripes 12
+
 # pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_spacing 2.0
 set pin_keepout_gap 10.0
+set clock_pin_layer Metal4
 
 # power grid
 set rail_width 0.44
@@ -59,6 +75,17 @@ set top2_strap_pitch 100.0
 
 # placement
 set placement_density 0.60
+set reset_driver u_reset_sync.u_bypass
+set reset_group u_reset_sync.*
+set reset_fanout 8
+set reset_buffer sg13g2_buf_8
+
+# clock tree
+# the library's fanout limit of 8 binds the tree's nets too
+set clock_cluster_size 8
+set clock_max_skew 0.25
+# hold into the SRAMs needs a margin of 0.1 ns
+set hold_margin 0.1
 
 # routing layers
 set min_routing_layer Metal2
