@@ -69,6 +69,8 @@ module link_reset_handshake (
     end
   end
 
-  assign live = peer_live && open && peer_open_synced && peer_seen_closed;
+  // the peer's reset stops traffic at once through its reset synchronizer; the
+  // synchronized copy only sequences the clearing and the restart
+  assign live = peer_rst_seen_n && peer_live && open && peer_open_synced && peer_seen_closed;
 
 endmodule

@@ -42,6 +42,7 @@ module link_rx_framer (
   logic [15:0] malformed_count;
   logic [15:0] malformed_next;
   logic [4:0]  used_after;
+  logic        room;
 
   // link input register
   assign taken = link_rx_valid && link_rx_ready;
@@ -142,10 +143,13 @@ module link_rx_framer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_rx_ready <= 1'b0;
+      room <= 1'b0;
     end else begin
-      link_rx_ready <= link_live && (taken ? used_after < 5'(FIFO_DEPTH - 1) : used_after < 5'(FIFO_DEPTH));
+      room <= link_live && (taken ? used_after < 5'(FIFO_DEPTH - 1) : used_after < 5'(FIFO_DEPTH));
     end
   end
+
+  // a peer reset takes ready low at once, not at the next edge
+  assign link_rx_ready = room && link_live;
 
 endmodule
