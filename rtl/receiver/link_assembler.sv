@@ -9,6 +9,7 @@ module link_assembler (
   input  logic [4:0]  fifo_used,
 
   output logic        meas_room,
+  output logic        meas_lost,
   input  logic        meas_valid,
   input  logic        meas_first,
   input  logic        meas_last,
@@ -49,6 +50,7 @@ module link_assembler (
   logic        meas_open_next;
   logic        meas_keep;
   logic        meas_write;
+  logic        meas_cut;
   logic        result_clk;
   logic        result_pending;
   logic        held_found;
@@ -75,12 +77,17 @@ module link_assembler (
   assign meas_write = meas_valid && link_live && (meas_start || (meas_open && meas_keep));
   assign meas_open_next = (meas_open || meas_start) && !(meas_valid && meas_last);
 
+  // a packet that the link's reset keeps from being written whole is counted as skipped
+  assign meas_cut = meas_valid && !link_live && (meas_start || (meas_open && meas_keep));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_open <= 1'b0;
       meas_keep <= 1'b0;
+      meas_lost <= 1'b0;
     end else begin
       meas_open <= meas_open_next;
+      meas_lost <= meas_cut;
       if (meas_start) begin
         meas_keep <= link_live;
       end else if (!link_live) begin
@@ -189,7 +196,7 @@ module link_assembler (
   end
 
   meas_first_with_room: assert property (
-    @(posedge clk) meas_start |-> meas_room && !meas_open
+    @(posedge clk) meas_start |-> $past(meas_room) && !meas_open
   );
 
 endmodule

@@ -27,6 +27,7 @@ module packet_link (
   output logic        cfg_search_start,
 
   output logic        meas_room,
+  output logic        meas_lost,
   input  logic        meas_valid,
   input  logic        meas_first,
   input  logic        meas_last,
@@ -179,6 +180,7 @@ module packet_link (
     .fifo_data             (tx_write_data),
     .fifo_used             (tx_write_used),
     .meas_room             (meas_room),
+    .meas_lost             (meas_lost),
     .meas_valid            (meas_valid),
     .meas_first            (meas_first),
     .meas_last             (meas_last),

@@ -51,6 +51,7 @@ module receiver (
   logic        cfg_search_start;
 
   logic        meas_room;
+  logic        meas_lost;
   logic        meas_valid;
   logic        meas_first;
   logic        meas_last;
@@ -241,6 +242,7 @@ module receiver (
     .noise_valid        (noise_valid),
     .noise_floor        (noise_floor),
     .meas_room          (meas_room),
+    .meas_lost          (meas_lost),
     .meas_valid         (meas_valid),
     .meas_first         (meas_first),
     .meas_last          (meas_last),
@@ -294,6 +296,7 @@ module receiver (
     .cfg_search_valid      (cfg_search_valid),
     .cfg_search_start      (cfg_search_start),
     .meas_room             (meas_room),
+    .meas_lost             (meas_lost),
     .meas_valid            (meas_valid),
     .meas_first            (meas_first),
     .meas_last             (meas_last),

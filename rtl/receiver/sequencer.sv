@@ -37,6 +37,7 @@ module sequencer (
   input  logic [31:0] noise_floor,
 
   input  logic        meas_room,
+  input  logic        meas_lost,
   output logic        meas_valid,
   output logic        meas_first,
   output logic        meas_last,
@@ -621,15 +622,17 @@ module sequencer (
     );
   end
 
-  // status
+  // status; a packet given up and one cut by the link's reset may meet in a cycle
+  logic [16:0] skipped_sum;
+
+  assign skipped_sum = 17'(status_skipped) + 17'(skipped) + 17'(meas_lost);
+
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       status_skipped  <= '0;
       status_reorders <= '0;
     end else begin
-      if (skipped && status_skipped != 16'hffff) begin
-        status_skipped <= status_skipped + 16'd1;
-      end
+      status_skipped <= skipped_sum[16] ? 16'hffff : skipped_sum[15:0];
       if (exchange_done && status_reorders != 16'hffff) begin
         status_reorders <= status_reorders + 16'd1;
       end
