@@ -24,7 +24,7 @@ Port rules
   ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, never stays low for more than 9,880 cycles (two symbols of passes and an exchange) while a word is offered, and never follows ``fft_valid`` within a cycle. A run whose FFT stream is stuck ends there. ``link_rx_ready`` and ``link_tx_valid`` are low while ``rst_nav_n`` is asserted. During ``rst_sys_n``, ``link_rx_ready`` is low from the third ``clk_nav`` edge on, the time the reset needs to cross into the navigation domain, and ``link_tx_valid`` is high only for the completion of a cut packet.
 
 Drive timing
-  The FFT and sample streams and ``link_tx_ready`` change on the rising edge of their clock, like the outputs of a register. The packet words into the receiver and both resets change on the falling edge. A process that waits for an edge and then changes an input in the same time step can otherwise race the register that samples it, and an optimised two-state build resolved that race the other way round for ``link_rx_data``. The resets fall 1 ns after time 0, so that every asynchronous reset sees an edge.
+  Every input of the receiver changes on the falling edge of its clock, and every output is sampled on the rising edge. A process that waits for an edge and then changes an input in the same time step can race the register that samples it, and an optimised two-state build resolved that race the other way round for ``link_rx_data``. A netlist whose clock passes through buffers without delay would race in the same way. The resets fall 1 ns after time 0, so that every asynchronous reset sees an edge.
 
 Exact and loose checks
 ----------------------
