@@ -74,6 +74,7 @@ module cell_context #(
     logic updating;
     logic updating_loops;
     logic updating_grid;
+    logic discarding;
 
     assign host     = control_slot == 1'(slot);
     assign restart  = config_write && host && control_index == 6'd0;
@@ -81,8 +82,8 @@ module cell_context #(
     assign advancing_phase = phase_advance_write && pass_slot == 1'(slot);
     assign advancing_slope = slope_advance_write && pass_slot == 1'(slot);
     assign updating        = update_write && update_slot == 1'(slot);
-    assign updating_loops  = updating && update_loops;
-    assign updating_grid   = updating && update_grid;
+    assign updating_loops  = updating && update_loops && !discarding;
+    assign updating_grid   = updating && update_grid && !discarding;
 
     for (genvar word = 0; word < 8; word++) begin : g_word
       assign word_write[word] = state_write && host && control_index == 6'(word);
@@ -126,6 +127,17 @@ module cell_context #(
         busy[slot] <= 1'b1;
       end else if (updating) begin
         busy[slot] <= 1'b0;
+      end
+    end
+
+    // a restart while the update is pending discards it; busy still ends with it
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        discarding <= 1'b0;
+      end else if (updating) begin
+        discarding <= 1'b0;
+      end else if (restart && busy[slot]) begin
+        discarding <= 1'b1;
       end
     end
 
