@@ -384,8 +384,8 @@ module sequencer (
     .return_data      (return_data)
   );
 
-  // CONFIG words: frequency and timing slope first, then index 0, which restarts the cell
-  logic [7:0]  config_candidates;
+  // CONFIG words: frequency and timing slope first, then index 0, which restarts the cell and
+  // discards a loop update of its slot that is still pending, so no quiet time is kept
   logic        config_found;
   logic [2:0]  config_position;
   logic        config_sending;
@@ -398,16 +398,10 @@ module sequencer (
   logic        config_restarts;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      config_candidates[p] = pending[p] && quiet[p / 4];
-    end
-  end
-
-  always_comb begin
     config_found    = 1'b0;
     config_position = '0;
     for (int p = 7; p >= 0; p--) begin
-      if (config_candidates[p]) begin
+      if (pending[p]) begin
         config_found    = 1'b1;
         config_position = 3'(p);
       end
