@@ -51,4 +51,12 @@ Mean clock latency                  1.418 ns     0.881 ns     0.573 ns
 
 Clock skew 0.181 ns, clock slew 63 ps, port skew 0.080 ns, utilisation 52.2%, cell area 426,943 um2 without fill, 29,749 placed cells, 201 hold buffers (0.62% of the cell area), wire 1,629,686 um, static drop 0.025% with 11.8 mW. The abstract and the three timing views are written from the final database, each view in a session of its own.
 
-Not met or not checked: the bench's ``search`` run fails on the RTL, and with it ``bench``, ``coverage``, ``mutants`` and ``gatesim``; none of these reads the layout. ``record`` fails for want of a row in ``runs/signoff.csv``. The global route keeps 14 tracks over its adjusted capacity. Density and the SRAM's inside are not checked by the DRC. No ECO stage was needed.
+A second whole run on the same layout, after the bench's ``search`` run was mended at 54a1d0d, passed the bench, coverage and gate-level simulation:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 951 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL tracker (not signed off): 27 passed; failed: mutants, record
+
+Not met or not checked: the bench catches 23 of 30 mutants, under the 85% that ``mutants`` asks; it does not read the layout. ``record`` fails for want of a row in ``runs/signoff.csv``. The global route keeps 14 tracks over its adjusted capacity. Density and the SRAM's inside are not checked by the DRC. No ECO stage was needed.

@@ -14,3 +14,4 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 011,2026-12-22,tracker,99b9eb1,groute,0.479,0.000,0.100,14,,727148,29751,Metal2 cut 40%; 0.3 ns setup margin in repair; overflow against adjusted capacity only
 011,2026-12-22,tracker,99b9eb1,route,0.587,0.000,0.031,,0,727148,29751,detailed route 2 s; extraction scaled as the sign-off's corners; fill cells alone
 011,2026-12-22,tracker,99b9eb1,signoff,0.721,0.000,0.067,,0,727148,29751,whole run FAIL: bench search run and with it coverage mutants gatesim; record has no row; drc lvs ir slack pass
+011,2026-12-22,tracker,1d19dbf,signoff,0.721,0.000,0.067,,0,727148,29751,second whole run on the same layout: FAIL on mutants (23 of 30) and record alone; bench coverage gatesim pass
