@@ -68,6 +68,11 @@ set_output_delay {*}$sys -min 0.0 [get_ports scan_out*]
 # domains, so they are bounded in length and have no hold check
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_sys_n rst_nav_n}]
 set_false_path -hold -from [get_ports {rst_sys_n rst_nav_n}]
+if {$mode eq "shift"} {
+    # the test bypass of the link's peer reset synchronizer takes the reset straight on to
+    # link_rx_ready, whose 5 ns outside come on top of the reset's own bound
+    set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_sys_n rst_nav_n}] -to [get_ports {link_rx_ready link_tx_valid link_tx_data*}]
+}
 
 # each tracker synchronizes its reset again, so the top's released reset only has to reach
 # the tracker pins within a bound; the tracker bounds its own part

@@ -8,10 +8,12 @@ TRACKER_FINAL ?= $(BUILD)/flow/tracker/final
 TRACKER_LEF ?= $(TRACKER_FINAL)/tracker.lef
 TRACKER_LIBS ?= $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
 
+GDS_MERGE_RECEIVER = $(PYTHON_EXE) flow/receiver/gds.py
+
 RECEIVER_LAYOUT = FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
 	TRACKER_VIEWS=$(abspath $(TRACKER_FINAL)) $(PNR) -threads $(RECEIVER_THREADS) -exit
 
-.PHONY: floorplan-receiver place-receiver groute-receiver cts-receiver
+.PHONY: floorplan-receiver place-receiver groute-receiver cts-receiver route-receiver eco-receiver finish-receiver
 
 # a stage's digest is rewritten only when the content of its inputs changes, and its results
 # depend on the digest alone
@@ -64,15 +66,49 @@ $(RECEIVER_FLOW)/place/place.odb: $(RECEIVER_FLOW)/place/digest
 	@grep -h "^scan segments:\|^reset tree:\|^column:\|^channels:\|^keep-out:" $(@D)/log.txt
 	$(call receiver_picture,$(@D)/place.def,$(@D)/place.png,0)
 
-# global routing of the placement, for its overflow
-groute-receiver: $(RECEIVER_FLOW)/groute/groute.odb
+# detailed routes, fill and extraction
+route-receiver: $(RECEIVER_FLOW)/route/route.odb
 
-$(RECEIVER_FLOW)/groute/digest: $(RECEIVER_FLOW)/place/place.odb FORCE
-	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/receiver/groute.tcl)
+$(RECEIVER_FLOW)/route/digest: $(RECEIVER_FLOW)/groute/groute.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_LATE) flow/receiver/route.tcl)
 
-$(RECEIVER_FLOW)/groute/groute.odb: $(RECEIVER_FLOW)/groute/digest
-	$(call receiver_stage,groute,$(RECEIVER_FLOW)/place/place.odb)
-	@grep -h "GRT-9011\|GRT-9010\|^worst slack\|^tns\|^functional\|^both" $(@D)/log.txt
+$(RECEIVER_FLOW)/route/route.odb: $(RECEIVER_FLOW)/route/digest
+	$(call receiver_stage,route,$(RECEIVER_FLOW)/groute/groute.odb)
+	@grep -h "^detailed route:\|DRT-0199\|^wiring faults\|^antenna violations" $(@D)/log.txt
+	@sed -n '/^routed:/,/^Design area/p' $(@D)/log.txt
+
+# the last repair on the extracted wires, and the routes of what it changed
+eco-receiver: $(RECEIVER_FLOW)/eco/eco.odb
+
+$(RECEIVER_FLOW)/eco/digest: $(RECEIVER_FLOW)/route/route.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_LATE) flow/receiver/eco.tcl)
+
+$(RECEIVER_FLOW)/eco/eco.odb: $(RECEIVER_FLOW)/eco/digest
+	$(call receiver_stage,eco,$(RECEIVER_FLOW)/route/route.odb)
+	@grep -h "DRT-0199\|^wiring faults\|^antenna violations" $(@D)/log.txt | tail -3
+	@sed -n '/^after the change:/,/^Design area/p' $(@D)/log.txt
+
+# final layout, netlist and parasitics, and the assembled GDS
+RECEIVER_FINAL := $(RECEIVER_FLOW)/final
+
+finish-receiver: $(RECEIVER_FINAL)/receiver.gds
+
+$(RECEIVER_FINAL)/digest: $(RECEIVER_FLOW)/eco/eco.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/checks.tcl flow/receiver/finish.tcl)
+
+$(RECEIVER_FINAL)/receiver.def: $(RECEIVER_FINAL)/digest
+	$(call receiver_stage,finish,$(RECEIVER_FLOW)/eco/eco.odb)
+
+$(RECEIVER_FINAL)/receiver.v: $(RECEIVER_FINAL)/receiver.def
+
+# the kit's cell and SRAM layouts and the trackers' own merged into the routed DEF
+$(RECEIVER_FINAL)/gds.digest: $(RECEIVER_FINAL)/receiver.def $(TRACKER_FINAL)/tracker.gds FORCE
+	$(call receiver_digest,$(RECEIVER_FINAL)/receiver.def $(TRACKER_LEF) $(TRACKER_FINAL)/tracker.gds flow/receiver/gds.py)
+
+$(RECEIVER_FINAL)/receiver.gds: $(RECEIVER_FINAL)/gds.digest
+	$(GDS_MERGE_RECEIVER) receiver $(RECEIVER_FINAL)/receiver.def $(TRACKER_LEF) $(TRACKER_FINAL)/tracker.gds $@ \
+		> $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/gds.log
 
 FORCE:
 
@@ -88,3 +124,36 @@ $(RECEIVER_FLOW)/cts/digest: $(RECEIVER_FLOW)/place/place.odb FORCE
 $(RECEIVER_FLOW)/cts/cts.odb: $(RECEIVER_FLOW)/cts/digest
 	$(call receiver_stage,cts,$(RECEIVER_FLOW)/place/place.odb)
 	@sed -n '/^after repair/,/^Design area/p' $(@D)/log.txt
+
+# global routes, repair on them and antennas
+groute-receiver: $(RECEIVER_FLOW)/groute/groute.odb
+
+$(RECEIVER_FLOW)/groute/digest: $(RECEIVER_FLOW)/cts/cts.odb FORCE
+	$(call receiver_digest,$< $(RECEIVER_LATE) flow/receiver/groute.tcl)
+
+$(RECEIVER_FLOW)/groute/groute.odb: $(RECEIVER_FLOW)/groute/digest
+	$(call receiver_stage,groute,$(RECEIVER_FLOW)/cts/cts.odb)
+	@grep -h "^tracker pin diodes\|GRT-9010\|GRT-9011\|ANT-0002" $(@D)/log.txt
+	@sed -n '/^global route:/,/^shift_fast hold/p' $(@D)/log.txt
+	@sed -n '/^after repair/,/^Design area/p' $(@D)/log.txt
+
+# every chain shifts a random stream through the tracker's chain and the top's segment
+RECEIVER_SCAN_NETLIST ?= $(RECEIVER_FLOW)/final/receiver.v
+RECEIVER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RECEIVER_MODELS := $(RECEIVER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(RECEIVER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(RECEIVER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(RECEIVER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: scan-shift-receiver
+
+# chain k holds the tracker's chain k mod 2 and the top's segment k
+scan-shift-receiver: $(RECEIVER_SCAN_NETLIST)
+	@tracker=$$(sed -n 's/^scan chains: //p' $(BUILD)/flow/tracker/place/log.txt); \
+	segments=$$(cat $(RECEIVER_FLOW)/place/scan_segments.txt); \
+	lengths=$$(echo $$tracker $$segments | awk 'NF == 10 { for (k = 0; k < 8; k++) printf "+chain%d=%d ", k, $$(1 + k % 2) + $$(3 + k) }'); \
+	[ -n "$$lengths" ] || { echo "no chain lengths from the tracker's placement and the top's segments"; exit 1; }; \
+	$(SIMULATE) --top receiver_scan_shift_tb flow/receiver/scan_shift_tb.sv $(RECEIVER_SCAN_NETLIST) \
+		$(TRACKER_FINAL)/tracker.v $(RECEIVER_MODELS) $$lengths > $(RECEIVER_FLOW)/scan_shift.log 2>&1 \
+		|| { tail -5 $(RECEIVER_FLOW)/scan_shift.log; exit 1; }
+	@grep -h "shifts through" $(RECEIVER_FLOW)/scan_shift.log

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/receiver/synth/receiver.v"
-def = "build/receiver/final/receiver.def"
-gds = "build/receiver/final/receiver.gds"
+def = "build/flow_receiver/final/receiver.def"
+gds = "build/flow_receiver/final/receiver.gds"
 
 [[mode]]
 name = "func"

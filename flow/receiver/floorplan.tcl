@@ -53,13 +53,13 @@ set core_right [expr {$core_left + $core_sites * $site_width}]
 set core_top [expr {$core_bottom + $core_height}]
 
 # outline
-# the die's width is the fewest grid steps that hold the core and give a height of whole steps at
-# the aspect; the core takes every whole row that the height leaves
-set die_steps [expr {int(ceil(($core_right + $core_left) / $grid_step - 1e-6))}]
-while {abs(fmod($die_steps / $die_aspect, 1.0)) > 1e-6 || $die_steps * $grid_step / $die_aspect < $core_top + $core_margin} {
-    incr die_steps
+# the width holds the core in whole sites and the margin on each side; the height is the width
+# over the aspect, which lands on the manufacturing grid, and the core takes every whole row
+# that leaves a margin above
+set die_width [expr {$core_right + $core_left}]
+while {$die_width / $die_aspect < $core_top + $core_margin} {
+    set die_width [expr {$die_width + $site_width}]
 }
-set die_width [expr {$die_steps * $grid_step}]
 set die_height [expr {$die_width / $die_aspect}]
 set core_right [expr {$die_width - $core_left}]
 set core_rows [expr {int(floor(($die_height - $core_bottom - $core_margin) / $row_height + 1e-6))}]

@@ -38,8 +38,9 @@ write_db $stage_out/global.odb
 
 # reset tree
 source [file join [file dirname [info script]] reset.tcl]
-lassign [build_reset_tree $block $reset_driver $reset_group $reset_fanout $reset_buffer reset_tree] loads removed added
-puts "reset tree: $loads loads, $added buffers in place of $removed"
+lassign [build_reset_tree $block $reset_driver $reset_group $reset_fanout $reset_buffer $reset_inverter reset_tree] \
+    - trackers registers inverted removed added
+puts "reset tree: $trackers trackers, $registers loads, $inverted inverted loads, $added cells in place of $removed"
 
 # repair and legalize
 estimate_parasitics -placement

@@ -6,25 +6,27 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# loads behind the buffers of a net, and the buffers
+# loads behind the buffers and inverters of a net, each with the count of inverters before it
+# taken modulo 2, and those buffers and inverters
 proc buffered_loads {net} {
     set loads {}
-    set buffers {}
-    set nets [list $net]
+    set cells {}
+    set nets [list $net 0]
     while {[llength $nets]} {
-        set nets [lassign $nets current]
+        set nets [lassign $nets current polarity]
         foreach iterm [$current getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                lappend nets [[$inst findITerm X] getNet]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                lappend cells $inst
+                set output [expr {$kind eq "buf" ? "X" : "Y"}]
+                lappend nets [[$inst findITerm $output] getNet] [expr {$kind eq "buf" ? $polarity : 1 - $polarity}]
             } else {
-                lappend loads $iterm
+                lappend loads [list $iterm $polarity]
             }
         }
     }
-    return [list $loads $buffers]
+    return [list $loads $cells]
 }
 
 # halves along the longer side until the groups are small enough
@@ -61,30 +63,46 @@ proc build_tree {block items fanout master name} {
     return [list [$buffer findITerm A] $x $y]
 }
 
-proc build_reset_tree {block driver group fanout master name} {
+proc build_reset_tree {block driver group fanout master inverter name} {
     set ::tree_buffers 0
     set root [[$block findInst $driver] findITerm X]
     set net [$root getNet]
-    lassign [buffered_loads $net] loads buffers
-    foreach iterm $loads { $iterm disconnect }
-    foreach inst $buffers {
-        set output [[$inst findITerm X] getNet]
+    lassign [buffered_loads $net] loads cells
+    foreach load $loads { [lindex $load 0] disconnect }
+    foreach inst $cells {
+        set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set output_net [$output getNet]
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        odb::dbNet_destroy $output_net
     }
 
-    # the trackers take a branch of their own, since their bound is the shorter
-    set trackers {}
-    set registers {}
-    foreach iterm $loads {
+    # the trackers take a branch of their own, since their bound is the shorter; loads of the
+    # inverted reset hang on one inverter at the root
+    set groups {trackers {} registers {} inverted {}}
+    foreach load $loads {
+        lassign $load iterm polarity
         lassign [pin_centre $iterm] x y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend trackers [list $iterm $x $y]
-        } else {
-            lappend registers [list $iterm $x $y]
+        set kind [expr {$polarity ? "inverted" : ([[[$iterm getInst] getMaster] isBlock] ? "trackers" : "registers")}]
+        dict lappend groups $kind [list $iterm $x $y]
+    }
+    set branches {}
+    foreach kind {trackers registers} {
+        if {[llength [dict get $groups $kind]]} {
+            lappend branches [build_tree $block [dict get $groups $kind] $fanout $master $name]
         }
     }
-    set branches [list [build_tree $block $trackers $fanout $master $name] [build_tree $block $registers $fanout $master $name]]
+    set inverted [dict get $groups inverted]
+    if {[llength $inverted]} {
+        lassign [build_tree $block $inverted $fanout $master $name] input x y
+        set cell [[ord::get_db] findMaster $inverter]
+        set inst [odb::dbInst_create $block $cell ${name}_inverter]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_inverted]
+        [$inst findITerm Y] connect $output
+        $input connect $output
+        lappend branches [list [$inst findITerm A] $x $y]
+    }
     set top [build_tree $block $branches $fanout $master $name]
     [lindex $top 0] connect $net
 
@@ -96,5 +114,6 @@ proc build_reset_tree {block driver group fanout master name} {
             $inst setLocation $x $y
         }
     }
-    return [list [llength $loads] [llength $buffers] $::tree_buffers]
+    return [list [dict size $groups] [llength [dict get $groups trackers]] [llength [dict get $groups registers]] \
+        [llength $inverted] [llength $cells] $::tree_buffers]
 }

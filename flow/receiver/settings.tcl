@@ -29,7 +29,7 @@ set channel 60.0
 set core_margin 30.0
 # the core's corner lies on both the site width and the Metal1 track pitch
 set grid_step 3.36
-# the specification's outline, width over height
+# the outline, width over height
 set die_aspect 1.6
 set tracker_halo 30.0
 
@@ -79,6 +79,7 @@ set reset_driver u_reset_sync.u_bypass
 set reset_group u_reset_sync.*
 set reset_fanout 8
 set reset_buffer sg13g2_buf_8
+set reset_inverter sg13g2_inv_8
 
 # clock tree
 # the library's fanout limit of 8 binds the tree's nets too
@@ -93,4 +94,16 @@ set max_routing_layer TopMetal1
 
 # global route
 # Metal2 and Metal3 reach the cell pins and are held back most
-set routing_adjustments {Metal2 0.4 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set routing_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.15 Metal5 0.1 TopMetal1 0.05}
+# detailed routes read about 0.25 ns later than the global ones on the worst paths
+set route_setup_margin 0.3
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# detailed route
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# change on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -1,0 +1,53 @@
+set modes {func shift}
+set corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source flow/checks.tcl
+set block [ord::get_db_block]
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set reports $stage_out/reports
+file mkdir $reports
+
+# timing of the routed wires
+extract_scenes $stage_out/before.spef
+puts "before the change:"
+report_corners
+
+# repair on the extracted wires
+# the sign-off's own extraction moves hold by some tens of picoseconds, so the ends keep a margin
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# routes of the changed nets
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/route_drc_$round.rpt -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies $block
+
+# checks
+puts "wiring faults: [check_wiring]"
+detailed_route -check_only -output_drc $reports/check_drc.rpt
+puts "antenna violations: [check_antennas]"
+
+# timing on extracted wires
+extract_scenes $stage_out/eco.spef
+puts "after the change:"
+report_stage $reports
+report_receiver_insertion
+
+write_stage eco
