@@ -108,6 +108,14 @@ foreach {name x y orientation} [list \
     }
 }
 
+# rows above the tracker block
+# the rows that the die's height leaves above the trackers form a strip that only its own
+# margin can route along, so it holds no logic
+set block_top [expr {$core_bottom + $block_height}]
+if {$core_top > $block_top} {
+    create_blockage -region [list $core_left $block_top $column_left $core_top]
+}
+
 # keep-out of the synthesizer
 set block [ord::get_db_block]
 set keepout_left [expr {$die_width - $keepout_size}]

@@ -43,6 +43,8 @@ lassign [build_reset_tree $block $reset_driver $reset_group $reset_fanout $reset
 puts "reset tree: $trackers trackers, $registers loads, $inverted inverted loads, $added cells in place of $removed"
 
 # repair and legalize
+# every switching port gets a buffer of its own
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
