@@ -54,7 +54,7 @@ Link word counters            Kept (they run on ``clk_nav``)              Cleare
 ``link_tx_valid``             See *Resets and the link* below             Low until both domains are out of reset
 ============================  ==========================================  ==========================================
 
-No port accepts a transfer while the logic behind it is in reset. ``fft_ready`` rises on the third ``clk_sys`` edge after ``rst_sys_n`` rises at the latest, and an FFT word offered in that cycle is taken. The top sends no chain traffic until 16 cycles after its reset is released. Each tracker synchronizes ``rst_sys_n`` again on its own.
+No port accepts a transfer while the logic behind it is in reset: ``link_rx_ready`` falls as soon as either reset asserts. ``fft_ready`` rises on the third ``clk_sys`` edge after ``rst_sys_n`` rises at the latest, and an FFT word offered in that cycle is taken. The top sends no chain traffic until 16 cycles after its reset is released. Each tracker synchronizes ``rst_sys_n`` again on its own.
 
 FFT stream
 ----------
@@ -79,7 +79,7 @@ Sample stream
 ``smp_data`` carries one complex sample of the 1.92 Msps stream in each cycle with ``smp_valid`` high, at most one in 64 cycles. The receiver keeps a free-running 32-bit *sample counter* of valid samples, 0 for the first sample after reset. Samples are used only during a cell search.
 
 Cell search
-  A SEARCH packet starts a search. The receiver correlates the next 9,600 samples (5 ms, a half frame) with the three primary synchronization signals, and takes the largest correlation over the window and the three sequences. At the same sample offset 9,600 samples later it captures the 128 samples of the secondary synchronization symbol, which ends 9 samples before the primary one starts, and tests the 168 group numbers in both half-frame positions. It then sends one SEARCH_RESULT packet. A SEARCH packet during a search restarts it.
+  A SEARCH packet starts a search. The receiver correlates the next 9,600 samples (5 ms, a half frame) with the three primary synchronization signals, and takes the largest correlation over the window and the three sequences. At the same sample offset 9,600 samples later it captures the 128 samples of the secondary synchronization symbol, which ends 9 samples before the primary one starts, and tests the 168 group numbers in both half-frame positions. It then sends one SEARCH_RESULT packet, within 300,000 ``clk_sys`` cycles of the later of the window's end and the secondary symbol's last sample. A SEARCH packet during a search restarts it.
 
 Packet link
 -----------
@@ -314,6 +314,8 @@ MEAS packet due and the FIFO lacks room           Packet skipped whole and count
 SEARCH result and MEAS packet due together        The packet that started first is written whole, then the other
 ``rst_sys_n`` alone in mid-traffic                See *Resets*. The navigation side sees a completed packet with the
                                                   abort flag, and the rest of its cut packet is discarded
-``rst_nav_n`` alone in mid-traffic                Both FIFOs are cleared, trackers keep running. Measurements that
-                                                  could not be written are skipped and counted
+``rst_nav_n`` alone in mid-traffic                Both FIFOs are cleared, trackers keep running. A MEAS packet that
+                                                  finds no room, or that the reset keeps from being written whole into
+                                                  the transmit FIFO, is skipped and counted. Packets already whole in
+                                                  the transmit FIFO are lost without being counted
 ================================================  =====================================================================

@@ -79,7 +79,7 @@ Findings
 --------
 
 CONFIG against a pending loop update
-  The loop update of a slot is written up to 64 cycles after its pass's last RE, and the tracker answers only reads with BUSY. A CELL packet takes effect before the next symbol's first pass, which may follow pass 1 of the previous symbol by 22 cycles. CONFIG index 0 for a slot-1 position can therefore reach the tracker while that slot's update is pending, and the update then lands on the new cell, which must start with cleared loops. *Receiver interface* does not say what happens. The models assume that CONFIG index 0 discards a pending loop update of its slot, and ``cell_move_broken5`` is the model with the documented rules alone. Either that rule or a sequencer rule that holds CONFIG until 64 cycles after the slot's last RE must be added to section *Residual chain*.
+  The loop update of a slot is written up to 64 cycles after its pass's last RE, and the tracker answers only reads with BUSY. A CELL packet takes effect before the next symbol's first pass, which may follow pass 1 of the previous symbol by 22 cycles. CONFIG index 0 for a slot-1 position can therefore reach the tracker while that slot's update is pending, and the update then lands on the new cell, which must start with cleared loops. *Receiver interface* does not say what happens. The models assume that CONFIG index 0 discards a pending loop update of its slot, and ``cell_move_broken5`` is the model with the documented rules alone. Either that rule or a sequencer rule that holds CONFIG until 64 cycles after the slot's last RE had to be added to section *Residual chain*. The interface adopts the first: CONFIG index 0 discards a pending loop update, and the sequencer sends CONFIG without waiting for the update.
 
 Control words and PASS_START
   PASS_START is 20 cycles ahead of the first RE, so when passes follow each other it takes the first free cycle and the other 19 free cycles come after it. The interface does not say whether a tracker applies a CONFIG or STATE_WRITE that arrives between PASS_START and the first RE to that pass. Model A assumes that the sequencer sends such words before the PASS_START of the pass that they precede, delaying a first pass when it must.
