@@ -12,18 +12,18 @@ The routed tracker partition, 1,300.80 by 1,111.32 um, with its two grid SRAMs a
 
 | Target (the specification's) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, `clk_sys` | 8.138 ns | tracker placed with +0.61 ns setup slack | run 004, f52427f |
+| Clock, `clk_sys`, tracker | 8.138 ns | setup +0.721 ns slow, hold +0.067 ns fast, sign-off | run 011, 1d19dbf |
 | Tracker size | 32,000 cells at most | 25,840 cells | run 006, 929b67c |
 | Top's own logic | 28,000 cells at most | 25,269 cells | run 006, af4186c |
-| Symbol spacing, steady | 4,840 cycles at most | not measured yet | |
-| Symbol spacing, worst | 8,768 cycles at most | not measured yet | |
+| Symbol spacing, steady | 4,840 cycles at most | 4,840 cycles (bench workload) | 8093ae7 |
+| Symbol spacing, worst | 8,768 cycles at most | 4,889 cycles, after the exchange (bench workload) | 8093ae7 |
 | Buffer read to write-back | 22 cycles at most | 17 cycles (RTL assertion) | design |
-| Partition utilization | 53% | 50.7% placed | run 004 |
+| Partition utilization | 53% | 52.2% routed | run 011 |
 | Channels between partitions | 60 um at most | 60.00 um | channel check on the top's placement |
-| Clock insertion | 5.1 ns at most | not measured yet | |
+| Clock insertion | 5.1 ns at most | tracker alone: 1.355 to 1.536 ns to flops, 1.284 ns to SRAMs, slow | run 010 |
 | Flat skew, `clk_sys` | 0.8 ns at most | not measured yet | |
-| Hold buffers | under 10% of cell area per level | not measured yet | |
-| Static IR drop | 3% per rail, 1.5% per level | not measured yet | |
+| Hold buffers | under 10% of cell area per level | tracker 0.62% | run 011 |
+| Static IR drop | 3% per rail, 1.5% per level | tracker 0.025% (sign-off) | run 011 |
 
 ## Use
 
