@@ -172,8 +172,16 @@ module position_readout (
 
   // the transmit FIFO drains a packet in about 12 cycles when the link runs; a packet that
   // finds no room for 64 cycles is skipped, and so is every later one of the report without room
+  logic [3:0] row_done;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      row_done[i] = &done[4 * i +: 4];
+    end
+  end
+
   assign emit_row       = emit_position[1:0];
-  assign position_ready = row_slot[emit_row] == emit_position[2] && &done[4 * emit_row +: 4] && noise_ready;
+  assign position_ready = row_slot[emit_row] == emit_position[2] && row_done[emit_row] && noise_ready;
   assign gives_up       = position_ready && !emitting && !meas_room && (link_stalled || &room_wait);
   assign position_over  = (emitting && emit_word == 3'd7) || !positions[emit_position] || gives_up;
 
@@ -263,15 +271,18 @@ module position_readout (
             room_wait <= room_wait + 6'd1;
           end
 
-          // a row passes from position i to position i + 4
+          // a row passes from position i to position i + 4; rows by constant index, since a
+          // part-select at a variable base reads differently after synthesis
           if (position_over) begin
             emitting      <= 1'b0;
             room_wait     <= '0;
             emit_position <= emit_position + 3'd1;
-            if (!row_slot[emit_row] && positions[emit_position + 3'd4]) begin
-              row_slot[emit_row]        <= 1'b1;
-              wanted[4 * emit_row +: 4] <= '1;
-              done[4 * emit_row +: 4]   <= '0;
+            for (int i = 0; i < 4; i++) begin
+              if (emit_row == 2'(i) && !row_slot[i] && positions[i + 4]) begin
+                row_slot[i]        <= 1'b1;
+                wanted[4 * i +: 4] <= '1;
+                done[4 * i +: 4]   <= '0;
+              end
             end
             if (emit_position == 3'd7) begin
               mode        <= MODE_IDLE;
