@@ -191,7 +191,13 @@ module fft_ingest (
   assign subframe_sum  = {1'b0, counter_subframe} + {1'b0, offset_subframe} + {4'd0, index_carry};
   assign next_subframe = subframe_sum >= 5'd10 ? 4'(subframe_sum - 5'd10) : subframe_sum[3:0];
 
-  assign next_buffered = start_aligned && mask[next_index];
+  // the mask padded to 16 entries, so that every index reads a defined bit
+  logic [15:0] mask_entries;
+  logic [15:0] mask_next_entries;
+
+  assign mask_entries      = {2'b00, mask};
+  assign mask_next_entries = {2'b00, mask_next};
+  assign next_buffered     = start_aligned && mask_entries[next_index];
 
   // whether the symbol after this cycle would be buffered; only read when no symbol starts in it
   logic [4:0] ahead_index_sum;
@@ -200,7 +206,7 @@ module fft_ingest (
 
   assign ahead_index_sum = {1'b0, counter_index} + {1'b0, offset_index_next};
   assign ahead_index     = ahead_index_sum >= 5'd14 ? 4'(ahead_index_sum - 5'd14) : ahead_index_sum[3:0];
-  assign ahead_buffered  = (align_pending_next || aligned_next) && mask_next[ahead_index];
+  assign ahead_buffered  = (align_pending_next || aligned_next) && mask_next_entries[ahead_index];
 
   // bank choice
   logic free_available;
