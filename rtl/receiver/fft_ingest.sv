@@ -141,6 +141,7 @@ module fft_ingest (
   logic overruns;
   logic completes;
   logic odd_word;
+  logic starts;
 
   assign take      = fft_valid && fft_ready;
   assign is_start  = fft_tag == 12'd0;
@@ -149,6 +150,7 @@ module fft_ingest (
   assign breaks    = take && in_symbol && !is_start && !in_order;
   assign completes = take && !is_start && in_order && expect_last;
   assign odd_word  = fft_tag[0];
+  assign starts    = take && is_start;
 
   // an ALIGN takes effect at the next symbol start, even where that start or an earlier word
   // broke a symbol; a word after a whole symbol other than a start breaks the order too
@@ -211,11 +213,9 @@ module fft_ingest (
   // bank choice
   logic free_available;
   logic free_bank;
-  logic starts;
 
   assign free_available = bank_state[0] == BANK_FREE || bank_state[1] == BANK_FREE;
   assign free_bank      = bank_state[0] == BANK_FREE ? 1'b0 : 1'b1;
-  assign starts         = take && is_start;
 
   // symbol state
   logic in_symbol_next;

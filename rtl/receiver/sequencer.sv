@@ -346,6 +346,11 @@ module sequencer (
   assign exchange_start   = state == STATE_EXCHANGE && !readout_busy && exchange_due;
   assign exchange_allowed = !pass_running && quiet[exchange_low[2]] && quiet[exchange_high[2]];
 
+  logic readout_ready;
+  logic config_valid;
+
+  assign readout_ready = control_ready && !config_valid;
+
   position_readout u_position_readout (
     .clk              (clk_sys),
     .rst_n            (rst_sys_n),
@@ -376,7 +381,7 @@ module sequencer (
     .control_valid    (readout_valid),
     .control_data     (readout_data),
     .control_tag      (readout_tag),
-    .control_ready    (control_ready && !config_valid),
+    .control_ready    (readout_ready),
     .return_valid     (return_valid),
     .return_opcode    (return_opcode),
     .return_position  (return_position),
@@ -391,7 +396,6 @@ module sequencer (
   logic        config_sending;
   logic [2:0]  config_current;
   logic [1:0]  config_step;
-  logic        config_valid;
   logic [31:0] config_data;
   logic [15:0] config_tag;
   logic        config_issued;
