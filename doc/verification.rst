@@ -9,7 +9,7 @@ Bench structure
 The bench drives the FFT stream, the sample stream and both sides of the packet link, and it compares what comes back with a reference that it computes itself.
 
 Signal generator
-  Each transmitting cell has a cell ID, a level, a flat channel per receive antenna and antenna port, a carrier phase that advances with its Doppler from symbol to symbol, and a timing slope across the subcarriers that may drift at a timing rate. Symbols 0 and 4 of each slot carry the cell-specific reference signals of ports 0 and 1, built from the Gold sequence with the stated c_init, m' = m + 10 and v_shift. All other resource elements of a cell carry noise at an eighth of its pilot amplitude, and every element gets thermal noise. A level can step up and down at a given symbol.
+  Each transmitting cell has a cell ID, a level, a flat channel per receive antenna and antenna port, a carrier phase that advances with its Doppler from symbol to symbol, and a timing slope across the subcarriers that may drift at a timing rate. Symbols 0 and 4 of each slot carry the cell-specific reference signals of ports 0 and 1, built from the Gold sequence with the stated c_init, m' = m + 10 and v_shift. All other resource elements of a cell carry noise at an eighth of its pilot amplitude, a sixty-fourth for the strong cell of the backpressure run, and every element gets thermal noise. A level can step up and down at a given symbol.
 
 Chain reference
   The reference follows the buffer passes, the four trackers and the sequencer as the two documents give them. It advances the NCOs by the symbol counter difference, despreads, predicts and subtracts with the stated rounding, builds and updates the grids, runs the loop filter and the pilot power, and applies coasting, the noise floor of the final residual, the reorder rule and the exchange of two positions. It gives the expected MEAS packet of every enabled position at the end of every subframe.
@@ -80,20 +80,20 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *FFT stream*, R8, R12, B3, B4
      - none
    * - backpressure
-     - Random gaps on both link directions, then ``link_tx_ready`` held low for three subframes. MEAS packets are skipped whole and counted, and the others arrive complete. A burst of twelve STATUS requests sent while the transmit side is held fills the receive FIFO, so that ``link_rx_ready`` falls, and all twelve are answered once the link moves again.
-     - *Link timing*, *Measurement reports*, R16
+     - Random gaps on both link directions, then ``link_tx_ready`` held low for three subframes. MEAS packets are skipped whole and counted, and the others arrive complete. A burst of twelve STATUS requests sent while the transmit side is held fills the receive FIFO, so that ``link_rx_ready`` falls, and all twelve are answered once the link moves again. The cell in position 0 is 18.5 dB above the bench's reference level of 2,000, so that its estimates have a magnitude of about 16,800 and the squares in its pilot power pass 2^27.
+     - *Link timing*, *Measurement reports*, *Loops and measurements*, R16
      - none
    * - malformed
      - A bad marker, unknown types, wrong lengths, abort flags and values out of range are counted and not applied, and a valid CELL packet whose payload carries the marker is applied.
      - *Packets into the receiver*
      - none
    * - search
-     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. MEAS packets share the link with the search result.
+     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. The stronger cell, 498, is tracked in position 0 through slots 18 and 19 twice, where c_init reaches 2^27. MEAS packets share the link with the search result.
      - *Cell search*, *Loops and measurements*, *Where requests meet*, R11, R14, M3
      - tracking_frequency_error
    * - requests
-     - A CELL packet for a slot-1 position during the passes of the symbol before, two CELL packets for one position, a position stopped and a mask change, each taking effect at the pass or symbol start that the documents give.
-     - *Where requests meet*, *Control words and passes*, M2
+     - A CELL packet for a slot-1 position during the passes of the symbol before, two CELL packets for one position, a position stopped and a mask change, each taking effect at the pass or symbol start that the documents give. The CELL packet for position 4 states a carrier frequency a tenth of a cycle per symbol away from the cell's, so that its first loop updates find A and B_low turned by more than a quarter cycle, with negative real parts. Cells 490 and 499 in positions 4 and 5 run through slots 18 and 19, where c_init reaches 2^27.
+     - *Where requests meet*, *Control words and passes*, *Loops and measurements*, *Pilots and cancellation*, M2
      - none
 
 The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier and timing phase that the cell had when its grid was built, so the phase and slope errors settle at a constant, and the bench bounds their spread rather than their value. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.1 x 10^7, a phase spread of 3.3 x 10^7 and a slope spread of 5.8 x 10^4. The bench allows about twice that.
@@ -129,6 +129,44 @@ Despread real part rounded up by one unit                              all but m
 Skipped count not cleared by ``rst_sys_n``                             reset_sys
 Reorder count not cleared by ``rst_sys_n``                             reset_sys
 =====================================================================  ================================================
+
+Mutants
+-------
+
+The sign-off draws mutants at two levels: in the tracker where it stands, as ``dut.u_tracker_0``, and in every module of the receiver. Each is one bit of an operator, condition, constant or register inverted or stuck, or a lost reset, and it is caught when a run fails or hangs.
+
+=========  ======================  ======================
+Level      All, bar 26 of 30       Control, bar 14 of 20
+=========  ======================  ======================
+tracker    26                      15
+=========  ======================  ======================
+
+The tracker level caught 23 and 15 before the strong cell of the backpressure run, the misstated carrier frequency of the requests run and the cell IDs that take c_init to 2^27 in slots 18 and 19 were added. These catch a stuck bit in the squares of the pilot power, one in the upper limb of B_low in the timing error's product, and one in the jump of the Gold sequence's second register.
+
+The survivors below change nothing that the documents fix at the receiver's ports, so no run can catch them. They stay listed here, and the design is not changed to remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant at the tracker level
+     - Why no port shows it
+   * - Phase pseudo-angle: the divider keeps running after its last step
+     - The angle is registered at the divider's last step and taken by the loop update a dozen cycles later. The running divider would finish again only 32 steps on, and the loop filter's clock stops before then. The next pass restarts the divider from its inputs.
+   * - The tracker's reset synchronizer: first flop stuck at 1
+     - The tracker leaves reset one edge earlier. The top sends no chain traffic until 16 cycles after its own release (*Receiver interface*, section *Resets*), so nothing reaches the tracker in that edge.
+   * - Carrier NCO: the advance count loses its reset
+     - The count runs down within eight cycles and can only advance the carrier phase of a cell that the reset has disabled. CONFIG index 0 or STATE_WRITE word 2 sets that phase before the cell is tracked again.
+   * - BUSY taken without the cell's enable in the cycle after PASS_START
+     - It changes only the answer to a read of a disabled cell's slot. The top reads enabled positions only.
+   * - Chain output valid, and the pilot generator's antenna start, lose their reset
+     - Each is loaded from a register that the reset clears, so it differs only between the reset's edge and the next clock edge, while all that reads it is held by the same reset.
+   * - The lead stream's valid loses its reset
+     - A reset in mid-pass leaves the lead stream running for at most 2,400 cycles with every cell disabled, which changes no RE. No pass can start sooner, since the receiver is unaligned after a reset and must then take a whole symbol of 2,400 words.
+   * - Canceller: the first half of a grid word always taken as held
+     - It differs only when the first pilot of a group is missing from a pass. The top always sends a pass whole and in order.
+   * - Canceller: the stored flag loaded on the inverse of its enable
+     - The flag follows the pass's coast flag, constant within a pass, and pilots are at least three cycles apart, so it holds the same value whenever it is used.
 
 Running
 -------
