@@ -18,7 +18,7 @@ Link checks
   Every word that the receiver sends is framed and checked for its marker, type, length, sequence number and trailer. No packet may have a gap while ``link_tx_ready`` is high, and only a packet cut by ``rst_sys_n`` may carry the abort flag. MEAS packets are matched to the reference by symbol counter and position, STATUS packets to the bench's own counts, and SEARCH_RESULT to a search reference.
 
 Search reference
-  The bench computes the cell search on the stored sample stream with the specification's arithmetic, from eight-bit samples and the sign replicas of the three primary sequences, through the metric and the threshold, to the 62-bin transform with its rounded twiddles and all 336 secondary hypotheses. It also compares its result with the expected-result file that comes with the stream.
+  The bench computes the cell search with the specification's arithmetic, from eight-bit samples and the sign replicas of the three primary sequences, through the metric and the threshold, to the 62-bin transform with its rounded twiddles and all 336 secondary hypotheses. It checks itself on the stored sample stream against the expected-result file that comes with the stream, and then gives the result for the stream that the receiver is sent.
 
 Port rules
   ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, never stays low for more than 9,880 cycles (two symbols of passes and an exchange) while a word is offered, and never follows ``fft_valid`` within a cycle. A run whose FFT stream is stuck ends there. ``link_rx_ready`` and ``link_tx_valid`` are low while ``rst_nav_n`` is asserted. During ``rst_sys_n``, ``link_rx_ready`` is low from the third ``clk_nav`` edge on, the time the reset needs to cross into the navigation domain, and ``link_tx_valid`` is high only for the completion of a cut packet.
@@ -88,7 +88,7 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *Packets into the receiver*
      - none
    * - search
-     - The cell search finds cell 301 in the stored stream with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. The stronger cell, 498, is tracked in position 0 through slots 18 and 19 twice, where c_init reaches 2^27. MEAS packets share the link with the search result.
+     - The cell search finds cell 302 with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The stream is the stored one with I and Q swapped, j conj(x), which turns the primary symbol of cell 301 into that of sector 2, since the sequences of sectors 1 and 2 are conjugates, and turns its correlation by a quarter cycle, so that the peak metric comes from Re C - Im C. The secondary symbols of group 100 in sector 2 are added where the stored ones lie, with the same cyclic prefix and level. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. The stronger cell, 498, is tracked in position 0 through slots 18 and 19 twice, where c_init reaches 2^27. MEAS packets share the link with the search result.
      - *Cell search*, *Loops and measurements*, *Where requests meet*, R11, R14, M3
      - tracking_frequency_error
    * - requests
@@ -139,9 +139,12 @@ The sign-off draws mutants at two levels: in the tracker where it stands, as ``d
 Level      All, bar 26 of 30       Control, bar 14 of 20
 =========  ======================  ======================
 tracker    26                      15
+receiver   30                      17
 =========  ======================  ======================
 
 The tracker level caught 23 and 15 before the strong cell of the backpressure run, the misstated carrier frequency of the requests run and the cell IDs that take c_init to 2^27 in slots 18 and 19 were added. These catch a stuck bit in the squares of the pilot power, one in the upper limb of B_low in the timing error's product, and one in the jump of the Gold sequence's second register.
+
+The receiver level caught 29 and 17 before the search run's stream was moved to sector 2, which catches an inverted selection in the difference half of sector 2's primary correlation.
 
 The survivors below change nothing that the documents fix at the receiver's ports, so no run can catch them. They stay listed here, and the design is not changed to remove them.
 
@@ -167,6 +170,19 @@ The survivors below change nothing that the documents fix at the receiver's port
      - It differs only when the first pilot of a group is missing from a pass. The top always sends a pass whole and in order.
    * - Canceller: the stored flag loaded on the inverse of its enable
      - The flag follows the pass's coast flag, constant within a pass, and pilots are at least three cycles apart, so it holds the same value whenever it is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant at the receiver level
+     - Why no port shows it
+   * - Measurement readout: bit 0 of the wait for transmit room cleared whenever the wait does not count
+     - The wait counts in every cycle in which a packet is ready and finds no room, and is cleared when the packet is sent or skipped, so the cleared bit is never read.
+   * - Measurement readout: every answer taken during an exchange's reads, whatever its position
+     - Only the two positions of the exchange are read. The exchange starts after the report's reads have all been answered, so no other answer can arrive.
+   * - Sequencer: the noise floor copied in every cycle instead of when the write-back gives it
+     - The write-back's floor changes only when it is given, so the copy differs only during the second pass of a symbol whose floor is used, and only when the buffered symbol before it was not used. A report reads the floor after the last symbol of its subframe has passed, and after that symbol's floor when it has pilots. In the design each packet waits at most 64 cycles for room, so the report is out before the next second pass starts, at least 2,440 cycles after the last one ended.
 
 Running
 -------
