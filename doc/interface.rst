@@ -142,7 +142,7 @@ Type  Name           Length  Payload before the trailer
 All counts saturate at their largest value and clear on ``rst_sys_n``, but the malformed count, which clears on ``rst_nav_n``.
 
 Measurement reports
-  Each enabled position is reported in one MEAS packet per subframe, after the subframe's last buffered symbol has been processed. The sequencer collects a packet only when the transmit FIFO has room for all of it. Otherwise the packet is skipped and counted, and the passes go on. A navigation side that holds ``link_tx_ready`` low therefore loses whole packets, never parts of them, and the status count tells how many.
+  Each enabled position is reported in one MEAS packet per subframe, after the subframe's last buffered symbol has been processed. The sequencer reads the measurement and state words of enabled positions only, and collects a packet only when the transmit FIFO has room for all of it. A packet that finds no room waits up to 64 ``clk_sys`` cycles for it. A packet still without room is skipped and counted, and so is every later packet of the same report that finds no room. The passes then go on. A navigation side that holds ``link_tx_ready`` low therefore loses whole packets, never parts of them, and the status count tells how many.
 
 Link timing
   A packet is sent only once it is whole in the transmit FIFO, and then without gaps while ``link_tx_ready`` is high. ``link_rx_ready`` is low while the receive FIFO is full.
