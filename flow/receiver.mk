@@ -4,16 +4,17 @@ RECEIVER_NETLIST ?= $(BUILD)/flow/receiver/synth/receiver.v
 RECEIVER_SETUP := flow/receiver/settings.tcl flow/receiver/setup.tcl constraints/receiver.sdc tools/tools.mk
 
 # the partition's abstract and timing views from its own flow
-TRACKER_FINAL ?= $(BUILD)/flow/tracker/final
-TRACKER_LEF ?= $(TRACKER_FINAL)/tracker.lef
-TRACKER_LIBS ?= $(foreach corner,slow typ fast,$(TRACKER_FINAL)/tracker_$(corner).lib)
+RECEIVER_PARTITION ?= $(BUILD)/flow/tracker/final
+TRACKER_LEF ?= $(RECEIVER_PARTITION)/tracker.lef
+TRACKER_LIBS ?= $(foreach corner,slow typ fast,$(RECEIVER_PARTITION)/tracker_$(corner).lib)
 
 GDS_MERGE_RECEIVER = $(PYTHON_EXE) flow/receiver/gds.py
 
 RECEIVER_LAYOUT = FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACKER_LEF)) \
-	TRACKER_VIEWS=$(abspath $(TRACKER_FINAL)) $(PNR) -threads $(RECEIVER_THREADS) -exit
+	TRACKER_VIEWS=$(abspath $(RECEIVER_PARTITION)) $(PNR) -threads $(RECEIVER_THREADS) -exit
 
-.PHONY: floorplan-receiver place-receiver groute-receiver cts-receiver route-receiver eco-receiver finish-receiver
+.PHONY: floorplan-receiver place-receiver groute-receiver cts-receiver route-receiver eco-receiver finish-receiver \
+	signoff-receiver
 
 # a stage's digest is rewritten only when the content of its inputs changes, and its results
 # depend on the digest alone
@@ -41,8 +42,10 @@ floorplan-receiver: $(RECEIVER_FLOW)/pdn/pdn.odb
 $(RECEIVER_FLOW)/floorplan/digest: $(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIBS) FORCE
 	$(call receiver_digest,$(RECEIVER_NETLIST) $(TRACKER_LEF) $(TRACKER_LIBS) $(RECEIVER_SETUP) flow/scan.tcl flow/receiver/floorplan.tcl)
 
+# the layout keeps the netlist that it starts from, which synthesis may write anew meanwhile
 $(RECEIVER_FLOW)/floorplan/floorplan.odb: $(RECEIVER_FLOW)/floorplan/digest
-	$(call receiver_stage,floorplan,$(RECEIVER_NETLIST))
+	@mkdir -p $(@D) && cp $(RECEIVER_NETLIST) $(@D)/receiver_synth.v
+	$(call receiver_stage,floorplan,$(@D)/receiver_synth.v)
 	@grep -h "^die \|^column:\|^macros:\|^scan flops:" $(@D)/log.txt
 
 $(RECEIVER_FLOW)/pdn/digest: $(RECEIVER_FLOW)/floorplan/floorplan.odb FORCE
@@ -94,21 +97,26 @@ RECEIVER_FINAL := $(RECEIVER_FLOW)/final
 finish-receiver: $(RECEIVER_FINAL)/receiver.gds
 
 $(RECEIVER_FINAL)/digest: $(RECEIVER_FLOW)/eco/eco.odb FORCE
-	$(call receiver_digest,$< $(RECEIVER_SETUP) flow/checks.tcl flow/receiver/finish.tcl)
+	$(call receiver_digest,$< $(RECEIVER_FLOW)/floorplan/receiver_synth.v $(RECEIVER_SETUP) flow/checks.tcl flow/receiver/finish.tcl)
 
 $(RECEIVER_FINAL)/receiver.def: $(RECEIVER_FINAL)/digest
 	$(call receiver_stage,finish,$(RECEIVER_FLOW)/eco/eco.odb)
+	@cp $(RECEIVER_FLOW)/floorplan/receiver_synth.v $(@D)/receiver_synth.v
 
 $(RECEIVER_FINAL)/receiver.v: $(RECEIVER_FINAL)/receiver.def
 
 # the kit's cell and SRAM layouts and the trackers' own merged into the routed DEF
-$(RECEIVER_FINAL)/gds.digest: $(RECEIVER_FINAL)/receiver.def $(TRACKER_FINAL)/tracker.gds FORCE
-	$(call receiver_digest,$(RECEIVER_FINAL)/receiver.def $(TRACKER_LEF) $(TRACKER_FINAL)/tracker.gds flow/receiver/gds.py)
+$(RECEIVER_FINAL)/gds.digest: $(RECEIVER_FINAL)/receiver.def $(RECEIVER_PARTITION)/tracker.gds FORCE
+	$(call receiver_digest,$(RECEIVER_FINAL)/receiver.def $(TRACKER_LEF) $(RECEIVER_PARTITION)/tracker.gds flow/receiver/gds.py)
 
 $(RECEIVER_FINAL)/receiver.gds: $(RECEIVER_FINAL)/gds.digest
-	$(GDS_MERGE_RECEIVER) receiver $(RECEIVER_FINAL)/receiver.def $(TRACKER_LEF) $(TRACKER_FINAL)/tracker.gds $@ \
+	$(GDS_MERGE_RECEIVER) receiver $(RECEIVER_FINAL)/receiver.def $(TRACKER_LEF) $(RECEIVER_PARTITION)/tracker.gds $@ \
 		> $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/gds.log
+
+# the whole sign-off of the assembled layout
+signoff-receiver: finish-receiver
+	signoff run signoff/receiver.toml -j $(RECEIVER_THREADS) --out $(BUILD)/signoff/receiver
 
 FORCE:
 
@@ -154,6 +162,6 @@ scan-shift-receiver: $(RECEIVER_SCAN_NETLIST)
 	lengths=$$(echo $$tracker $$segments | awk 'NF == 10 { for (k = 0; k < 8; k++) printf "+chain%d=%d ", k, $$(1 + k % 2) + $$(3 + k) }'); \
 	[ -n "$$lengths" ] || { echo "no chain lengths from the tracker's placement and the top's segments"; exit 1; }; \
 	$(SIMULATE) --top receiver_scan_shift_tb flow/receiver/scan_shift_tb.sv $(RECEIVER_SCAN_NETLIST) \
-		$(TRACKER_FINAL)/tracker.v $(RECEIVER_MODELS) $$lengths > $(RECEIVER_FLOW)/scan_shift.log 2>&1 \
+		$(RECEIVER_PARTITION)/tracker.v $(RECEIVER_MODELS) $$lengths > $(RECEIVER_FLOW)/scan_shift.log 2>&1 \
 		|| { tail -5 $(RECEIVER_FLOW)/scan_shift.log; exit 1; }
 	@grep -h "shifts through" $(RECEIVER_FLOW)/scan_shift.log

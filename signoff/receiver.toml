@@ -2,7 +2,7 @@ include = ["signoff/receiver.limits.toml", "signoff/receiver.ports.toml"]
 design = "design.json"
 
 [files]
-synth = "build/flow/receiver/synth/receiver.v"
+synth = "build/flow_receiver/final/receiver_synth.v"
 def = "build/flow_receiver/final/receiver.def"
 gds = "build/flow_receiver/final/receiver.gds"
 
@@ -40,3 +40,27 @@ scheme = "reset"
 from = ["rst_nav_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the reset synchronizer of the navigation clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_link.u_rx_fifo.read_gray", "u_packet_link.u_rx_fifo.write_gray", "u_packet_link.u_tx_fifo.read_gray", "u_packet_link.u_tx_fifo.write_gray", "u_packet_link.u_rx_framer.malformed_gray"]
+modes = ["func"]
+reason = "the link FIFOs' pointers and the malformed-packet count cross in Gray code, one bit changing at a time, each bit into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_link.u_nav_handshake.open", "u_packet_link.u_sys_handshake.open"]
+modes = ["func"]
+reason = "each side of the link's reset handshake passes its open flag, a level that holds for many cycles, into the peer's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_sync.q"]
+modes = ["func"]
+reason = "the released system reset is the peer reset of the navigation side's handshake, which catches it in a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_link.u_tx_fifo.g_row[*].stored", "u_packet_link.u_rx_fifo.g_row[*].stored"]
+modes = ["func"]
+reason = "FIFO words are written a row at a time and read only once the write pointer, passed through the read side's synchronizers, has moved past their row"

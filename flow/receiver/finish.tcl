@@ -12,6 +12,15 @@ check_supplies $block
 if {[check_antennas]} { error "antenna violations remain" }
 if {[check_wiring]} { error "the wiring has faults" }
 
+# a net that repair named after a port it does not reach would join that port in a netlist
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        puts "renamed [$net getName], which does not reach its namesake port"
+        $net rename [regsub -all {[][]} inner_[$net getName] _]
+    }
+}
+
 # layout and netlist
 write_db $stage_out/$design.odb
 write_def $stage_out/$design.def

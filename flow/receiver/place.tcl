@@ -28,8 +28,8 @@ global_placement -timing_driven -density $placement_density
 
 # scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
-set lengths [stitch_receiver_chains $block 4 2 $scan_stripes]
-puts "scan segments: $lengths"
+lassign [stitch_receiver_chains $block 4 2 $scan_stripes] lengths navigation
+puts "scan segments: $lengths, with $navigation clk_nav flops in the last"
 set out [open $stage_out/scan_segments.txt w]
 puts $out $lengths
 close $out

@@ -84,7 +84,8 @@ proc chain_through {block previous flops} {
 
 # chain k runs from scan_in[k] through chain j of u_tracker_i, k = 2i + j, and a lockup latch
 # into a band of the top's flops, which the bands share out from south to north; the clk_nav
-# flops close the northern chain behind a second latch
+# flops stand in the middle of the northern chain between two more latches, so that every chain
+# ends on a clk_sys flop
 proc stitch_receiver_chains {block trackers chains_per_tracker stripes} {
     set system [scan_flops_of_clock $block clk_sys]
     set navigation [scan_flops_of_clock $block clk_nav]
@@ -106,6 +107,8 @@ proc stitch_receiver_chains {block trackers chains_per_tracker stripes} {
         set port [$block findBTerm "scan_out\[$chain\]"]
         set from_tracker [$tracker_output getNet]
         $port disconnect
+        # the net keeps the port's name otherwise, and a netlist written from the layout joins the two
+        $from_tracker rename scan_chain_${chain}_tracker
 
         set last [expr {round(($chain + 1) * $share) - 1}]
         if {$chain == $chains - 1} { set last [expr {[llength $placed] - 1}] }
@@ -114,16 +117,24 @@ proc stitch_receiver_chains {block trackers chains_per_tracker stripes} {
 
         set pin [$tracker_output getBBox]
         set previous [lockup_latch $block scan_lockup_$chain $from_tracker $system_clock [$pin xMin] [$pin yMin]]
-        set previous [chain_through $block $previous $band]
         set length [llength $band]
         if {$chain == $chains - 1 && [llength $navigation]} {
-            lassign [[lindex $band end] getLocation] x y
+            set half [expr {[llength $band] / 2}]
+            set previous [chain_through $block $previous [lrange $band 0 $half-1]]
+            lassign [[lindex $band $half-1] getLocation] x y
             set previous [lockup_latch $block scan_lockup_${chain}_nav $previous $system_clock $x $y]
-            set previous [chain_through $block $previous [snake $navigation 2]]
+            set order [snake $navigation 2]
+            set previous [chain_through $block $previous $order]
+            lassign [[lindex $order end] getLocation] x y
+            set previous [lockup_latch $block scan_lockup_${chain}_sys $previous \
+                [[$block findBTerm clk_nav] getNet] $x $y]
+            set previous [chain_through $block $previous [lrange $band $half end]]
             incr length [llength $navigation]
+        } else {
+            set previous [chain_through $block $previous $band]
         }
         $port connect $previous
         lappend lengths $length
     }
-    return $lengths
+    return [list $lengths [llength $navigation]]
 }

@@ -42,8 +42,9 @@ set keepout_size 450.0
 set sram_strip 90.0
 set sram_pair_gap 10.0
 set sram_keepout_gap 20.0
-# rails on a row edge that meets a macro would lie on its Metal1 obstruction
-set row_halo 1.0
+# rows keep clear of the macros: a cell's N-well reaches 0.24 um past its sides and 0.39 um past
+# its top, an SRAM's to its edge, and N-wells of different nets stand 1.8 um apart
+set row_halo 3.0
 
 # scan flops in place of plain ones
 set scan_cells {
