@@ -22,8 +22,24 @@ report_corners
 # the sign-off's own extraction moves hold by some tens of picoseconds, so the ends keep a margin
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+# inputs that repair left without a buffer or delay cell of their own get a buffer back
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} continue
+        set iterm
+    }]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate\w*)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    puts "port buffer: [$port getName]"
+    set box [$port getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

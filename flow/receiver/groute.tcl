@@ -57,7 +57,7 @@ report_corners
 
 # repair on the routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

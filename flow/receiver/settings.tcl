@@ -98,6 +98,9 @@ set max_routing_layer TopMetal1
 set routing_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.15 Metal5 0.1 TopMetal1 0.05}
 # detailed routes read about 0.25 ns later than the global ones on the worst paths
 set route_setup_margin 0.3
+# the sign-off's extraction gave SRAM data inputs 3% more slew than the flow's, over the 0.38 ns
+# limit of the SRAM's fast view
+set slew_margin 10
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
@@ -108,3 +111,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # change on the routed database
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set port_buffer sg13g2_buf_4
