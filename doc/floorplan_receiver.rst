@@ -1,12 +1,12 @@
 Receiver floorplan
 ==================
 
-The receiver's die holds the four tracker partitions as a 2 by 2 block on its west side and the top's own logic in a column east of it. The column carries the six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner. Every size below follows from the tracker's outline, the SRAM's outline, the channel width and the top's measured cell area, and the flow in ``flow/receiver`` computes them the same way, so a new tracker outline or netlist moves the die with it. The figures are those of the tracker's outline of 1,300.80 by 1,111.32 um and of the top's netlist of 25,269 cells.
+The receiver's die holds the four tracker partitions as a 2 by 2 block on its west side and the top's own logic in a column east of it. The column carries the six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner. Every size below follows from the tracker's outline, the SRAM's outline, the channel width, the outline's aspect of 1.6 to 1 and the top's measured cell area, and the flow in ``flow/receiver`` computes them the same way, so a new tracker outline or netlist moves the die with it. The figures are those of run 012: the tracker's outline of 1,300.80 by 1,111.32 um and the top's netlist of 25,246 instances and 606,741 um2 of cells.
 
 Die and core
 ------------
 
-The core's corner sits on a 3.36 um step, which is a whole number of sites (0.48 um) and of Metal1 tracks (0.42 um). The core's height is a whole number of rows (3.78 um) that holds the tracker block, and its width a whole number of sites that holds the block, its halo and the column.
+The core's corner sits on a 3.36 um step, which is a whole number of sites (0.48 um) and of Metal1 tracks (0.42 um). The core's width is a whole number of sites that holds the tracker block, its halo and the column. The die's width adds the margin on both sides, and its height is that width over 1.6, exact on the manufacturing grid, since a width of whole sites divided by 1.6 is a multiple of 0.3 um. The core takes every whole row (3.78 um) that the height leaves above the lower margin with at least the margin above it. Were the height short of the tracker block, the width would grow by a site at a time.
 
 ==========================  =================================================  ===================
 Quantity                    Derivation                                         Value (um)
@@ -16,13 +16,15 @@ Channel between trackers    the specification's limit for channels             6
 Tracker block               2 x 1,300.80 + 60 by 2 x 1,111.32 + 60             2,661.60 x 2,282.64
 Core margin                 30 rounded up to the 3.36 step                     30.24
 Tracker halo                east edge of the block to the column               30
-Column                      from the cell area, below                          1,037.77
-Core width                  2,661.60 + 30 + 1,037.77, in 7,770 sites           3,729.60
-Core height                 2,282.64 in 604 rows                               2,283.12
-Die                         core plus the margin on each side                  3,790.08 x 2,343.60
+Column                      from the cell area, below                          1,039.67
+Core width                  2,661.60 + 30 + 1,039.67, in 7,774 sites           3,731.52
+Die width                   3,731.52 + 2 x 30.24                               3,792.00
+Die height                  3,792.00 / 1.6                                     2,370.00
+Core height                 611 rows, 2,370.00 - 30.24 - 2,309.58 = 30.18      2,309.58
+                            left above
 ==========================  =================================================  ===================
 
-The die's aspect ratio is 1.617. The margin holds the pins and their access, and keeps the core's edge rows clear of the die edge.
+The die is 3,792.00 by 2,370.00 um, 1.6 to 1 exactly. The margin holds the pins and their access, and keeps the core's edge rows clear of the die edge. The core is 27 um taller than the tracker block, and the rows above the block form a strip boxed in by the trackers' obstructions below it. Logic placed there can route only along the strip, and a first placement that spread the link's FIFO into it overflowed by 2,686 tracks, so a placement blockage keeps the strip free west of the column.
 
 Column width
 ~~~~~~~~~~~~
@@ -32,13 +34,13 @@ The column's rows must hold the top's cells as they will stand before routing. S
 =======================================  ===============
 Quantity                                 Value
 =======================================  ===============
-Cells from synthesis                     604,818 um2
-With 35% of growth                       816,504 um2
-Rows needed at 60% use                   1,360,840 um2
+Cells from synthesis                     606,741 um2
+With 35% of growth                       819,100 um2
+Rows needed at 60% use                   1,365,167 um2
 Six SRAMs                                900,614 um2
-Keep-out inside the core                 176,198 um2
-Column with halo, over 2,283.12 um       1,067.77 um
-Column without the halo                  1,037.77 um
+Keep-out inside the core                 176,400 um2
+Column with halo, over 2,283.12 um       1,069.67 um
+Column without the halo                  1,039.67 um
 =======================================  ===============
 
 A column narrower than 920 um is never taken, since the SRAMs and the strip beside them need that much. At 920 um, the first placement of this netlist filled the column's rows to 61.5% before scan.
@@ -89,14 +91,14 @@ The south-east corner of the die, 450 by 450 um, belongs to the RF synthesizer's
 Column
 ------
 
-The column runs from the block's east edge at x = 2,691.84 um to the core's east edge at 3,759.84 um, the 30 um halo included, and is divided into three parts from south to north.
+The column runs from the block's east edge at x = 2,691.84 um to the core's east edge at 3,761.76 um, the 30 um halo included, and is divided into three parts from south to north.
 
 ================  ========================================  ==============  =============================================
 Part              Extent (um)                               Size (um)       Holds
 ================  ========================================  ==============  =============================================
-South band        x 2,691.84 to 3,340.08, y 30.24 to 450    648 x 420       input pins, FFT ingest, ``cell_search``
-SRAM stack        y 472.50 to 1,922.58                      1,068 x 1,450   six SRAMs, their strips, the chain registers
-North band        y 1,922.58 to 2,313.36                    1,068 x 391     ``packet_link``, the link pins, ``sequencer``
+South band        x 2,691.84 to 3,342.00, y 30.24 to 450    650 x 420       input pins, FFT ingest, ``cell_search``
+SRAM stack        y 472.50 to 1,922.58                      1,070 x 1,450   six SRAMs, their strips, the chain registers
+North band        y 1,922.58 to 2,339.82                    1,070 x 417     ``packet_link``, the link pins, ``sequencer``
 ================  ========================================  ==============  =============================================
 
 The SRAM stack starts 22.5 um above the keep-out, on the first row edge at least 20 um above it, so that the lowest SRAM's supply and the rows below it stay clear of the keep-out's obstructions. ``cell_search`` is larger than the south band and reaches up the west side of the column.
@@ -109,12 +111,12 @@ The six ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances, 784.48 by 191.34 um, lie 
 ==================  =========================================  =============
 Quantity            Derivation                                 Value (um)
 ==================  =========================================  =============
-SRAM x              core's east edge less 784.48, on a site    2,975.04
+SRAM x              core's east edge less 784.48, on a site    2,976.96
 Strip               24 rows above the lower SRAM's top         92.16
 Gap between pairs   10 rounded up to a row edge                12.78
 Pair pitch          2 x 191.34 + 92.16 + 12.78                 487.62
 Stack height        3 pairs less one gap                       1,450.08
-West strip          2,691.84 to 2,975.04                       283.20
+West strip          2,691.84 to 2,976.96                       285.12
 ==================  =========================================  =============
 
 Each strip carries 128 bits of read data west to the word selection and 64 or 128 bits of write data east. Over the SRAMs only Metal5 and TopMetal1 are free, so the strips and the west strip carry most of this traffic. A strip of 16 rows gave about 200 horizontal tracks after the router's reserve, against some 280 needed in the middle strip, so the strips were widened to 24 rows. The chain issue and write-back registers sit in the west strip. The middle pair's strip, at y = 1,151 to 1,244 um, opens onto the west strip beside the central channel at y = 1,142 to 1,202 um.
@@ -125,13 +127,14 @@ Pins
 =======================================  ==========  ============================  ========  ========================
 Pins                                     Edge        Extent (um)                   Layer     Reason
 =======================================  ==========  ============================  ========  ========================
-``clk_sys``, ``rst_sys_n``, ``fft_*``,   south       x 2,722 to 3,330              Metal4    the FFT ingest and
-``smp_*``                                                                                    ``cell_search`` beside them
-``clk_nav``, ``rst_nav_n``, ``link_*``   north       x 2,722 to 3,760              Metal4    ``packet_link``
+``clk_sys``                              south       x 3,329.76                    Metal4    the clock trunk's start
+``rst_sys_n``, ``fft_*``, ``smp_*``      south       x 2,722 to 3,326              Metal4    the FFT ingest and
+                                                                                             ``cell_search`` beside them
+``clk_nav``, ``rst_nav_n``, ``link_*``   north       x 2,722 to 3,762              Metal4    ``packet_link``
 ``scan_*``, ``test_mode``                west        y 1,142 to 1,202              Metal3    the central channel
 =======================================  ==========  ============================  ========  ========================
 
-Pins stand at least 2 um apart, and the south edge stops 10 um short of the keep-out. The pin placer orders the pins within each stretch for the shortest wires.
+Pins stand at least 2 um apart. ``clk_sys`` is fixed 12 um short of the keep-out, and the other south pins stop 4 um short of it. The pin placer orders the pins within each stretch for the shortest wires.
 
 Power grid
 ----------
@@ -162,27 +165,85 @@ Sum                                            0.3% of 1.2 V, against the specif
 
 The via stack has four arrays of ten cuts at 20 ohm each and one of four TopVia1 cuts at 4 ohm. The trackers' supply pins meet a TopMetal2 strap pair every 100 um, so their connection adds little at the top. A vectorless analysis of the placement before the clock tree, at an activity of 0.1 on every net and fed at the straps, drew 57 mW and dropped 0.01% on average. Only pins beside clock gates, each of which drives its whole gated clock net until the tree is built, exceed the estimate above, the worst by 3.1%. The sign-off's analysis of the routed design with the workload's activity decides.
 
+Scan
+----
+
+The floorplan stage swaps every register but the synchronizers' stages for its scan flop, before the power grid. The top has eight chains. Chain k starts at ``scan_in[k]``, runs through chain j of ``u_tracker_i`` (k = 2i + j) between the tracker's own ``scan_in`` and ``scan_out`` pins, and continues through a segment of the top's flops to ``scan_out[k]``. A first global placement gives the flops their places; the segments then share the top's flops out in bands from south to north, 1,152 to each chain with chain 7's ``clk_nav`` flops counted, and each band is stitched in 12 stripes, west to east in one and back in the next. A second, incremental placement follows the new scan nets.
+
+A lockup latch, ``sg13g2_dllrq_1`` with its reset tied high, stands wherever a chain changes clock branch or domain. It is transparent while its clock is low, so it holds the launching side's bit over the capturing side's edge without adding a shift cycle.
+
+============================================  ==========================  ===========
+Where                                         Latch                       Clock
+============================================  ==========================  ===========
+Tracker's chain end to the top's segment      ``scan_lockup_k``, eight    ``clk_sys``
+``clk_sys`` flops to the ``clk_nav`` flops    ``scan_lockup_7_nav``       ``clk_sys``
+``clk_nav`` flops back to ``clk_sys``         ``scan_lockup_7_sys``       ``clk_nav``
+============================================  ==========================  ===========
+
+The 427 ``clk_nav`` scan flops of ``packet_link`` sit in the middle of chain 7, in the north band, so that every chain ends on a ``clk_sys`` flop: a chain that ended on a ``clk_nav`` flop took that clock's data to ``scan_out``, which the constraints time on ``clk_sys``, and the sign-off counted it as a crossing. ``make scan-shift-receiver`` shifts a random stream through all eight chains of the final netlist, with the tracker's final netlist in its four instances, and finds each chain's length equal to the tracker's chain and the top's segment together, 2,442 flops in the even chains and 2,441 in the odd ones in run 012.
+
+Reset tree
+----------
+
+The released system reset leaves ``u_reset_sync`` through its test bypass and reaches 2,673 reset pins of the top and the four trackers' ``rst_sys_n``. Its bounds are 5 ns from ``rst_sys_n`` in shift, where the bypass passes the pin straight on, and 3 ns from the synchronizer to the tracker pins, of which the tracker's view takes 1.34 ns for its own synchronizer. Repair built this net as chains: 30 buffers deep, 8.1 ns in shift and 0.13 ns short at the tracker pins. The placement stage therefore replaces the buffers behind the bypass with a tree of its own before repair: the pins are halved along the longer side into eight groups, each group again until eight pins remain, and a buffer stands at the middle of each group. The trackers take a branch of their own, and the synchronizer and its bypass move to the root, in the central channel. The deepest reset pin is then 3.5 ns from ``rst_sys_n`` at placement, 1.3 ns inside the bound.
+
 Placement
 ---------
 
-The trackers and SRAMs are fixed before placement. Global placement is timing-driven at a target density of 0.6, repair fixes slew and load, and detailed placement legalizes. The constraints are then read in functional mode, with the scan controls held at 0, and setup is repaired. The shift mode runs at 40 ns and is left to the clock tree stage, where the reset's tree is built.
+The trackers and SRAMs are fixed before placement. Global placement is timing-driven at a target density of 0.6, every switching port gets a buffer, repair fixes slew and load, and detailed placement legalizes. Each stage from placement on times both modes, ``func`` and ``shift``, each with its own constraints, as scenes of one session, and repairs setup in both.
 
 No region or fence is used. Regions act as fences in the placer, so a region for the FFT ingest in the south band pushed ``cell_search`` out of it, and a fence around the chain issue and write-back registers, with or without the logic ahead of them, crowded the west strip with the word selection's 384 bits of read data. Without regions, the word selection's gates stay near the strips, the chain's write-back registers settle beside ``u_tracker_3``'s ``res_out`` pins, and the issue registers on the west side of the column.
-
-=========================================  ====================
-Result of run 009                          Value
-=========================================  ====================
-Cells in the column                        29,777, 640,100 um2
-Rows in the column                         1,318,202 um2
-Use of the column                          48.6%
-Cells in the channels                      71, 1,553 um2
-Cells in the keep-out                      0
-Setup, functional mode, slow corner        +0.218 ns, TNS 0
-Global route overflow                      63 tracks on 59 edges
-Setup at global route, functional mode     -0.521 ns, TNS -3.35 ns
-=========================================  ====================
 
 .. figure:: floorplan_receiver_place.png
    :width: 100%
 
-   The placed receiver of run 009: trackers in blue, SRAMs in green, the keep-out in purple.
+   The placed receiver of run 012: trackers in blue, SRAMs in green, the keep-out in purple, placement blockages hatched.
+
+Clock trees
+-----------
+
+``clk_sys`` enters on the south edge 12 um west of the keep-out. The tree builder balances the top's flops, SRAMs and lockup latches against the insertion that the tracker's views carry at their clock pins (1.25 to 1.50 ns to the tracker's flops at the slow corner), with clusters of eight sinks and a skew bound of 0.25 ns. Its trunk runs north-west through the column's south band and the west strip to the central channel and west along it, and one buffer at each pair of trackers drives both their clock pins. ``clk_nav`` gets a tree of its own in the north band, of 454 flops, latches and clock gates.
+
+The figures of run 012 on the extracted wires of the final layout, from the ``clk_sys`` pin without derates:
+
+=================================  ================  ================
+Sinks                              Slow (ns)         Fast (ns)
+=================================  ================  ================
+``u_tracker_0`` and ``_3`` pins    0.996 to 0.997    0.404 to 0.406
+``u_tracker_1`` and ``_2`` pins    1.037 to 1.039    0.443 to 0.444
+Top flops                          2.167 to 2.402    0.874 to 0.962
+Top SRAM clock pins                2.049 to 2.168    0.830 to 0.868
+=================================  ================  ================
+
+The tracker pins arrive about 0.6 ns earlier than the budget of *Clocking*, section *Budget*, since the builder's trunk is shorter than the budget assumed, and every later window moves with them. The insertion and the spread over the domain stay within their limits (see *Checks beside the sign-off*), which the budget's windows were set to keep.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1; TopMetal2 carries the supply straps alone. A diode stands beside each tracker input and beside each of the top's gates that a tracker drives, 281 in all, since the tracker's abstract has no antenna figures. The global router holds back 40% of Metal2, 45% of Metal3, 15% of Metal4, 10% of Metal5 and 5% of TopMetal1 for the detailed router. Repair on the global routes aims at 0.3 ns of setup margin and 0.1 ns of hold margin. Repair keeps 10% of each slew limit in hand, since the sign-off's extraction gave two SRAM data inputs 3% more slew than the flow's, over the fast view's 0.38 ns. The detailed route, three rounds of antenna repair at most, fill cells alone (decap cells break the kit's rule M1.b) and a last repair on the extracted wires make the final layout. The last repair also gives a buffer back to each input that earlier repairs left driving logic directly, and the router then re-routes what it changed.
+
+The SRAM views give the read data's capacitance limit as 6.4e-14 in pF, which no load meets; the kit's own views give 0.064, so every stage reads a copy of the views with that value mended.
+
+=========================================  ====================
+Result of run 012                          Value
+=========================================  ====================
+Cells in the column                        31,639, 796,308 um2
+Use of the column at placement             59.8%
+Cells in the channels                      114, 1,680 um2
+Cells in the keep-out                      0
+Setup at placement, func and shift, slow   -0.013 ns, +0.300 ns
+Global route overflow, after repair        120 tracks on 106 edges
+Detailed route violations                  0
+Setup, func, slow and fast (extracted)     +0.100 ns, +1.956 ns
+Hold, func, slow and fast (extracted)      +0.304 ns, +0.099 ns
+Setup, shift, slow and fast (extracted)    +0.608 ns, +3.187 ns
+Hold buffers                               869, 1.23% of the cell area
+Standard-cell area                         843,992 um2
+=========================================  ====================
+
+The overflow lies at the SRAMs' pin edges on TopMetal1 (55 tracks), where the supply stripes leave one track in some gcells and the SRAMs' own read data climbs to it, and at the strips' west ends on Metal3 (52), one or two tracks on each edge and all within the layers' full capacity. The detailed router closed it without a violation.
+
+.. figure:: floorplan_receiver_final.png
+   :width: 100%
+
+   The routed receiver of run 012: trackers in blue, SRAMs in green, the keep-out in purple, the strip above the trackers hatched.

@@ -15,3 +15,8 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 011,2026-12-22,tracker,99b9eb1,route,0.587,0.000,0.031,,0,727148,29751,detailed route 2 s; extraction scaled as the sign-off's corners; fill cells alone
 011,2026-12-22,tracker,99b9eb1,signoff,0.721,0.000,0.067,,0,727148,29751,whole run FAIL: bench search run and with it coverage mutants gatesim; record has no row; drc lvs ir slack pass
 011,2026-12-22,tracker,1d19dbf,signoff,0.721,0.000,0.067,,0,727148,29751,second whole run on the same layout: FAIL on mutants (23 of 30) and record alone; bench coverage gatesim pass
+012,2026-12-22,receiver,a5bbd6e,place,-0.013,-0.025,,,,797988,31763,1.6:1 outline 3792.00 x 2370.00 um; eight scan chains through the trackers with lockup latches; reset tree by clusters; func and shift as scenes; shift +0.300
+012,2026-12-22,receiver,a5bbd6e,cts,0.051,0.000,0.100,,,835776,33981,tree builder balanced against the trackers' view insertion; tracker pins 1.153 to 1.239 ns at slow on estimates; 636 hold buffers 1.02%
+012,2026-12-22,receiver,a5bbd6e,groute,0.029,0.000,0.101,120,,843150,34785,-0.107 before repair; 281 tracker pin diodes; overflow at the SRAM pin edges (TopMetal1) and strip mouths (Metal3)
+012,2026-12-22,receiver,a5bbd6e,route,-0.128,-0.128,0.008,,0,843150,34785,detailed route 11 s; extracted and scaled as the sign-off's corners; fill cells alone
+012,2026-12-22,receiver,a5bbd6e,eco,0.100,0.000,0.099,,0,843992,34892,last repair on the extracted wires; 103 hold buffers and two port buffers; 869 hold buffers 1.23%; flat checks pass
