@@ -50,3 +50,14 @@ handoff: finish-tracker finish-receiver
 	cp $(RECEIVER_FINAL)/receiver_slow.spef $(RECEIVER_FINAL)/receiver_fast.spef $(HANDOFF)/receiver/
 	cp constraints/receiver.sdc $(HANDOFF)/receiver/
 	python3 scripts/pin_order.py $(RECEIVER_FINAL)/receiver.def $(HANDOFF)/receiver/pin_order.csv
+
+# every level from its sources to GDS, the sign-off of each, then the project's own checks;
+# every step runs, and the target fails if any of them failed
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) signoff-tracker || status=1; \
+	$(MAKE) signoff-receiver || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

@@ -41,7 +41,7 @@ CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 .PHONY: checks clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck checks-bad
 
-checks: clock-report flat-timing hold-share utilization channels ir-share xcheck
+checks: clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck
 
 # one session of a check: its log, its report on the screen, and a pass only when it
 # exits with 0, reports a pass and reports no failure
