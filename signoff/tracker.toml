@@ -28,3 +28,10 @@ scheme = "reset"
 from = ["rst_sys_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the reset synchronizer of the system clock"
+
+# synthesis simplifies these registers' next-state logic with states that reset never reaches, so a
+# register-by-register comparison from matching states differs; the sequential equivalence check of
+# the placed netlist against the RTL proves them (make eqcheck-tracker)
+[[retimed]]
+registers = ["u_cell_context.*", "u_chain_port.stage_data", "u_chain_port.stage_tag"]
+reason = "next-state logic simplified on states that reset never reaches; proved sequentially by the equivalence check of the placed netlist"
