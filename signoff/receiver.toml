@@ -64,3 +64,13 @@ scheme = "qualified"
 from = ["u_packet_link.u_tx_fifo.g_row[*].stored", "u_packet_link.u_rx_fifo.g_row[*].stored"]
 modes = ["func"]
 reason = "FIFO words are written a row at a time and read only once the write pointer, passed through the read side's synchronizers, has moved past their row"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch or domain"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_data[23:16]", "smp_data[7:0]"]
+reason = "the cell search takes the eight most significant bits of I and Q, as the specification's cell search section states"
