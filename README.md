@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed tracker partition, 1,300.80 by 1,111.32 um, with its two grid SRAMs as a face-to-face pair on the south edge.
 
-**Status: not signed off.** Neither level has passed `signoff run` yet. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The tracker partition gives SIGNOFF PASS at commit e277d99 (figures in `runs/signoff.csv`). The receiver's last whole run failed drc (8,192 off-grid Metal1 pin shapes in the assembled GDS), lvs and levels (its run predates the tracker's passing run) and structure (lockup latches and unread sample bits, now listed). Flat timing across both levels has not been run yet. The open items are in `signoff/pending`.
 
 ## Targets
 
