@@ -72,5 +72,5 @@ reason = "lockup latches where a scan chain changes clock branch or domain"
 
 [[allow]]
 what = "unread_input"
-names = ["smp_data[23:16]", "smp_data[7:0]"]
+names = ["smp_data[0]", "smp_data[1]", "smp_data[2]", "smp_data[3]", "smp_data[4]", "smp_data[5]", "smp_data[6]", "smp_data[7]", "smp_data[16]", "smp_data[17]", "smp_data[18]", "smp_data[19]", "smp_data[20]", "smp_data[21]", "smp_data[22]", "smp_data[23]"]
 reason = "the cell search takes the eight most significant bits of I and Q, as the specification's cell search section states"
