@@ -23,8 +23,8 @@ lock:
 
 # function checks of both levels, each in its own report folder
 ci-function:
-	signoff run signoff/tracker.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/tracker
-	signoff run signoff/receiver.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci/receiver
+	signoff run signoff/tracker.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/tracker
+	signoff run signoff/receiver.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/receiver
 
 # constraints of both levels before routing: the placed tracker and the receiver's netlist
 ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/receiver.v

@@ -28,7 +28,7 @@ The routed tracker partition, 1,300.80 by 1,111.32 um, with its two grid SRAMs a
 ## Use
 
 ```
-make ci           # the checks of every landing: bench, mutants, flow through placement, early sign-off
+make ci           # the checks of every landing: bench, coverage (90% of lines and branches), mutants, flow through placement, early sign-off
 make model        # the protocol models, outside CI
 make place-tracker place-receiver
 make finish-tracker
