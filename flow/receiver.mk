@@ -114,6 +114,11 @@ $(RECEIVER_FINAL)/receiver.gds: $(RECEIVER_FINAL)/gds.digest
 		> $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/gds.log
 
+# the routed receiver's picture, as the records show it
+.PHONY: picture-receiver-final
+picture-receiver-final: $(RECEIVER_FINAL)/receiver.def
+	$(call receiver_picture,$(RECEIVER_FINAL)/receiver.def,$(RECEIVER_FINAL)/receiver_final.png,0)
+
 # the whole sign-off of the assembled layout
 signoff-receiver: finish-receiver
 	signoff run signoff/receiver.toml -j $(RECEIVER_THREADS) --out $(BUILD)/signoff/receiver
