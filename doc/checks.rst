@@ -1,7 +1,7 @@
 Checks beside the sign-off
 ==========================
 
-The sign-off judges each level on its own. Seven checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, and the state of the control outputs after reset. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
+The sign-off judges each level on its own. Eight checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, the state of the control outputs after reset, and the reach of the tracker's reset pin, on which the constraints' one exception inside a clock rests. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
 
 Limits
 ------
@@ -21,6 +21,8 @@ Target                 Figure                                                   
                        rail
 ``xcheck``             control outputs during and after reset, from an unknown       0 or 1 in every checked cycle
                        start
+``reset-fanout``       the pins that the tracker's ``rst_sys_n`` reaches in its      its reset synchronizer's clears and
+                       final netlist                                                 test bypass, nothing else
 =====================  ============================================================  ========================================
 
 The limits are the specification's, and the clock limits and windows are those of *Clocking*, section *Budget*. The utilization is a target, and its tolerance is explained below.
@@ -28,7 +30,7 @@ The limits are the specification's, and the clock limits and windows are those o
 Running the checks
 ------------------
 
-Each target runs on its own, for example ``make -f scripts/checks.mk clock-report``, and ``make -f scripts/checks.mk checks`` runs all seven. The inputs are make variables. By default they name the final layouts and partition views that the sign-off reads, and the sign-off's own netlists, extracted parasitics and reports under ``build/signoff``. Any of them can be set on the command line, for example to run a check on a database of an earlier stage:
+Each target runs on its own, for example ``make -f scripts/checks.mk clock-report``, and ``make -f scripts/checks.mk checks`` runs all eight. The inputs are make variables. By default they name the final layouts and partition views that the sign-off reads, and the sign-off's own netlists, extracted parasitics and reports under ``build/signoff``. Any of them can be set on the command line, for example to run a check on a database of an earlier stage:
 
 ::
 
@@ -37,11 +39,11 @@ Each target runs on its own, for example ``make -f scripts/checks.mk clock-repor
 =========================================  ================================================================
 Variable                                   Default
 =========================================  ================================================================
-``CHECK_TRACKER_LAYOUT``                   ``build/tracker/final/tracker.def``, or any ``.odb`` of the
-                                           tracker
-``CHECK_RECEIVER_LAYOUT``                  ``build/receiver/final/receiver.def``, or any ``.odb`` of the top
-``CHECK_TRACKER_LEF``                      ``build/tracker/final/tracker.lef``, read with a DEF of the top
-``CHECK_TRACKER_LIB_slow``, ``_fast``      ``build/tracker/final/tracker_slow.lib`` and ``tracker_fast.lib``
+``CHECK_TRACKER_LAYOUT``                   ``build/flow/tracker/final/tracker.def``, or any ``.odb`` of
+                                           the tracker
+``CHECK_RECEIVER_LAYOUT``                  ``build/flow_receiver/final/receiver.def``, or any ``.odb`` of the top
+``CHECK_TRACKER_LEF``                      ``build/flow/tracker/final/tracker.lef``, read with a DEF of the top
+``CHECK_TRACKER_LIB_slow``, ``_fast``      ``build/flow/tracker/final/tracker_slow.lib`` and ``_fast.lib``
 ``CHECK_TRACKER_NETLIST``                  ``build/signoff/tracker/layout/final.v``
 ``CHECK_RECEIVER_NETLIST``                 ``build/signoff/receiver/layout/final.v``
 ``CHECK_TRACKER_SPEF_slow``, ``_fast``     ``build/signoff/tracker/parasitics/slow_1p08V_125C.spef`` and
@@ -109,6 +111,11 @@ Reset check
 
 RTL simulation is optimistic about unknowns: an ``if`` on an unknown condition takes one branch and gives a known value where gates might not. The check therefore does not replace a simulation of the netlist from an unknown start. It also covers only the idle inputs and one order of the two resets.
 
+Reset fan-out
+-------------
+
+``reset-fanout`` reads the tracker's final netlist and follows ``rst_sys_n`` through buffers and inverters to every pin it reaches, antenna diodes aside. It passes only when each of those pins is an asynchronous clear of the reset synchronizer's flops or the input of its test bypass. The constraints' hold false path to the trackers' ``rst_sys_n`` pins rests on this (*Constraints*). It fails when the module is missing or the port reaches no pin. It does not check that every allowed pin is reached.
+
 Bad inputs
 ----------
 
@@ -130,6 +137,8 @@ Check              File                        Bad input                        
                    ``ir_receiver.json``
 ``xcheck``         ``xcheck_force.sv``         ``link_tx_valid`` forced unknown after      ``link_tx_valid is x`` from 240 ns on
                                                reset
+``reset-fanout``   ``reset_fanout_bad.v``      ``rst_sys_n`` also driving a datapath       ``rst_sys_n reaches u_datapath``
+                                               register's data input
 =================  ==========================  ==========================================  =============================================
 
 A layout without a clock tree, such as the placed tracker, makes ``clock-report`` and ``hold-share`` fail with ``no tree``.

@@ -35,6 +35,29 @@ Flat spread over the ``clk_sys`` domain                0.45, 0.75 with  limit 0.
 
 Each instance has the same budget: 1.55 to 1.65 ns from the ``clk_sys`` pin to its clock pin at the top, and 1.40 to 1.60 ns from its clock pin to its flops (1.25 to 1.45 ns to its SRAMs). The measured figures per instance are recorded with each clock tree in the run records.
 
+Measured
+--------
+
+The routed trees, timed flat on both levels' final netlists and extracted parasitics at the slow corner without derates (``make -f scripts/checks.mk clock-report``, run 013):
+
+=====================================================  ===============  ===============
+Sinks                                                  Window (ns)      Measured (ns)
+=====================================================  ===============  ===============
+Tracker clock pins, four                               1.55 to 1.65     1.007 to 1.051
+Tracker flops, from the tracker pin                    1.40 to 1.60     1.123 to 1.307
+Tracker SRAM clock pins, from the tracker pin          1.25 to 1.45     1.039 to 1.043
+Tracker flops, from ``clk_sys``                        2.95 to 3.25     2.130 to 2.358
+Top flops                                              2.95 to 3.25     2.198 to 2.422
+Top SRAM clock pins                                    2.80 to 3.10     2.068 to 2.203
+Insertion, pin to any sink                             3.25 at most     2.422, 2.543 with derates
+Flat spread over the ``clk_sys`` domain                0.45, 0.75       0.375, 0.598 with derates
+                                                       with derates
+=====================================================  ===============  ===============
+
+Both limits hold, with 2.56 ns of insertion and 0.20 ns of spread to spare. The windows do not: every sink arrives about 0.6 to 0.8 ns earlier than its window. The top's tree builder balances the top's own sinks against the insertion that the tracker's timing views carry at their clock pins, and it reached that balance with a shorter trunk than the plan assumed, so the tracker pins and the top's flops both came early together. The tracker's own tree is also 0.1 to 0.3 ns shorter than its window. The windows are the tree's design budget and no limit; the hop hold margins that they were to give are met in flat timing (*Constraints*), with 0.189 ns on the hop from ``u_tracker_3`` to the top at the fast corner as the least.
+
+The SRAM clock pins lead the mean of the flops that capture their outputs by 0.17 ns inside the trackers and 0.15 ns at the top, but lead the earliest tracker flop by 0.08 ns only.
+
 Hops and hold
 -------------
 

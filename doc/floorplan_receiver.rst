@@ -246,4 +246,4 @@ The overflow lies at the SRAMs' pin edges on TopMetal1 (55 tracks), where the su
 .. figure:: floorplan_receiver_final.png
    :width: 100%
 
-   The routed receiver of run 012: trackers in blue, SRAMs in green, the keep-out in purple, the strip above the trackers hatched.
+   The routed receiver of run 012, drawn again from the rebuilt layout of run 013: trackers in blue, SRAMs in green, the keep-out in purple, the strip above the trackers hatched.

@@ -11,7 +11,7 @@ The tracker was routed from its tree (flow of 99b9eb1) on Metal2 to TopMetal1, w
 .. figure:: ../doc/tracker_final.png
    :width: 600
 
-   The routed tracker of this run, written by ``make picture-tracker-final`` and reduced to 64 colours.
+   The routed tracker, drawn by ``make picture-tracker-final`` from the rebuilt layout of run 013 and reduced to 64 colours; the layout of this run held 201 hold buffers, where that of run 013 holds 213.
 
 Metal2 is now cut by 40%. A cut that took more of Metal2 only in the columns made the overflow worse (200 tracks), and a Metal3 cut of 40% moved it without lowering it. 14 tracks on 14 gcell edges remain over the adjusted capacity after repair, at the upper SRAM's north-west corner and in the strip, all with free tracks. The detailed route took 2 s and ended with no violation; antennas, fill (fill cells alone) and the wiring check are clean.
 

@@ -20,3 +20,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 012,2026-12-22,receiver,a5bbd6e,groute,0.029,0.000,0.101,120,,843150,34785,-0.107 before repair; 281 tracker pin diodes; overflow at the SRAM pin edges (TopMetal1) and strip mouths (Metal3)
 012,2026-12-22,receiver,a5bbd6e,route,-0.128,-0.128,0.008,,0,843150,34785,detailed route 11 s; extracted and scaled as the sign-off's corners; fill cells alone
 012,2026-12-22,receiver,a5bbd6e,eco,0.100,0.000,0.099,,0,843992,34892,last repair on the extracted wires; 103 hold buffers and two port buffers; 869 hold buffers 1.23%; flat checks pass
+013,2026-12-22,tracker,549f51c,signoff,0.707,0.000,0.075,,0,724606,29941,clean rebuild with the same figures as before; whole run SIGNOFF PASS in 21 min; shift +2.241
+013,2026-12-22,receiver,b49a45a,signoff,0.082,0.000,0.094,,0,843992,34882,whole run SIGNOFF PASS in 28 min with the tracker black-boxed on its passing report; shift +0.544
+013,2026-12-22,receiver,b49a45a,flat,0.081,0.000,0.094,,,,,both levels linked with extracted parasitics; insertion 2.543 and skew 0.598 with derates; least hop hold +0.189 fast

@@ -10,7 +10,7 @@ receiver,exceptions,13
 receiver,hold_slack_ns,0.093552
 receiver,max_delays_ns,26.138
 receiver,period_ns,8.138
-receiver,power_mw,36.5774
+receiver,power_mw,83.3423
 receiver,setup_slack_ns,0.081972
 receiver,synth_cells,25236
 receiver,timed_endpoints,44243
