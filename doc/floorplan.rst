@@ -30,6 +30,25 @@ Die, with 10.08 um and 11.34 um between die and core               1,300.80 by 1
 
 The core keeps the aspect ratio of the first plan (1,200 by 1,025 um), whose size rested on 16,000 cells. Scan flops add 10.8% to the synthesized cell area and placement repair 5.6%. The placed tracker uses 51.6% of its core, and the floorplan check accepts 47% to 55% at placement. The outline must be derived again if the synthesized area moves by more than a few percent.
 
+The routed tracker of run 013 holds 424,401 um2 of standard cells, 11,664 um2 under the expectation above, so it uses 51.97% of its core. The outline that 53% gives from these measured areas, with the same aspect and margins and the top derived as in *Receiver floorplan*, section *Die and core*, with the column sized for the routed top's 843,992 um2 of cells at 60% use:
+
+=================================================================  ==========================================
+Quantity                                                           Value
+=================================================================  ==========================================
+Cells and SRAMs, routed                                            724,606 um2
+Tracker core at 53%                                                1,367,181 um2
+Tracker core, 1,269.12 by 1,077.30 um (285 rows, 2,644 sites)      1,367,223 um2, 53.00%
+Tracker die, with the same margins                                 1,289.28 by 1,099.98 um, 1,418,182 um2
+Tracker block, two by two with 60 um channels                      2,638.56 by 2,259.96 um
+Column, without its halo                                           1,068.99 um
+Receiver core, 7,787 sites by 612 rows                             3,737.76 by 2,313.36 um, 8,646,784 um2
+Receiver die at 1.6 to 1                                           3,798.24 by 2,373.90 um, 9,016,642 um2
+Keep-out, south-east corner                                        450 by 450 um, 202,500 um2, of which
+                                                                   176,400 um2 inside the core
+=================================================================  ==========================================
+
+The layouts keep the outline of the table above: the receiver's die would grow by 29,602 um2 (0.3%), since the column sized from the routed cells is wider than the one sized from synthesis, and the tracker's would shrink by 27,423 um2 (1.9%).
+
 Grid memories
 -------------
 
