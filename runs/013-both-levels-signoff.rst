@@ -87,9 +87,10 @@ Other hops' hold, least                +1.494       +0.595       +1.494       +0
 
 The 16 drivers without parasitics in flat timing are the unread ``smp_data`` inputs, which carry no wire. The hold-buffer share is 0.65% in the tracker (213 cells) and 1.23% at the top (869 cells); the tracker's utilization 51.97%; the four channels 60.00 um; the static drop over both levels 0.081% on VDD and 0.095% on VSS; the tracker's ``rst_sys_n`` reaches its reset synchronizer alone; and the four-state run from X gives no unknown control output in 424 ``clk_sys`` and 345 ``clk_nav`` cycles.
 
+``make signoff`` then ran end to end at 599e5ec (67 minutes, with the continuous-integration run beside it for its last 20): both flows found their stages current by content and ran nothing, the tracker and the receiver gave SIGNOFF PASS again with the figures above, every check beside the sign-off passed with the same figures, and the hand-off was written. The scan shift through every chain of both levels (``make scan-shift-tracker scan-shift-receiver``: 1,290 and 1,289 flops in the tracker's chains, 2,442 and 2,441 in the receiver's eight) passed on its own and was added to ``make signoff`` after that run.
+
 Not met or not checked:
 
 - The clock windows of *Clocking*, section *Budget*, are not met, as in run 012: the measured figures are recorded in *Clocking*, section *Measured*. The limits hold.
 - The SRAM clock pins lead the mean of their capture flops by 0.17 ns in the trackers and 0.15 ns at the top at the slow corner, but lead the earliest tracker flop by 0.08 ns only.
 - Density is not checked by the DRC, and the inside of the kit's SRAM not at all. The equivalence proof leaves 323 of the tracker's and 14 of the receiver's compare points to 20,000 random cycles.
-- ``make signoff`` ran end to end in a later step of this run only as recorded in the README; the runs above were started one by one with the same commands.
