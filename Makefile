@@ -51,7 +51,8 @@ handoff: finish-tracker finish-receiver
 	cp constraints/receiver.sdc $(HANDOFF)/receiver/
 	python3 scripts/pin_order.py $(RECEIVER_FINAL)/receiver.def $(HANDOFF)/receiver/pin_order.csv
 
-# every level from its sources to GDS, the sign-off of each, then the project's own checks;
+# every level from its sources to GDS, the sign-off of each, then the project's own checks and the
+# scan shift through every chain of both levels;
 # every step runs, and the target fails if any of them failed
 .PHONY: signoff
 signoff:
@@ -59,5 +60,6 @@ signoff:
 	$(MAKE) signoff-tracker || status=1; \
 	$(MAKE) signoff-receiver || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) scan-shift-tracker scan-shift-receiver || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
