@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed tracker partition, 1,300.80 by 1,111.32 um, with its two grid SRAMs as a face-to-face pair on the south edge, and the routed receiver, 3,792.00 by 2,370.00 um, with the four trackers on its west side.
 
-**Status: signed off.** Both levels give SIGNOFF PASS from a clean build, in the modes `func` and `shift` at the slow, typical and fast corners: the tracker at 549f51c and the receiver, with the tracker's passing report, at b49a45a (run 013, figures in `runs/signoff.csv`). The project's own checks beside the sign-off (flat clock report, flat timing at both corners in both modes, hold-buffer share, utilization, channels, IR share, reset fan-out, four-state run) all pass on the sign-off's netlists and parasitics of those runs. Nothing is pending in `signoff/pending`. What the runs did not check is listed in the run record and under *Open points* below.
+**Status: signed off.** Both levels give SIGNOFF PASS from a clean build, in the modes `func` and `shift` at the slow, typical and fast corners: the tracker at 549f51c and the receiver, with the tracker's passing report, at b49a45a (run 013, figures in `runs/signoff.csv`). The project's own checks beside the sign-off (flat clock report, flat timing at both corners in both modes, hold-buffer share, utilization, channels, IR share, reset fan-out, four-state run) all pass on the sign-off's netlists and parasitics of those runs. `make signoff` ran end to end at 599e5ec (67 minutes) with the same verdicts and figures. Nothing is pending in `signoff/pending`. What the runs did not check is listed in the run record and under *Open points* below.
 
 **RTL freeze** at a0e2df8, the last commit that changes `rtl/`. The RTL of both levels is frozen from there: a change to it is a functional ECO on the routed databases, recorded with its run, and both levels' sign-off is run again on it.
 
