@@ -36,6 +36,8 @@ The routed tracker partition, 1,300.80 by 1,111.32 um, with its two grid SRAMs a
 - The SRAM clock pins lead the earliest tracker flop by 0.08 ns rather than 0.15 ns.
 - The DRC checks no density and nothing inside the kit's SRAM. The equivalence proof leaves 323 of the tracker's and 14 of the receiver's compare points to 20,000 random cycles.
 - Mutant survivors, 4 of 30 and 5 of 20 control mutants at the tracker level and 3 of 20 control mutants at the receiver level, are listed in *Verification*, section *Mutants*.
+- The bench runs took 44 s in the receiver's run 013 and 56 s in the tracker's (on a loaded machine), past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
+- The project's equivalence check proves the placed tracker against its RTL; the routed netlists of both levels are compared by the sign-off's own check alone.
 - The tracker's global route keeps 14 tracks over its adjusted capacity and the receiver's 120, all with free tracks; both detailed routes end with no violation.
 
 ## Use
