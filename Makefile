@@ -10,6 +10,9 @@ JOBS ?= 8
 -include flow/receiver.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/antenna.mk
+-include scripts/handoff.mk
+-include scripts/size.mk
 
 .PHONY: help ci ci-function ci-early lock
 
