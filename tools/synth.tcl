@@ -21,7 +21,13 @@ set_design_rules -same_polarity
 
 set boxes {}
 foreach module [split $::env(SYNTH_BLACKBOX)] { if {$module ne ""} { lappend boxes -blackbox $module } }
-read_rtl -top $top {*}$boxes {*}$sources
+# top-level parameters, as name=value words
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter [split $::env(SYNTH_PARAMETERS)] { if {$parameter ne ""} { lappend parameters -parameter $parameter } }
+}
+
+read_rtl -top $top {*}$boxes {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages

@@ -4,7 +4,17 @@ SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis: top, output folder, constraints, threads, sources
+# black boxes in SYNTH_BLACKBOX, top-level parameters in SYNTH_PARAMETERS (name=value)
 SYNTHESIZE = gatesyn tools/synth.tcl
+
+# counts of a synthesis folder on one line: cells, registers and area of the summary, then
+# standard cells, their area, SRAMs and their area from the cell usage
+# an empty or partial line means that a report was missing or unread
+define synth_counts
+{ sed -n 's/.*\[FLOW-040\] \([0-9]*\) cells, \([0-9]*\) of them registers, area \([0-9.]*\);.*/\1 \2 \3/p' $(1)/log.txt; \
+  awk '$$3 ~ /^sg13g2_/ {cells += $$1; area += $$2; seen = 1} $$3 ~ /^RM_IHPSG13_/ {srams += $$1; sram_area += $$2} \
+    END {if (seen) printf "%d %.1f %d %.1f\n", cells, area, srams, sram_area}' $(1)/cells.txt; } | paste -s -d ' '
+endef
 
 # place and route, also for the receiver's stages
 PNR := laypnr
