@@ -66,29 +66,29 @@ size-compare-bad:
 define size_tables
 	group() { printf "%.0f" "$$1" | sed ':a;s/\B[0-9]\{3\}\>/,&/;ta'; }; \
 	read -r _ _ _ own_cells own_area own_srams own_sram_area < $(SIZE)/receiver/counts.txt; \
-	rule="=============  =========  =========  ==============  =====  ===============  ========"; \
+	rule="=============  ==============  =========  ========================  =====  ===============  ========"; \
 	echo "$$rule"; \
-	echo "TRACKED_CELLS  Std cells  Registers  Std area (um2)  SRAMs  SRAM area (um2)  Time (s)"; \
+	echo "TRACKED_CELLS  Standard cells  Registers  Standard-cell area (um2)  SRAMs  SRAM area (um2)  Time (s)"; \
 	echo "$$rule"; \
 	for value in $(TRACKED_VALUES); do \
 		read -r _ registers _ cells area srams sram_area < $(SIZE)/tracked_$$value/counts.txt; \
-		printf "%-13s  %-9s  %-9s  %-14s  %-5s  %-15s  %s\n" $$value $$(group $$cells) $$(group $$registers) \
+		printf "%-13s  %-14s  %-9s  %-24s  %-5s  %-15s  %s\n" $$value $$(group $$cells) $$(group $$registers) \
 			$$(group $$area) $$srams $$(group $$sram_area) $$(cat $(SIZE)/tracked_$$value/seconds.txt); \
 	done; \
 	echo "$$rule"; \
 	echo; \
-	rule="=============  =============  ============  ================  ==============="; \
+	rule="=============  ==========  ============  ==============  ========================"; \
 	echo "$$rule"; \
-	echo "TRACKED_CELLS  Cells held     SRAMs placed  Std cells, whole  Std area (um2)"; \
+	echo "TRACKED_CELLS  Cells held  SRAMs placed  Standard cells  Standard-cell area (um2)"; \
 	echo "$$rule"; \
 	for value in $(TRACKED_VALUES); do \
 		read -r _ _ _ cells area srams _ < $(SIZE)/tracked_$$value/counts.txt; \
-		printf "%-13s  %-13s  %-12s  %-16s  %s\n" $$value $$((4 * srams)) $$((4 * srams + own_srams)) \
+		printf "%-13s  %-10s  %-12s  %-14s  %s\n" $$value $$((4 * srams)) $$((4 * srams + own_srams)) \
 			$$(group $$((4 * cells + own_cells))) $$(group $$(awk "BEGIN {printf \"%.1f\", 4 * $$area + $$own_area}")); \
 	done; \
 	echo "$$rule"; \
 	echo; \
-	echo "Receiver's own logic at every value: $$(group $$own_cells) std cells, $$(group $$own_area) um2," \
+	echo "Receiver's own logic at every value: $$(group $$own_cells) standard cells, $$(group $$own_area) um2," \
 		"$$own_srams SRAMs ($$(group $$own_sram_area) um2), $$(cat $(SIZE)/receiver/seconds.txt) s."; \
 	for first in $(TRACKED_VALUES); do for second in $(TRACKED_VALUES); do \
 		if [ $$first -lt $$second ] && cmp -s $(SIZE)/tracked_$$first/tracker.v $(SIZE)/tracked_$$second/tracker.v; then \
