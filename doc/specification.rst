@@ -129,3 +129,36 @@ receiver, whole               78,000   128,629                  four trackers an
 ============================  =======  ==========  ===========  ================================================
 
 The figures are those of run 006 in the run records, before scan insertion, clock trees and repair. The outlines follow from the measured areas (*Tracker floorplan* and *Receiver floorplan*).
+
+Number of tracked cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker was synthesized at ``TRACKED_CELLS`` = 1, 2 and 3 by ``make size``, with the flow's sources, constraints and settings and the parameter alone set. The run at 2 must give the counts of the flow's own synthesis at both levels, and the target fails if it does not. It gives them (25,820 standard cells in the tracker, as in run 013). The comparison was seen to fail on the run at 1 (``make size-check-bad``).
+
+Every tracked cell has its own 512x64 grid SRAM in the canceller, and the residual buffer holds six more in two banks of three. The receiver therefore places 4 ``TRACKED_CELLS`` + 6 SRAMs, that is 10, 14 or 18. The parameter does not reach the receiver's own logic. Its sources do not name it, the trackers are instantiated without parameters, the tracker's ports do not depend on it, and the receiver's synthesis holds the trackers as black boxes. Synthesis of the receiver with the parameter set stops with an error, since its top has no such parameter. The own logic is therefore synthesized once.
+
+The tables are written by ``make size`` at commit 1fdd21c, with two threads for each synthesis and one synthesis after the other. Cells and area are those of the standard cells, with the SRAMs apart. Cells held is four times the grid SRAMs of one tracker's netlist, and the whole receiver counts four trackers and the own logic.
+
+=============  ==============  =========  ========================  =====  ===============  ========
+TRACKED_CELLS  Standard cells  Registers  Standard-cell area (um2)  SRAMs  SRAM area (um2)  Time (s)
+=============  ==============  =========  ========================  =====  ===============  ========
+1              23,604          2,180      308,959                   1      150,102          5
+2              25,820          2,581      347,681                   2      300,205          4
+3              25,820          2,581      347,681                   2      300,205          5
+=============  ==============  =========  ========================  =====  ===============  ========
+
+=============  ==========  ============  ==============  ========================
+TRACKED_CELLS  Cells held  SRAMs placed  Standard cells  Standard-cell area (um2)
+=============  ==========  ============  ==============  ========================
+1              4           10            119,652         1,842,440
+2              8           14            128,516         1,997,328
+3              8           14            128,516         1,997,328
+=============  ==========  ============  ==============  ========================
+
+The receiver's own logic has 25,236 standard cells (606,604 um2) and 6 SRAMs (900,614 um2) at every value, and took 5 s.
+
+At 3 the tracker's netlist is the one at 2, byte for byte. The slot index is one bit wide throughout the tracker (bit 11 of the chain tag, ``pass_slot``, ``control_slot`` and ``update_slot``), so the third slot is written together with slot 0 and never read, and synthesis removes its state and its SRAM. The RTL describes no tracker of three cells, and the row at 3 is not the size of one. From the step between 1 and 2 (2,216 standard cells, 401 registers and one SRAM for each cell), such a tracker would take about 28,000 standard cells and three SRAMs before the wider slot index. That figure is an estimate and was not synthesized. The receiver would then place 18 SRAMs for 12 cells, but its own logic numbers the positions 0 to 7 with three bits, so both levels would need wider slot and position fields.
+
+At 1, reads of the cell state with the one-bit slot index can pass the end of a one-entry array. The RTL leaves that value undefined and synthesis chooses one. The receiver still runs two passes over eight positions, and positions 4 to 7 reach trackers without a slot for them. The row at 1 gives the size of the logic, not that of a working receiver.
+
+``TRACKED_CELLS`` = 2 stands because it is the only value at which the trackers hold the eight cells that the receiver tracks. The value 1 holds four, and 3 builds no third cell in the present RTL. At 2 the receiver places 14 SRAMs, and both levels lie under the specification's limits of 32,000 cells for the tracker (25,820) and 28,000 for the top's own logic (25,236).
