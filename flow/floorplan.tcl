@@ -26,7 +26,7 @@ set core_width [ord::dbu_to_microns [$core_box dx]]
 set master [[lindex $macros 0] getMaster]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
-set macro_x [expr {$core_left + round(($core_width - $macro_width) / 2 / 0.48) * 0.48}]
+set macro_x [expr {$core_left + round(($core_width - $macro_width) / 2 / 0.48) * 0.48 + $macro_shift}]
 set lower_y $core_bottom
 set upper_y [expr {$lower_y + $macro_height + $macro_strip}]
 place_macro -macro_name [[lindex $macros 0] getName] -location [list $macro_x $lower_y] -orientation MX

@@ -1,8 +1,8 @@
 set design tracker
 
 # outline
-set die_width 1300.80
-set die_height 1111.32
+set die_width 1289.28
+set die_height 1096.20
 set core_margin_x 10.08
 set core_margin_y 11.34
 
@@ -11,6 +11,10 @@ set macro_pattern RM_IHPSG13_1P_512x64_c*
 set macro_count 2
 set macro_strip 60.0
 set macro_halo 4.0
+# the pair stands 7.68 um west of the middle: its west edge then lies on the global router's
+# 7.2 um grid, and the TopMetal1 stripes, whose via stacks block Metal2 to Metal5 at every row,
+# stand 14 um and 11 um clear of its edges rather than 3 um
+set macro_shift -7.68
 
 # pins
 set pin_layer Metal4
@@ -44,6 +48,6 @@ set place_density 0.62
 
 # floorplan rules
 set north_band 300.0
-set utilization_band {0.47 0.55}
+set utilization_band {0.51 0.56}
 set top_signal_layer TopMetal1
 set supply_pin_layer TopMetal1

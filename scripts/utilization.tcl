@@ -1,6 +1,6 @@
 source scripts/checks.tcl
 set target 53.0
-set tolerance 2.0
+set headroom 3.0
 
 read_layout [input CHECK_TRACKER_LAYOUT]
 set block [ord::get_db_block]
@@ -32,6 +32,6 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 result routed $routed [expr {$routed ? "signal nets carry wires" : "no signal net carries a wire"}]
-result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "%.2f%%, target %.0f%% within %.0f points" $utilization $target $tolerance]
+result utilization [expr {$utilization >= $target && $utilization <= $target + $headroom}] \
+    [format "%.2f%%, target %.0f%% to %.0f%%" $utilization $target [expr {$target + $headroom}]]
 finish
