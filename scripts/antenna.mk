@@ -9,7 +9,6 @@ ANTENNA_GDS ?= $(BUILD)/flow_receiver/final/receiver.gds
 ANTENNA_TOP ?= receiver
 ANTENNA_THREADS ?= 2
 ANTENNA_TIMEOUT ?= 3h
-ANTENNA_LIMIT ?= 200
 ANTENNA_STANDING ?= 220
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_CASE := tests/cases/checks/antenna_bad.py
@@ -40,7 +39,7 @@ define antenna_check
 	if [ $$code -ne 0 ]; then tail -5 $(3)/klayout.log; echo "fail  antenna: the deck stopped with code $$code"; exit 1; fi; \
 	if grep -q '^ERROR' $(3)/klayout.log; then grep -m 3 '^ERROR' $(3)/klayout.log; echo "fail  antenna: the deck reported an error"; exit 1; fi
 	@$(PYTHON_EXE) scripts/antenna_report.py --report $(3)/antenna.lyrdb --log $(3)/antenna.log --top $(2) \
-		--limit $(ANTENNA_LIMIT) --standing $(ANTENNA_STANDING) | tee $(3)/antenna.txt
+		--standing $(ANTENNA_STANDING) | tee $(3)/antenna.txt
 endef
 
 antenna-receiver:
@@ -54,3 +53,4 @@ antenna-bad:
 		cat $(ANTENNA)/bad/check.log; echo "antenna check passed a bad input"; exit 1; fi
 	@cat $(ANTENNA)/bad/check.log
 	@grep -q -e '$(ANTENNA_CASE_FINDING)' $(ANTENNA)/bad/check.log || { echo "antenna check failed without the expected finding"; exit 1; }
+	@echo "antenna check failed its bad input with the expected finding"

@@ -24,7 +24,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--report", required=True)
 parser.add_argument("--log", required=True)
 parser.add_argument("--top", required=True)
-parser.add_argument("--limit", type=float, required=True)
 parser.add_argument("--standing", type=float, required=True)
 parser.add_argument("--list", type=int, default=100)
 args = parser.parse_args()
@@ -35,7 +34,6 @@ def fail(text):
     sys.exit(1)
 
 
-print(f"antenna, strict deck: any marker fails; metal ratios above {args.limit:g} and up to {args.standing:g} are counted apart")
 
 # the deck's own log must show the layout read and the last rule reached
 try:
@@ -59,6 +57,11 @@ categories = {category.name(): category for category in database.each_category()
 missing = [rule for rule in RULES if rule not in categories]
 if missing:
     fail("the report lacks rules " + " ".join(missing))
+limit = re.search(r"= ([0-9.]+)\.$", categories["Ant.b_Metal1"].description)
+if not limit:
+    fail("no limit in the description of Ant.b_Metal1")
+limit = float(limit.group(1))
+print(f"antenna, strict deck: any marker fails; metal ratios above {limit:g} and up to {args.standing:g} are counted apart")
 print(f"read {args.report}: {len(categories)} rules, {int(polygons.group(1))} polygons in {args.top}")
 
 
