@@ -91,13 +91,24 @@ ir-share:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/ir_share.py $(CHECK_TRACKER_REPORT) $(CHECK_RECEIVER_REPORT) | tee $(CHECKS)/ir_share.txt
 
-# the receiver's RTL from X, with its inputs idle
+# the receiver's RTL from X: both release orders with idle inputs, then each reset alone in mid-traffic
+XCHECK_SCENARIOS := release_sys_first release_nav_first reset_sys_alone reset_nav_alone
+XCHECK_SOURCES = scripts/xcheck_tb.sv $(CHECK_RTL) $(CHECK_KIT_MODELS)
+
 xcheck:
 	@mkdir -p $(CHECKS)
-	@$(CHECK_SIMULATE) --top xcheck_tb scripts/xcheck_tb.sv $(CHECK_RTL) $(CHECK_KIT_MODELS) > $(CHECKS)/xcheck.log 2>&1 \
-		|| { tail -15 $(CHECKS)/xcheck.log; exit 1; }
-	@grep -h "^xcheck:" $(CHECKS)/xcheck.log
-	@grep -q "^xcheck: .*, 0 unknown values" $(CHECKS)/xcheck.log
+	@status=0; \
+	for scenario in $(XCHECK_SCENARIOS); do \
+		log=$(CHECKS)/xcheck-$$scenario.log; \
+		code=0; $(CHECK_SIMULATE) --top xcheck_tb $(XCHECK_SOURCES) +scenario=$$scenario > $$log 2>&1 || code=$$?; \
+		grep -h "^xcheck $$scenario:" $$log || true; \
+		if [ $$code -eq 0 ] && grep -q "^xcheck $$scenario: .*, 0 unknown values" $$log; then \
+			echo "pass xcheck $$scenario"; \
+		else \
+			echo "fail xcheck $$scenario"; tail -8 $$log; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # the tracker's reset pin reaches only its reset synchronizer, which the hold exception on it needs
 RESET_FANOUT := tracker rst_sys_n 'u_reset_sync.u_sync.*/RESET_B' 'u_reset_sync.u_bypass/A1'
@@ -136,7 +147,9 @@ checks-bad:
 		$(CHECK_LAYOUT) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
 	$(call expect_failure,ir-share,python3 scripts/ir_share.py $(CHECK_CASES)/ir_tracker.json $(CHECK_CASES)/ir_receiver.json,^fail  drop/VDD); \
 	$(call expect_failure,reset-fanout,python3 scripts/reset_fanout.py $(CHECK_CASES)/reset_fanout_bad.v $(RESET_FANOUT),^fail  rst_sys_n reaches u_datapath); \
-	$(call expect_failure,xcheck,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force scripts/xcheck_tb.sv $(CHECK_CASES)/xcheck_force.sv \
-		$(CHECK_RTL) $(CHECK_KIT_MODELS),link_tx_valid is x); \
+	for scenario in $(XCHECK_SCENARIOS); do \
+		$(call expect_failure,xcheck-$$scenario,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force \
+			$(CHECK_CASES)/xcheck_force.sv $(XCHECK_SOURCES) +scenario=$$scenario,link_tx_valid is x .* in scenario); \
+	done; \
 	if [ $$status -eq 0 ]; then echo "every check failed its bad input"; fi; \
 	exit $$status

@@ -4,16 +4,30 @@ module xcheck_tb;
 
   localparam int RESET_CYCLES = 16;
   localparam int CHECKED_CYCLES = 400;
+  localparam int WAIT_LIMIT = 2000;
+  localparam int SYMBOL_WORDS = 2400;
 
   logic clk_sys = 1'b0;
   logic clk_nav = 1'b0;
   logic rst_sys_n = 1'bx;
   logic rst_nav_n = 1'bx;
+
+  // power-up reset after it has reached every register, traffic before the scenario's own
+  // reset, and the scenario's own window, which the bad input waits for
   logic in_reset = 1'b0;
+  logic running = 1'b0;
   logic checking = 1'b0;
+  string scenario;
 
   always #4.069 clk_sys = ~clk_sys;
   always #5.0 clk_nav = ~clk_nav;
+
+  logic        fft_valid = 1'b0;
+  logic [31:0] fft_data = 32'd0;
+  logic [11:0] fft_tag = 12'd0;
+  logic        link_rx_valid = 1'b0;
+  logic [31:0] link_rx_data = 32'd0;
+  logic        link_tx_ready = 1'b1;
 
   logic        fft_ready;
   logic        link_rx_ready;
@@ -21,23 +35,22 @@ module xcheck_tb;
   logic [31:0] link_tx_data;
   logic [7:0]  scan_out;
 
-  // inputs idle and known, the link's far side ready
   receiver dut (
     .clk_sys       (clk_sys),
     .rst_sys_n     (rst_sys_n),
-    .fft_valid     (1'b0),
+    .fft_valid     (fft_valid),
     .fft_ready     (fft_ready),
-    .fft_data      (32'd0),
-    .fft_tag       (12'd0),
+    .fft_data      (fft_data),
+    .fft_tag       (fft_tag),
     .smp_valid     (1'b0),
     .smp_data      (32'd0),
     .clk_nav       (clk_nav),
     .rst_nav_n     (rst_nav_n),
-    .link_rx_valid (1'b0),
+    .link_rx_valid (link_rx_valid),
     .link_rx_ready (link_rx_ready),
-    .link_rx_data  (32'd0),
+    .link_rx_data  (link_rx_data),
     .link_tx_valid (link_tx_valid),
-    .link_tx_ready (1'b1),
+    .link_tx_ready (link_tx_ready),
     .link_tx_data  (link_tx_data),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
@@ -48,18 +61,25 @@ module xcheck_tb;
   int sys_checks;
   int nav_checks;
   int unknowns;
+  int problems;
 
   task automatic known(string name, logic [31:0] value);
     if ($isunknown(value)) begin
       unknowns++;
       if (unknowns <= 10)
-        $error("%s is %0b at %0.1f ns, %s", name, value, $realtime, in_reset ? "in reset" : "after reset");
+        $error("%s is %0b at %0.1f ns, %s", name, value, $realtime,
+               in_reset ? "in the power-up reset" : checking ? $sformatf("in scenario %s", scenario) : "before the scenario");
     end
+  endtask
+
+  task automatic problem(string message);
+    problems++;
+    $error("%s: %s", scenario, message);
   endtask
 
   // each output is sampled in the middle of its own clock's cycle
   always @(negedge clk_sys) begin
-    if (in_reset || checking) begin
+    if (in_reset || running || checking) begin
       sys_checks++;
       known("fft_ready", fft_ready);
       known("scan_out", scan_out);
@@ -67,7 +87,7 @@ module xcheck_tb;
   end
 
   always @(negedge clk_nav) begin
-    if (in_reset || checking) begin
+    if (in_reset || running || checking) begin
       nav_checks++;
       known("link_rx_ready", link_rx_ready);
       known("link_tx_valid", link_tx_valid);
@@ -75,8 +95,77 @@ module xcheck_tb;
     end
   end
 
-  // from X into reset, checked once the reset has reached every register
-  initial begin
+  // FFT stream, every word held until taken; no ALIGN is sent, so every symbol is dropped
+  bit fft_stream = 0;
+  int fft_index = 0;
+  int fft_taken = 0;
+
+  always @(posedge clk_sys)
+    if (fft_valid && fft_ready === 1'b1 && rst_sys_n === 1'b1) begin
+      fft_taken++;
+      fft_index = (fft_index + 1) % SYMBOL_WORDS;
+    end
+
+  always @(negedge clk_sys) begin
+    fft_valid = fft_stream;
+    fft_tag = fft_index < 1200 ? 12'(fft_index) : 12'(2048 + fft_index - 1200);
+    fft_data = {16'(fft_index * 37), 16'(fft_index * 11 + 5)};
+  end
+
+  // far side of the transmit link, which can stop once a packet's header is taken
+  bit tx_open = 1;
+  bit tx_stop_after_header = 0;
+  int tx_remaining = 0;
+  int tx_headers = 0;
+  int tx_aborted = 0;
+
+  always @(negedge clk_nav) link_tx_ready = tx_open;
+
+  always @(posedge clk_nav)
+    if (rst_nav_n === 1'b0) tx_remaining = 0;
+    else if (link_tx_valid === 1'b1 && link_tx_ready) begin
+      if (tx_remaining == 0) begin
+        tx_headers++;
+        tx_remaining = link_tx_data[15:8];
+        if (tx_stop_after_header) begin
+          tx_stop_after_header = 0;
+          tx_open = 0;
+        end
+      end else begin
+        tx_remaining--;
+        if (tx_remaining == 0 && link_tx_data[31] === 1'b1) tx_aborted++;
+      end
+    end
+
+  // STATUS request, header and trailer
+  int sent_sequence = 0;
+
+  task automatic send_status_request();
+    logic [31:0] words[2];
+    words[0] = {8'hA5, 4'h5, 4'h0, 8'd1, 8'(sent_sequence)};
+    words[1] = 32'h0;
+    sent_sequence++;
+    foreach (words[i]) begin
+      @(negedge clk_nav);
+      link_rx_valid = 1'b1;
+      link_rx_data = words[i];
+      for (int cycle = 0; cycle <= WAIT_LIMIT; cycle++) begin
+        @(posedge clk_nav);
+        if (link_rx_ready === 1'b1 && rst_nav_n === 1'b1) break;
+        if (cycle == WAIT_LIMIT) problem($sformatf("link word %h was not taken", words[i]));
+      end
+    end
+    @(negedge clk_nav);
+    link_rx_valid = 1'b0;
+  endtask
+
+  task automatic wait_headers(int count);
+    for (int cycle = 0; cycle < WAIT_LIMIT && tx_headers < count; cycle++) @(posedge clk_nav);
+    if (tx_headers < count) problem($sformatf("%0d packet headers sent, %0d expected", tx_headers, count));
+  endtask
+
+  // from X into both resets, released in either order
+  task automatic power_up(bit nav_first);
     #1;
     rst_sys_n = 1'b0;
     rst_nav_n = 1'b0;
@@ -84,21 +173,85 @@ module xcheck_tb;
     in_reset = 1'b1;
     repeat (RESET_CYCLES) @(posedge clk_sys);
     #1;
-    rst_sys_n = 1'b1;
+    if (nav_first) rst_nav_n = 1'b1;
+    else rst_sys_n = 1'b1;
     repeat (7) @(posedge clk_nav);
     #2;
-    rst_nav_n = 1'b1;
+    if (nav_first) rst_sys_n = 1'b1;
+    else rst_nav_n = 1'b1;
     @(posedge clk_sys);
     in_reset = 1'b0;
+  endtask
+
+  // a STATUS reply stopped after its header while the FFT streams
+  task automatic traffic_before_reset();
+    running = 1'b1;
+    fft_stream = 1;
+    repeat (50) @(posedge clk_sys);
+    tx_stop_after_header = 1;
+    send_status_request();
+    wait_headers(1);
+    repeat (10) @(posedge clk_nav);
+    if (fft_taken == 0) problem("no FFT word was taken before the reset");
+  endtask
+
+  // one reset alone, asserted between clock edges and held for RESET_CYCLES of its clock
+  task automatic reset_alone(bit nav);
+    int taken;
     checking = 1'b1;
+    running = 1'b0;
+    #1.3;
+    if (nav) begin
+      rst_nav_n = 1'b0;
+      repeat (RESET_CYCLES) @(posedge clk_nav);
+      tx_open = 1;
+      taken = fft_taken;
+      repeat (RESET_CYCLES) @(posedge clk_nav);
+      if (fft_taken == taken) problem("the FFT stream stopped during rst_nav_n");
+      #1.3;
+      rst_nav_n = 1'b1;
+    end else begin
+      rst_sys_n = 1'b0;
+      repeat (RESET_CYCLES) @(posedge clk_sys);
+      tx_open = 1;
+      repeat (RESET_CYCLES) @(posedge clk_sys);
+      #1.3;
+      rst_sys_n = 1'b1;
+    end
+    repeat (20) @(posedge clk_nav);
+    if (!nav && tx_aborted == 0) problem("the reply cut by rst_sys_n was not completed with the abort flag");
+    send_status_request();
+    wait_headers(2);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "release_sys_first";
+    case (scenario)
+      "release_sys_first", "release_nav_first": begin
+        power_up(scenario == "release_nav_first");
+        checking = 1'b1;
+      end
+      "reset_sys_alone", "reset_nav_alone": begin
+        power_up(0);
+        traffic_before_reset();
+        reset_alone(scenario == "reset_nav_alone");
+      end
+      default: begin
+        $error("unknown scenario %s", scenario);
+        $finish;
+      end
+    endcase
     repeat (CHECKED_CYCLES) @(posedge clk_sys);
     checking = 1'b0;
-    if (sys_checks == 0 || nav_checks == 0) $error("no cycle was checked");
-    $display("xcheck: %0d clk_sys and %0d clk_nav cycles checked, %0d unknown values on control outputs",
-             sys_checks, nav_checks, unknowns);
-    $display("xcheck: at the end fft_ready %b, link_rx_ready %b, link_tx_valid %b",
-             fft_ready, link_rx_ready, link_tx_valid);
+    if (sys_checks == 0 || nav_checks == 0) problem("no cycle was checked");
+    $display("xcheck %s: %0d clk_sys and %0d clk_nav cycles checked, %0d unknown values on control outputs",
+             scenario, sys_checks, nav_checks, unknowns);
+    $display("xcheck %s: %0d FFT words taken, %0d packet headers and %0d aborted packets sent",
+             scenario, fft_taken, tx_headers, tx_aborted);
+    $display("xcheck %s: at the end fft_ready %b, link_rx_ready %b, link_tx_valid %b",
+             scenario, fft_ready, link_rx_ready, link_tx_valid);
     if (unknowns > 0) $error("control outputs were unknown");
+    if (problems > 0) $error("the scenario did not run as planned");
     $finish;
   end
 
