@@ -36,24 +36,6 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 
 ci: ci-function ci-flow ci-early checks-bad
 
-# hand-off views for chip integration, from the routed levels
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: finish-tracker finish-receiver
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tracker $(HANDOFF)/receiver
-	cp $(TRACKER_FINAL)/tracker.gds $(TRACKER_FINAL)/tracker.lef $(TRACKER_FINAL)/tracker.v $(HANDOFF)/tracker/
-	cp $(TRACKER_FINAL)/tracker_slow.lib $(TRACKER_FINAL)/tracker_typ.lib $(TRACKER_FINAL)/tracker_fast.lib $(HANDOFF)/tracker/
-	cp $(TRACKER_FINAL)/views_slow_slow.spef $(HANDOFF)/tracker/tracker_slow.spef
-	cp $(TRACKER_FINAL)/views_fast_fast.spef $(HANDOFF)/tracker/tracker_fast.spef
-	cp constraints/tracker.sdc $(HANDOFF)/tracker/
-	python3 scripts/pin_order.py $(TRACKER_FINAL)/tracker.def $(HANDOFF)/tracker/pin_order.csv
-	cp $(RECEIVER_FINAL)/receiver.gds $(RECEIVER_FINAL)/receiver.v $(HANDOFF)/receiver/
-	cp $(RECEIVER_FINAL)/receiver_slow.spef $(RECEIVER_FINAL)/receiver_fast.spef $(HANDOFF)/receiver/
-	cp constraints/receiver.sdc $(HANDOFF)/receiver/
-	python3 scripts/pin_order.py $(RECEIVER_FINAL)/receiver.def $(HANDOFF)/receiver/pin_order.csv
-
 # every level from its sources to GDS, the sign-off of each, then the project's own checks and the
 # scan shift through every chain of both levels;
 # every step runs, and the target fails if any of them failed

@@ -1,0 +1,134 @@
+# hand-off views for chip integration, from the routed levels and their sign-off folders
+HANDOFF ?= $(BUILD)/handoff
+TRACKER_FINAL ?= $(BUILD)/flow/tracker/final
+RECEIVER_FINAL ?= $(BUILD)/flow_receiver/final
+TRACKER_SIGNOFF ?= $(BUILD)/signoff/tracker
+RECEIVER_SIGNOFF ?= $(BUILD)/signoff/receiver
+HANDOFF_THREADS ?= 2
+PYTHON_EXE ?= python3
+
+HANDOFF_WORK = $(HANDOFF).work
+HANDOFF_STAGE = $(HANDOFF_WORK)/stage
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+HANDOFF_ORIGINS = $(HANDOFF_WORK)/origins.txt
+HANDOFF_LAYOUT = $(PNR) -threads $(HANDOFF_THREADS) -exit
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_INSTANCES := u_tracker_0 u_tracker_1 u_tracker_2 u_tracker_3
+HANDOFF_STEPS := copies constraints models abstract pins
+
+# a session's log, and its tail when it fails
+handoff_session = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+.PHONY: handoff handoff-views $(addprefix handoff-,$(HANDOFF_STEPS))
+
+handoff: finish-tracker finish-receiver
+	$(MAKE) --no-print-directory handoff-views
+
+# the whole hand-off is written aside and takes the place of the last one only when every step passed
+handoff-views:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_STAGE)/tracker $(HANDOFF_STAGE)/receiver $(HANDOFF_LOGS)
+	@touch $$HANDOFF_REPORT; \
+	for step in $(HANDOFF_STEPS); do \
+		start=$$EPOCHREALTIME; seen=$$(wc -l < $$HANDOFF_REPORT); status=0; \
+		$(MAKE) --no-print-directory handoff-$$step || status=$$?; \
+		tail -n +$$((seen + 1)) $$HANDOFF_REPORT; \
+		[ $$status -eq 0 ] || exit $$status; \
+		echo "$$step: $$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$start }") s"; \
+	done
+	@echo "checks.txt scripts/handoff.mk" >> $(HANDOFF_ORIGINS)
+	python3 scripts/handoff_manifest.py $(HANDOFF_STAGE) $(HANDOFF_ORIGINS) $(HANDOFF_STAGE)/manifest.txt \
+		tracker=$(TRACKER_FINAL) receiver=$(RECEIVER_FINAL) tracker_signoff=$(TRACKER_SIGNOFF) receiver_signoff=$(RECEIVER_SIGNOFF)
+	mv $(HANDOFF_STAGE) $(HANDOFF)
+
+HANDOFF_TARGETS := handoff-views $(addprefix handoff-,$(HANDOFF_STEPS))
+$(HANDOFF_TARGETS): export HANDOFF_REPORT = $(abspath $(HANDOFF_STAGE))/checks.txt
+$(HANDOFF_TARGETS): export HANDOFF_TRACKER_NETLIST = $(TRACKER_SIGNOFF)/layout/final.v
+$(HANDOFF_TARGETS): export HANDOFF_RECEIVER_NETLIST = $(RECEIVER_SIGNOFF)/layout/final.v
+
+# the sign-off's extraction at each corner
+handoff_parasitics = declare -A parasitics=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
+
+# layouts, abstracts, netlists, timing views and parasitics as built
+# the sign-off extracts the tracker once on its own, so each instance's parasitics are links to
+# that file, which the integration reads with read_spef -path for the instance
+handoff-copies:
+	@copy() { \
+		[ -s "$$1" ] || { echo "fail  copy: $$1 is missing or empty" >> $$HANDOFF_REPORT; exit 1; }; \
+		cp "$$1" $(HANDOFF_STAGE)/$$2; echo "$$2 $$1" >> $(HANDOFF_ORIGINS); \
+	}; \
+	link() { ln $(HANDOFF_STAGE)/$$1 $(HANDOFF_STAGE)/$$2; echo "$$2 $$3" >> $(HANDOFF_ORIGINS); }; \
+	$(handoff_parasitics); \
+	copy $(TRACKER_FINAL)/tracker.gds tracker/tracker.gds; \
+	copy $(TRACKER_FINAL)/tracker.lef tracker/tracker.lef; \
+	copy $$HANDOFF_TRACKER_NETLIST tracker/tracker.v; \
+	for corner in $(HANDOFF_CORNERS); do copy $(TRACKER_FINAL)/tracker_$$corner.lib tracker/tracker_$$corner.lib; done; \
+	for corner in slow fast; do \
+		copy $(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef tracker/tracker_$$corner.spef; \
+	done; \
+	copy $(RECEIVER_FINAL)/receiver.gds receiver/receiver.gds; \
+	copy $$HANDOFF_RECEIVER_NETLIST receiver/receiver.v; \
+	link tracker/tracker.v receiver/tracker.v $$HANDOFF_TRACKER_NETLIST; \
+	for corner in slow fast; do \
+		copy $(RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef receiver/receiver_$$corner.spef; \
+		for instance in $(HANDOFF_INSTANCES); do \
+			link tracker/tracker_$$corner.spef receiver/$${instance}_$$corner.spef \
+				$(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef; \
+		done; \
+	done; \
+	echo "pass  copies: $$(wc -l < $(HANDOFF_ORIGINS)) files copied or linked, none empty" >> $$HANDOFF_REPORT
+
+# constraints of each mode and corner as the timer resolved them, each read back in a session of its own
+handoff-constraints:
+	@$(handoff_parasitics); \
+	for level in tracker receiver; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		name=$${level}_$${mode}_$$corner; \
+		export HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_SDC=$(HANDOFF_STAGE)/$$level/$$name.sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/$$name.figures; \
+		$(call handoff_session,sdc_$$name,HANDOFF_STEP=write $(HANDOFF_LAYOUT) scripts/handoff_sdc.tcl); \
+		$(call handoff_session,sdc_check_$$name,HANDOFF_STEP=check $(HANDOFF_LAYOUT) scripts/handoff_sdc.tcl); \
+		echo "$$level/$$name.sdc scripts/handoff_sdc.tcl" >> $(HANDOFF_ORIGINS); \
+	done; done; done
+
+# the receiver's timing model at each corner, from flat timing in functional mode
+handoff-models:
+	@$(handoff_parasitics); \
+	for corner in $(HANDOFF_CORNERS); do \
+		export HANDOFF_LEVEL=receiver HANDOFF_CORNER=$$corner \
+			HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_SDC=$(HANDOFF_STAGE)/receiver/receiver_func_$$corner.sdc \
+			HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/receiver_model_$$corner.sdc \
+			HANDOFF_LIBERTY=$(HANDOFF_STAGE)/receiver/receiver_$$corner.lib; \
+		$(call handoff_session,model_$$corner,$(HANDOFF_LAYOUT) scripts/handoff_liberty.tcl); \
+		echo "receiver/receiver_$$corner.lib scripts/handoff_liberty.tcl" >> $(HANDOFF_ORIGINS); \
+	done
+
+# the receiver's abstract, open over the keep-out, and the keep-out checked empty in the assembled layout
+handoff-abstract:
+	@$(call handoff_session,abstract,HANDOFF_DATABASE=$(RECEIVER_FINAL)/receiver.odb HANDOFF_KEEPOUT=$(HANDOFF_WORK)/keepout.txt \
+		HANDOFF_ABSTRACT=$(HANDOFF_WORK)/receiver_abstract.lef HANDOFF_PINS=$(HANDOFF_WORK)/pins.csv \
+		$(HANDOFF_LAYOUT) scripts/handoff_layout.tcl)
+	@python3 scripts/handoff_abstract.py open $(HANDOFF_WORK)/receiver_abstract.lef $(HANDOFF_WORK)/keepout.txt \
+		$(HANDOFF_STAGE)/receiver/receiver.lef >> $$HANDOFF_REPORT 2>&1
+	@echo "receiver/receiver.lef scripts/handoff_abstract.py" >> $(HANDOFF_ORIGINS)
+	@$(PYTHON_EXE) scripts/handoff_keepout.py $(HANDOFF_STAGE)/receiver/receiver.gds $(HANDOFF_WORK)/keepout.txt \
+		>> $$HANDOFF_REPORT 2>&1
+
+# pin tables of the modem's and the navigation link's ports
+handoff-pins:
+	@order() { \
+		python3 scripts/pin_order.py --pins $(HANDOFF_WORK)/pins.csv --boxes $(HANDOFF_WORK)/keepout.txt \
+			--database $(RECEIVER_FINAL)/receiver.odb --team $$1 --ports "$$3" \
+			--func $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/receiver/receiver_func_$(corner).sdc) \
+			--shift $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/receiver/receiver_shift_$(corner).sdc) \
+			--out $(HANDOFF_STAGE)/receiver/$$2 >> $$HANDOFF_REPORT 2>&1; \
+		echo "receiver/$$2.csv scripts/pin_order.py" >> $(HANDOFF_ORIGINS); \
+		echo "receiver/$$2.rst scripts/pin_order.py" >> $(HANDOFF_ORIGINS); \
+	}; \
+	order modem pin_order_modem "fft_* smp_* clk_sys rst_sys_n"; \
+	order navigation pin_order_navigation "link_* clk_nav rst_nav_n"
+
