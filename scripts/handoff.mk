@@ -20,7 +20,7 @@ HANDOFF_STEPS := copies constraints models abstract pins
 # a session's log, and its tail when it fails
 handoff_session = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
-.PHONY: handoff handoff-views $(addprefix handoff-,$(HANDOFF_STEPS))
+.PHONY: handoff handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_STEPS))
 
 handoff: finish-tracker finish-receiver
 	$(MAKE) --no-print-directory handoff-views
@@ -29,8 +29,8 @@ handoff: finish-tracker finish-receiver
 handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_STAGE)/tracker $(HANDOFF_STAGE)/receiver $(HANDOFF_LOGS)
-	@touch $$HANDOFF_REPORT; \
-	for step in $(HANDOFF_STEPS); do \
+	touch $$HANDOFF_REPORT
+	@for step in $(HANDOFF_STEPS); do \
 		start=$$EPOCHREALTIME; seen=$$(wc -l < $$HANDOFF_REPORT); status=0; \
 		$(MAKE) --no-print-directory handoff-$$step || status=$$?; \
 		tail -n +$$((seen + 1)) $$HANDOFF_REPORT; \
@@ -132,3 +132,63 @@ handoff-pins:
 	order modem pin_order_modem "fft_* smp_* clk_sys rst_sys_n"; \
 	order navigation pin_order_navigation "link_* clk_nav rst_nav_n"
 
+# each check of the hand-off must fail its bad input, and for the reason given
+HANDOFF_BAD = $(HANDOFF).bad
+
+define handoff_expect
+	echo "$(1)"; \
+	if { $(2); } > $(HANDOFF_BAD)/$(1).log 2>&1; then \
+		echo "  passed a bad input"; status=1; \
+	elif grep -q -e '$(3)' $(HANDOFF_BAD)/$(1).log; then \
+		grep -h -m 2 -e '$(3)' $(HANDOFF_BAD)/$(1).log | sed 's/^/  /'; \
+	else \
+		echo "  failed without the finding '$(3)'"; tail -3 $(HANDOFF_BAD)/$(1).log; status=1; \
+	fi
+endef
+
+handoff_sdc_check = HANDOFF_LEVEL=$(1) HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_STEP=check \
+	HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1)_func_slow.figures HANDOFF_SDC=$(HANDOFF_BAD)/$(2).sdc \
+	$(HANDOFF_LAYOUT) scripts/handoff_sdc.tcl
+
+handoff-bad: export HANDOFF_REPORT = $(abspath $(HANDOFF_BAD))/checks.txt
+handoff-bad: export HANDOFF_TRACKER_NETLIST = $(TRACKER_SIGNOFF)/layout/final.v
+handoff-bad: export HANDOFF_RECEIVER_NETLIST = $(RECEIVER_SIGNOFF)/layout/final.v
+
+handoff-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/manifest/tracker
+	sed 's/\[get_ports {res_in_valid}\]/[get_ports {res_in_none}]/' $(HANDOFF)/tracker/tracker_func_slow.sdc > $(HANDOFF_BAD)/unmatched.sdc
+	sed 's/^set_clock_uncertainty -setup 0.25/set_clock_uncertainty -setup 0.35/' $(HANDOFF)/tracker/tracker_func_slow.sdc > $(HANDOFF_BAD)/uncertainty.sdc
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/tracker/tracker_func_slow.sdc; } > $(HANDOFF_BAD)/sourcing.sdc
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+		grep -v '{fft_valid}' $(HANDOFF)/receiver/receiver_$${mode}_$$corner.sdc > $(HANDOFF_BAD)/unbudgeted_$${mode}_$$corner.sdc; \
+	done; done
+	{ cat $(HANDOFF)/receiver/receiver_func_slow.sdc; echo "set_case_analysis 0 [get_ports {clk_sys clk_nav}]"; } \
+		> $(HANDOFF_BAD)/stopped_clocks.sdc
+	printf 'die 0 0 3792 2370\nkeepout 0 0 450 450\n' > $(HANDOFF_BAD)/keepout_west.txt
+	: > $(HANDOFF_BAD)/manifest/tracker/tracker.lef
+	echo "tracker/tracker.lef scripts/handoff.mk" > $(HANDOFF_BAD)/origins.txt
+	@status=0; \
+	$(call handoff_expect,sdc-unmatched,$(call handoff_sdc_check,tracker,unmatched),do not match); \
+	$(call handoff_expect,sdc-slack,$(call handoff_sdc_check,tracker,uncertainty),setup slack .* read back); \
+	$(call handoff_expect,sdc-sourcing,$(call handoff_sdc_check,tracker,sourcing),read other files); \
+	$(call handoff_expect,model,HANDOFF_LEVEL=receiver HANDOFF_CORNER=slow \
+		HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		HANDOFF_SDC=$(HANDOFF_BAD)/stopped_clocks.sdc HANDOFF_MODEL_SDC=$(HANDOFF_BAD)/model.sdc \
+		HANDOFF_LIBERTY=$(HANDOFF_BAD)/receiver_slow.lib $(HANDOFF_LAYOUT) scripts/handoff_liberty.tcl,0 setup checks); \
+	$(call handoff_expect,abstract,python3 scripts/handoff_abstract.py check $(HANDOFF_WORK)/receiver_abstract.lef \
+		$(HANDOFF_WORK)/keepout.txt,shapes lie in the keep-out); \
+	$(call handoff_expect,keep-out,$(PYTHON_EXE) scripts/handoff_keepout.py $(HANDOFF)/receiver/receiver.gds \
+		$(HANDOFF_BAD)/keepout_west.txt,reach into); \
+	$(call handoff_expect,pin-order,python3 scripts/pin_order.py --pins $(HANDOFF_WORK)/pins.csv --boxes $(HANDOFF_WORK)/keepout.txt \
+		--database bad --team modem --ports fft_valid \
+		--func $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD)/unbudgeted_func_$(corner).sdc) \
+		--shift $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD)/unbudgeted_shift_$(corner).sdc) \
+		--out $(HANDOFF_BAD)/pin_order,fft_valid has no budget); \
+	$(call handoff_expect,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/origins.txt \
+		$(HANDOFF_BAD)/manifest/manifest.txt,tracker.lef is empty); \
+	if [ $$status -eq 0 ]; then echo "every hand-off check failed its bad input"; fi; \
+	exit $$status
