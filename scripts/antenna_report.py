@@ -61,23 +61,8 @@ limit = re.search(r"= ([0-9.]+)\.$", categories["Ant.b_Metal1"].description)
 if not limit:
     fail("no limit in the description of Ant.b_Metal1")
 limit = float(limit.group(1))
-print(f"antenna, strict deck: any marker fails; metal ratios above {limit:g} and up to {args.standing:g} are counted apart")
+print(f"antenna, strict deck: any marker fails; markers with a metal ratio from {limit:g} up to {args.standing:g} are counted apart")
 print(f"read {args.report}: {len(categories)} rules, {int(polygons.group(1))} polygons in {args.top}")
-
-
-# each path from a marker's cell up to the top
-def placements(cell_id):
-    cell = database.cell_by_id(cell_id)
-    if cell.name() == args.top:
-        return [None]
-    paths = []
-    for reference in cell.each_reference():
-        for above in placements(reference.parent_cell_id):
-            paths.append(reference.trans if above is None else above * reference.trans)
-    if not paths:
-        fail(f"markers in cell {cell.name()} have no placement in {args.top}")
-    return paths
-
 
 counts = {rule: 0 for rule in categories}
 standing = {rule: 0 for rule in categories}
@@ -94,20 +79,20 @@ for item in database.each_item():
     ratio = values.get(RULES.get(rule)) if RULES.get(rule) else None
     if RULES.get(rule) and ratio is None:
         fail(f"a marker of {rule} carries no {RULES[rule]}")
-    for path in placements(item.cell_id()):
-        for shape in shapes:
-            box = shape if path is None else path * shape
-            counts[rule] += 1
-            if ratio is not None:
-                largest[rule] = max(largest.get(rule, 0.0), ratio)
-            metal = rule.startswith(("Ant.b_", "Ant.e_"))
-            if metal and ratio <= args.standing:
-                standing[rule] += 1
-            key = (round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
-            entry = gates.setdefault(key, {"rules": [], "ratio": 0.0, "standing": True})
-            entry["rules"].append(rule)
-            entry["ratio"] = max(entry["ratio"], ratio or 0.0)
-            entry["standing"] = entry["standing"] and metal and ratio <= args.standing
+    # a marker in a lower cell, such as the tracker, stands for every placement of that cell
+    cell = database.cell_by_id(item.cell_id()).name()
+    for box in shapes:
+        counts[rule] += 1
+        if ratio is not None:
+            largest[rule] = max(largest.get(rule, 0.0), ratio)
+        metal = rule.startswith(("Ant.b_", "Ant.e_"))
+        if metal and ratio <= args.standing:
+            standing[rule] += 1
+        key = (cell, round(box.center().x, 3), round(box.center().y, 3))
+        entry = gates.setdefault(key, {"rules": [], "ratio": 0.0, "standing": True})
+        entry["rules"].append(rule)
+        entry["ratio"] = max(entry["ratio"], ratio or 0.0)
+        entry["standing"] = entry["standing"] and metal and ratio <= args.standing
     if rule not in RULES:
         unknown.append(rule)
 
@@ -118,12 +103,11 @@ for rule in list(RULES) + sorted(set(categories) - set(RULES)):
     print(f"{rule:18} {counts[rule]:8d} {standing[rule] if metal else '-':>10} {ratio:>14}")
 
 if gates:
-    print(f"gate shapes with markers, in {args.top}'s coordinates (um), largest ratio first")
+    print("gate shapes with markers, at their centre in the cell that holds the marker (um), largest ratio first")
     ordered = sorted(gates.items(), key=lambda pair: -pair[1]["ratio"])
-    for key, entry in ordered[:args.list]:
-        x, y = (key[0] + key[2]) / 2, (key[1] + key[3]) / 2
+    for (cell, x, y), entry in ordered[:args.list]:
         ratio = f"{entry['ratio']:.1f}" if entry["ratio"] else "-"
-        print(f"  ({x:.3f}, {y:.3f})  ratio {ratio:>8}  first {entry['rules'][0]}, {len(entry['rules'])} rules")
+        print(f"  {cell} ({x:.3f}, {y:.3f})  ratio {ratio:>8}  first {entry['rules'][0]}, {len(entry['rules'])} rules")
     if len(ordered) > args.list:
         print(f"  {len(ordered) - args.list} more not listed")
 
