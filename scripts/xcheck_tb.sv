@@ -6,6 +6,7 @@ module xcheck_tb;
   localparam int CHECKED_CYCLES = 400;
   localparam int WAIT_LIMIT = 2000;
   localparam int SYMBOL_WORDS = 2400;
+  localparam int PASS_OFFSET = 1200;
 
   logic clk_sys = 1'b0;
   logic clk_nav = 1'b0;
@@ -95,7 +96,7 @@ module xcheck_tb;
     end
   end
 
-  // FFT stream, every word held until taken; no ALIGN is sent, so every symbol is dropped
+  // FFT stream, every word held until taken
   bit fft_stream = 0;
   int fft_index = 0;
   int fft_taken = 0;
@@ -118,6 +119,8 @@ module xcheck_tb;
   int tx_remaining = 0;
   int tx_headers = 0;
   int tx_aborted = 0;
+  logic [31:0] tx_packet[$];
+  logic [31:0] status[$];
 
   always @(negedge clk_nav) link_tx_ready = tx_open;
 
@@ -127,23 +130,27 @@ module xcheck_tb;
       if (tx_remaining == 0) begin
         tx_headers++;
         tx_remaining = link_tx_data[15:8];
+        tx_packet = '{link_tx_data};
         if (tx_stop_after_header) begin
           tx_stop_after_header = 0;
           tx_open = 0;
         end
       end else begin
         tx_remaining--;
+        tx_packet.push_back(link_tx_data);
         if (tx_remaining == 0 && link_tx_data[31] === 1'b1) tx_aborted++;
+        else if (tx_remaining == 0 && tx_packet[0][23:20] == 4'hA && tx_packet.size() == 6) status = tx_packet;
       end
     end
 
-  // STATUS request, header and trailer
+  // packets into the receiver
   int sent_sequence = 0;
 
-  task automatic send_status_request();
-    logic [31:0] words[2];
-    words[0] = {8'hA5, 4'h5, 4'h0, 8'd1, 8'(sent_sequence)};
-    words[1] = 32'h0;
+  task automatic send_packet(int kind, logic [31:0] payload[$]);
+    logic [31:0] words[$];
+    words = '{{8'hA5, 4'(kind), 4'h0, 8'(payload.size() + 1), 8'(sent_sequence)}};
+    foreach (payload[i]) words.push_back(payload[i]);
+    words.push_back(32'h0);
     sent_sequence++;
     foreach (words[i]) begin
       @(negedge clk_nav);
@@ -159,9 +166,16 @@ module xcheck_tb;
     link_rx_valid = 1'b0;
   endtask
 
-  task automatic wait_headers(int count);
-    for (int cycle = 0; cycle < WAIT_LIMIT && tx_headers < count; cycle++) @(posedge clk_nav);
-    if (tx_headers < count) problem($sformatf("%0d packet headers sent, %0d expected", tx_headers, count));
+  // a STATUS request, and the reply's aligned flag and enabled positions
+  task automatic request_status(bit aligned, logic [7:0] enabled);
+    logic [31:0] none[$];
+    status.delete();
+    send_packet(4'h5, none);
+    for (int cycle = 0; cycle < WAIT_LIMIT && status.size() == 0; cycle++) @(posedge clk_nav);
+    if (status.size() == 0) problem("no STATUS reply");
+    else if (status[3][15] !== aligned || status[4][7:0] !== enabled)
+      problem($sformatf("STATUS reply with aligned %b and enabled %h, expected %b and %h",
+                        status[3][15], status[4][7:0], aligned, enabled));
   endtask
 
   // from X into both resets, released in either order
@@ -183,16 +197,23 @@ module xcheck_tb;
     in_reset = 1'b0;
   endtask
 
-  // a STATUS reply stopped after its header while the FFT streams
+  // position 0 enabled and symbol 0 aligned to the first symbol, so that the first symbol is buffered;
+  // the reset then comes in the middle of its first pass, with a STATUS reply stopped after its header
   task automatic traffic_before_reset();
+    logic [31:0] none[$];
     running = 1'b1;
-    fft_stream = 1;
     repeat (50) @(posedge clk_sys);
+    send_packet(4'h3, '{{1'b1, 6'h0, 9'd12, 13'h0, 3'd0}, 32'd4_000_000, 32'd1_000_000});
+    send_packet(4'h1, '{32'h0});
+    repeat (200) @(posedge clk_sys);
+    fft_stream = 1;
+    request_status(1, 8'h01);
+    wait (fft_taken >= SYMBOL_WORDS + PASS_OFFSET);
     tx_stop_after_header = 1;
-    send_status_request();
-    wait_headers(1);
+    send_packet(4'h5, none);
+    for (int cycle = 0; cycle < WAIT_LIMIT && tx_open; cycle++) @(posedge clk_nav);
+    if (tx_open) problem("no reply was stopped after its header");
     repeat (10) @(posedge clk_nav);
-    if (fft_taken == 0) problem("no FFT word was taken before the reset");
   endtask
 
   // one reset alone, asserted between clock edges and held for RESET_CYCLES of its clock
@@ -220,8 +241,8 @@ module xcheck_tb;
     end
     repeat (20) @(posedge clk_nav);
     if (!nav && tx_aborted == 0) problem("the reply cut by rst_sys_n was not completed with the abort flag");
-    send_status_request();
-    wait_headers(2);
+    if (nav) request_status(1, 8'h01);
+    else request_status(0, 8'h00);
   endtask
 
   initial begin
@@ -246,7 +267,7 @@ module xcheck_tb;
     if (sys_checks == 0 || nav_checks == 0) problem("no cycle was checked");
     $display("xcheck %s: %0d clk_sys and %0d clk_nav cycles checked, %0d unknown values on control outputs",
              scenario, sys_checks, nav_checks, unknowns);
-    $display("xcheck %s: %0d FFT words taken, %0d packet headers and %0d aborted packets sent",
+    $display("xcheck %s: %0d FFT words taken, %0d packets begun and %0d completed with the abort flag",
              scenario, fft_taken, tx_headers, tx_aborted);
     $display("xcheck %s: at the end fft_ready %b, link_rx_ready %b, link_tx_valid %b",
              scenario, fft_ready, link_rx_ready, link_tx_valid);
