@@ -39,9 +39,10 @@ CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck checks-bad
+.PHONY: checks clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck checks-bad \
+	clock-note worst-paths
 
-checks: clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck
+checks: clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck clock-note worst-paths
 
 # one session of a check: its log, its report on the screen, and a pass only when it
 # exits with 0, reports a pass and reports no failure
@@ -77,6 +78,25 @@ hold-share:
 		echo "hold share, $$level"; \
 		( $(call session,CHECK_LEVEL=$$level $(CHECK_LAYOUT) scripts/hold_share.tcl,$(CHECKS)/hold/$$level) ) || status=1; \
 	done; \
+	exit $$status
+
+# the clock note of Clocking from the flat clock reports and the hold shares; CLOCK_NOTE_RUN
+# names the run, and doc/clock_note.rst takes the note once the run is recorded
+CLOCK_NOTE_RUN ?= the last checks
+clock-note: clock-report hold-share
+	@python3 scripts/clock_note.py $(CHECKS) "$(CLOCK_NOTE_RUN)" $(CHECKS)/clock_note.rst
+
+# the ten worst setup paths at the slow corner and hold paths at the fast corner of each level,
+# with what limits each
+export CHECK_TRACKER_DEF ?= $(BUILD)/signoff/tracker/layout/final.def
+export CHECK_RECEIVER_DEF ?= $(BUILD)/signoff/receiver/layout/final.def
+worst-paths:
+	@mkdir -p $(CHECKS)/paths
+	@status=0; \
+	for level in tracker receiver; do for side in max:slow min:fast; do \
+		echo "worst paths, $$level, $${side#*:} corner"; \
+		( $(call session,CHECK_LEVEL=$$level CHECK_SIDES=$${side%:*} CHECK_CORNER=$${side#*:} $(CHECK_LAYOUT) scripts/worst_paths.tcl,$(CHECKS)/paths/$$level-$${side%:*}) ) || status=1; \
+	done; done; \
 	exit $$status
 
 utilization:
@@ -135,10 +155,15 @@ checks-bad:
 	@status=0; \
 	$(call expect_failure,clock-report,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow \
 		CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/clock_bad.def CHECK_TRACKER_SDC=$(CHECK_CASES)/clock_bad.sdc CHECKS=$(BAD)/clock,^fail  insertion); \
+	$(call expect_failure,clock-window,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow \
+		CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/clock_bad.def CHECK_TRACKER_SDC=$(CHECK_CASES)/clock_bad.sdc CHECKS=$(BAD)/clock,^fail  window flops); \
 	$(call expect_failure,flat-timing,$(MAKE) -s -f scripts/checks.mk flat-timing CHECK_MODES=func CHECK_CORNERS=slow \
 		CHECK_RECEIVER_NETLIST=$(CHECK_CASES)/flat_receiver.v CHECK_TRACKER_NETLIST=$(CHECK_CASES)/flat_tracker.v \
 		CHECK_RECEIVER_SPEF_slow=$(CHECK_CASES)/flat_receiver.spef CHECK_TRACKER_SPEF_slow=$(CHECK_CASES)/flat_tracker.spef \
 		CHECKS=$(BAD)/flat,^fail  setup u_tracker_0 to u_tracker_1); \
+	$(call expect_failure,worst-paths,CHECK_LEVEL=tracker CHECK_SIDES=max CHECK_CORNER=slow CHECK_TRACKER_SPEF_slow= \
+		CHECK_TRACKER_DEF=$(BUILD)/flow/tracker/place/place.def CHECK_TRACKER_SDC=$(CHECK_CASES)/worst_paths_bad.sdc \
+		$(CHECK_LAYOUT) scripts/worst_paths.tcl,^fail  setup); \
 	$(call expect_failure,hold-share,CHECK_LEVEL=tracker CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/hold_bad.def \
 		$(CHECK_LAYOUT) scripts/hold_share.tcl,^fail  hold_share); \
 	$(call expect_failure,utilization,CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/utilization_bad.def \

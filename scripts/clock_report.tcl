@@ -4,6 +4,20 @@ set corner $::env(CHECK_CORNER)
 set insertion_limit 5.1
 set skew_limit 0.8
 
+# budget windows without derates, from the clk_sys pin unless inside a tracker (Clocking, Budget)
+set budget {
+    slow {
+        tracker_pin {0.95 1.15} tracker_flops {1.05 1.40} tracker_srams {0.95 1.15}
+        flops {2.05 2.50} top_srams {1.95 2.30} sram_lead {0.00 0.30} insertion {0.00 2.60} spread {0.00 0.45}
+    }
+    fast {
+        tracker_pin {0.40 0.52} tracker_flops {0.44 0.60} tracker_srams {0.40 0.50}
+        flops {0.88 1.08} top_srams {0.84 0.98} sram_lead {0.00 0.15} insertion {0.00 1.15} spread {0.00 0.25}
+    }
+}
+if {![dict exists $budget $corner]} { cannot_run "no budget for the $corner corner" }
+set windows [dict get $budget $corner]
+
 # design and parasitics
 set instances {}
 if {$form eq "flat"} {
@@ -70,21 +84,29 @@ set plain_skew [expr {$plain_insertion - [tcl::mathfunc::min {*}[dict values $pl
 
 say "clock report: $form, $corner corner, func mode, ns from the clk_sys pin"
 say [format "%-24s %6s %7s %7s %7s   %s" sinks count min mean max "budget window"]
-proc line {label values window} {
+
+# a row of arrivals against its window; a tracker alone counts from its own clock pin
+proc line {label values key} {
+    lassign [dict get $::windows $key] least most
+    set window [format "%.2f to %.2f" $least $most]
     if {![llength $values]} {
         say [format "%-24s %6d" $label 0]
+        result "window $label" 0 "no sink"
         return
     }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    say [format "%-24s %6d %7.3f %7.3f %7.3f   %s" $label [llength $values] \
-        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $window]
+    say [format "%-24s %6d %7.3f %7.3f %7.3f   %s" $label [llength $values] $low $mean $high $window]
+    result "window $label" [expr {$low >= $least - 5e-4 && $high <= $most + 5e-4}] \
+        [format "%.3f to %.3f ns, window %s" $low $high $window]
 }
 
 # per tracker instance: the top's latency to its clock pin, then the insertion inside it
 set sram_names [lmap pin $srams { get_full_name $pin }]
 foreach instance $instances {
     set pin_time [arrival [get_pins $instance/clk_sys] max]
-    line "$instance pin" [list $pin_time] "1.55 to 1.65"
+    line "$instance pin" [list $pin_time] tracker_pin
     if {$form ne "flat"} continue
     set inside_flops {}
     set inside_srams {}
@@ -96,8 +118,8 @@ foreach instance $instances {
             lappend inside_flops [expr {$time - $pin_time}]
         }
     }
-    line "$instance flops" $inside_flops "1.40 to 1.60 inside"
-    line "$instance SRAMs" $inside_srams "1.25 to 1.45 inside"
+    line "$instance flops" $inside_flops tracker_flops
+    line "$instance SRAMs" $inside_srams tracker_srams
 }
 
 # the sinks of the level itself
@@ -112,12 +134,36 @@ dict for {name time} $plain {
     if {$name in $sram_names} { lappend own_srams $time } else { lappend own_flops $time }
 }
 if {$form eq "tracker"} {
-    line "flops" $own_flops "1.40 to 1.60"
-    line "SRAMs" $own_srams "1.25 to 1.45"
+    line "flops" $own_flops tracker_flops
+    line "SRAMs" $own_srams tracker_srams
 } else {
-    line "top flops" $own_flops "2.95 to 3.25"
-    line "top SRAMs" $own_srams "2.80 to 3.10"
+    line "top flops" $own_flops flops
+    line "top SRAMs" $own_srams top_srams
 }
+if {$form eq "flat"} {
+    set all_flops [lmap pin $flops { dict get $plain [get_full_name $pin] }]
+    line "all flops" $all_flops flops
+}
+
+# each SRAM ahead of the earliest register that captures its read data
+set leads {}
+foreach pin $srams {
+    set instance [get_property $pin instance]
+    set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+    set captures [get_fanout -from $outputs -endpoints_only]
+    set times {}
+    foreach capture $captures {
+        set capture_instance [get_property $capture instance]
+        if {$capture_instance eq "" || [get_property $capture is_port]} continue
+        foreach clock_pin [get_pins -quiet -of_objects $capture_instance -filter "is_clock"] {
+            set name [get_full_name $clock_pin]
+            if {[dict exists $plain $name]} { lappend times [dict get $plain $name] }
+        }
+    }
+    if {![llength $times]} { cannot_run "no register captures the read data of [get_full_name $instance]" }
+    lappend leads [expr {[tcl::mathfunc::min {*}$times] - [dict get $plain [get_full_name $pin]]}]
+}
+line "SRAM lead" $leads sram_lead
 
 if {$form ne "flat"} {
     say "note  a level alone: the limits below hold for its own sinks, and only the flat form judges the whole domain"
@@ -126,4 +172,8 @@ result insertion [expr {$derated_insertion <= $insertion_limit}] \
     [format "%.3f ns with derates, %.3f without, at most %.1f" $derated_insertion $plain_insertion $insertion_limit]
 result skew [expr {$derated_skew <= $skew_limit}] \
     [format "%.3f ns with derates, %.3f without, at most %.1f" $derated_skew $plain_skew $skew_limit]
+if {$form eq "flat"} {
+    line "insertion" [list $plain_insertion] insertion
+    line "spread" [list $plain_skew] spread
+}
 finish
