@@ -18,47 +18,42 @@ Distribution
 Budget
 ------
 
-Every window counts from the ``clk_sys`` pin at each corner, without derates. The SRAM clock pins run 0.15 ns ahead of the flops that capture their outputs, which helps the read paths and stays inside the flat spread.
+The budget is issued from the trees as they are built, rather than the trees being stretched to the first plan's windows. The first plan put every sink 0.6 to 0.8 ns later than the built trees deliver (run 013). Meeting it would take about 0.7 ns of delay cells in the top's trunk ahead of the tracker taps, which adds power, buffers and on-chip variation to every path and buys no margin: the worst setup paths are limited by SRAM access, logic depth and wire, and every chain hop meets hold in flat timing with the trees as built.
 
-=====================================================  ===============  ========================
-Sinks                                                  Window (ns)      Of which inside tracker
-=====================================================  ===============  ========================
-Tracker clock pins, four                               1.55 to 1.65
-Tracker flops                                          2.95 to 3.25     1.40 to 1.60
-Tracker SRAM clock pins                                2.80 to 3.10     1.25 to 1.45
-Top flops, chain issue and write-back registers among  2.95 to 3.25
-Top SRAM clock pins                                    2.80 to 3.10
-Insertion, pin to any sink                             3.25 at most     limit 5.1
-Flat spread over the ``clk_sys`` domain                0.45, 0.75 with  limit 0.8
-                                                       5% derates
-=====================================================  ===============  ========================
+Every window is timed flat from the ``clk_sys`` pin without derates, at the slow and the fast corner, and a tracker's own windows count from its clock pin. The SRAM clock pins are sinks of the domain like the flops, so the domain window and the spread cover them.
 
-Each instance has the same budget: 1.55 to 1.65 ns from the ``clk_sys`` pin to its clock pin at the top, and 1.40 to 1.60 ns from its clock pin to its flops (1.25 to 1.45 ns to its SRAMs). The measured figures per instance are recorded with each clock tree in the run records.
+=================================================  ==============  ==============  ==================================
+Sinks                                              Slow (ns)       Fast (ns)       Run 013, slow and fast (ns)
+=================================================  ==============  ==============  ==================================
+Tracker clock pins, four                           0.95 to 1.10    0.41 to 0.51    1.007 to 1.051, 0.439 to 0.479
+Tracker flops, from the tracker pin                1.07 to 1.36    0.44 to 0.57    1.123 to 1.307, 0.470 to 0.543
+Tracker SRAM clock pins, from the tracker pin      0.99 to 1.10    0.39 to 0.46    1.039 to 1.043, 0.424 to 0.426
+Top flops                                          2.10 to 2.48    0.91 to 1.06    2.198 to 2.422, 0.946 to 1.026
+Top SRAM clock pins                                2.00 to 2.26    0.86 to 0.97    2.068 to 2.203, 0.895 to 0.933
+Every sink of ``clk_sys``                          1.94 to 2.48    0.80 to 1.08    2.047 to 2.422, 0.863 to 1.026
+Spread over the domain                             0.54 at most    0.28 at most    0.375, 0.163
+Insertion, pin to any sink                         2.48 at most    1.08 at most    2.422, 1.026
+SRAM lead over the registers around it             0.00 to 0.30    0.00 to 0.15    0.048 to 0.238, 0.031 to 0.102
+Chain hop, late capture against early launch,      0.45 at most    0.30 at most    0.389, 0.163
+with derates
+=================================================  ==============  ==============  ==================================
 
-Measured
---------
+Each window of a single kind of sink is the span of run 013 with at least 0.05 ns to either side at the slow corner and 0.03 ns at the fast corner, so that a later tree that moves by that much is still inside and one that moves further is caught. The windows add up: a tracker flop lies between 0.95 + 1.07 = 2.02 ns and 1.10 + 1.36 = 2.46 ns and a tracker SRAM between 1.94 and 2.20 ns, all inside the domain window, so a tracker that meets its own windows in each of the four places meets the domain window too.
 
-The routed trees, timed flat on both levels' final netlists and extracted parasitics at the slow corner without derates (``make -f scripts/checks.mk clock-report``, run 013):
+The domain window bounds the skew. With the sign-off's derates of 5% on each side, a window from E to L gives at most (L - E) + 0.05 (E + L): 0.54 + 0.221 = 0.761 ns at the slow corner and 0.28 + 0.094 = 0.374 ns at the fast corner, both under the specification's limit of 0.8 ns. The insertion is the domain window's upper edge, 2.48 ns, far under the limit of 5.1 ns (2.60 ns with the derates).
 
-=====================================================  ===============  ===============
-Sinks                                                  Window (ns)      Measured (ns)
-=====================================================  ===============  ===============
-Tracker clock pins, four                               1.55 to 1.65     1.007 to 1.051
-Tracker flops, from the tracker pin                    1.40 to 1.60     1.123 to 1.307
-Tracker SRAM clock pins, from the tracker pin          1.25 to 1.45     1.039 to 1.043
-Tracker flops, from ``clk_sys``                        2.95 to 3.25     2.130 to 2.358
-Top flops                                              2.95 to 3.25     2.198 to 2.422
-Top SRAM clock pins                                    2.80 to 3.10     2.068 to 2.203
-Insertion, pin to any sink                             3.25 at most     2.422, 2.543 with derates
-Flat spread over the ``clk_sys`` domain                0.45, 0.75       0.375, 0.598 with derates
-                                                       with derates
-=====================================================  ===============  ===============
+Each SRAM is clocked ahead of every register that launches its address, data and enables and of every register that captures its read data, by 0 to 0.30 ns at the slow corner and 0 to 0.15 ns at the fast corner. A lead adds to the read path's setup, which binds the top since the access takes 6.8 ns of the 8.138 ns cycle at the slow corner, and to the hold of the SRAM's inputs. It takes the same amount from the setup of the SRAM's inputs and from the hold of its read data, which has the SRAM's clock-to-output of at least 2.35 ns at the fast corner against it. With no SRAM later than the registers that launch its inputs, the input hold never depends on the hold repair's margin of 0.1 ns.
 
-Both limits hold, with 2.56 ns of insertion and 0.20 ns of spread to spare. The windows do not: every sink arrives about 0.6 to 0.8 ns earlier than its window. The top's tree builder balances the top's own sinks against the insertion that the tracker's timing views carry at their clock pins, and it reached that balance with a shorter trunk than the plan assumed, so the tracker pins and the top's flops both came early together. The tracker's own tree is also 0.1 to 0.3 ns shorter than its window. The windows are the tree's design budget and no limit; the hop hold margins that they were to give are met in flat timing (*Constraints*), with 0.189 ns on the hop from ``u_tracker_3`` to the top at the fast corner as the least.
+A chain hop's hold depends on how much later its capture registers are clocked than its launch registers, with the derates. The ports' minimum delays cover 0.30 ns (section *Hops and hold*), and the budget holds the hops to that at the fast corner, where hold binds. At the slow corner the hops may differ by up to 0.45 ns, since their data paths are about twice as slow there: flat timing gave the least hop hold as 0.623 ns at the slow corner and 0.189 ns at the fast corner (run 013).
 
-The SRAM clock pins lead the mean of the flops that capture their outputs by 0.17 ns inside the trackers and 0.15 ns at the top, but lead the earliest tracker flop by 0.08 ns only.
+Each instance has the same budget. ``make -f scripts/checks.mk clock-report`` times the flat design at both corners and fails if any sink lies outside its window, and the clock note below gives the measured figures of each instance.
+
+Clock note
+----------
+
+.. include:: clock_note.rst
 
 Hops and hold
 -------------
 
-Every chain hop joins two port registers whose clocks may differ by up to 0.30 ns inside the flop window. The receiving side carries the hold margin, so the channels between partitions need no hold buffers. The tracker's ``res_in`` paths and the top's write-back input hold a minimum delay that covers a capture clock 0.30 ns later than the launch clock, plus the 50 ps hold uncertainty. The port budgets that follow from this are derived in *Constraints*.
+Every chain hop joins two port registers whose clocks may differ by up to 0.30 ns at the fast corner, with the derates (section *Budget*). The receiving side carries the hold margin, so the channels between partitions need no hold buffers. The tracker's ``res_in`` paths and the top's write-back input hold a minimum delay that covers a capture clock 0.30 ns later than the launch clock, plus the 50 ps hold uncertainty. The port budgets that follow from this are derived in *Constraints*.

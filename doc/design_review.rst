@@ -92,3 +92,58 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Minor
      - A measurement packet is collected only when the FIFO has room for all of it. Otherwise it is skipped and counted, and the passes go on.
      - Bench run with ``link_tx_ready`` held low
+
+Clock budget
+------------
+
+The budget of *Clocking*, section *Budget*, was issued again from the built trees and reviewed against the requirements and that section alone. The first issue of it was rejected on the findings below, and the section was fixed before it was used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A tracker's pin window plus its inside window reached 2.00 to 2.55 ns, outside a domain window of 2.05 to 2.50 ns, so four trackers that each met their own budget could fail it flat.
+     - Serious
+     - The windows were narrowed so that pin plus inside lies within the domain window (2.02 to 2.46 ns for tracker flops, 1.94 to 2.20 ns for tracker SRAMs, against 1.94 to 2.48 ns).
+     - ``clock-report``, flat, both corners
+   * - C2
+     - The SRAM pins were left out of the spread: SRAMs at 1.90 ns and flops at 2.50 ns gave 0.60 ns, 0.82 ns with 5% derates, over the limit of 0.8 ns while every window held.
+     - Serious
+     - One domain window covers every sink, SRAMs included, and is sized so that its width plus 5% of both edges stays under 0.8 ns (0.761 ns slow, 0.374 ns fast).
+     - ``clock-report``, flat, both corners
+   * - C3
+     - The SRAM lead was argued backwards: a lead helps the SRAM's input hold and costs its read-data hold, and nothing bounded an SRAM clocked after the registers that launch its inputs.
+     - Serious
+     - The lead is now taken against both the registers that launch the SRAM's inputs and those that capture its read data, 0 to 0.30 ns slow and 0 to 0.15 ns fast, with the read-data hold set against the SRAM's clock-to-output of 2.35 ns.
+     - ``clock-report``, rows for both leads
+   * - C4
+     - Port registers of a hop could differ by 0.55 ns in the windows (0.67 ns with derates), past the 0.30 ns that the ports' minimum delays cover.
+     - Serious
+     - The hop's late capture against early launch, with derates, is bounded directly: 0.30 ns at the fast corner, where hold binds, and 0.45 ns at the slow corner, where the least hop hold was 0.623 ns.
+     - ``clock-report``, hop row, and ``flat-timing`` hop hold
+   * - C5
+     - The windows claimed 0.05 ns of guard on the measured spans, but a 0.45 ns window over a 0.375 ns span left less.
+     - Moderate
+     - Each window of one kind of sink is the measured span with 0.05 ns (slow) and 0.03 ns (fast) on either side, and the table gives the measured figures beside the windows.
+     - *Clocking*, section *Budget*
+   * - C6
+     - The fast windows did not follow from the slow ones by the stated factor, and the fast spread was wider than the fast flop window, so it never bound.
+     - Minor
+     - The fast windows are taken from the fast measurements with their own guard, and the fast spread equals the domain window's width.
+     - ``clock-report``, fast corner
+   * - C7
+     - The insertion row (2.60 ns) lay above every sink window and could never bind.
+     - Minor
+     - The insertion is the domain window's upper edge.
+     - ``clock-report``
+   * - C8
+     - The cost of the first plan's windows counted 0.7 ns of delay twice, in the trunk and in each tracker's root.
+     - Minor
+     - The text gives about 0.7 ns once, ahead of the tracker taps.
+     - *Clocking*, section *Budget*

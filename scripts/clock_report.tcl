@@ -7,12 +7,14 @@ set skew_limit 0.8
 # budget windows without derates, from the clk_sys pin unless inside a tracker (Clocking, Budget)
 set budget {
     slow {
-        tracker_pin {0.95 1.15} tracker_flops {1.05 1.40} tracker_srams {0.95 1.15}
-        flops {2.05 2.50} top_srams {1.95 2.30} sram_lead {0.00 0.30} insertion {0.00 2.60} spread {0.00 0.45}
+        tracker_pin {0.95 1.10} tracker_flops {1.07 1.36} tracker_srams {0.99 1.10}
+        flops {1.94 2.48} top_flops {2.10 2.48} top_srams {2.00 2.26} sram_lead {0.00 0.30}
+        hop {-0.45 0.45} insertion {0.00 2.48} spread {0.00 0.54}
     }
     fast {
-        tracker_pin {0.40 0.52} tracker_flops {0.44 0.60} tracker_srams {0.40 0.50}
-        flops {0.88 1.08} top_srams {0.84 0.98} sram_lead {0.00 0.15} insertion {0.00 1.15} spread {0.00 0.25}
+        tracker_pin {0.41 0.51} tracker_flops {0.44 0.57} tracker_srams {0.39 0.46}
+        flops {0.80 1.08} top_flops {0.91 1.06} top_srams {0.86 0.97} sram_lead {0.00 0.15}
+        hop {-0.30 0.30} insertion {0.00 1.08} spread {0.00 0.28}
     }
 }
 if {![dict exists $budget $corner]} { cannot_run "no budget for the $corner corner" }
@@ -69,8 +71,14 @@ proc arrival {pin side} {
 }
 
 # flat limits, with the constraints' derates
-set late [lmap pin $sinks { arrival $pin max }]
-set early [lmap pin $sinks { arrival $pin min }]
+set derated_late [dict create]
+set derated_early [dict create]
+foreach pin $sinks {
+    dict set derated_late [get_full_name $pin] [arrival $pin max]
+    dict set derated_early [get_full_name $pin] [arrival $pin min]
+}
+set late [dict values $derated_late]
+set early [dict values $derated_early]
 set derated_insertion [tcl::mathfunc::max {*}$late]
 set derated_skew [expr {$derated_insertion - [tcl::mathfunc::min {*}$early]}]
 
@@ -137,33 +145,67 @@ if {$form eq "tracker"} {
     line "flops" $own_flops tracker_flops
     line "SRAMs" $own_srams tracker_srams
 } else {
-    line "top flops" $own_flops flops
+    line "top flops" $own_flops top_flops
     line "top SRAMs" $own_srams top_srams
 }
 if {$form eq "flat"} {
-    set all_flops [lmap pin $flops { dict get $plain [get_full_name $pin] }]
-    line "all flops" $all_flops flops
+    line "all sinks" [dict values $plain] flops
 }
 
-# each SRAM ahead of the earliest register that captures its read data
-set leads {}
-foreach pin $srams {
-    set instance [get_property $pin instance]
-    set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
-    set captures [get_fanout -from $outputs -endpoints_only]
-    set times {}
-    foreach capture $captures {
-        set capture_instance [get_property $capture instance]
-        if {$capture_instance eq "" || [get_property $capture is_port]} continue
-        foreach clock_pin [get_pins -quiet -of_objects $capture_instance -filter "is_clock"] {
+# clock pins of the registers behind a set of start or end pins
+proc register_clocks {pins} {
+    set names {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        set instance [get_property $pin instance]
+        foreach clock_pin [get_pins -quiet -of_objects $instance -filter "is_clock"] {
             set name [get_full_name $clock_pin]
-            if {[dict exists $plain $name]} { lappend times [dict get $plain $name] }
+            if {[dict exists $::plain $name] && $name ni $names} { lappend names $name }
         }
     }
-    if {![llength $times]} { cannot_run "no register captures the read data of [get_full_name $instance]" }
-    lappend leads [expr {[tcl::mathfunc::min {*}$times] - [dict get $plain [get_full_name $pin]]}]
+    return $names
 }
-line "SRAM lead" $leads sram_lead
+
+proc earliest {names} {
+    tcl::mathfunc::min {*}[lmap name $names { dict get $::plain $name }]
+}
+
+# each SRAM ahead of the registers that launch its inputs and of those that capture its read data
+set input_leads {}
+set output_leads {}
+foreach pin $srams {
+    set instance [get_property $pin instance]
+    set sram_time [dict get $plain [get_full_name $pin]]
+    set inputs [get_pins -quiet -of_objects $instance -filter "direction == input"]
+    set launches [register_clocks [get_fanin -to $inputs -startpoints_only]]
+    set launches [lsearch -all -inline -not -exact $launches [get_full_name $pin]]
+    set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+    set captures [register_clocks [get_fanout -from $outputs -endpoints_only]]
+    if {![llength $launches]} { cannot_run "no register launches the inputs of [get_full_name $instance]" }
+    if {![llength $captures]} { cannot_run "no register captures the read data of [get_full_name $instance]" }
+    lappend input_leads [expr {[earliest $launches] - $sram_time}]
+    lappend output_leads [expr {[earliest $captures] - $sram_time}]
+}
+line "SRAM lead, inputs" $input_leads sram_lead
+line "SRAM lead, read data" $output_leads sram_lead
+
+# chain hops: the capture clock's late arrival against the launch clock's early one, with the
+# derates, as the hold check of a hop sees them
+if {$form eq "flat"} {
+    set hops {}
+    foreach instance $instances { lappend hops [get_pins $instance/res_in_*] }
+    lappend hops [get_pins u_tracker_3/res_out_*]
+    set differences {}
+    foreach pins $hops {
+        set launches [register_clocks [get_fanin -to $pins -startpoints_only]]
+        set captures [register_clocks [get_fanout -from $pins -endpoints_only]]
+        if {![llength $launches] || ![llength $captures]} { cannot_run "a chain hop has no registers at one end" }
+        set latest_capture [tcl::mathfunc::max {*}[lmap name $captures { dict get $derated_late $name }]]
+        set earliest_launch [tcl::mathfunc::min {*}[lmap name $launches { dict get $derated_early $name }]]
+        lappend differences [expr {$latest_capture - $earliest_launch}]
+    }
+    line "hop clock difference" $differences hop
+}
 
 if {$form ne "flat"} {
     say "note  a level alone: the limits below hold for its own sinks, and only the flat form judges the whole domain"
