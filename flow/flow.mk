@@ -7,7 +7,7 @@ RECEIVER_RTL := $(sort $(wildcard rtl/common/*.sv rtl/receiver/*.sv)) rtl/tracke
 TRACKER_FLOW := flow/libraries.tcl flow/setup.tcl flow/tracker.tcl flow/checks.tcl flow/scan.tcl constraints/tracker.sdc tools/tools.mk
 RECEIVER_NETLIST := $(RECEIVER)/synth/receiver.v
 
-.PHONY: synth-tracker synth-receiver floorplan-tracker place-tracker eqcheck-tracker \
+.PHONY: synth-tracker synth-receiver floorplan-tracker place-tracker equivalence-tracker \
 	check-floorplan-tracker check-floorplan-bad scan-shift-tracker picture-tracker ci-flow FORCE
 
 # a stage runs again only when the content of its inputs changes: its digest file is
@@ -67,7 +67,7 @@ $(TRACKER)/place/place.odb: $(TRACKER)/place/digest
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder
 EQUIVALENCE_DIR = $(TRACKER)/equivalence
 
-eqcheck-tracker: $(TRACKER)/equivalence/passed
+equivalence-tracker: $(TRACKER)/equivalence/passed
 
 $(TRACKER)/equivalence/digest: $(TRACKER)/place/place.odb FORCE
 	$(call digest,$(TRACKER)/place/tracker.v $(TRACKER_RTL) tools/tools.mk tools/without_port.py)
@@ -117,7 +117,7 @@ picture-tracker: $(TRACKER)/place/place.odb
 	FLOW_LEVEL=tracker FLOW_STAGE=place FLOW_IN=$(TRACKER)/place/place.def FLOW_OUT=$(TRACKER)/place \
 		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TRACKER)/place/picture.log 2>&1
 
-ci-flow: place-tracker eqcheck-tracker check-floorplan-tracker check-floorplan-bad scan-shift-tracker
+ci-flow: place-tracker equivalence-tracker check-floorplan-tracker check-floorplan-bad scan-shift-tracker
 
 FORCE:
 

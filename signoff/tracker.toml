@@ -31,7 +31,7 @@ reason = "asserted asynchronously and released through the reset synchronizer of
 
 # synthesis simplifies these registers' next-state logic with states that reset never reaches, so a
 # register-by-register comparison from matching states differs; the sequential equivalence check of
-# the placed netlist against the RTL proves them (make eqcheck-tracker)
+# the placed netlist against the RTL proves them (make equivalence-tracker)
 [[retimed]]
 registers = ["u_cell_context.*", "u_chain_port.stage_data", "u_chain_port.stage_tag"]
 reason = "next-state logic simplified on states that reset never reaches; proved sequentially by the equivalence check of the placed netlist"
