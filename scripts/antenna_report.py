@@ -26,6 +26,8 @@ parser.add_argument("--log", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--standing", type=float, required=True)
 parser.add_argument("--list", type=int, default=100)
+parser.add_argument("--gds")
+parser.add_argument("--cells", nargs="*", default=[])
 args = parser.parse_args()
 
 
@@ -45,6 +47,23 @@ if not polygons or int(polygons.group(1)) == 0:
     fail("the deck read no polygons")
 if "Executing rule Ant.i" not in log:
     fail("the deck did not reach its last rule")
+
+# the named cells, such as the tracker, must be drawn inside the top, not left as empty references
+if args.cells:
+    layout = klayout.db.Layout()
+    try:
+        layout.read(args.gds)
+    except Exception as error:
+        fail(f"cannot read {args.gds} ({error})")
+    top = layout.cell(args.top)
+    if top is None:
+        fail(f"{args.gds} has no cell {args.top}")
+    below = {layout.cell(index).name for index in top.called_cells()}
+    for name in args.cells:
+        cell = layout.cell(name)
+        if name not in below or cell.is_empty() or cell.bbox().empty():
+            fail(f"{args.top} in {args.gds} holds no drawn cell {name}")
+    print(f"{args.top} holds drawn cells " + ", ".join(args.cells))
 
 database = rdb.ReportDatabase("antenna")
 try:
