@@ -8,24 +8,24 @@ What is seen at the ports is specified in *Receiver interface*. This document gi
 Units
 -----
 
-==========  ========  ====================================================================
-Level       Unit      Function
-==========  ========  ====================================================================
-receiver    ``cell_search``       PSS correlation on the 1.92 Msps sample stream, then SSS detection
-receiver    ``residual_buffer``   Six 512x64 SRAMs in two banks, FFT ingest, chain issue and write-back
-receiver    ``sequencer``         Passes, ranking, cell moves, measurement collection
-receiver    ``packet_link``       Navigation-clock side of the link, clock-crossing FIFOs, packets
-tracker     ``chain_port``        Residual chain registers and control-word decode
-tracker     ``pilot_generator``   CRS Gold sequence and QPSK pilots per cell, slot and symbol
-tracker     ``carrier_nco``       Carrier phase and frequency
-tracker     ``timing_nco``        Timing slope and rate
-tracker     ``correlator``        Despreading of the cell's pilots in the passing residual
-tracker     ``loop_filter``       FLL-aided PLL, DLL and pilot power, one shared datapath
-tracker     ``canceller``         One 512x64 grid SRAM per tracked cell, subtraction and grid update
-tracker     ``cell_context``      Loop and NCO state of each tracked cell
-==========  ========  ====================================================================
+========  ===================  =====================================================================
+Level     Unit                 Function
+========  ===================  =====================================================================
+receiver  ``cell_search``      PSS correlation on the 1.92 Msps sample stream, then SSS detection
+receiver  ``residual_buffer``  Six 512x64 SRAMs in two banks, FFT ingest, chain issue and write-back
+receiver  ``sequencer``        Passes, ranking, cell moves, measurement collection
+receiver  ``packet_link``      Navigation-clock side of the link, clock-crossing FIFOs, packets
+tracker   ``chain_port``       Residual chain registers and control-word decode
+tracker   ``pilot_generator``  CRS Gold sequence and QPSK pilots per cell, slot and symbol
+tracker   ``carrier_nco``      Carrier phase and frequency
+tracker   ``timing_nco``       Timing slope and rate
+tracker   ``correlator``       Despreading of the cell's pilots in the passing residual
+tracker   ``loop_filter``      FLL-aided PLL, DLL and pilot power, one shared datapath
+tracker   ``canceller``        One 512x64 grid SRAM per tracked cell, subtraction and grid update
+tracker   ``cell_context``     Loop and NCO state of each tracked cell
+========  ===================  =====================================================================
 
-Each tracker holds ``TRACKED_CELLS`` = 2 cells, the only value in the accepted range of 1 to 3 that gives both eight tracked cells and 14 SRAMs.
+Each tracker holds ``TRACKED_CELLS`` = 2 cells, which gives eight tracked cells and 14 SRAMs. The slot fields of the chain and of the control words are one bit wide, so the RTL builds no tracker of more than two cells (section *Size*).
 
 Pilots and cancellation
 -----------------------
