@@ -11,7 +11,7 @@ All inputs are sampled and all outputs launched on the rising edge of their cloc
 ============================  =====  =====  ========  ==========================================================
 Port                          Dir    Width  Clock     Function
 ============================  =====  =====  ========  ==========================================================
-``clk_sys``                   in     1               System clock, 122.88 MHz
+``clk_sys``                   in     1                System clock, 122.88 MHz
 ``rst_sys_n``                 in     1      async     System reset, active low
 ``fft_valid``                 in     1      clk_sys   FFT word offered
 ``fft_ready``                 out    1      clk_sys   FFT word taken when both are high
@@ -19,7 +19,7 @@ Port                          Dir    Width  Clock     Function
 ``fft_tag``                   in     12     clk_sys   Antenna in [11], subcarrier 0 to 1199 in [10:0]
 ``smp_valid``                 in     1      clk_sys   Sample offered, one in 64 cycles at 1.92 Msps
 ``smp_data``                  in     32     clk_sys   Complex sample, I in [31:16], Q in [15:0]
-``clk_nav``                   in     1               Navigation clock, 100 MHz, asynchronous
+``clk_nav``                   in     1                Navigation clock, 100 MHz, asynchronous
 ``rst_nav_n``                 in     1      async     Navigation reset, active low
 ``link_rx_valid``             in     1      clk_nav   Packet word offered to the receiver
 ``link_rx_ready``             out    1      clk_nav   Word taken when both are high

@@ -69,7 +69,7 @@ Variant                          Broken rule                                    
 ``cell_move_broken4``            The last state word is written first                           State made active before all its words were written
 ``cell_move_broken5``            CONFIG index 0 leaves a pending loop update in place           Loop update of a replaced cell
 ``cell_move_broken6``            STATE_WRITE of the last word leaves the grid valid             A valid grid belongs to the cell in its slot
-``buffer_pipeline_broken1``      Trackers take 7 cycles, write-back 16 cycles after the read   Two accesses to one bank in one cycle
+``buffer_pipeline_broken1``      Trackers take 7 cycles, write-back 16 cycles after the read    Two accesses to one bank in one cycle
 ``buffer_pipeline_broken2``      The next pass reads 21 cycles after the last read              PASS_START meets an RE in the chain output register
 ``buffer_pipeline_broken3``      The bank goes back to the FFT after the last read of pass 1    Write-back into a bank not under passes
 ``buffer_pipeline_broken4``      The first pass starts while the FFT still fills the bank       Read of a word before its write
