@@ -133,7 +133,7 @@ Type  Name           Length  Payload before the trailer
 0x9   SEARCH_RESULT  4       word 1: [31] found, [24:16] cell ID (3 times the group plus the sector), [8] the SSS
                              tested, 9,600 samples after word 2, is that of subframe 5, [1:0] sector; word 2: sample counter at the first sample of the primary
                              synchronization symbol; word 3: [31:16] secondary metric, [15:0] primary metric
-0xA  STATUS          5       word 1: [31:16] measurement packets skipped, [15:0] symbols dropped;
+0xA   STATUS         5       word 1: [31:16] measurement packets skipped, [15:0] symbols dropped;
                              word 2: [31:16] reorders, [15:0] malformed packets received;
                              word 3: [31:16] FFT symbol counter now, [15] aligned, [13:0] symbol mask;
                              word 4: [7:0] enabled positions

@@ -103,7 +103,7 @@ PSS
   The replica q_u(n), n = 0 to 127, is the sign of the real and imaginary parts of the 128-point inverse transform of d_u, each +1 or -1. The samples enter the correlation as the eight most significant bits of I and Q. For each sample t of the window, and each u, the metric is M(t, u) = abs(Re C) + abs(Im C) with C = sum over n of x(t + n) conj(q_u(n)). The peak is the largest metric over the 9,600 values of t and the three values of u, the earliest and then the lowest u on a tie. The search finds a cell when 4,096 times the peak exceeds the sum of all 28,800 metrics, which noise alone does not reach (about 3.5 to 5 times the mean metric against a threshold of 7). The reported primary metric is M saturated to 16 bits.
 
 SSS
-  The 128 samples from t_peak + 9,600 - 137 on, again as eight-bit I and Q, are transformed at the 62 occupied bins: X(b) = (sum over n of x(n) g(bn)) / 2^11, rounded toward minus infinity, with the twiddle g(i) = round(2047 exp(-j 2 pi i / 128)). For each group number (0 to 167) and each half-frame position the metric is |Re D| + |Im D| with D = sum over the 62 bins of X(bin) d(n), where d is that hypothesis's secondary sequence. The largest metric gives the group and the half-frame, the lowest group and then the first half-frame on a tie. The reported secondary metric is the largest one saturated to 16 bits.
+  The 128 samples from t_peak + 9,600 - 137 on, again as eight-bit I and Q, are transformed at the 62 occupied bins: X(b) = (sum over n of x(n) g(bn)) / 2^11, rounded toward minus infinity, with the twiddle g(i) = round(2047 exp(-j 2 pi i / 128)). For each group number (0 to 167) and each half-frame position the metric is abs(Re D) + abs(Im D) with D = sum over the 62 bins of X(bin) d(n), where d is that hypothesis's secondary sequence. The largest metric gives the group and the half-frame, the lowest group and then the first half-frame on a tie. The reported secondary metric is the largest one saturated to 16 bits.
 
 Latency and throughput
 ----------------------
