@@ -36,15 +36,21 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 
 ci: ci-function ci-flow ci-early checks-bad
 
-# every level from its sources to GDS, the sign-off of each, then the project's own checks and the
-# scan shift through every chain of both levels;
-# every step runs, and the target fails if any of them failed
+# every level from its sources to GDS, the sign-off of each with its figures recorded in runs/,
+# then the project's own checks, the strict antenna check of the assembled GDS, the scan shift
+# through every chain of both levels and the hand-off; every step runs, and the target fails if
+# any of them failed. RELEASE=--release holds both sign-off runs to the release bars.
+# The antenna deck takes about as long as the receiver's sign-off, so it runs beside it.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) signoff-tracker || status=1; \
-	$(MAKE) signoff-receiver || status=1; \
+	$(MAKE) signoff-tracker SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
+	$(MAKE) finish-receiver || status=1; \
+	( $(MAKE) antenna-receiver > $(BUILD)/antenna_receiver.log 2>&1 ) & antenna=$$!; \
+	$(MAKE) signoff-receiver SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) scan-shift-tracker scan-shift-receiver || status=1; \
 	$(MAKE) handoff || status=1; \
+	wait $$antenna || status=1; \
+	cat $(BUILD)/antenna_receiver.log; \
 	exit $$status

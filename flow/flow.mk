@@ -187,4 +187,4 @@ picture-tracker-final: $(TRACKER_FINAL)/tracker.lef
 		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/picture.tcl > $(TRACKER_FINAL)/picture.log 2>&1
 
 signoff-tracker: finish-tracker
-	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tracker
+	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --out $(BUILD)/signoff/tracker $(SIGNOFF_FLAGS)

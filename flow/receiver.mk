@@ -121,7 +121,7 @@ picture-receiver-final: $(RECEIVER_FINAL)/receiver.def
 
 # the whole sign-off of the assembled layout
 signoff-receiver: finish-receiver
-	signoff run signoff/receiver.toml -j $(RECEIVER_THREADS) --out $(BUILD)/signoff/receiver
+	signoff run signoff/receiver.toml -j $(RECEIVER_THREADS) --out $(BUILD)/signoff/receiver $(SIGNOFF_FLAGS)
 
 FORCE:
 
