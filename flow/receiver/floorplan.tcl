@@ -23,8 +23,6 @@ set tracker_width [expr {double([$tracker_cell getWidth]) / $dbu}]
 set tracker_height [expr {double([$tracker_cell getHeight]) / $dbu}]
 set block_width [expr {2 * $tracker_width + $channel}]
 set block_height [expr {2 * $tracker_height + $channel}]
-set core_rows [expr {int(ceil($block_height / $row_height - 1e-6))}]
-set core_height [expr {$core_rows * $row_height}]
 set core_left [expr {ceil($core_margin / $grid_step - 1e-6) * $grid_step}]
 set core_bottom $core_left
 
@@ -44,26 +42,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set keepout_core_area [expr {pow($keepout_size - $core_margin, 2)}]
 set column_area [expr {$cell_area * (1 + $cell_growth) / $column_utilization + $sram_count * $sram_area + $keepout_core_area}]
-set column_width [expr {max($column_min_width, $column_area / $core_height - $tracker_halo)}]
-puts [format "column: %.0f um2 of cells, %.0f um2 with growth, %.2f um wide" \
-    $cell_area [expr {$cell_area * (1 + $cell_growth)}] $column_width]
-
-set core_sites [expr {int(ceil(($block_width + $tracker_halo + $column_width) / $site_width - 1e-6))}]
-set core_right [expr {$core_left + $core_sites * $site_width}]
-set core_top [expr {$core_bottom + $core_height}]
+puts [format "column: %.0f um2 of cells, %.0f um2 with growth, %.0f um2 with the SRAMs and the keep-out" \
+    $cell_area [expr {$cell_area * (1 + $cell_growth)}] $column_area]
 
 # outline
-# the width holds the core in whole sites and the margin on each side; the height is the width
+# the column's rows run the core's whole height, which follows from the width by the aspect, so
+# width and height are found together: the column widens a site at a time until its rows and
+# those of the halo beside the trackers hold the column's area; the die's height is the width
 # over the aspect, which lands on the manufacturing grid, and the core takes every whole row
 # that leaves a margin above
-set die_width [expr {$core_right + $core_left}]
-while {$die_width / $die_aspect < $core_top + $core_margin} {
-    set die_width [expr {$die_width + $site_width}]
+set core_sites [expr {int(ceil(($block_width + $tracker_halo + $column_min_width) / $site_width - 1e-6))}]
+while 1 {
+    set core_right [expr {$core_left + $core_sites * $site_width}]
+    set die_width [expr {$core_right + $core_left}]
+    set die_height [expr {$die_width / $die_aspect}]
+    set core_rows [expr {int(floor(($die_height - $core_bottom - $core_margin) / $row_height + 1e-6))}]
+    set core_top [expr {$core_bottom + $core_rows * $row_height}]
+    set column_width [expr {$core_right - $core_left - $block_width - $tracker_halo}]
+    if {$core_top - $core_bottom >= $block_height && ($column_width + $tracker_halo) * ($core_top - $core_bottom) >= $column_area} break
+    incr core_sites
 }
-set die_height [expr {$die_width / $die_aspect}]
-set core_right [expr {$die_width - $core_left}]
-set core_rows [expr {int(floor(($die_height - $core_bottom - $core_margin) / $row_height + 1e-6))}]
-set core_top [expr {$core_bottom + $core_rows * $row_height}]
+puts [format "column: %.2f um wide over %.2f um" $column_width [expr {$core_top - $core_bottom}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top] \

@@ -23,6 +23,43 @@ set horizontal [list $core_left [expr {$core_bottom + $tracker_height}] \
 create_blockage -region $vertical -soft
 create_blockage -region $horizontal -soft
 
+# read data beside its SRAM
+# the SRAM's access takes most of the cycle at the slow corner, so the registers that take its
+# read data stay in a band of four rows along its pins; left free, a bank's registers gathered in
+# one strip, and the data of its SRAM in the next strip crossed the pair (run 013, +0.08 ns);
+# the placer keeps other cells out of a region, so the middle of each strip is left to them
+set bands {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    set band_height [expr {round(4 * $row_height * $dbu)}]
+    if {[$inst getOrient] eq "MX"} {
+        set band [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band_height}]]
+    } else {
+        set band [list [$box xMin] [expr {[$box yMin] - $band_height}] [$box xMax] [$box yMin]]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[[$load getInst] getMaster] ne [$inst getMaster] && [[[$load getInst] getMaster] isSequential]} {
+                dict lappend bands $band [$load getInst]
+            }
+        }
+    }
+}
+set band_index 0
+foreach {band members} $bands {
+    set region [odb::dbRegion_create $block "read_data_$band_index"]
+    odb::dbBox_create $region {*}$band
+    set group [odb::dbGroup_create $region "read_data_$band_index"]
+    foreach inst $members { $group addInst $inst }
+    puts "read-data band $band_index: [llength $members] registers"
+    incr band_index
+}
+if {$band_index != 6} { error "expected read-data registers beside six SRAMs, found $band_index" }
+
 # first placement
 global_placement -timing_driven -density $placement_density
 

@@ -34,12 +34,15 @@ set die_aspect 1.6
 set tracker_halo 30.0
 
 # column width from the top's cell area
-# synthesis area grows by repair, scan flops, the clock tree and hold buffers before routing
+# the routed top of run 013 held 1.39 times the synthesized area, after repair, scan flops, the
+# clock tree and hold buffers
 set column_min_width 920.0
-set cell_growth 0.35
+set cell_growth 0.39
 set column_utilization 0.60
 set keepout_size 450.0
-set sram_strip 90.0
+# each SRAM pair's strip opens only to the west, so every net of the pair passes its mouth; at
+# 90 um the top strip's mouth was 116 tracks over at global route, at 120 um 14 edges by one
+set sram_strip 120.0
 set sram_pair_gap 10.0
 set sram_keepout_gap 20.0
 # rows keep clear of the macros: a cell's N-well reaches 0.24 um past its sides and 0.39 um past
