@@ -1,7 +1,7 @@
 Tracker floorplan
 =================
 
-The tracker is a hardened partition of 1,300.80 by 1,111.32 um. Its two grid SRAMs lie as one face-to-face pair on the south edge, every signal pin is on the north edge, and the logic fills the band between the pins and the SRAMs and the columns beside the pair. The floorplan, the macro and pin placement and the power grid are built by ``flow/floorplan.tcl`` from the settings in ``flow/tracker.tcl``, and ``scripts/check_floorplan.tcl`` holds the placed tracker to the rules below.
+The tracker is a hardened partition of 1,289.28 by 1,096.20 um. Its two grid SRAMs lie as one face-to-face pair on the south edge, every signal pin is on the north edge, and the logic fills the band between the pins and the SRAMs and the columns beside the pair. The floorplan, the macro and pin placement and the power grid are built by ``flow/floorplan.tcl`` from the settings in ``flow/tracker.tcl``, and ``scripts/check_floorplan.tcl`` holds the placed tracker to the rules below.
 
 .. figure:: tracker_place.png
    :width: 600
@@ -11,57 +11,38 @@ The tracker is a hardened partition of 1,300.80 by 1,111.32 um. Its two grid SRA
 Outline
 -------
 
-The outline follows from the partition utilization target of 53%: the area of standard cells (fill, decap and taps aside) and macros over the core area of the routed tracker. It is derived from the synthesized area and the growth measured at placement.
+The outline follows from the partition utilization target of 53%: the area of standard cells (fill, decap and taps aside) and macros over the core area of the routed tracker. It is sized from the routed areas of run 013, since the first outline, sized from synthesis and the growth measured at placement, left the routed tracker at 51.97%.
 
-=================================================================  ==============
+=================================================================  ==========================================
 Quantity                                                           Value
-=================================================================  ==============
-Synthesized area, two SRAMs included (27,098 cells)                660,456 um2
+=================================================================  ==========================================
+Standard cells, routed (run 013)                                   424,401 um2
 SRAMs, two of 784.48 by 191.34 um                                  300,205 um2
-Standard cells after synthesis                                     360,251 um2
-Standard cells after placement, scan flops and repair included     419,293 um2
-Allowance for the clock tree and hold buffers                      4%
-Standard cells expected after routing                              436,065 um2
-Cells and SRAMs expected after routing                             736,270 um2
-Core area at 53%                                                   1,389,188 um2
-Core chosen, 1,280.64 by 1,088.64 um (288 rows, 2,668 sites)       1,394,156 um2
-Die, with 10.08 um and 11.34 um between die and core               1,300.80 by 1,111.32 um
-=================================================================  ==============
-
-The core keeps the aspect ratio of the first plan (1,200 by 1,025 um), whose size rested on 16,000 cells. Scan flops add 10.8% to the synthesized cell area and placement repair 5.6%. The placed tracker uses 51.6% of its core, and the floorplan check accepts 47% to 55% at placement. The outline must be derived again if the synthesized area moves by more than a few percent.
-
-The routed tracker of run 013 holds 424,401 um2 of standard cells, 11,664 um2 under the expectation above, so it uses 51.97% of its core. The outline that 53% gives from these measured areas, with the same aspect and margins and the top derived as in *Receiver floorplan*, section *Die and core*, with the column sized for the routed top's 843,992 um2 of cells at 60% use:
-
-=================================================================  ==========================================
-Quantity                                                           Value
-=================================================================  ==========================================
 Cells and SRAMs, routed                                            724,606 um2
-Tracker core at 53%                                                1,367,181 um2
-Tracker core, 1,269.12 by 1,077.30 um (285 rows, 2,644 sites)      1,367,223 um2, 53.00%
-Tracker die, with the same margins                                 1,289.28 by 1,099.98 um, 1,418,182 um2
-Tracker block, two by two with 60 um channels                      2,638.56 by 2,259.96 um
-Column, without its halo                                           1,068.99 um
-Receiver core, 7,787 sites by 612 rows                             3,737.76 by 2,313.36 um, 8,646,784 um2
-Receiver die at 1.6 to 1                                           3,798.24 by 2,373.90 um, 9,016,642 um2
-Keep-out, south-east corner                                        450 by 450 um, 202,500 um2, of which
-                                                                   176,400 um2 inside the core
+Largest core at 53%                                                1,367,181 um2
+Core width, kept from the first outline less 24 sites              1,269.12 um (2,644 sites)
+Core height, the rows that the largest core allows                 1,073.52 um (284 rows)
+Core                                                               1,362,426 um2
+Die, with 10.08 um and 11.34 um between die and core               1,289.28 by 1,096.20 um, 1,413,309 um2
 =================================================================  ==========================================
 
-The layouts keep the outline of the table above: the receiver's die would grow by 29,602 um2 (0.3%), since the column sized from the routed cells is wider than the one sized from synthesis, and the tracker's would shrink by 27,423 um2 (1.9%).
+A core of 285 rows would hold 1,367,223 um2, 42 um2 more than 53% allows, so the core takes 284. The width leaves the SRAM pair (784.48 um) with 484.64 um of rows beside it, which hold the logic that the strip feeds. The routed tracker of run 014 holds 427,188 um2 of standard cells and uses 53.39% of its core. The floorplan check accepts 51% to 56% at placement, where the tracker uses 51.9%, and the utilization check beside the sign-off accepts 53% to 56% on the routed tracker.
+
+The SRAM pair stands 7.68 um west of the core's middle. The TopMetal1 supply stripes come every 18.9 um, and each carries a via stack down to the Metal1 rails at every row, which blocks Metal2 to Metal5 across the stripe's width. With the pair centred, the stripe beside its west edge stood 3 um outside the edge, and the column of routing between stripe and SRAM, through which the logic above reaches the strip, overflowed by 24 tracks at global route. Moved west, the pair's west edge lies on the global router's 7.2 um grid, and the nearest stripes with via stacks stand 14 um and 11 um clear of its edges. Global route then ends 2 tracks over adjusted capacity, at the north-west corner of the upper SRAM.
 
 Grid memories
 -------------
 
-The two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances are found by their master. They are centred on the south edge of the core, unrotated so that their Metal4 supply bars stay upright. The lower one is mirrored (``MX``) and the upper one is not (``R0``), so both pin rows face the 60 um strip between them, which holds the SRAM output registers and the pin access. Rows are cut 4 um around each SRAM.
+The two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances are found by their master. They stand on the south edge of the core, 7.68 um west of its middle (section *Outline*), unrotated so that their Metal4 supply bars stay upright. The lower one is mirrored (``MX``) and the upper one is not (``R0``), so both pin rows face the 60 um strip between them, which holds the SRAM output registers and the pin access. Rows are cut 4 um around each SRAM.
 
 ============================  ===============  ========================  ============
 Instance (by name order)      Orientation      Lower left (um)           Pins face
 ============================  ===============  ========================  ============
-``...g_cell[0]...u_macro``    ``MX``           (258.24, 11.34)           north
-``...g_cell[1]...u_macro``    ``R0``           (258.24, 262.68)          south
+``...g_cell[0]...u_macro``    ``MX``           (244.80, 11.34)           north
+``...g_cell[1]...u_macro``    ``R0``           (244.80, 262.68)          south
 ============================  ===============  ========================  ============
 
-The pair ends 454.02 um above the die's south edge, so the north band of 657 um holds no macro. The check asks for at least 300 um.
+The pair ends 454.02 um above the die's south edge, so the north band of 642 um holds no macro. The check asks for at least 300 um.
 
 Pins
 ----
@@ -73,11 +54,11 @@ Group             Pins, in order                          Place                 
 ================  ======================================  ======================================  =====================
 chain output      ``res_out_valid``, ``res_out_tag``,     eastwards from the north-west corner    24.00 to 116.16
                   ``res_out_data``, low bits first
-control and scan  ``scan_out``, ``scan_in``,              about the middle, 3.84 um apart         627.36 to 673.44
+control and scan  ``scan_out``, ``scan_in``,              about the middle, 3.84 um apart         621.60 to 667.68
                   ``scan_en``, ``test_mode``,
                   ``inst_id``, ``rst_sys_n``,
                   ``clk_sys``
-chain input       ``res_in_valid``, ``res_in_tag``,       westwards from the north-east corner    1,276.80 to 1,184.64
+chain input       ``res_in_valid``, ``res_in_tag``,       westwards from the north-east corner    1,265.28 to 1,173.12
                   ``res_in_data``, low bits first
 ================  ======================================  ======================================  =====================
 
@@ -105,7 +86,7 @@ Floorplan rules
 ==================  ===========================================================================
 Rule                Holds when
 ==================  ===========================================================================
-utilization         cells and macros use 47% to 55% of the core at placement
+utilization         cells and macros use 51% to 56% of the core at placement
 macro_count         there are exactly two SRAMs
 macro_orientation   one is ``MX`` and one ``R0``
 macro_pair          the ``MX`` one lies below, 60 um apart, with the same x

@@ -1,49 +1,50 @@
 Receiver floorplan
 ==================
 
-The receiver's die holds the four tracker partitions as a 2 by 2 block on its west side and the top's own logic in a column east of it. The column carries the six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner. Every size below follows from the tracker's outline, the SRAM's outline, the channel width, the outline's aspect of 1.6 to 1 and the top's measured cell area, and the flow in ``flow/receiver`` computes them the same way, so a new tracker outline or netlist moves the die with it. The figures are those of run 012: the tracker's outline of 1,300.80 by 1,111.32 um and the top's netlist of 25,246 instances and 606,741 um2 of cells.
+The receiver's die holds the four tracker partitions as a 2 by 2 block on its west side and the top's own logic in a column east of it. The column carries the six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner. Every size below follows from the tracker's outline, the SRAM's outline, the channel width, the outline's aspect of 1.6 to 1 and the top's measured cell area, and the flow in ``flow/receiver`` computes them the same way, so a new tracker outline or netlist moves the die with it. The figures are those of run 014: the tracker's outline of 1,289.28 by 1,096.20 um and the top's netlist of 25,246 instances and 606,741 um2 of cells.
 
 Die and core
 ------------
 
-The core's corner sits on a 3.36 um step, which is a whole number of sites (0.48 um) and of Metal1 tracks (0.42 um). The core's width is a whole number of sites that holds the tracker block, its halo and the column. The die's width adds the margin on both sides, and its height is that width over 1.6, exact on the manufacturing grid, since a width of whole sites divided by 1.6 is a multiple of 0.3 um. The core takes every whole row (3.78 um) that the height leaves above the lower margin with at least the margin above it. Were the height short of the tracker block, the width would grow by a site at a time.
+The core's corner sits on a 3.36 um step, which is a whole number of sites (0.48 um) and of Metal1 tracks (0.42 um). The core's width is a whole number of sites that holds the tracker block, its halo and the column. The die's width adds the margin on both sides, and its height is that width over 1.6, exact on the manufacturing grid, since a width of whole sites divided by 1.6 is a multiple of 0.3 um. The core takes every whole row (3.78 um) that the height leaves above the lower margin with at least the margin above it. The column's rows run the core's whole height, so the width and the height are found together: the column widens a site at a time until its rows, with those of the halo beside the trackers, hold the column's area (section *Column width*), and the core is never lower than the tracker block.
 
 ==========================  =================================================  ===================
 Quantity                    Derivation                                         Value (um)
 ==========================  =================================================  ===================
-Tracker outline             the partition's abstract                           1,300.80 x 1,111.32
+Tracker outline             the partition's abstract                           1,289.28 x 1,096.20
 Channel between trackers    the specification's limit for channels             60
-Tracker block               2 x 1,300.80 + 60 by 2 x 1,111.32 + 60             2,661.60 x 2,282.64
+Tracker block               2 x 1,289.28 + 60 by 2 x 1,096.20 + 60             2,638.56 x 2,252.40
 Core margin                 30 rounded up to the 3.36 step                     30.24
 Tracker halo                east edge of the block to the column               30
-Column                      from the cell area, below                          1,039.67
-Core width                  2,661.60 + 30 + 1,039.67, in 7,774 sites           3,731.52
-Die width                   3,731.52 + 2 x 30.24                               3,792.00
-Die height                  3,792.00 / 1.6                                     2,370.00
-Core height                 611 rows, 2,370.00 - 30.24 - 2,309.58 = 30.18      2,309.58
+Column                      from the cell area, below                          1,050.48
+Core width                  2,638.56 + 30 + 1,050.48, in 7,748 sites           3,719.04
+Die width                   3,719.04 + 2 x 30.24                               3,779.52
+Die height                  3,779.52 / 1.6                                     2,362.20
+Core height                 608 rows, 2,362.20 - 30.24 - 2,298.24 = 33.72      2,298.24
                             left above
 ==========================  =================================================  ===================
 
-The die is 3,792.00 by 2,370.00 um, 1.6 to 1 exactly. The margin holds the pins and their access, and keeps the core's edge rows clear of the die edge. The core is 27 um taller than the tracker block, and the rows above the block form a strip boxed in by the trackers' obstructions below it. Logic placed there can route only along the strip, and a first placement that spread the link's FIFO into it overflowed by 2,686 tracks, so a placement blockage keeps the strip free west of the column.
+The die is 3,779.52 by 2,362.20 um (8,927,982 um2), 1.6 to 1 exactly, under the specification's goal of 9,016,700 um2. The margin holds the pins and their access, and keeps the core's edge rows clear of the die edge. The core is 46 um taller than the tracker block, and the rows above the block form a strip boxed in by the trackers' obstructions below it. Logic placed there can route only along the strip, and a first placement that spread the link's FIFO into it overflowed by 2,686 tracks, so a placement blockage keeps the strip free west of the column.
 
 Column width
 ~~~~~~~~~~~~
 
-The column's rows must hold the top's cells as they will stand before routing. Synthesis gives their area, repair at placement adds about 7%, scan flops add 14.5 um2 to each of the 9,299 registers, about 22% of the area, and the clock tree and hold buffers add about 5%. The column is sized for 35% of growth at 60% use, which leaves room for routing over the dense read-data and write-data buses of the SRAM strips. The SRAMs and the part of the keep-out inside the core take their own share of the column.
+The column's rows must hold the top's cells as they stand after routing. Synthesis gives their area, and repair, scan flops, the clock tree and hold buffers add to it: the routed top of run 013 held 843,992 um2 of cells, 1.39 times the synthesized area, so the column is sized for 39% of growth at 60% use, which leaves room for routing over the dense read-data and write-data buses of the SRAM strips. The SRAMs and the part of the keep-out inside the core take their own share of the column.
 
 =======================================  ===============
 Quantity                                 Value
 =======================================  ===============
 Cells from synthesis                     606,741 um2
-With 35% of growth                       819,100 um2
-Rows needed at 60% use                   1,365,167 um2
+With 39% of growth                       843,370 um2
+Rows needed at 60% use                   1,405,617 um2
 Six SRAMs                                900,614 um2
 Keep-out inside the core                 176,400 um2
-Column with halo, over 2,283.12 um       1,069.67 um
-Column without the halo                  1,039.67 um
+Column area                              2,482,631 um2
+Column with halo, over 2,298.24 um       1,080.23 um
+Column without the halo, whole sites     1,050.48 um
 =======================================  ===============
 
-A column narrower than 920 um is never taken, since the SRAMs and the strip beside them need that much. At 920 um, the first placement of this netlist filled the column's rows to 61.5% before scan.
+A column narrower than 920 um is never taken, since the SRAMs and the strip beside them need that much. At 920 um, the first placement of this netlist filled the column's rows to 61.5% before scan. The column of run 013 was sized over the tracker block's height alone, which gave a die of 3,792.00 by 2,370.00 um.
 
 Tracker block
 -------------
@@ -91,14 +92,14 @@ The south-east corner of the die, 450 by 450 um, belongs to the RF synthesizer's
 Column
 ------
 
-The column runs from the block's east edge at x = 2,691.84 um to the core's east edge at 3,761.76 um, the 30 um halo included, and is divided into three parts from south to north.
+The column runs from the block's east edge at x = 2,668.80 um to the core's east edge at 3,749.28 um, the 30 um halo included, and is divided into three parts from south to north.
 
 ================  ========================================  ==============  =============================================
 Part              Extent (um)                               Size (um)       Holds
 ================  ========================================  ==============  =============================================
-South band        x 2,691.84 to 3,342.00, y 30.24 to 450    650 x 420       input pins, FFT ingest, ``cell_search``
-SRAM stack        y 472.50 to 1,922.58                      1,070 x 1,450   six SRAMs, their strips, the chain registers
-North band        y 1,922.58 to 2,339.82                    1,070 x 417     ``packet_link``, the link pins, ``sequencer``
+South band        x 2,668.80 to 3,329.52, y 30.24 to 450    661 x 420       input pins, FFT ingest, ``cell_search``
+SRAM stack        y 472.50 to 2,013.30                      1,080 x 1,541   six SRAMs, their strips, the chain registers
+North band        y 2,013.30 to 2,328.48                    1,080 x 315     ``packet_link``, the link pins, ``sequencer``
 ================  ========================================  ==============  =============================================
 
 The SRAM stack starts 22.5 um above the keep-out, on the first row edge at least 20 um above it, so that the lowest SRAM's supply and the rows below it stay clear of the keep-out's obstructions. ``cell_search`` is larger than the south band and reaches up the west side of the column.
@@ -106,20 +107,20 @@ The SRAM stack starts 22.5 um above the keep-out, on the first row edge at least
 Buffer SRAMs
 ------------
 
-The six ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances, 784.48 by 191.34 um, lie flush with the core's east edge and unrotated, so that their Metal4 supply bars stay upright and the Metal5 stripes of the grid cross them. They form three face-to-face pairs. The lower SRAM of each pair is mirrored (MX), so that its pins, all on one edge, face the upper SRAM's pins across a strip of 24 rows. The strip holds both SRAMs' output registers, whose wires to the pins stay short, and carries their read data west and their write data east. The flow takes the instances in the order of their names, two to a pair from south to north, so that bank 0 fills the lower pair and half of the middle one, and bank 1 the rest.
+The six ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances, 784.48 by 191.34 um, lie flush with the core's east edge and unrotated, so that their Metal4 supply bars stay upright and the Metal5 stripes of the grid cross them. They form three face-to-face pairs. The lower SRAM of each pair is mirrored (MX), so that its pins, all on one edge, face the upper SRAM's pins across a strip of 32 rows. The strip holds both SRAMs' output registers, whose wires to the pins stay short, and carries their read data west and their write data east. The flow takes the instances in the order of their names, two to a pair from south to north, so that bank 0 fills the lower pair and half of the middle one, and bank 1 the rest.
 
 ==================  =========================================  =============
 Quantity            Derivation                                 Value (um)
 ==================  =========================================  =============
-SRAM x              core's east edge less 784.48, on a site    2,976.96
-Strip               24 rows above the lower SRAM's top         92.16
+SRAM x              core's east edge less 784.48, on a site    2,964.48
+Strip               32 rows above the lower SRAM's top         122.40
 Gap between pairs   10 rounded up to a row edge                12.78
-Pair pitch          2 x 191.34 + 92.16 + 12.78                 487.62
-Stack height        3 pairs less one gap                       1,450.08
-West strip          2,691.84 to 2,976.96                       285.12
+Pair pitch          2 x 191.34 + 122.40 + 12.78                517.86
+Stack height        3 pairs less one gap                       1,540.80
+West strip          2,668.80 to 2,964.48                       295.68
 ==================  =========================================  =============
 
-Each strip carries 128 bits of read data west to the word selection and 64 or 128 bits of write data east. Over the SRAMs only Metal5 and TopMetal1 are free, so the strips and the west strip carry most of this traffic. A strip of 16 rows gave about 200 horizontal tracks after the router's reserve, against some 280 needed in the middle strip, so the strips were widened to 24 rows. The chain issue and write-back registers sit in the west strip. The middle pair's strip, at y = 1,151 to 1,244 um, opens onto the west strip beside the central channel at y = 1,142 to 1,202 um.
+Each strip carries 128 bits of read data west to the word selection and 64 or 128 bits of write data east. Over the SRAMs only Metal5 and TopMetal1 are free, so the strips and the west strip carry most of this traffic. A strip of 16 rows gave about 200 horizontal tracks after the router's reserve, against some 280 needed in the middle strip, so the strips were widened to 24 rows. The strips end at the core's east edge and open only to the west, so every net of a pair passes the strip's west mouth: at 24 rows (90 um) the top strip's mouth was still 116 tracks over at global route, and at 32 rows (120 um) 14 edges remain one track over, all of them beside or over the SRAMs (run 014). The chain issue and write-back registers sit in the west strip. The middle pair's strip, at y = 1,182 to 1,304 um, opens onto the west strip beside the central channel at y = 1,126 to 1,186 um.
 
 Pins
 ----
@@ -192,7 +193,7 @@ Placement
 
 The trackers and SRAMs are fixed before placement. Global placement is timing-driven at a target density of 0.6, every switching port gets a buffer, repair fixes slew and load, and detailed placement legalizes. Each stage from placement on times both modes, ``func`` and ``shift``, each with its own constraints, as scenes of one session, and repairs setup in both.
 
-No region or fence is used. Regions act as fences in the placer, so a region for the FFT ingest in the south band pushed ``cell_search`` out of it, and a fence around the chain issue and write-back registers, with or without the logic ahead of them, crowded the west strip with the word selection's 384 bits of read data. Without regions, the word selection's gates stay near the strips, the chain's write-back registers settle beside ``u_tracker_3``'s ``res_out`` pins, and the issue registers on the west side of the column.
+One kind of region is used. Each SRAM's 64 read-data registers are held in a band of four rows along its pins, since the SRAM's access takes 6.8 ns of the cycle at the slow corner: left free, the registers of a bank gathered in one strip, and the read data of the bank's SRAM in the next strip crossed the pair, 500 to 620 um, which was the top's worst setup path in run 013 (+0.08 ns). Regions act as fences in the placer, so the bands are kept narrow and the middle of each strip is left to the other cells. No other region is used: a region for the FFT ingest in the south band pushed ``cell_search`` out of it, and a fence around the chain issue and write-back registers, with or without the logic ahead of them, crowded the west strip with the word selection's 384 bits of read data. Without them, the word selection's gates stay near the strips, the chain's write-back registers settle beside ``u_tracker_3``'s ``res_out`` pins, and the issue registers on the west side of the column.
 
 .. figure:: floorplan_receiver_place.png
    :width: 100%
