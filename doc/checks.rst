@@ -142,3 +142,47 @@ Check              File                        Bad input                        
 =================  ==========================  ==========================================  =============================================
 
 A layout without a clock tree, such as the placed tracker, makes ``clock-report`` and ``hold-share`` fail with ``no tree``.
+
+Antenna check on the assembled GDS
+----------------------------------
+
+The tracker's abstract carries no antenna values, so neither the router's antenna repair at the top nor the sign-off's antenna check sees a net that crosses a tracker's edge. The flow places an ``sg13g2_antennanp`` beside each tracker input, on both sides of the edge, and beside each top gate that a tracker drives. ``make antenna-receiver``, in ``scripts/antenna.mk``, checks the result in the assembled receiver GDS, trackers and SRAMs included, with a stricter copy of the kit's KLayout antenna deck run in batch.
+
+The kit's deck takes a gate as protected once a diode joins its net on any layer, and then allows a ratio of 20,000. A net whose driver or diode is joined only through a higher metal therefore passes, although the lower metal has already charged the gate. The strict copy is written at run time from the kit's ``antenna.drc`` into the output folder by a ``sed`` edit, and the target fails if the edit no longer applies. It counts a layer's ratio only while no diode is joined on that layer or below, and it holds every gate to the unprotected limits, 200 for the cumulative metal ratio (Ant.b) and 20 for vias (Ant.d). Any source or drain area above 0.16 um2 counts as a diode, a driver's included. The protected rules Ant.e and Ant.f therefore never report.
+
+Any marker of any rule fails the check. The sign-off's notes on closing (section *ihp-sg13g2*) let a ratio up to 220 stand. Markers in that band still fail, but they are counted in a column of their own, so that each can be decided and recorded. The report gives per rule the markers, those up to 220 and the largest ratio, then each gate shape with a marker at its centre, in the coordinates of the cell that holds the marker. A marker in the ``tracker`` cell stands for all four instances. A net that crosses a tracker's edge is reported in the top cell, even for a gate inside the tracker.
+
+The check also fails when the GDS cannot be read, when its top holds no drawn tracker or SRAM, when KLayout stops, logs an error or runs past the time-out, when its log shows no polygons or ends before the last rule, and when the report is missing, unreadable, lacks one of the deck's 31 rules or has no limit in the text of Ant.b_Metal1.
+
+=======================  =====================================================  ================================
+Variable                 Meaning                                                Default
+=======================  =====================================================  ================================
+``ANTENNA_GDS``          GDS to check                                           ``build/flow_receiver/final/
+                                                                                receiver.gds``
+``ANTENNA_TOP``          its top cell                                           ``receiver``
+``ANTENNA_CELLS``        cells that must be drawn inside the top                ``tracker`` and the SRAM
+``ANTENNA``              output folder                                          ``build/antenna``
+``ANTENNA_THREADS``      KLayout's threads                                      2
+``ANTENNA_TIMEOUT``      time-out of the deck                                   3 h
+``ANTENNA_STANDING``     upper end of the band that is counted apart            220
+=======================  =====================================================  ================================
+
+On the GDS of run 013 (receiver at b49a45a, check at 13da11d) the strict deck reports no marker:
+
+============================  ==========  ===============================================
+Figure                        Value       Note
+============================  ==========  ===============================================
+markers, all 31 rules         0
+largest strict ratio          199.5       top gate in the top's column, at (3278.2,
+                                          1206.9) um
+largest inside a tracker      197.9       at (1226.2, 739.7) um in the tracker
+gate shapes at 150 or more    272
+run time                      14 min      one core busy, although two threads were given
+peak memory                   3.2 GB
+============================  ==========  ===============================================
+
+The deck reports only gates over its limit, so the largest ratios come from a copy of the strict deck with the metal limit lowered to 50. A second probe emptied the diode cell in a copy of the same GDS. The strict deck then marked 56 gate shapes, with ratios from 331 to 9,193, all in the top cell: 54 in the top's column, mostly on nets that reach TopMetal1, and 2 on an input of ``u_tracker_0`` 13 um inside its upper edge, at (2615.4, 1128.3) um, with a ratio of 408. Both probes were run by hand at 4be0a68 and are not make targets.
+
+The check names gates by position, not by net, and it reads the GDS as streamed, so a difference between the GDS and the routed database is outside its reach.
+
+``make antenna-bad`` generates a bad input with ``tests/cases/checks/antenna_bad.py`` from the kit's cell GDS and requires the check to fail on it with the expected finding. It holds four ``sg13g2_inv_1`` whose input A takes a Metal2 wire. Two have no diode, with ratios of 600 and 210. The third has a ratio of 400 and a diode joined only through Metal3, which the kit's own deck passes. The fourth has a ratio of 600 and a diode on Metal1, and must not be marked. The check reports 6 gate shapes with markers, 2 of them up to 220.
