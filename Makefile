@@ -34,7 +34,7 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
-ci: ci-function ci-flow ci-early checks-bad
+ci: ci-function ci-flow ci-early checks-bad antenna-bad
 
 # every level from its sources to GDS, the sign-off of each with its figures recorded in runs/,
 # then the project's own checks, the strict antenna check of the assembled GDS, the scan shift
