@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
 Clock budget
 ------------
 
-The budget of *Clocking*, section *Budget*, was issued again from the built trees and reviewed against the requirements and that section alone. The first issue of it was rejected on the findings below, and the section was fixed before it was used.
+The budget of *Clocking*, section *Budget*, was issued again from the built trees and reviewed against the requirements and that section alone, twice. The first draft was rejected on C1 to C8, the second on C9 to C14, and the section was fixed after each before it was used.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,34 @@ The budget of *Clocking*, section *Budget*, was issued again from the built tree
      - Minor
      - The text gives about 0.7 ns once, ahead of the tracker taps.
      - *Clocking*, section *Budget*
+   * - C9
+     - The check judged sink windows only, and the windows allow a fast hop of 0.327 ns (1.08 x 1.05 - 0.85 x 0.95) against the 0.30 ns that the ports' minimum delays cover, so a hop could fail flat while the report passed.
+     - Serious
+     - ``clock-report`` measures every hop's late capture against early launch over all pairs of its port registers and fails it against the hop row, and the section says that hops and leads are measured, not derived from the windows.
+     - ``clock-report``, hop row, both corners
+   * - C10
+     - The windows allow an SRAM lead of -0.16 to 0.48 ns at the top, outside the lead row.
+     - Moderate
+     - The lead rows are measured for each SRAM against the registers that launch its inputs and those that capture its read data.
+     - ``clock-report``, both lead rows
+   * - C11
+     - The lead is given without derates, which take up to 0.23 ns (slow) and 0.10 ns (fast) from it, so the claim that the SRAM inputs' hold never rests on the repair margin did not hold.
+     - Moderate
+     - The claim is withdrawn. The read path's setup is judged by the sign-off's timing with derates, and the SRAM inputs' hold is repaired with the flow's margin like any path.
+     - Sign-off ``slack`` at both corners
+   * - C12
+     - Four window edges kept less than the stated guard of 0.05 ns (slow) or 0.03 ns (fast) from the measured spans.
+     - Minor
+     - The tracker pin, flop and SRAM windows were widened to 0.95 to 1.11, 0.44 to 0.58 (fast) and 0.98 to 1.10 ns, and the domain windows to 1.93 to 2.48 ns and 0.79 to 1.09 ns (0.771 ns and 0.394 ns of skew with derates).
+     - ``clock-report``
+   * - C13
+     - The slow hop row (0.45 ns) exceeds the 0.30 ns that the ports' minimum delays cover, so the tracker's own sign-off does not cover slow hops.
+     - Minor
+     - Stated in the section: the slow hops rest on flat timing, where the least was 0.623 ns. The minimum delays are not changed, since the tracker's views are shared by all four instances and hold binds at the fast corner.
+     - ``flat-timing``, hop rows at the slow corner
+   * - C14
+     - Only chain hops had a hold budget, while the text claimed no channel needs hold buffers.
+     - Moderate
+     - The section states that the chain and the scan chains are the only registered crossings between the partitions and the top, since configuration and measurements travel as control words on the chain. The scan inputs carry the same minimum delay as ``res_in``.
+     - ``flat-timing`` in shift mode, sign-off ``crossings``
+

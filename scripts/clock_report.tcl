@@ -7,14 +7,14 @@ set skew_limit 0.8
 # budget windows without derates, from the clk_sys pin unless inside a tracker (Clocking, Budget)
 set budget {
     slow {
-        tracker_pin {0.95 1.10} tracker_flops {1.07 1.36} tracker_srams {0.99 1.10}
-        flops {1.94 2.48} top_flops {2.10 2.48} top_srams {2.00 2.26} sram_lead {0.00 0.30}
-        hop {-0.45 0.45} insertion {0.00 2.48} spread {0.00 0.54}
+        tracker_pin {0.95 1.11} tracker_flops {1.07 1.36} tracker_srams {0.98 1.10}
+        flops {1.93 2.48} top_flops {2.10 2.48} top_srams {2.00 2.26} sram_lead {0.00 0.30}
+        hop {-0.45 0.45} insertion {0.00 2.48} spread {0.00 0.55}
     }
     fast {
-        tracker_pin {0.41 0.51} tracker_flops {0.44 0.57} tracker_srams {0.39 0.46}
-        flops {0.80 1.08} top_flops {0.91 1.06} top_srams {0.86 0.97} sram_lead {0.00 0.15}
-        hop {-0.30 0.30} insertion {0.00 1.08} spread {0.00 0.28}
+        tracker_pin {0.40 0.51} tracker_flops {0.44 0.58} tracker_srams {0.39 0.46}
+        flops {0.79 1.09} top_flops {0.91 1.06} top_srams {0.86 0.97} sram_lead {0.00 0.15}
+        hop {-0.30 0.30} insertion {0.00 1.09} spread {0.00 0.30}
     }
 }
 if {![dict exists $budget $corner]} { cannot_run "no budget for the $corner corner" }
