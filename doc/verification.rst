@@ -133,56 +133,72 @@ Reorder count not cleared by ``rst_sys_n``                             reset_sys
 Mutants
 -------
 
-The sign-off draws mutants at two levels: in the tracker where it stands, as ``dut.u_tracker_0``, and in every module of the receiver. Each is one bit of an operator, condition, constant or register inverted or stuck, or a lost reset, and it is caught when a run fails or hangs.
+The sign-off draws mutants at two levels: in the tracker where it stands, as ``dut.u_tracker_0``, and in every module of the receiver. Each is one bit of an operator, condition, constant or register inverted or stuck, or a lost reset, and it is caught when a run fails or hangs. The draw is seeded, so a run draws the same mutants as long as the RTL is unchanged.
 
-=========  ======================  ======================
-Level      All, bar 26 of 30       Control, bar 14 of 20
-=========  ======================  ======================
-tracker    26                      15
-receiver   30                      17
-=========  ======================  ======================
+=========  ========  ========  ========  ==========
+Level      Draw      Caught    Bar       Survivors
+=========  ========  ========  ========  ==========
+tracker    all       26 of 30  26 of 30  4
+tracker    control   15 of 20  14 of 20  5
+receiver   all       30 of 30  26 of 30  0
+receiver   control   17 of 20  14 of 20  3
+=========  ========  ========  ========  ==========
+
+The counts are those of the sign-off's check ``lock,design,bench,mutants``, run at commit 4be0a68 for the tracker and at 9854264 for the receiver. Both runs drew the same mutants as run 013 and gave each the same verdict. The nine bench runs took 48 s at the tracker level and 46 s at the receiver level in those runs (56 s and 44 s in run 013), which is above the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow. The mutants check itself took 603 s at the tracker level and 774 s at the receiver level.
 
 The tracker level caught 23 and 15 before the strong cell of the backpressure run, the misstated carrier frequency of the requests run and the cell IDs that take c_init to 2^27 in slots 18 and 19 were added. These catch a stuck bit in the squares of the pilot power, one in the upper limb of B_low in the timing error's product, and one in the jump of the Gold sequence's second register.
 
 The receiver level caught 29 and 17 before the search run's stream was moved to sector 2, which catches an inverted selection in the difference half of sector 2's primary correlation.
 
-The survivors below change nothing that the documents fix at the receiver's ports, so no run can catch them. They stay listed here, and the design is not changed to remove them.
+No run was added for the twelve survivors below, because none of them can change a port of the receiver. The tracker-level reasons rest on what the top sends to its trackers, as *Receiver interface* gives it, so most of those survivors would show at the tracker's own ports under traffic that the top never sends. The design is not changed to remove them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 14 30 56
 
-   * - Mutant at the tracker level
+   * - Level, draw
+     - Mutant
      - Why no port shows it
-   * - Phase pseudo-angle: the divider keeps running after its last step
-     - The angle is registered at the divider's last step and taken by the loop update a dozen cycles later. The running divider would finish again only 32 steps on, and the loop filter's clock stops before then. The next pass restarts the divider from its inputs.
-   * - The tracker's reset synchronizer: first flop stuck at 1
-     - The tracker leaves reset one edge earlier. The top sends no chain traffic until 16 cycles after its own release (*Receiver interface*, section *Resets*), so nothing reaches the tracker in that edge.
-   * - Carrier NCO: the advance count loses its reset
-     - The count runs down within eight cycles and can only advance the carrier phase of a cell that the reset has disabled. CONFIG index 0 or STATE_WRITE word 2 sets that phase before the cell is tracked again.
-   * - BUSY taken without the cell's enable in the cycle after PASS_START
-     - It changes only the answer to a read of a disabled cell's slot. The top reads enabled positions only.
-   * - Chain output valid, and the pilot generator's antenna start, lose their reset
-     - Each is loaded from a register that the reset clears, so it differs only between the reset's edge and the next clock edge, while all that reads it is held by the same reset.
-   * - The lead stream's valid loses its reset
-     - A reset in mid-pass leaves the lead stream running for at most 2,400 cycles with every cell disabled, which changes no RE. No pass can start sooner, since the receiver is unaligned after a reset and must then take a whole symbol of 2,400 words.
-   * - Canceller: the first half of a grid word always taken as held
-     - It differs only when the first pilot of a group is missing from a pass. The top always sends a pass whole and in order.
-   * - Canceller: the stored flag loaded on the inverse of its enable
-     - The flag follows the pass's coast flag, constant within a pass, and pilots are at least three cycles apart, so it holds the same value whenever it is used.
+   * - tracker, all
+     - ``pseudo_angle.sv`` line 57: the phase divider keeps running after its last step
+     - The angle is loaded once, 33 steps after the divider's start at step 9 of the loop filter's run, and the update takes it at step 52, where the filter's gated clock stops. A divider left running still has about 20 of its 32 steps to go at that point, and the next run gives it only 8 more before its start at step 9 reloads it, so the angle is never loaded a second time.
+   * - tracker, all
+     - ``sync_cell.sv`` line 12: first flop of the tracker's reset synchronizer stuck at 1
+     - The tracker leaves reset one ``clk_sys`` edge before the top. The top's chain output is held by the top's own synchronizer through that edge, and the top sends no chain traffic until 16 cycles after its release (*Receiver interface*, section *Resets*), so the tracker takes no word in the extra cycle. A release that comes earlier is allowed at every port, so the accesses in the first cycle after each reset cannot show it either.
+   * - tracker, all
+     - ``carrier_nco.sv`` line 50: the advance count loses its reset
+     - The count shifts down to 0 within eight edges, and only a ``rst_sys_n`` pulse shorter than six cycles leaves part of an advance after the release. That part is added to the carrier phase of slot 0, whose cell the reset has disabled. A position is enabled again only by CONFIG index 0, which clears the phase, and the top reads enabled positions only.
+   * - tracker, all
+     - ``cell_context.sv`` line 272: BUSY in the cycle after a PASS_START without the cell's enable
+     - It changes only the answer to a read of a disabled cell's slot. The top reads the words of enabled positions only (*Receiver interface*, section *Measurement reports*), and a tracker's enable follows the CONFIG words, which reach it ahead of any read.
+   * - tracker, control
+     - ``chain_port.sv`` line 144: ``res_out_valid`` loses its reset
+     - It is loaded from the internal stage, which the reset clears, so it differs only from the fall of ``rst_sys_n`` to the next edge. The next tracker's input register and the top's write-back, which read it, are held by the same reset in that time.
+   * - tracker, control
+     - ``pilot_generator.sv`` line 93: the antenna start loses its reset
+     - It is loaded from the lead stream, which the reset clears, so it differs only until the next edge. It is used only with a group start, whose register the reset holds at 0.
+   * - tracker, control
+     - ``chain_port.sv`` line 189: the lead stream's valid loses its reset
+     - A ``rst_sys_n`` in a pass with pilots leaves the lead stream running from group 0 for 2,400 cycles after the tracker's release. The same reset disables every cell, so the stream changes no RE and starts no loop update. A PASS_START would restart the stream, but none can come sooner: after the reset the receiver is unaligned, an ALIGN packet must cross the link, and the first buffered symbol then takes 2,400 words.
+   * - tracker, control
+     - ``canceller.sv`` line 282: the first half of a grid word always taken as held
+     - A grid word is also written when the group's last stored first half came before an earlier second half. That needs a pass in which a second pilot is stored without its group's first pilot. The top sends every pass whole and in order, so every pass stores the first pilot of each group before its second, and the first pilot of group 0 comes first after a reset.
+   * - tracker, control
+     - ``canceller.sv`` line 267: the stored flag of an update loaded when its enable is low
+     - The flag copies the pass's coast flag, which is constant within a pass, and pilots are at least three cycles apart. The value loaded in the cycle before the enable is therefore the same, and the flag is read only in the cycle after.
+   * - receiver, control
+     - ``position_readout.sv`` line 271: bit 0 of the wait for transmit room cleared while no packet waits
+     - The wait counts only while the current position's packet is ready and finds no room, and it is cleared when that packet is sent or skipped. Before the packet is ready the wait is already 0. While the packet is sent the wait is not read, and it is cleared at the end.
+   * - receiver, control
+     - ``position_readout.sv`` line 147: every answer taken during an exchange's reads, whatever its position
+     - Only the two positions of the exchange are read in an exchange. A report's reads are all answered before its packets are sent, and the exchange starts after the report, so no other answer can arrive.
+   * - receiver, control
+     - ``sequencer.sv`` line 203: the noise floor copied in every cycle instead of when the write-back gives it
+     - The write-back's floor changes only at the end of a second pass, as it is given. The copy therefore differs only during the second pass of a symbol whose floor is used, and only when the symbol before it was not used. No pass starts while a report is open. A report whose last symbol has pilots waits for that symbol's floor, and any other report reads its positions only after the pass, so its floor word leaves after the floor is given.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
+A copy of the bench that hashes every output in every cycle, the data words included, was run at both levels on the mutated design of run 013, once without a mutant and once with each survivor. In all nine runs no output differed in any cycle. A caught mutant of each level changed the hashes in the same copy. The copy is not kept in the repository, and it covers only the traffic of the nine runs.
 
-   * - Mutant at the receiver level
-     - Why no port shows it
-   * - Measurement readout: bit 0 of the wait for transmit room cleared whenever the wait does not count
-     - The wait counts in every cycle in which a packet is ready and finds no room, and is cleared when the packet is sent or skipped, so the cleared bit is never read.
-   * - Measurement readout: every answer taken during an exchange's reads, whatever its position
-     - Only the two positions of the exchange are read. The exchange starts after the report's reads have all been answered, so no other answer can arrive.
-   * - Sequencer: the noise floor copied in every cycle instead of when the write-back gives it
-     - The write-back's floor changes only when it is given, so the copy differs only during the second pass of a symbol whose floor is used, and only when the buffered symbol before it was not used. A report reads the floor after the last symbol of its subframe has passed, and after that symbol's floor when it has pilots. In the design each packet waits at most 64 cycles for room, so the report is out before the next second pass starts, at least 2,440 cycles after the last one ended.
+Two of the reasons are narrow. The floor word of a report that opens during a second pass leaves only a few cycles after the floor is given, so a longer chain or a faster readout would let the third receiver-level survivor show. The tracker-level survivors rest on the top's traffic alone, so a tracker reused under another top needs a bench of its own ports.
 
 Running
 -------
@@ -190,3 +206,39 @@ Running
 Each run is one simulation of the bench with ``+test=NAME``, and the sign-off adds ``+period_ns=8.138`` for ``clk_sys``. ``clk_nav`` runs at 10 ns in every run. A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the number of failures, and each failed check prints its own ``BENCH FAIL`` line. A watchdog ends a run that does not finish within its cycle budget. The search run reads the stored sample stream and its expected result from the test cases folder, from the project root.
 
 The bench runs in the sign-off simulator with ``signoff run signoff/receiver.toml --only design,bench``, and in the team's four-state simulator with the same files and ``--top receiver_tb``.
+
+Four-state reset run
+--------------------
+
+``make -f scripts/checks.mk xcheck`` simulates the receiver's RTL with the kit's cell and SRAM models in four states from an unknown start, once for each scenario below. Each scenario is a simulation of its own and prints its own pass or fail line, and the target fails when any scenario fails. Both clocks run throughout. In the middle of every cycle of its clock the bench checks that ``fft_ready``, ``link_rx_ready``, ``link_tx_valid`` and ``scan_out`` are 0 or 1, and that ``link_tx_data`` is known while ``link_tx_valid`` is high. The checks start four ``clk_nav`` cycles into the power-up reset and end 400 ``clk_sys`` cycles after the scenario's last release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Scenario
+     - What happens
+   * - ``release_sys_first``
+     - Both resets are asserted from an unknown value, and ``rst_sys_n`` is released seven ``clk_nav`` cycles before ``rst_nav_n``. The inputs stay idle and ``link_tx_ready`` is high.
+   * - ``release_nav_first``
+     - The same, with ``rst_nav_n`` released first.
+   * - ``reset_sys_alone``
+     - After a power-up reset released as in ``release_sys_first``, a CELL packet enables position 0 and an ALIGN packet makes the first symbol symbol 0, so that it is buffered. The FFT then streams, and a STATUS reply is held after its header by ``link_tx_ready``. In the middle of the symbol's first pass, ``rst_sys_n`` alone is asserted between clock edges and held for 32 ``clk_sys`` cycles while the navigation side runs. ``link_tx_ready`` rises during the reset, so that the cut reply is completed.
+   * - ``reset_nav_alone``
+     - The same traffic, with ``rst_nav_n`` alone asserted for 32 ``clk_nav`` cycles while the FFT streams and the pass runs.
+
+A scenario also fails when its traffic does not run as planned: a link word that is not taken within 2,000 cycles, a missing STATUS reply, a reply before the reset that does not show position 0 enabled and the receiver aligned, a reply after ``rst_sys_n`` that does not show both cleared, a reply after ``rst_nav_n`` that does not show both kept, no reply held after its header, a reply cut by ``rst_sys_n`` that is not completed with the abort flag, or an FFT stream that stops during ``rst_nav_n``. ``make -f scripts/checks.mk checks-bad`` runs every scenario with ``link_tx_valid`` forced unknown from the start of the scenario's own window, which is the release in the first two and the single reset in the others, and each must fail with ``link_tx_valid is x``.
+
+At commit b297c48 every scenario passed with no unknown value, and every scenario failed its bad input.
+
+=====================  ============  ============  ================
+Scenario               ``clk_sys``   ``clk_nav``   FFT words taken
+                       cycles        cycles
+=====================  ============  ============  ================
+``release_sys_first``  424           345           0
+``release_nav_first``  424           345           0
+``reset_sys_alone``    4,400         3,581         4,079
+``reset_nav_alone``    4,410         3,589         4,124
+=====================  ============  ============  ================
+
+RTL simulation is optimistic about unknowns, since an ``if`` on an unknown condition takes one branch and gives a known value where gates might not, so the run does not replace a simulation of the netlist from an unknown start. The single-reset scenarios cut one pass of one enabled cell at one point and hold each reset for 32 cycles. Shorter reset pulses, a reset during an exchange or a report, and the sample stream and cell search, which stay idle, are not covered.
