@@ -63,11 +63,21 @@ Clock report
 
 ``clock-report`` reads a layout with a built clock tree and reports the clock arrival at every flop and SRAM clock pin of ``clk_sys``, in the functional mode, at the slow and the fast corner. It has three forms. The ``tracker`` form reads the tracker alone and gives the insertion from its clock pin. The ``receiver`` form reads the top with the trackers as macros and gives the latency from the ``clk_sys`` pin to each tracker's clock pin and to the top's own flops and SRAMs. The ``flat`` form links both levels' final netlists with their extracted parasitics and gives, for each tracker instance, the top's latency to its clock pin and the insertion inside it to its flops and its SRAMs, with the least, the mean and the largest value.
 
-The report shows each figure beside its window in *Clocking*, section *Budget*, without judging the windows, which are the tree's design budget. It judges the two limits. The largest arrival and the spread between the earliest and the latest arrival are taken with the constraints' 5% derates, late for the largest and early for the smallest, which is stricter than the budget's figures without derates, and both are printed. A level alone can only be held to these limits for its own sinks, so the ``flat`` form is the one that decides.
+The report shows each figure beside its window in *Clocking*, section *Budget*, and fails a row that lies outside its window. The flat form also measures each SRAM's lead over the registers that launch its inputs and over those that capture its read data, and each chain hop's late capture against its early launch over all pairs of its port registers, with the derates. It also judges the two limits. The largest arrival and the spread between the earliest and the latest arrival are taken with the constraints' 5% derates, late for the largest and early for the smallest, which is stricter than the budget's figures without derates, and both are printed. A level alone can only be held to these limits for its own sinks, so the ``flat`` form is the one that decides.
 
 A sink whose net is not driven by a buffer or an inverter means that there is no tree. The check then fails with ``no tree`` and reports nothing else.
 
 It leaves out the falling clock edge, the clock gates' own clock pins and ``clk_nav``. The level forms estimate the wires from the placement at both corners, with the platform's one set of wire values. In the ``flat`` form the time at a tracker's clock pin is the timer's arrival at that pin of the hierarchy.
+
+Clock note
+----------
+
+``clock-note`` writes the table of *Clocking*, section *Clock note*, from the flat clock reports at both corners and the hold-buffer shares, with the run and commit that ``CLOCK_NOTE_RUN`` and the checkout give, into ``build/checks/clock_note.rst``. It fails if a report is missing, lacks a row or reports a failure. ``doc/clock_note.rst`` is that file from the recorded run.
+
+Worst paths
+-----------
+
+``worst-paths`` reads each level's sign-off layout and extracted parasitics, the top with the tracker's views, and lists the ten worst setup paths at the slow corner and the ten worst hold paths at the fast corner in ``func`` mode, one path an endpoint. Each line gives the slack, the launch and capture clock arrivals, the wire delay, the cell count, the distance from start to end, the units crossed and a class of what limits the path: a port budget, SRAM clock-to-output, SRAM input setup or hold, the partition edge, the clock arrival (launch more than 0.3 ns after capture for setup, capture more than 0.2 ns after launch for hold), a wire across the column (over 800 um from start to end), or logic depth and short paths otherwise. The classes are a first reading of each path, not a proof. The check fails if the worst slack is negative.
 
 Flat timing
 -----------
@@ -107,9 +117,9 @@ The sum is an upper bound, since the tracker's worst cell need not lie under the
 Reset check
 -----------
 
-``xcheck`` simulates the receiver's RTL in four states from an unknown start, with the kit's cell and SRAM models. Both clocks run, both resets are asserted from an unknown value and released a few cycles apart, the inputs are held at their idle values and ``link_tx_ready`` is high. From four ``clk_nav`` cycles into the reset until 400 ``clk_sys`` cycles after it, the bench checks in the middle of each cycle of its clock that ``fft_ready``, ``link_rx_ready``, ``link_tx_valid`` and ``scan_out`` are 0 or 1, and that ``link_tx_data`` is known whenever ``link_tx_valid`` is high.
+``xcheck`` simulates the receiver's RTL in four states from an unknown start, with the kit's cell and SRAM models, in four scenarios: both resets asserted from an unknown value and released with ``rst_sys_n`` first, the same with ``rst_nav_n`` first, ``rst_sys_n`` alone for 32 cycles in the middle of a running pass, and ``rst_nav_n`` alone for 32 cycles while the FFT streams. Both clocks run and ``link_tx_ready`` is high. Throughout each scenario the bench checks in the middle of each cycle of its clock that ``fft_ready``, ``link_rx_ready``, ``link_tx_valid`` and ``scan_out`` are 0 or 1, and that ``link_tx_data`` is known whenever ``link_tx_valid`` is high. Each scenario reports its own result, and the check fails if any of them does (*Verification*, section *Four-state reset run*).
 
-RTL simulation is optimistic about unknowns: an ``if`` on an unknown condition takes one branch and gives a known value where gates might not. The check therefore does not replace a simulation of the netlist from an unknown start. It also covers only the idle inputs and one order of the two resets.
+RTL simulation is optimistic about unknowns: an ``if`` on an unknown condition takes one branch and gives a known value where gates might not. The check therefore does not replace a simulation of the netlist from an unknown start. Reset pulses shorter than 32 cycles, a reset during a cell exchange or a report, and traffic on the sample stream are not covered.
 
 Reset fan-out
 -------------
@@ -126,6 +136,9 @@ Check              File                        Bad input                        
 =================  ==========================  ==========================================  =============================================
 ``clock-report``   ``clock_bad.def``           one flop behind a chain of 60 buffers       insertion 6.860 ns and skew 6.785 ns, with
                                                                                            derates
+``clock-report``   ``clock_bad.def``           the same flops against the budget's         ``window flops``: 0.079 to 6.534 ns against
+                                               windows                                     1.07 to 1.36 ns
+``worst-paths``    ``worst_paths_bad.sdc``     the placed tracker asked for a 2 ns clock   negative setup slack
 ``flat-timing``    ``flat_tracker.v``,         trackers whose chain output passes 20       setup slack -4.962 ns on each hop from
                    ``flat_receiver.v``         delay cells                                 ``u_tracker_0`` on
 ``hold-share``     ``hold_bad.def``            delay cells named as the hold repair        22.93% of the standard-cell area
@@ -135,8 +148,8 @@ Check              File                        Bad input                        
                                                                                            ``u_tracker_3``
 ``ir-share``       ``ir_tracker.json``,        1.62% and 1.45% on VDD                      3.070% on VDD
                    ``ir_receiver.json``
-``xcheck``         ``xcheck_force.sv``         ``link_tx_valid`` forced unknown after      ``link_tx_valid is x`` from 240 ns on
-                                               reset
+``xcheck``         ``xcheck_force.sv``         ``link_tx_valid`` forced unknown after      ``link_tx_valid is x`` in each of the four
+                                               reset                                       scenarios
 ``reset-fanout``   ``reset_fanout_bad.v``      ``rst_sys_n`` also driving a datapath       ``rst_sys_n reaches u_datapath``
                                                register's data input
 =================  ==========================  ==========================================  =============================================
