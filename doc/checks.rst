@@ -67,7 +67,7 @@ The report shows each figure beside its window in *Clocking*, section *Budget*, 
 
 A sink whose net is not driven by a buffer or an inverter means that there is no tree. The check then fails with ``no tree`` and reports nothing else.
 
-It leaves out the falling clock edge, the clock gates' own clock pins and ``clk_nav``. The level forms estimate the wires from the placement at both corners, with the platform's one set of wire values. In the ``flat`` form the time at a tracker's clock pin is the timer's arrival at that pin of the hierarchy.
+It leaves out the falling clock edge, the clock gates' own clock pins and ``clk_nav``. The level forms read the sign-off's extracted parasitics of their level where the make variables name them, and otherwise estimate the wires from the placement, with the platform's one set of wire values. In the ``flat`` form the time at a tracker's clock pin is the timer's arrival at that pin of the hierarchy.
 
 Clock note
 ----------
@@ -137,7 +137,7 @@ Check              File                        Bad input                        
 ``clock-report``   ``clock_bad.def``           one flop behind a chain of 60 buffers       insertion 6.860 ns and skew 6.785 ns, with
                                                                                            derates
 ``clock-report``   ``clock_bad.def``           the same flops against the budget's         ``window flops``: 0.079 to 6.534 ns against
-                                               windows                                     1.07 to 1.36 ns
+                                               windows                                     1.13 to 1.38 ns
 ``worst-paths``    ``worst_paths_bad.sdc``     the placed tracker asked for a 2 ns clock   negative setup slack
 ``flat-timing``    ``flat_tracker.v``,         trackers whose chain output passes 20       setup slack -4.962 ns on each hop from
                    ``flat_receiver.v``         delay cells                                 ``u_tracker_0`` on

@@ -178,3 +178,4 @@ The budget of *Clocking*, section *Budget*, was issued again from the built tree
      - The section states that the chain and the scan chains are the only registered crossings between the partitions and the top, since configuration and measurements travel as control words on the chain. The scan inputs carry the same minimum delay as ``res_in``.
      - ``flat-timing`` in shift mode, sign-off ``crossings``
 
+The windows were then taken again, by the same rules, from the trees of run 014, which the receiver's new floorplan moved 0.2 to 0.3 ns later than those of run 013. The guard is 0.04 ns (slow) and 0.025 ns (fast), smaller than in C12, so that the domain window's width plus the derates stays under 0.8 ns (0.790 ns slow, 0.362 ns fast); the section states the guard it gives.

@@ -153,9 +153,9 @@ endef
 checks-bad:
 	@mkdir -p $(BAD)
 	@status=0; \
-	$(call expect_failure,clock-report,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow \
+	$(call expect_failure,clock-report,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow CHECK_TRACKER_SPEF_slow= \
 		CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/clock_bad.def CHECK_TRACKER_SDC=$(CHECK_CASES)/clock_bad.sdc CHECKS=$(BAD)/clock,^fail  insertion); \
-	$(call expect_failure,clock-window,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow \
+	$(call expect_failure,clock-window,$(MAKE) -s -f scripts/checks.mk clock-report CLOCK_FORMS=tracker CHECK_CORNERS=slow CHECK_TRACKER_SPEF_slow= \
 		CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/clock_bad.def CHECK_TRACKER_SDC=$(CHECK_CASES)/clock_bad.sdc CHECKS=$(BAD)/clock,^fail  window flops); \
 	$(call expect_failure,flat-timing,$(MAKE) -s -f scripts/checks.mk flat-timing CHECK_MODES=func CHECK_CORNERS=slow \
 		CHECK_RECEIVER_NETLIST=$(CHECK_CASES)/flat_receiver.v CHECK_TRACKER_NETLIST=$(CHECK_CASES)/flat_tracker.v \

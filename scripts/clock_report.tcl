@@ -7,14 +7,14 @@ set skew_limit 0.8
 # budget windows without derates, from the clk_sys pin unless inside a tracker (Clocking, Budget)
 set budget {
     slow {
-        tracker_pin {0.95 1.11} tracker_flops {1.07 1.36} tracker_srams {0.98 1.10}
-        flops {1.93 2.48} top_flops {2.10 2.48} top_srams {2.00 2.26} sram_lead {0.00 0.30}
-        hop {-0.45 0.45} insertion {0.00 2.48} spread {0.00 0.55}
+        tracker_pin {1.17 1.27} tracker_flops {1.13 1.38} tracker_srams {1.06 1.14}
+        flops {2.23 2.77} top_flops {2.44 2.77} top_srams {2.34 2.50} sram_lead {0.00 0.30}
+        hop {-0.55 0.55} insertion {0.00 2.77} spread {0.00 0.54}
     }
     fast {
-        tracker_pin {0.40 0.51} tracker_flops {0.44 0.58} tracker_srams {0.39 0.46}
-        flops {0.79 1.09} top_flops {0.91 1.06} top_srams {0.86 0.97} sram_lead {0.00 0.15}
-        hop {-0.30 0.30} insertion {0.00 1.09} spread {0.00 0.30}
+        tracker_pin {0.46 0.52} tracker_flops {0.47 0.60} tracker_srams {0.43 0.49}
+        flops {0.89 1.15} top_flops {0.99 1.15} top_srams {0.94 1.02} sram_lead {0.00 0.15}
+        hop {-0.30 0.30} insertion {0.00 1.15} spread {0.00 0.26}
     }
 }
 if {![dict exists $budget $corner]} { cannot_run "no budget for the $corner corner" }
@@ -43,10 +43,16 @@ if {$form eq "flat"} {
 } else {
     cannot_run "CLOCK_FORM is $form, not tracker, receiver or flat"
 }
+# a level alone reads its extracted parasitics where they are named, and estimates them otherwise
 if {$form ne "flat"} {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    say "note  parasitics estimated from the placement"
+    set spef_name [expr {$form eq "tracker" ? "CHECK_TRACKER_SPEF_$corner" : "CHECK_RECEIVER_SPEF_$corner"}]
+    if {[info exists ::env($spef_name)] && $::env($spef_name) ne ""} {
+        read_spef [input $spef_name]
+    } else {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+        say "note  parasitics estimated from the placement"
+    }
 }
 read_constraints $sdc func
 
