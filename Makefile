@@ -39,18 +39,28 @@ ci: ci-function ci-flow ci-early checks-bad antenna-bad
 # every level from its sources to GDS, the sign-off of each with its figures recorded in runs/,
 # then the project's own checks, the strict antenna check of the assembled GDS, the scan shift
 # through every chain of both levels and the hand-off; every step runs, and the target fails if
-# any of them failed. RELEASE=--release holds both sign-off runs to the release bars.
+# any of them failed
 # The antenna deck takes about as long as the receiver's sign-off, so it runs beside it.
-.PHONY: signoff
+.PHONY: signoff release release-tracker release-receiver
 signoff:
 	@status=0; \
-	$(MAKE) signoff-tracker SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
+	$(MAKE) signoff-tracker SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) finish-receiver || status=1; \
 	( $(MAKE) antenna-receiver > $(BUILD)/antenna_receiver.log 2>&1 ) & antenna=$$!; \
-	$(MAKE) signoff-receiver SIGNOFF_FLAGS="--record $(RELEASE)" || status=1; \
+	$(MAKE) signoff-receiver SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) scan-shift-tracker scan-shift-receiver || status=1; \
 	$(MAKE) handoff || status=1; \
 	wait $$antenna || status=1; \
 	cat $(BUILD)/antenna_receiver.log; \
 	exit $$status
+
+# the release bars on the layouts of the last make signoff, once its record is committed; the
+# receiver reads the tracker's passing report of that run, so both may run at once
+release: release-tracker release-receiver
+
+release-tracker:
+	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker
+
+release-receiver:
+	signoff run signoff/receiver.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver
