@@ -2,32 +2,32 @@ name,figure,value
 receiver,bench_symbol_cycles,4840
 receiver,bench_tracking_frequency_error,1.11027e+07
 receiver,bench_worst_symbol_cycles,4889
-receiver,cell_area_um2,843992
-receiver,core_area_um2,8.61824e+06
-receiver,die_area_um2,8.98704e+06
+receiver,cell_area_um2,850816
+receiver,core_area_um2,8.54725e+06
+receiver,die_area_um2,8.92798e+06
 receiver,excepted_endpoints,6247
 receiver,exceptions,13
-receiver,hold_slack_ns,0.093552
+receiver,hold_slack_ns,0.08598
 receiver,max_delays_ns,26.138
 receiver,period_ns,8.138
-receiver,power_mw,83.3423
-receiver,setup_slack_ns,0.081972
+receiver,power_mw,83.6783
+receiver,setup_slack_ns,0.03767
 receiver,synth_cells,25236
 receiver,timed_endpoints,44243
-receiver,wire_length_um,2.51402e+06
+receiver,wire_length_um,2.44297e+06
 tracker,bench_symbol_cycles,4840
 tracker,bench_tracking_frequency_error,1.11027e+07
 tracker,bench_worst_symbol_cycles,4889
-tracker,cell_area_um2,424401
-tracker,core_area_um2,1.39416e+06
-tracker,die_area_um2,1.44561e+06
+tracker,cell_area_um2,427188
+tracker,core_area_um2,1.36243e+06
+tracker,die_area_um2,1.41331e+06
 tracker,excepted_endpoints,2640
 tracker,exceptions,6
-tracker,hold_slack_ns,0.074582
+tracker,hold_slack_ns,0.068913
 tracker,max_delays_ns,5
 tracker,period_ns,8.138
-tracker,power_mw,11.6912
-tracker,setup_slack_ns,0.707488
+tracker,power_mw,11.7356
+tracker,setup_slack_ns,0.537343
 tracker,synth_cells,25820
 tracker,timed_endpoints,13407
-tracker,wire_length_um,1.58949e+06
+tracker,wire_length_um,1.59351e+06
