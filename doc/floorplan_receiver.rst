@@ -181,7 +181,7 @@ Tracker's chain end to the top's segment      ``scan_lockup_k``, eight    ``clk_
 ``clk_nav`` flops back to ``clk_sys``         ``scan_lockup_7_sys``       ``clk_nav``
 ============================================  ==========================  ===========
 
-The 427 ``clk_nav`` scan flops of ``packet_link`` sit in the middle of chain 7, in the north band, so that every chain ends on a ``clk_sys`` flop: a chain that ended on a ``clk_nav`` flop took that clock's data to ``scan_out``, which the constraints time on ``clk_sys``, and the sign-off counted it as a crossing. ``make scan-shift-receiver`` shifts a random stream through all eight chains of the final netlist, with the tracker's final netlist in its four instances, and finds each chain's length equal to the tracker's chain and the top's segment together, 2,442 flops in the even chains and 2,441 in the odd ones in run 012.
+The 427 ``clk_nav`` scan flops of ``packet_link`` sit in the middle of chain 7, in the north band, so that every chain ends on a ``clk_sys`` flop: a chain that ended on a ``clk_nav`` flop took that clock's data to ``scan_out``, which the constraints time on ``clk_sys``, and the sign-off counted it as a crossing. ``make scan-shift-receiver`` shifts a random stream through all eight chains of the final netlist, with the tracker's final netlist in its four instances, and finds each chain's length equal to the tracker's chain and the top's segment together, 2,442 flops in the even chains and 2,441 in the odd ones in run 014.
 
 Reset tree
 ----------
@@ -198,25 +198,25 @@ One kind of region is used. Each SRAM's 64 read-data registers are held in a ban
 .. figure:: floorplan_receiver_place.png
    :width: 100%
 
-   The placed receiver of run 012: trackers in blue, SRAMs in green, the keep-out in purple, placement blockages hatched.
+   The placed receiver of run 014: trackers in blue, SRAMs in green, the keep-out in purple, placement blockages hatched.
 
 Clock trees
 -----------
 
 ``clk_sys`` enters on the south edge 12 um west of the keep-out. The tree builder balances the top's flops, SRAMs and lockup latches against the insertion that the tracker's views carry at their clock pins (1.25 to 1.50 ns to the tracker's flops at the slow corner), with clusters of eight sinks and a skew bound of 0.25 ns. Its trunk runs north-west through the column's south band and the west strip to the central channel and west along it, and one buffer at each pair of trackers drives both their clock pins. ``clk_nav`` gets a tree of its own in the north band, of 454 flops, latches and clock gates.
 
-The figures of run 012 on the extracted wires of the final layout, from the ``clk_sys`` pin without derates:
+The figures of run 014 on the extracted wires of the final layout, from the ``clk_sys`` pin without derates:
 
 =================================  ================  ================
 Sinks                              Slow (ns)         Fast (ns)
 =================================  ================  ================
-``u_tracker_0`` and ``_3`` pins    0.996 to 0.997    0.404 to 0.406
-``u_tracker_1`` and ``_2`` pins    1.037 to 1.039    0.443 to 0.444
-Top flops                          2.167 to 2.402    0.874 to 0.962
-Top SRAM clock pins                2.049 to 2.168    0.830 to 0.868
+``u_tracker_0`` and ``_3`` pins    1.223 to 1.225    0.486 to 0.487
+``u_tracker_1`` and ``_2`` pins    1.216 to 1.217    0.491 to 0.492
+Top flops                          2.486 to 2.721    1.014 to 1.126
+Top SRAM clock pins                2.388 to 2.453    0.969 to 0.996
 =================================  ================  ================
 
-The tracker pins arrive about 0.6 ns earlier than the budget of *Clocking*, section *Budget*, since the builder's trunk is shorter than the budget assumed, and every later window moves with them. The insertion and the spread over the domain stay within their limits (see *Checks beside the sign-off*), which the budget's windows were set to keep.
+The budget of *Clocking*, section *Budget*, is issued from these trees, and every window, the insertion and the spread over the domain hold at both corners (*Clocking*, section *Clock note*).
 
 Routing
 -------
@@ -226,25 +226,25 @@ Signals route on Metal2 to TopMetal1; TopMetal2 carries the supply straps alone.
 The SRAM views give the read data's capacitance limit as 6.4e-14 in pF, which no load meets; the kit's own views give 0.064, so every stage reads a copy of the views with that value mended.
 
 =========================================  ====================
-Result of run 012                          Value
+Result of run 014                          Value
 =========================================  ====================
-Cells in the column                        31,639, 796,308 um2
-Use of the column at placement             59.8%
-Cells in the channels                      114, 1,680 um2
+Cells in the column                        31,550, 793,535 um2
+Use of the column at placement             59.0%
+Cells in the channels                      117, 1,546 um2
 Cells in the keep-out                      0
-Setup at placement, func and shift, slow   -0.013 ns, +0.300 ns
-Global route overflow, after repair        120 tracks on 106 edges
+Setup at placement, func and shift, slow   -0.034 ns, +0.298 ns
+Global route overflow, after repair        14 tracks on 14 edges
 Detailed route violations                  0
-Setup, func, slow and fast (extracted)     +0.100 ns, +1.956 ns
-Hold, func, slow and fast (extracted)      +0.304 ns, +0.099 ns
-Setup, shift, slow and fast (extracted)    +0.608 ns, +3.187 ns
-Hold buffers                               869, 1.23% of the cell area
-Standard-cell area                         843,992 um2
+Setup, func, slow and fast (sign-off)      +0.038 ns, +1.770 ns
+Hold, func, slow and fast (sign-off)       +0.293 ns, +0.086 ns
+Setup, shift, slow and fast (sign-off)     +1.005 ns, +3.278 ns
+Hold buffers                               785, 1.12% of the cell area
+Standard-cell area                         850,816 um2
 =========================================  ====================
 
-The overflow lies at the SRAMs' pin edges on TopMetal1 (55 tracks), where the supply stripes leave one track in some gcells and the SRAMs' own read data climbs to it, and at the strips' west ends on Metal3 (52), one or two tracks on each edge and all within the layers' full capacity. The detailed router closed it without a violation.
+The overflow lies beside and over the SRAMs, one track on each edge, where only TopMetal1 runs upright, all within the layers' full capacity. In run 013, with strips of 90 um, it was 120 tracks, at the SRAMs' pin edges on TopMetal1 and at the strips' west ends on Metal3. The detailed router closes it without a violation.
 
 .. figure:: floorplan_receiver_final.png
    :width: 100%
 
-   The routed receiver of run 012, drawn again from the rebuilt layout of run 013: trackers in blue, SRAMs in green, the keep-out in purple, the strip above the trackers hatched.
+   The routed receiver of run 014: trackers in blue, SRAMs in green, the keep-out in purple, the strip above the trackers hatched.

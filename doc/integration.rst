@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view named here under ``build/handoff`` with a manifest of checksums, and the figures below come from the release run recorded in ``runs/``.
+The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view named here under ``build/handoff`` with a manifest of checksums, and the figures below come from run 014 (``runs/``), the layouts of release 1.0.
 
 Outline and keep-out
 --------------------
@@ -24,32 +24,37 @@ The keep-out is reserved for the RF synthesizer. The receiver's abstract (``rece
 Pins
 ----
 
-Every signal pin lies on the die edge, on Metal3 on the west and east edges and on Metal4 on the north and south edges, at least 2 um apart.
+Every signal pin lies on the die edge, on Metal4 on the north and south edges and on Metal3 on the west edge. The pins of each team lie together:
 
-==========  =====================================================  ========================================
-Edge        Pins                                                   Team
-==========  =====================================================  ========================================
-South       ``clk_sys``, ``rst_sys_n``, ``fft_*``, ``smp_*``,      modem, west of the keep-out
-            between x = 2,698.80 um and the keep-out
-North       ``clk_nav``, ``rst_nav_n``, ``link_*``, above the      navigation
-            top's column from x = 2,698.80 um
+==========  =====================================================  ====================================================
+Edge        Pins, west to east, x in um                            Team
+==========  =====================================================  ====================================================
+South       ``smp_data`` 2,699.52 to 2,879.52, ``rst_sys_n``       modem, 81 pins between the top's column and the
+            2,759.52, ``smp_valid``, ``fft_data`` 3,181.92 to      keep-out, on Metal4
+            3,311.52, ``fft_tag``, ``fft_valid``, ``fft_ready``,
+            ``clk_sys`` 3,317.28
+North       ``link_tx_data`` 2,963.52 to 3,196.32,                 navigation, 70 pins above the top's column, on
+            ``link_tx_ready``, ``link_tx_valid``, ``clk_nav``      Metal4
+            3,227.52, ``link_rx_ready``, ``rst_nav_n`` 3,261.12,
+            ``link_rx_valid``, ``link_rx_data`` 3,294.72 to
+            3,467.52
 West        ``scan_in``, ``scan_out``, ``scan_en``,                test, in the central channel
             ``test_mode``
-==========  =====================================================  ========================================
+==========  =====================================================  ====================================================
 
-``make handoff`` writes the pin order of each team's ports from the routed database, with edge, order, layer, position, direction, clock and budget: ``pin_order_modem.csv`` and ``pin_order_navigation.csv``, with the same tables as reStructuredText. ``clk_sys`` stands 12 um west of the keep-out, where the clock trunk starts.
+``make handoff`` writes the full pin order of each team's ports from the routed database, with edge, order, layer, position, direction, clock and the budget of each mode: ``pin_order_modem.csv`` and ``pin_order_navigation.csv``, with the same tables as reStructuredText. ``clk_sys`` stands 12 um west of the keep-out, where the clock trunk starts.
 
 Supply
 ------
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``: 8 um wide, horizontal, in pairs 20 um apart at a 100 um pitch over the whole die but the keep-out. The SoC's grid must land on them from TopMetal2 or above, over their whole length. Below them the top's grid runs TopMetal1 stripes 4 um wide in pairs at a 75.6 um pitch, Metal5 stripes over the SRAMs and Metal1 rails. The trackers' supply pins on TopMetal1 are joined from the straps by vias alone.
 
-The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.1% or less together (see the release record), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
+The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.074% on VDD and 0.081% on VSS together (run 014), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
 
 Clock
 -----
 
-``clk_sys`` (122.88 MHz) clocks all but the navigation side of the packet link, and ``clk_nav`` (100 MHz) that side alone. Both run at 25 MHz in scan shift. The SoC's tree balances against the receiver's insertion from the ``clk_sys`` pin to its sinks, given in *Clocking*, section *Clock note*: at the slow corner without derates, about 2.1 to 2.4 ns, at the fast corner about 0.9 to 1.0 ns. The receiver's Liberty models (``receiver_slow.lib``, ``receiver_typ.lib``, ``receiver_fast.lib``) carry that latency in their arcs.
+``clk_sys`` (122.88 MHz) clocks all but the navigation side of the packet link, and ``clk_nav`` (100 MHz) that side alone. Both run at 25 MHz in scan shift. The SoC's tree balances against the receiver's insertion from the ``clk_sys`` pin to its sinks, given in *Clocking*, section *Clock note*: at the slow corner without derates 2.31 to 2.72 ns, at the fast corner 0.95 to 1.13 ns (run 014). The receiver's Liberty models (``receiver_slow.lib``, ``receiver_typ.lib``, ``receiver_fast.lib``) carry that latency in their arcs.
 
 Resets
 ------
@@ -100,7 +105,7 @@ Pin orders          modem and navigation tables
 The views rest on these models:
 
 - The kit has no SRAM view at -40 C, so the SRAM's view at 1.32 V and -55 C stands in at the fast corner, where the cells are timed at -40 C.
-- The receiver's Liberty models are of the function mode and leave out the exceptions that end at a tracker's reset pin.
+- The receiver's Liberty models are of the function mode, with 169 pins, 107 setup checks and 86 clock-to-output arcs, and leave out the exceptions that end at a tracker's reset pin.
 - The tracker's SPEF for each instance is the tracker's own extraction, read with ``read_spef -path``; it has no coupling to the top's wires above it.
 - The IR drop is the sign-off's static analysis of each level alone, added up over both levels by ``make -f scripts/checks.mk ir-share``.
 
@@ -108,5 +113,5 @@ Not checked
 -----------
 
 - The DRC runs no density rules, and nothing inside the kit's SRAM is checked, since the kit gives it as a black box.
-- The sign-off's equivalence check leaves a few hundred compare points of the tracker and a few of the top to random simulation rather than proof (*Verification*).
+- The sign-off's equivalence check leaves 321 compare points of the tracker and 13 of the top to 20,000 random cycles rather than proof.
 - The abstract's open keep-out was checked against the assembled GDS only, not in a SoC tool.

@@ -23,3 +23,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 013,2026-12-22,tracker,549f51c,signoff,0.707,0.000,0.075,,0,724606,29941,clean rebuild with the same figures as before; whole run SIGNOFF PASS in 21 min; shift +2.241
 013,2026-12-22,receiver,b49a45a,signoff,0.082,0.000,0.094,,0,843992,34882,whole run SIGNOFF PASS in 28 min with the tracker black-boxed on its passing report; shift +0.544
 013,2026-12-22,receiver,b49a45a,flat,0.081,0.000,0.094,,,,,both levels linked with extracted parasitics; insertion 2.543 and skew 0.598 with derates; least hop hold +0.189 fast
+014,2026-12-22,tracker,c449e43,signoff,0.537,0.000,0.069,2,0,727393,30210,outline at 53%: die 1289.28 x 1096.20 um; SRAM pair 7.68 um west of centre; utilization 53.39%; 262 hold buffers
+014,2026-12-22,receiver,c449e43,signoff,0.038,0.000,0.086,14,0,850816,34516,die 3779.52 x 2362.20 um derived around the tracker; read-data bands; 120 um SRAM strips
+014,2026-12-22,receiver,c449e43,flat,0.456,0.000,0.068,,,,,both levels linked; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast; every budget window met
