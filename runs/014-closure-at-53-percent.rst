@@ -100,6 +100,27 @@ Hold buffers                                262 (0.76%)      785 (1.12%)
 IR drop, worst rail                         0.020%           0.061%
 ==========================================  ===============  ===============
 
+The sign-off's own lines, tracker then receiver (``build/make_signoff.log``):
+
+::
+
+    PASS  slack        39 of 39 items passed, 126 s
+    PASS  lvs          10 of 10 items passed, 339 s
+    PASS  drc          3 of 3 items passed, 1246 s
+    PASS  mutants      2 of 2 items passed, 1562 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS tracker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  slack        45 of 45 items passed, 177 s
+    PASS  lvs          11 of 11 items passed, 924 s
+    PASS  drc          3 of 3 items passed, 1638 s
+    PASS  mutants      2 of 2 items passed, 2468 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS receiver: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The strict antenna deck ran beside the receiver's sign-off in 12 minutes 50 seconds and ended with ``pass  antenna: no markers in 31 rules``.
+
 Flat timing, both levels linked, with each tracker's parasitics read at its instance path:
 
 =====================================  ===========  ===========  ===========  ===========
