@@ -53,26 +53,26 @@ Worst paths by class
 
 ``make -f scripts/checks.mk worst-paths`` lists the ten worst setup paths at the slow corner and hold paths at the fast corner of each level on the sign-off's layouts and parasitics, in ``func`` mode. The worst path of each class:
 
-=========  ===============================================================  ============  ============
-Level      Class and path                                                   Run 013       Run 014
-=========  ===============================================================  ============  ============
-tracker    setup, port budget: ``inst_id`` into ``u_cell_context``           +0.707        +0.794
-tracker    setup, logic depth: ``u_canceller`` estimate to the correlator's  +0.781        over +0.80
+=========  ==================================================================  ============  ============
+Level      Class and path                                                      Run 013       Run 014
+=========  ==================================================================  ============  ============
+tracker    setup, port budget: ``inst_id`` into ``u_cell_context``             +0.707        +0.794
+tracker    setup, logic depth: ``u_canceller`` estimate to the correlator's    +0.781        over +0.80
            squares
-tracker    setup, wire across the tracker: ``u_canceller.phase_1`` or the    +0.810        +0.537
+tracker    setup, wire across the tracker: ``u_canceller.phase_1`` or the      +0.810        +0.537
            grid-valid flag to the correlator's ``x_real``, 870 to 1,350 um
-tracker    hold, port budget: ``scan_in`` and ``res_in`` into                +0.075        +0.094
+tracker    hold, port budget: ``scan_in`` and ``res_in`` into                  +0.075        +0.094
            ``u_chain_port``
-tracker    hold, SRAM input: canceller estimate to ``A_DIN``                 +0.102        +0.068
-receiver   setup, SRAM clock-to-output: read data of ``u_bank_1.u_sram_1``   +0.081        +0.686
-           to its register across the pair, 500 to 620 um
-receiver   setup, reset release into the western trackers' ``rst_sys_n``     over +0.355   +0.038
-           (3.0 ns bound, 1.635 ns of it inside the tracker's view),
-           2,100 um from the synchronizer
-receiver   setup, wire across the column: link parser to cell search        over +0.355   +0.456
-receiver   setup, port budget: ``fft_tag`` to ``fft_ready``                  over +0.355   +0.499
-receiver   hold, short paths repaired to the margin (scan and sequencer)    +0.094        +0.086
-=========  ===============================================================  ============  ============
+tracker    hold, SRAM input: canceller estimate to ``A_DIN``                   +0.102        +0.068
+receiver   setup, SRAM clock-to-output: read data of ``u_bank_1.u_sram_1`` to  +0.081        +0.686
+           its register across the pair, 500 to 620 um
+receiver   setup, reset release into the western trackers' ``rst_sys_n`` (3.0  over +0.355   +0.038
+           ns bound, 1.635 ns of it inside the tracker's view), 2,100 um from
+           the synchronizer
+receiver   setup, wire across the column: link parser to cell search           over +0.355   +0.456
+receiver   setup, port budget: ``fft_tag`` to ``fft_ready``                    over +0.355   +0.499
+receiver   hold, short paths repaired to the margin (scan and sequencer)       +0.094        +0.086
+=========  ==================================================================  ============  ============
 
 The receiver's read path from each SRAM to the register that takes its read data was the worst setup path of run 013: the SRAM's access takes 6.8 ns of the cycle at the slow corner, and the placer had gathered a bank's registers in one strip, so the read data of the bank's SRAM in the next strip crossed the pair. Each SRAM's 64 read-data registers are now held in a band of four rows along its pins, and the class left the ten worst (+0.686 ns).
 
