@@ -141,3 +141,20 @@ Not met or not checked
 - The receiver's worst setup path, the reset release into the western trackers, keeps +0.038 ns.
 - The DRC checks no density and nothing inside the kit's SRAM. The sign-off's equivalence leaves 321 of the tracker's and 13 of the receiver's compare points to 20,000 random cycles.
 - The surviving mutants are those of run 013; each has its reason in *Verification*, section *Mutants*.
+
+Release 1.0
+-----------
+
+The figures of the run were recorded in 1ff40e7. On that commit, in the same build folder, ``make release`` ran ``signoff run --release`` at both levels beside each other (34 minutes), the receiver reading the tracker's passing report of the run:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS receiver: 31 passed; not applicable: frozen, rebuilt, faults
+
+1ff40e7 is release 1.0.
