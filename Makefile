@@ -8,6 +8,7 @@ JOBS ?= 8
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/receiver.mk
+-include flow/eco.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/antenna.mk
