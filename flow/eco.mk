@@ -120,3 +120,40 @@ $(ECO_RECEIVER_FINAL)/receiver.gds: $(ECO_RECEIVER_FINAL)/gds.digest
 
 signoff-receiver-eco: finish-receiver-eco eco-tree
 	signoff run signoff/receiver_eco.toml -j $(RECEIVER_THREADS) --out $(BUILD)/signoff/receiver_eco $(SIGNOFF_FLAGS)
+
+# checks beside the sign-off on the ECO's layouts, with the windows and limits of 1.0
+ECO_CHECKS := $(BUILD)/checks_eco
+ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) CLOCK_NOTE_RUN="release 1.1" \
+	CHECK_TRACKER_LAYOUT=$(ECO_TRACKER_FINAL)/tracker.def CHECK_RECEIVER_LAYOUT=$(ECO_RECEIVER_FINAL)/receiver.def \
+	CHECK_TRACKER_LEF=$(ECO_TRACKER_FINAL)/tracker.lef \
+	CHECK_TRACKER_LIB_slow=$(ECO_TRACKER_FINAL)/tracker_slow.lib CHECK_TRACKER_LIB_fast=$(ECO_TRACKER_FINAL)/tracker_fast.lib \
+	CHECK_TRACKER_NETLIST=$(BUILD)/signoff/tracker_eco/layout/final.v CHECK_RECEIVER_NETLIST=$(BUILD)/signoff/receiver_eco/layout/final.v \
+	CHECK_TRACKER_SPEF_slow=$(BUILD)/signoff/tracker_eco/parasitics/slow_1p08V_125C.spef \
+	CHECK_TRACKER_SPEF_fast=$(BUILD)/signoff/tracker_eco/parasitics/fast_1p32V_m40C.spef \
+	CHECK_RECEIVER_SPEF_slow=$(BUILD)/signoff/receiver_eco/parasitics/slow_1p08V_125C.spef \
+	CHECK_RECEIVER_SPEF_fast=$(BUILD)/signoff/receiver_eco/parasitics/fast_1p32V_m40C.spef \
+	CHECK_TRACKER_REPORT=$(BUILD)/signoff/tracker_eco/report.json CHECK_RECEIVER_REPORT=$(BUILD)/signoff/receiver_eco/report.json \
+	CHECK_TRACKER_DEF=$(BUILD)/signoff/tracker_eco/layout/final.def CHECK_RECEIVER_DEF=$(BUILD)/signoff/receiver_eco/layout/final.def \
+	CHECK_RTL="$(sort $(wildcard $(ECO_TREE)/rtl/common/*.sv $(ECO_TREE)/rtl/receiver/*.sv $(ECO_TREE)/rtl/tracker/*.sv))" \
+	RESET_FANOUT_NETLIST=$(ECO_TRACKER_FINAL)/tracker.v
+
+.PHONY: checks-eco scan-shift-tracker-eco scan-shift-receiver-eco antenna-receiver-eco
+
+checks-eco: eco-tree
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks spares $(ECO_CHECK_VARIABLES)
+
+# every chain of both ECO netlists; the chains are those of 1.0
+scan-shift-tracker-eco: $(ECO_TRACKER_FINAL)/tracker.lef
+	@lengths=$$(sed -n 's/^scan chains: //p' $(TRACKER)/place/log.txt); \
+	set -- $$lengths; [ $$# -eq 2 ] || { echo "no chain lengths in the placement log"; exit 1; }; \
+	$(SIMULATE) --top scan_shift_tb scripts/scan_shift_tb.sv $(ECO_TRACKER_FINAL)/tracker.v $(KIT_MODELS) \
+		+chain0=$$1 +chain1=$$2 > $(ECO_TRACKER)/scan_shift.log 2>&1 || { tail -5 $(ECO_TRACKER)/scan_shift.log; exit 1; }
+	@grep -h "shifts through" $(ECO_TRACKER)/scan_shift.log
+
+scan-shift-receiver-eco: $(ECO_RECEIVER_FINAL)/receiver.def
+	$(MAKE) --no-print-directory scan-shift-receiver RECEIVER_SCAN_NETLIST=$(ECO_RECEIVER_FINAL)/receiver.v \
+		RECEIVER_PARTITION=$(ECO_TRACKER_FINAL) RECEIVER_SCAN_LOG=$(ECO_RECEIVER)/scan_shift.log
+
+# the strict antenna deck on the assembled GDS of release 1.1
+antenna-receiver-eco: $(ECO_RECEIVER_FINAL)/receiver.gds
+	$(MAKE) --no-print-directory antenna-receiver ANTENNA=$(BUILD)/antenna_eco ANTENNA_GDS=$(ECO_RECEIVER_FINAL)/receiver.gds

@@ -152,6 +152,7 @@ $(RECEIVER_FLOW)/groute/groute.odb: $(RECEIVER_FLOW)/groute/digest
 
 # every chain shifts a random stream through the tracker's chain and the top's segment
 RECEIVER_SCAN_NETLIST ?= $(RECEIVER_FLOW)/final/receiver.v
+RECEIVER_SCAN_LOG ?= $(RECEIVER_FLOW)/scan_shift.log
 RECEIVER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RECEIVER_MODELS := $(RECEIVER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(RECEIVER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -167,6 +168,6 @@ scan-shift-receiver: $(RECEIVER_SCAN_NETLIST)
 	lengths=$$(echo $$tracker $$segments | awk 'NF == 10 { for (k = 0; k < 8; k++) printf "+chain%d=%d ", k, $$(1 + k % 2) + $$(3 + k) }'); \
 	[ -n "$$lengths" ] || { echo "no chain lengths from the tracker's placement and the top's segments"; exit 1; }; \
 	$(SIMULATE) --top receiver_scan_shift_tb flow/receiver/scan_shift_tb.sv $(RECEIVER_SCAN_NETLIST) \
-		$(RECEIVER_PARTITION)/tracker.v $(RECEIVER_MODELS) $$lengths > $(RECEIVER_FLOW)/scan_shift.log 2>&1 \
-		|| { tail -5 $(RECEIVER_FLOW)/scan_shift.log; exit 1; }
-	@grep -h "shifts through" $(RECEIVER_FLOW)/scan_shift.log
+		$(RECEIVER_PARTITION)/tracker.v $(RECEIVER_MODELS) $$lengths > $(RECEIVER_SCAN_LOG) 2>&1 \
+		|| { tail -5 $(RECEIVER_SCAN_LOG); exit 1; }
+	@grep -h "shifts through" $(RECEIVER_SCAN_LOG)

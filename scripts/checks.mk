@@ -39,7 +39,7 @@ CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: checks clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck checks-bad \
+.PHONY: spares checks clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck checks-bad \
 	clock-note worst-paths
 
 checks: clock-report flat-timing hold-share utilization channels ir-share reset-fanout xcheck clock-note worst-paths
@@ -133,8 +133,24 @@ xcheck:
 # the tracker's reset pin reaches only its reset synchronizer, which the hold exception on it needs
 RESET_FANOUT := tracker rst_sys_n 'u_reset_sync.u_sync.*/RESET_B' 'u_reset_sync.u_bypass/A1'
 
+RESET_FANOUT_NETLIST ?= $(BUILD)/flow/tracker/final/tracker.v
+
 reset-fanout:
-	python3 scripts/reset_fanout.py $(BUILD)/flow/tracker/final/tracker.v $(RESET_FANOUT)
+	python3 scripts/reset_fanout.py $(RESET_FANOUT_NETLIST) $(RESET_FANOUT)
+
+# spare groups of an ECO: complete, tied, open, and within reach of every free point
+export CHECK_SPARES_TRACKER ?= $(BUILD)/eco/tracker/final/tracker.def
+export CHECK_SPARES_RECEIVER ?= $(BUILD)/eco/receiver/final/receiver.def
+export CHECK_SPARES_TRACKER_LEF ?= $(BUILD)/eco/tracker/final/tracker.lef
+
+spares:
+	@mkdir -p $(CHECKS)/spares
+	@status=0; \
+	echo "spares, tracker"; \
+	( $(call session,CHECK_SPARES_LAYOUT=$(CHECK_SPARES_TRACKER) CHECK_SPARES_LEF= $(CHECK_LAYOUT) scripts/spares.tcl,$(CHECKS)/spares/tracker) ) || status=1; \
+	echo "spares, receiver"; \
+	( $(call session,CHECK_SPARES_LAYOUT=$(CHECK_SPARES_RECEIVER) CHECK_SPARES_LEF=$(CHECK_SPARES_TRACKER_LEF) $(CHECK_LAYOUT) scripts/spares.tcl,$(CHECKS)/spares/receiver) ) || status=1; \
+	exit $$status
 
 # each check on its bad input must fail, and for the reason given
 BAD := $(CHECKS)/bad
@@ -172,6 +188,12 @@ checks-bad:
 		$(CHECK_LAYOUT) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
 	$(call expect_failure,ir-share,python3 scripts/ir_share.py $(CHECK_CASES)/ir_tracker.json $(CHECK_CASES)/ir_receiver.json,^fail  drop/VDD); \
 	$(call expect_failure,reset-fanout,python3 scripts/reset_fanout.py $(CHECK_CASES)/reset_fanout_bad.v $(RESET_FANOUT),^fail  rst_sys_n reaches u_datapath); \
+	$(call expect_failure,spares-tied,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  tied: .*spare_0_inv/A); \
+	$(call expect_failure,spares-open,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  open: 1 outputs reach other cells: spare_1_buf/X); \
+	$(call expect_failure,spares-complete,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  complete: missing: spare_2_mux); \
 	for scenario in $(XCHECK_SCENARIOS); do \
 		$(call expect_failure,xcheck-$$scenario,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force \
 			$(CHECK_CASES)/xcheck_force.sv $(XCHECK_SOURCES) +scenario=$$scenario,link_tx_valid is x .* in scenario); \

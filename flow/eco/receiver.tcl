@@ -24,9 +24,22 @@ report_corners
 # the change and the spare groups, in the sites that fill held
 remove_fillers
 global_route -start_incremental
-set added [add_release_number $block]
-lappend added {*}[add_spare_groups $block $spare_pitch]
-legalize_new_cells $block $added
+set before [instance_names $block]
+add_release_number $block
+add_spare_groups $block $spare_pitch
+
+# repair of the new nets on the extracted wires of the rest; the cells of 1.0 stay as they are
+# a hold margin just under zero keeps the repair from padding endpoints of 1.0 that meet hold
+set release_hold_margin -0.001
+set kept [lmap inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [$inst isDoNotTouch]} continue
+    set inst
+}]
+foreach inst $kept { $inst setDoNotTouch 1 }
+repair_design -slew_margin $slew_margin
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $release_hold_margin
+foreach inst $kept { $inst setDoNotTouch 0 }
+legalize_new_cells $block [new_instances $block $before]
 check_placement -verbose
 global_route -end_incremental
 
@@ -51,6 +64,7 @@ if {![report_spares $block]} { puts "spare reach: over 150 um" }
 extract_scenes $stage_out/eco.spef
 puts "after the change:"
 report_stage $reports
+report_release_paths $reports
 report_receiver_insertion
 
 write_stage eco

@@ -209,3 +209,18 @@ proc add_release_number {block} {
     puts "release number: [llength $added] cells, 16 bits of STATUS word 4 from tie cells"
     return $added
 }
+
+# the worst setup and hold paths through the gates into the rows, each scene
+proc report_release_paths {reports} {
+    set gates [get_pins $::release_assembler.release_gate*/X]
+    foreach scene [scene_names] {
+        foreach {check delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -scene $scene -path_delay $delay -through $gates -group_path_count 1] 0]
+            if {$path eq ""} { error "no $check path through the release gates in $scene" }
+            puts [format "release paths: %-10s %-5s %7.3f to %s" $scene $check [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+            report_checks -scene $scene -path_delay $delay -through $gates -digits 3 -fields {slew cap fanout} \
+                > $reports/release_${check}_$scene.txt
+        }
+    }
+}

@@ -163,6 +163,19 @@ proc add_spare_groups {block pitch} {
     return $added
 }
 
+proc instance_names {block} {
+    set names [dict create]
+    foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+proc new_instances {block before} {
+    lmap inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        set inst
+    }
+}
+
 # only the new cells move: every other cell is locked while the placer legalizes them
 proc legalize_new_cells {block new_cells} {
     set fresh [dict create]

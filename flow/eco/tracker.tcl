@@ -19,8 +19,9 @@ report_corners
 # spare groups in the sites that fill held
 remove_fillers
 global_route -start_incremental
-set spares [add_spare_groups $block $spare_pitch]
-legalize_new_cells $block $spares
+set before [instance_names $block]
+add_spare_groups $block $spare_pitch
+legalize_new_cells $block [new_instances $block $before]
 check_placement -verbose
 global_route -end_incremental
 

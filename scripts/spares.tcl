@@ -1,0 +1,113 @@
+source scripts/checks.tcl
+source flow/eco/spares.tcl
+set reach_limit 150.0
+set release_distance 20.0
+
+set lefs [expr {[info exists ::env(CHECK_SPARES_LEF)] && $::env(CHECK_SPARES_LEF) ne "" ? [input CHECK_SPARES_LEF] : {}}]
+read_layout [input CHECK_SPARES_LAYOUT] $lefs
+set block [ord::get_db_block]
+say "level: [$block getName]"
+if {[info exists ::env(CHECK_SPARES_EDIT)] && $::env(CHECK_SPARES_EDIT) ne ""} { source $::env(CHECK_SPARES_EDIT) }
+
+# groups by their index, each cell by its kind
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> index kind]} {
+        dict set groups $index $kind $inst
+    }
+}
+result groups [expr {[dict size $groups] > 0}] "[dict size $groups] spare groups"
+
+# every group holds each kind with its master, and at least one tie-low cell
+set kinds [dict create {*}$::spare_cells]
+set incomplete {}
+set wrong_master {}
+foreach index [dict keys $groups] {
+    set cells [dict get $groups $index]
+    foreach kind [dict keys $kinds] {
+        if {![dict exists $cells $kind]} {
+            lappend incomplete spare_${index}_$kind
+        } elseif {[[[dict get $cells $kind] getMaster] getName] ne [dict get $kinds $kind]} {
+            lappend wrong_master spare_${index}_$kind
+        }
+    }
+    if {![dict exists $cells low0]} { lappend incomplete spare_${index}_low0 }
+}
+result complete [expr {[llength $incomplete] == 0}] \
+    [expr {[llength $incomplete] ? "missing: [lrange $incomplete 0 4]" : "every group holds [join [dict keys $kinds] {, }] and its ties"}]
+result masters [expr {[llength $wrong_master] == 0}] \
+    [expr {[llength $wrong_master] ? "other masters: [lrange $wrong_master 0 4]" : "each kind on its cell"}]
+
+# inputs on the group's own tie-low cells, outputs open
+set untied {}
+set driven {}
+foreach index [dict keys $groups] {
+    dict for {kind inst} [dict get $groups $index] {
+        set tie [string match low* $kind]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set source NULL
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { set source [$other getInst] }
+                    }
+                }
+                if {$source eq "NULL" || ![regexp "^spare_${index}_low\\d+$" [$source getName]] \
+                    || [[$source getMaster] getName] ne $::spare_tie_cell} {
+                    lappend untied [$inst getName]/[$mterm getName]
+                }
+            } elseif {!$tie && $net ne "NULL"} {
+                lappend driven [$inst getName]/[$mterm getName]
+            } elseif {$tie && $net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} continue
+                    if {![regexp "^spare_${index}_" [[$other getInst] getName]]} {
+                        lappend driven [$inst getName]/[$mterm getName]
+                    }
+                }
+            }
+        }
+    }
+}
+result tied [expr {[llength $untied] == 0}] \
+    [expr {[llength $untied] ? "[llength $untied] inputs not on the group's tie-low: [lrange $untied 0 4]" : "every input on its group's tie-low cell"}]
+result open [expr {[llength $driven] == 0}] \
+    [expr {[llength $driven] ? "[llength $driven] outputs reach other cells: [lrange $driven 0 4]" : "every output open but the ties'"}]
+
+# count, area, spacing and reach
+result reach [report_spares $block $reach_limit] "within $reach_limit um, as the line above gives"
+
+# the release number's tie cells, each with a cell of the other polarity beside it
+set release {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_release_(\d+)$} [$inst getName] -> bit]} { dict set release $bit $inst }
+}
+if {[dict size $release]} {
+    set far {}
+    dict for {bit spare} $release {
+        set tie NULL
+        foreach polarity {high low} {
+            set name [string map {[ \\[ ] \\]} "u_packet_link.u_assembler.g_release\[$bit\].u_tie.g_$polarity.u_cell"]
+            set found [$block findInst $name]
+            if {$found ne "NULL"} { set tie $found }
+        }
+        if {$tie eq "NULL"} {
+            lappend far "bit $bit has no tie cell"
+            continue
+        }
+        lassign [box_microns [$tie getBBox]] tx ty
+        lassign [box_microns [$spare getBBox]] sx sy
+        set distance [expr {hypot($tx - $sx, $ty - $sy)}]
+        if {$distance > $release_distance} { lappend far [format "bit %d %.1f um" $bit $distance] }
+        if {[[$tie getMaster] getName] eq [[$spare getMaster] getName]} { lappend far "bit $bit spare of the same polarity" }
+        foreach iterm [$spare getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend far "bit $bit spare connected" }
+        }
+    }
+    result release [expr {[dict size $release] == 16 && [llength $far] == 0}] \
+        [expr {[llength $far] ? [join [lrange $far 0 4] {; }] : "[dict size $release] release bits, each with an open tie cell of the other polarity within $release_distance um"}]
+}
+finish
