@@ -37,31 +37,49 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 
 ci: ci-function ci-flow ci-early checks-bad antenna-bad
 
-# every level from its sources to GDS, the sign-off of each with its figures recorded in runs/,
-# then the project's own checks, the strict antenna check of the assembled GDS, the scan shift
-# through every chain of both levels and the hand-off; every step runs, and the target fails if
-# any of them failed
-# The antenna deck takes about as long as the receiver's sign-off, so it runs beside it.
-.PHONY: signoff release release-tracker release-receiver
+# both releases of every level from their sources to GDS, the sign-off of each with its figures
+# recorded in runs/, then the project's own checks on both releases, the strict antenna check of
+# the assembled GDS of 1.1, the scan shift through every chain and the hand-off of 1.1; every
+# step runs, and the target fails if any of them failed
+# The levels of 1.0 and 1.1 are signed off side by side, each level's pair once its partition is
+# built, and the antenna deck runs beside the receivers. The runs are started directly, so that
+# no two makes check the same stage's digest at once.
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff release release-tracker release-receiver release-tracker-eco release-receiver-eco
+signoff: SIGNOFF_FLAGS = --record
 signoff:
 	@status=0; \
-	$(MAKE) signoff-tracker SIGNOFF_FLAGS=--record || status=1; \
-	$(MAKE) finish-receiver || status=1; \
-	( $(MAKE) antenna-receiver > $(BUILD)/antenna_receiver.log 2>&1 ) & antenna=$$!; \
-	$(MAKE) signoff-receiver SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) finish-tracker finish-receiver finish-tracker-eco finish-receiver-eco eco-tree || status=1; \
+	( $(call SIGNOFF_RUN,tracker,$(FLOW_THREADS)) > $(BUILD)/signoff_tracker.log 2>&1 ) & first=$$!; \
+	$(call SIGNOFF_RUN,tracker_eco,$(FLOW_THREADS)) || status=1; \
+	wait $$first || status=1; \
+	cat $(BUILD)/signoff_tracker.log; \
+	( $(MAKE) antenna-receiver-eco > $(BUILD)/antenna_receiver.log 2>&1 ) & antenna=$$!; \
+	( $(call SIGNOFF_RUN,receiver,$(RECEIVER_THREADS)) > $(BUILD)/signoff_receiver.log 2>&1 ) & first=$$!; \
+	$(call SIGNOFF_RUN,receiver_eco,$(RECEIVER_THREADS)) || status=1; \
+	wait $$first || status=1; \
+	cat $(BUILD)/signoff_receiver.log; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) scan-shift-tracker scan-shift-receiver || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) scan-shift-tracker scan-shift-receiver scan-shift-tracker-eco scan-shift-receiver-eco || status=1; \
 	$(MAKE) handoff || status=1; \
 	wait $$antenna || status=1; \
 	cat $(BUILD)/antenna_receiver.log; \
 	exit $$status
 
-# the release bars on the layouts of the last make signoff, once its record is committed; the
-# receiver reads the tracker's passing report of that run, so both may run at once
-release: release-tracker release-receiver
+# the release bars on the layouts of the last make signoff, once its record is committed; each
+# receiver reads the passing report of its tracker of that run, so all four may run at once
+release: release-tracker release-receiver release-tracker-eco release-receiver-eco
 
 release-tracker:
 	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker
 
 release-receiver:
 	signoff run signoff/receiver.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver
+
+release-tracker-eco:
+	signoff run signoff/tracker_eco.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker_eco
+
+release-receiver-eco: eco-tree
+	signoff run signoff/receiver_eco.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver_eco

@@ -20,10 +20,18 @@ HANDOFF_STEPS := copies constraints models abstract pins
 # a session's log, and its tail when it fails
 handoff_session = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
-.PHONY: handoff handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_STEPS))
+.PHONY: handoff handoff-1.0 handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_STEPS))
 
-handoff: finish-tracker finish-receiver
-	$(MAKE) --no-print-directory handoff-views
+# release 1.1, the ECO of both levels; release 1.0 from its own layouts
+HANDOFF_RELEASE ?= 1.1
+
+handoff: finish-tracker-eco finish-receiver-eco
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 \
+		TRACKER_FINAL=$(BUILD)/eco/tracker/final RECEIVER_FINAL=$(BUILD)/eco/receiver/final \
+		TRACKER_SIGNOFF=$(BUILD)/signoff/tracker_eco RECEIVER_SIGNOFF=$(BUILD)/signoff/receiver_eco
+
+handoff-1.0: finish-tracker finish-receiver
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF=$(BUILD)/handoff-1.0
 
 # the whole hand-off is written aside and takes the place of the last one only when every step passed
 handoff-views:
@@ -38,7 +46,7 @@ handoff-views:
 		echo "$$step: $$(awk "BEGIN { printf \"%.1f\", $$EPOCHREALTIME - $$start }") s"; \
 	done
 	@echo "checks.txt scripts/handoff.mk" >> $(HANDOFF_ORIGINS)
-	python3 scripts/handoff_manifest.py $(HANDOFF_STAGE) $(HANDOFF_ORIGINS) $(HANDOFF_STAGE)/manifest.txt \
+	python3 scripts/handoff_manifest.py $(HANDOFF_STAGE) $(HANDOFF_ORIGINS) $(HANDOFF_STAGE)/manifest.txt $(HANDOFF_RELEASE) \
 		tracker=$(TRACKER_FINAL) receiver=$(RECEIVER_FINAL) tracker_signoff=$(TRACKER_SIGNOFF) receiver_signoff=$(RECEIVER_SIGNOFF)
 	mv $(HANDOFF_STAGE) $(HANDOFF)
 
@@ -189,6 +197,6 @@ handoff-bad:
 		--shift $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD)/unbudgeted_shift_$(corner).sdc) \
 		--out $(HANDOFF_BAD)/pin_order,fft_valid has no budget); \
 	$(call handoff_expect,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_BAD)/manifest $(HANDOFF_BAD)/origins.txt \
-		$(HANDOFF_BAD)/manifest/manifest.txt,tracker.lef is empty); \
+		$(HANDOFF_BAD)/manifest/manifest.txt $(HANDOFF_RELEASE),tracker.lef is empty); \
 	if [ $$status -eq 0 ]; then echo "every hand-off check failed its bad input"; fi; \
 	exit $$status

@@ -17,8 +17,8 @@ def digest(path):
     return total.hexdigest()
 
 
-folder, origins, output = sys.argv[1:4]
-inputs = sys.argv[4:]
+folder, origins, output, release = sys.argv[1:5]
+inputs = sys.argv[5:]
 
 # every file of the hand-off with the input it was copied from or the script that wrote it
 listed = {}
@@ -53,6 +53,7 @@ changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"
 changed = [line[3:] for line in changed if line.strip()]
 with open(output, "w") as out:
     out.write(f"hand-off of the receiver, written by scripts/handoff_manifest.py\n")
+    out.write(f"release {release}\n")
     out.write(f"commit {commit}\n")
     if changed:
         out.write(f"tracked files changed in the work tree: {' '.join(changed)}\n")
@@ -62,5 +63,5 @@ with open(output, "w") as out:
     out.write(f"{'sha256':64}  {'bytes':>10}  path  (origin)\n")
     for path, size, sha, origin in rows:
         out.write(f"{sha}  {size:>10}  {path}  ({origin})\n")
-print(f"pass  manifest: {len(rows)} files, {sum(row[1] for row in rows) / 1e6:.1f} MB, from commit {commit[:12]}"
+print(f"pass  manifest: release {release}, {len(rows)} files, {sum(row[1] for row in rows) / 1e6:.1f} MB, from commit {commit[:12]}"
       + (f" with {len(changed)} changed files" if changed else ""))
