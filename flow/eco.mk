@@ -157,3 +157,15 @@ scan-shift-receiver-eco: $(ECO_RECEIVER_FINAL)/receiver.def
 # the strict antenna deck on the assembled GDS of release 1.1
 antenna-receiver-eco: $(ECO_RECEIVER_FINAL)/receiver.gds
 	$(MAKE) --no-print-directory antenna-receiver ANTENNA=$(BUILD)/antenna_eco ANTENNA_GDS=$(ECO_RECEIVER_FINAL)/receiver.gds
+
+# the routed receiver of 1.1, and maps of each level's spare groups and new cells
+.PHONY: picture-eco
+SPARE_MAP_LEFS := $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+picture-eco: $(ECO_RECEIVER_FINAL)/receiver.def
+	@FLOW_IN=$(ECO_RECEIVER_FINAL)/receiver.def FLOW_OUT=$(ECO_RECEIVER_FINAL) FLOW_THREADS=$(RECEIVER_THREADS) \
+		TRACKER_LEF=$(abspath $(ECO_TRACKER_FINAL)/tracker.lef) IMAGE_PNG=$(ECO_RECEIVER_FINAL)/receiver_eco.png \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit flow/eco/image.tcl > $(ECO_RECEIVER_FINAL)/picture.log 2>&1
+	python3 scripts/spare_map.py $(ECO_TRACKER_FINAL)/tracker.def $(SPARE_MAP_LEFS) $(ECO_TRACKER_FINAL)/spares_tracker.svg
+	python3 scripts/spare_map.py $(ECO_RECEIVER_FINAL)/receiver.def $(SPARE_MAP_LEFS),$(ECO_TRACKER_FINAL)/tracker.lef \
+		$(ECO_RECEIVER_FINAL)/spares_receiver.svg
