@@ -9,6 +9,7 @@ JOBS ?= 8
 -include flow/flow.mk
 -include flow/receiver.mk
 -include flow/eco.mk
+-include eco/function.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/antenna.mk
@@ -35,7 +36,7 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
-ci: ci-function ci-flow ci-early checks-bad antenna-bad
+ci: ci-function ci-function-eco eco-model-test eco-bench-bad ci-flow ci-early checks-bad antenna-bad
 
 # both releases of every level from their sources to GDS, the sign-off of each with its figures
 # recorded in runs/, then the project's own checks on both releases, the strict antenna check of
