@@ -84,7 +84,9 @@ Flat timing
 
 ``flat-timing`` times the whole receiver across both levels. It reads the tracker's and the top's final netlists, links the top with its four tracker instances, reads the top's extracted parasitics and the tracker's once for each instance at its hierarchical path, and reads ``constraints/receiver.sdc`` in the mode that ``SIGNOFF_MODE`` names, with the clock tree as built. It runs once for each mode (``func`` and ``shift``) and each corner (slow and fast). Each run reports the worst and the total negative slack for setup and for hold, and the worst setup and hold path of each chain hop, with its start and end: the paths through the ``res_in`` pins of ``u_tracker_0`` to ``u_tracker_3`` for the first four hops, and through the ``res_out`` pins of ``u_tracker_3`` for the hop back to the top. A hop without a timed path fails in ``func`` and is noted in ``shift``, where the scan multiplexers may block it.
 
-The top's constraints alone are read, as the flat receiver has no others. Their bound on the reset at the trackers' ``rst_sys_n`` pins names pins of the hierarchy, at which no path ends in the flat design, so the timer warns and the reset is timed into each tracker's synchronizer instead. The SRAM's fast view is at -55 C and the cells' at -40 C, as the platform has them.
+The top's constraints alone are read, as the flat receiver has no others. Their bound on the reset at the trackers' ``rst_sys_n`` pins names pins of the hierarchy, at which no path ends in the flat design, so the timer warns and the reset is timed into each tracker's synchronizer instead (*Constraints*, section *Reset release at the tracker pins*). The SRAM's fast view is at -55 C and the cells' at -40 C, as the platform has them.
+
+Each run notes how many drivers have no parasitics. On the layouts of run 014 there are 16 in both modes and at both corners, all of them input ports of the top: ``smp_data[0]`` to ``smp_data[7]`` and ``smp_data[16]`` to ``smp_data[23]``. The cell search takes only the eight most significant bits of I and Q, so these ports drive no pin. In the top's DEF each of their nets holds the pin alone, with no wire, and the extraction writes no net for them, so there are no parasitics to read. The sign-off's structure check allows the same 16 as unread inputs in ``signoff/receiver.toml``. No path starts at them, so they change no figure of the check. The names are those that ``report_parasitic_annotation -report_unannotated`` gives on the flat design. The note gives the count alone, so a different count is the sign that a driver with a load has lost its parasitics.
 
 Hold-buffer share
 -----------------

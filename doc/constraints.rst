@@ -66,4 +66,34 @@ Top reset synchronizer to the tracker pins, 3.0 ns      each tracker synchronize
 ``clk_sys`` to ``clk_nav`` and back, 8.138 ns           Gray pointers behind synchronizers in ``packet_link``, ``func`` only
 ======================================================  ================================================================
 
-Each of these is a maximum delay with ``-ignore_clock_latency`` and a false path for hold. The crossing's bound is the shorter period, which keeps the pointer bits within one write. In ``shift`` both clocks come from one tester clock, so the paths between them are timed as synchronous and the chains cross through lockup latches. The hold false path from the top's reset synchronizer to the tracker pins is the only exception inside one clock. It holds because a tracker's ``rst_sys_n`` reaches nothing but the asynchronous clears of its own reset synchronizer and the test bypass of that synchronizer, which ``make reset-fanout`` proves on the tracker's final netlist. A release that misses removal at the first synchronizer flop is taken one cycle later, which the two-flop synchronizer allows. There is no multicycle path.
+Each of these is a maximum delay with ``-ignore_clock_latency`` and a false path for hold. The crossing's bound is the shorter period, which keeps the pointer bits within one write. In ``shift`` both clocks come from one tester clock, so the paths between them are timed as synchronous and the chains cross through lockup latches. The hold false path from the top's reset synchronizer to the tracker pins is the only exception inside one clock. It holds because a tracker's ``rst_sys_n`` reaches nothing but the asynchronous clears of its own reset synchronizer and the test bypass of that synchronizer, which ``make reset-fanout`` proves on the tracker's final netlist. A release that misses recovery or removal at the first synchronizer flop is taken on one edge or the next, which the two-flop synchronizer allows. There is no multicycle path.
+
+Reset release at the tracker pins
+---------------------------------
+
+The top's released reset leaves ``u_reset_sync.u_sync.q`` and reaches the four trackers' ``rst_sys_n``. Inside a tracker the pin passes one input buffer to the asynchronous clears of the tracker's own two-flop synchronizer and to its test bypass, which ``func`` switches off. The release must meet recovery at the first of these flops, so that every tracker leaves reset on a known edge. The 3.0 ns bound ignores the clock latency at both ends, and the tracker's timing view adds its setup arc on ``rst_sys_n`` at the pin, 1.634 ns at the slews of run 014. The bound thus leaves 3.0 - 1.634 = 1.366 ns from the clock pin of the top's synchronizer to the tracker pin. The path to ``u_tracker_1`` and ``u_tracker_2`` took 1.329 ns in run 014, which is the receiver's worst setup slack of +0.038 ns.
+
+The arc in the view is not what the synchronizer needs. The views are written with ``test_mode`` free, so the arc follows the test bypass from ``rst_sys_n`` into the tracker's whole reset tree. It is the 2.554 ns to the clear of a canceller flop plus that flop's recovery of 0.254 ns, less the 1.16 ns of clock latency to it, or 1.649 ns at the smallest slews. With ``test_mode`` at 0 the pin reaches the synchronizer's clears in 0.123 ns, and a view written in ``func`` gives the arc as -0.79 ns at the smallest slews. Inside the tracker, the release is bounded only by the tracker's own 5.0 ns from ``rst_sys_n``, since ``signoff/tracker.ports.toml`` gives the pin a driver and a load but no delay. In ``shift`` the top's bypass passes its reset pin on, so no path starts at ``u_reset_sync.u_sync.q`` and the bound is not used.
+
+Timed flat on the sign-off netlists and parasitics of run 014, in ``func`` at the slow corner with the derates, the release at ``u_tracker_1``'s first synchronizer flop has these figures:
+
+===============================================================  ==========
+Recovery at the first synchronizer flop of ``u_tracker_1``       ns
+===============================================================  ==========
+Clock at the top's synchronizer flop, late                       2.761
+Its clock-to-output and the top's reset tree to the tracker pin  1.329
+Tracker pin to the flop's clear                                  0.147
+Release at the flop                                              4.237
+Next edge at the flop, early (8.138 + 2.331)                     10.469
+Setup uncertainty                                                -0.250
+Clock reconvergence pessimism removed                            +0.076
+Recovery of ``sg13g2_dfrbpq_1``                                  -0.214
+Required at the flop                                             10.080
+Slack                                                            5.844
+===============================================================  ==========
+
+The top's part could therefore take 1.329 + 5.844 = 7.173 ns, which with the view's arc is a bound of 8.8 ns. The margin depends on the clock tree, which the bound does not see. Here the top's synchronizer is clocked 0.354 ns later than the tracker's first flop, with the derates and the pessimism removed. A tree within the domain window of *Clocking*, section *Budget*, can put that difference at 0.79 ns, and the bound that still ensures recovery at the slow corner is then 8.138 - 0.250 - 0.79 - 0.147 - 0.214 + 1.634 = 8.37 ns. The bound of 3.0 ns could therefore be about 5.3 ns looser. It stays at 3.0 ns in release 1.0, so the slack of +0.038 ns is margin on the bound, and the synchronizer's recovery itself has 5.844 ns. At the fast corner the least recovery slack is 7.020 ns.
+
+A release later than that misses recovery, and the tracker may leave reset one edge later than the others. The top sends no chain traffic until 16 cycles after its own release (*Receiver interface*, section *Resets*), so such a tracker would still take every word, but the timing would no longer fix the edge on which each tracker leaves reset.
+
+Removal is not timed at the top, because of the hold false path. Flat, the least removal slack at the trackers' synchronizer flops is +0.469 ns at the fast corner and +1.187 ns at the slow corner, both at the second flop of ``u_tracker_0``.

@@ -186,7 +186,7 @@ The 427 ``clk_nav`` scan flops of ``packet_link`` sit in the middle of chain 7, 
 Reset tree
 ----------
 
-The released system reset leaves ``u_reset_sync`` through its test bypass and reaches 2,673 reset pins of the top and the four trackers' ``rst_sys_n``. Its bounds are 5 ns from ``rst_sys_n`` in shift, where the bypass passes the pin straight on, and 3 ns from the synchronizer to the tracker pins, of which the tracker's view takes 1.34 ns for its own synchronizer. Repair built this net as chains: 30 buffers deep, 8.1 ns in shift and 0.13 ns short at the tracker pins. The placement stage therefore replaces the buffers behind the bypass with a tree of its own before repair: the pins are halved along the longer side into eight groups, each group again until eight pins remain, and a buffer stands at the middle of each group. The trackers take a branch of their own, and the synchronizer and its bypass move to the root, in the central channel. The deepest reset pin is then 3.5 ns from ``rst_sys_n`` at placement, 1.3 ns inside the bound.
+The released system reset leaves ``u_reset_sync`` through its test bypass and reaches 2,673 reset pins of the top and the four trackers' ``rst_sys_n``. Its bounds are 5 ns from ``rst_sys_n`` in shift, where the bypass passes the pin straight on, and 3 ns from the synchronizer to the tracker pins, of which the tracker's view takes 1.634 ns (*Constraints*, section *Reset release at the tracker pins*). Repair built this net as chains: 30 buffers deep, 8.1 ns in shift and 0.13 ns short at the tracker pins. The placement stage therefore replaces the buffers behind the bypass with a tree of its own before repair: the pins are halved along the longer side into eight groups, each group again until eight pins remain, and a buffer stands at the middle of each group. The trackers take a branch of their own, and the synchronizer and its bypass move to the root, in the central channel. The deepest reset pin is then 3.5 ns from ``rst_sys_n`` at placement, 1.3 ns inside the bound.
 
 Placement
 ---------

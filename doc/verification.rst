@@ -130,6 +130,15 @@ Skipped count not cleared by ``rst_sys_n``                             reset_sys
 Reorder count not cleared by ``rst_sys_n``                             reset_sys
 =====================================================================  ================================================
 
+Release number
+--------------
+
+Release 1.1 adds the release number to STATUS word 4 (*Receiver interface*, section *Packets from the receiver*). Its bench, patched by ``eco/tb.patch``, takes the expected number from ``RELEASE_MAJOR`` and ``RELEASE_MINOR`` in ``receiver_tb_pkg`` and checks it against bits [31:16] of word 4 in the link monitor, with bits [15:8] against 0. Every STATUS reply of every run is therefore checked, the burst of the backpressure run and the replies that follow ``rst_sys_n`` in reset_sys and ``rst_nav_n`` in reset_nav among them, and a run that receives no reply fails. The nine runs receive 33 replies. The reference model gives the same field, and its packet test compares the model's release number with the bench package's.
+
+``make eco-bench-bad`` runs this bench on the RTL of release 1.0, whose word 4 has 0 above the enabled positions, in the run reset_nav alone. The target passes only when the sign-off's design check passes and the run fails with ``STATUS release 0.0, expected 1.1`` and with nothing else. It fails when the bench of release 1.0 is put in place of the patched one, since that run passes. With the patches of release 1.1 on the sources of release 1.0 the run failed on each of its three replies, the one after ``rst_nav_n`` included, and the target took 25 s. A copy of the RTL of release 1.1 with minor number 3 and bits [15:8] at 0x40, made outside the repository, failed both checks in every reply of the same run.
+
+``make ci-function-eco`` runs the sign-off's function checks on the patched tree. In a run of these checks on the design of ``eco/receiver.json`` with these patches, the coverage check covered 99.0% of the lines (1,873 of 1,892) and 98.0% of the branches (824 of 841), and the mutants check caught 30 of 30 in the draw over all modules and 17 of 20 in control logic. These are the figures of release 1.0, and the three survivors are the receiver-level survivors listed under *Mutants* below. No mutant was drawn in the release number, whose bits come from tie cells, so its checks rest on the bad inputs above. The run took 942 s, nearly all of it in the mutants check. The nine runs took 45 s in all on a lightly loaded machine, against 46 s for release 1.0 in the run named under *Mutants*, and up to 64 s while other jobs shared the machine.
+
 Mutants
 -------
 
@@ -242,3 +251,79 @@ Scenario               ``clk_sys``   ``clk_nav``   FFT words taken
 =====================  ============  ============  ================
 
 RTL simulation is optimistic about unknowns, since an ``if`` on an unknown condition takes one branch and gives a known value where gates might not, so the run does not replace a simulation of the netlist from an unknown start. The single-reset scenarios cut one pass of one enabled cell at one point and hold each reset for 32 cycles. Shorter reset pulses, a reset during an exchange or a report, and the sample stream and cell search, which stay idle, are not covered.
+
+Equivalence with the RTL
+------------------------
+
+The sign-off's ``rtl`` check compares the final netlist with the RTL register by register, proving for each compare point that its next state is the same function of the registers and inputs from matching states. Each point goes to the SAT solver with a limit of 3,000 conflicts (``&fraig -x -C 3000`` and ``&sat -a -z -C 3000`` in ABC, as the check's command line in its folder shows). A point that the solver neither proves nor refutes within the limit is listed as undecided in ``points.txt`` in the check's folder, and rests on 64 random runs of 20,000 cycles. At both levels those runs found no difference.
+
+The compare points are the outputs, the next state, clock and reset of every register, and the macro inputs: 8,357 in the tracker (49 outputs, 2,580 registers three times and 568 macro inputs) and 29,867 in the receiver (35, 9,300 and 1,932). On the layouts of release 1.0, 321 of the tracker's points and 13 of the receiver's are undecided, all of them next states. Every one is a bit of a register loaded from a multiplier or a wide adder. Synthesis builds these operators as its own partial-product and carry trees, while the check builds the reference from the RTL's operators, so the two sides share few internal points that the solver can merge first. The middle and upper bits of a product or a wide sum then take more than 3,000 conflicts, while the low bits, which depend on few inputs, are proved. The tracker's points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 8 26
+
+   * - Module
+     - Register
+     - Bits
+     - Points
+     - Loaded from
+   * - ``u_cell_context``
+     - ``u_carrier_frequency`` of both slots, listed as ``carrier_frequency``
+     - 5 to 31, 35 to 63
+     - 56
+     - the frequency plus two shifted error terms, in the loop update
+   * - ``u_canceller``
+     - ``subtract_i``, ``subtract_q``
+     - 0 to 16 of each
+     - 34
+     - the shared complex multiplier's product, shifted by 11
+   * - ``u_correlator``
+     - ``x_real``, ``x_imaginary``
+     - 0 to 17 of each
+     - 36
+     - the product shifted by 12, the weighted sample or a sum of samples
+   * - ``u_correlator``
+     - ``y_real``, ``y_imaginary``
+     - 1 to 3, 1 to 4
+     - 7
+     - the multiplier's other operand, loaded negated from several sources
+   * - ``u_correlator``
+     - ``term_real``, ``term_imaginary``
+     - 2 to 32 of each
+     - 62
+     - the product
+   * - ``u_correlator``
+     - ``square``
+     - 8 to 31
+     - 24
+     - the square of one half of the estimate
+   * - ``u_loop_filter``
+     - ``partial_real``, ``partial_imaginary``
+     - 2 to 35 of each
+     - 68
+     - the product of two limbs
+   * - ``u_loop_filter.u_timing_angle``
+     - ``divisor``
+     - 75
+     - 1
+     - the sum of two 82-bit magnitudes
+   * - ``u_pilot_generator``
+     - ``x2``
+     - 0 to 30
+     - 31
+     - two steps of the Gold sequence's second register, or its jump from c_init, which holds an 8 by 10 bit product
+   * - ``u_pilot_generator``
+     - ``pilot_bits``
+     - 0 and 1
+     - 2
+     - the same sequence
+   * -
+     - Total
+     -
+     - 321
+     -
+
+The receiver's 13 points are bits 6 to 12 of ``cross_i`` (7) and bits 7 to 12 of ``cross_q`` (6) in ``u_residual_buffer.u_write_back``, each the product of the high and the low byte of a magnitude.
+
+``points.txt`` names the carrier frequency registers after the tracker's net ``carrier_frequency``, which they drive, although ``signoff/tracker.toml`` lists ``u_cell_context.*`` under ``[[retimed]]``. Whether the check treats them under that entry was not established. No register of the other retimed entry, ``u_chain_port.stage_data`` and ``stage_tag``, is among the points. Run 013 left 323 of the tracker's points. Its list also held two bits of ``u_canceller.update_estimate`` and bit 4 of ``y_real``, and lacked bit 75 of the divisor.
