@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view named here under ``build/handoff`` with a manifest of checksums, and the figures below come from run 014 (``runs/``), the layouts of release 1.0.
+The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 1.1 named here under ``build/handoff``, with a manifest of checksums that names the release, and ``make handoff-1.0`` writes those of release 1.0 under ``build/handoff-1.0``. Release 1.1 is an ECO on the layouts of 1.0 that keeps their outline, pins, clock tree and every placed cell (*Release 1.1*), so the figures below, from run 014 (``runs/``), hold for both releases except where section *Release 1.1* gives those of 1.1.
 
 Outline and keep-out
 --------------------
@@ -115,3 +115,20 @@ Not checked
 - The DRC runs no density rules, and nothing inside the kit's SRAM is checked, since the kit gives it as a black box.
 - The sign-off's equivalence check leaves 321 compare points of the tracker and 13 of the top to 20,000 random cycles rather than proof.
 - The abstract's open keep-out was checked against the assembled GDS only, not in a SoC tool.
+
+Release 1.1
+-----------
+
+Release 1.1 answers with its release number in STATUS word 4, bits [31:24] and [23:16], which read 0 in release 1.0 (*Receiver interface*, section *Packets from the receiver*). Its outline, pins, pin order, supply straps, clock insertion and port budgets are those of 1.0, as the sign-off's frozen check confirms against the DEF of 1.0 in run 015. The figures of 1.1 that differ:
+
+==================================================  ======================  ======================
+Figure                                              Release 1.0 (run 014)   Release 1.1 (run 015)
+==================================================  ======================  ======================
+Tracker setup, ``func``, slow                       +0.537 ns               +0.532 ns
+Receiver setup, ``func``, slow                      +0.038 ns               +0.038 ns
+Flat setup, ``func``, slow                          +0.456 ns               +0.453 ns
+Tracker standard-cell area                          427,188 um2             430,797 um2
+Receiver standard-cell area                         850,816 um2             858,696 um2
+==================================================  ======================  ======================
+
+Hold at both corners, the flat hop figures and the clock figures of *Clocking*, section *Clock note*, are unchanged. Both levels hold spare groups of ten cells within 150 um of every free point of their cores (39 in each tracker, 80 at the top), and each release bit has an open tie cell of the other polarity beside its own, so that a later fix or release number can be made in metal only. *Release 1.1*, section *Spare groups*, lists them. A SoC-level ECO tool that removes unconnected cells must keep cells named ``spare_*``.

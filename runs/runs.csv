@@ -26,3 +26,8 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 014,2026-12-22,tracker,c449e43,signoff,0.537,0.000,0.069,2,0,727393,30210,outline at 53%: die 1289.28 x 1096.20 um; SRAM pair 7.68 um west of centre; utilization 53.39%; 262 hold buffers
 014,2026-12-22,receiver,c449e43,signoff,0.038,0.000,0.086,14,0,850816,34516,die 3779.52 x 2362.20 um derived around the tracker; read-data bands; 120 um SRAM strips
 014,2026-12-22,receiver,c449e43,flat,0.456,0.000,0.068,,,,,both levels linked; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast; every budget window met
+015,2026-12-23,tracker,0e4100f,signoff,0.537,0.000,0.069,2,0,727393,30210,release 1.0 rebuilt from a clean checkout beside its ECO; every figure as in run 014
+015,2026-12-23,receiver,0e4100f,signoff,0.038,0.000,0.086,14,0,850816,34516,release 1.0 rebuilt from a clean checkout beside its ECO; every figure as in run 014
+015,2026-12-23,tracker,0e4100f,eco signoff,0.532,0.000,0.069,0,0,731002,30600,release 1.1: 39 spare groups; 351 cells added, none moved, 149 nets rerouted; incremental global route without congestion; utilization 53.65%
+015,2026-12-23,receiver,0e4100f,eco signoff,0.038,0.000,0.086,0,0,858696,35369,release 1.1: release number in STATUS word 4 (53 cells) and 80 spare groups; 757 cells added, none moved, 306 nets rerouted
+015,2026-12-23,receiver,0e4100f,flat,0.453,0.000,0.068,,,,,ECO netlists of both levels linked; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast; every budget window met

@@ -15,6 +15,22 @@ receiver,setup_slack_ns,0.03767
 receiver,synth_cells,25236
 receiver,timed_endpoints,44243
 receiver,wire_length_um,2.44297e+06
+receiver_eco,bench_symbol_cycles,4840
+receiver_eco,bench_tracking_frequency_error,1.11027e+07
+receiver_eco,bench_worst_symbol_cycles,4889
+receiver_eco,cell_area_um2,858696
+receiver_eco,core_area_um2,8.54725e+06
+receiver_eco,die_area_um2,8.92798e+06
+receiver_eco,excepted_endpoints,6247
+receiver_eco,exceptions,13
+receiver_eco,hold_slack_ns,0.085976
+receiver_eco,max_delays_ns,26.138
+receiver_eco,period_ns,8.138
+receiver_eco,power_mw,83.6819
+receiver_eco,setup_slack_ns,0.037641
+receiver_eco,synth_cells,25177
+receiver_eco,timed_endpoints,44243
+receiver_eco,wire_length_um,2.4481e+06
 tracker,bench_symbol_cycles,4840
 tracker,bench_tracking_frequency_error,1.11027e+07
 tracker,bench_worst_symbol_cycles,4889
@@ -31,3 +47,19 @@ tracker,setup_slack_ns,0.537343
 tracker,synth_cells,25820
 tracker,timed_endpoints,13407
 tracker,wire_length_um,1.59351e+06
+tracker_eco,bench_symbol_cycles,4840
+tracker_eco,bench_tracking_frequency_error,1.11027e+07
+tracker_eco,bench_worst_symbol_cycles,4889
+tracker_eco,cell_area_um2,430797
+tracker_eco,core_area_um2,1.36243e+06
+tracker_eco,die_area_um2,1.41331e+06
+tracker_eco,excepted_endpoints,2640
+tracker_eco,exceptions,6
+tracker_eco,hold_slack_ns,0.068913
+tracker_eco,max_delays_ns,5
+tracker_eco,period_ns,8.138
+tracker_eco,power_mw,11.7361
+tracker_eco,setup_slack_ns,0.532381
+tracker_eco,synth_cells,25820
+tracker_eco,timed_endpoints,13407
+tracker_eco,wire_length_um,1.59559e+06
