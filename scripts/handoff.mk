@@ -1,9 +1,9 @@
 # hand-off views for chip integration, from the routed levels and their sign-off folders
 HANDOFF ?= $(BUILD)/handoff
-TRACKER_FINAL ?= $(BUILD)/flow/tracker/final
-RECEIVER_FINAL ?= $(BUILD)/flow_receiver/final
-TRACKER_SIGNOFF ?= $(BUILD)/signoff/tracker
-RECEIVER_SIGNOFF ?= $(BUILD)/signoff/receiver
+HANDOFF_TRACKER_FINAL ?= $(BUILD)/flow/tracker/final
+HANDOFF_RECEIVER_FINAL ?= $(BUILD)/flow_receiver/final
+HANDOFF_TRACKER_SIGNOFF ?= $(BUILD)/signoff/tracker
+HANDOFF_RECEIVER_SIGNOFF ?= $(BUILD)/signoff/receiver
 HANDOFF_THREADS ?= 2
 PYTHON_EXE ?= python3
 
@@ -27,8 +27,8 @@ HANDOFF_RELEASE ?= 1.1
 
 handoff: finish-tracker-eco finish-receiver-eco
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 \
-		TRACKER_FINAL=$(BUILD)/eco/tracker/final RECEIVER_FINAL=$(BUILD)/eco/receiver/final \
-		TRACKER_SIGNOFF=$(BUILD)/signoff/tracker_eco RECEIVER_SIGNOFF=$(BUILD)/signoff/receiver_eco
+		HANDOFF_TRACKER_FINAL=$(BUILD)/eco/tracker/final HANDOFF_RECEIVER_FINAL=$(BUILD)/eco/receiver/final \
+		HANDOFF_TRACKER_SIGNOFF=$(BUILD)/signoff/tracker_eco HANDOFF_RECEIVER_SIGNOFF=$(BUILD)/signoff/receiver_eco
 
 handoff-1.0: finish-tracker finish-receiver
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF=$(BUILD)/handoff-1.0
@@ -47,13 +47,13 @@ handoff-views:
 	done
 	@echo "checks.txt scripts/handoff.mk" >> $(HANDOFF_ORIGINS)
 	python3 scripts/handoff_manifest.py $(HANDOFF_STAGE) $(HANDOFF_ORIGINS) $(HANDOFF_STAGE)/manifest.txt $(HANDOFF_RELEASE) \
-		tracker=$(TRACKER_FINAL) receiver=$(RECEIVER_FINAL) tracker_signoff=$(TRACKER_SIGNOFF) receiver_signoff=$(RECEIVER_SIGNOFF)
+		tracker=$(HANDOFF_TRACKER_FINAL) receiver=$(HANDOFF_RECEIVER_FINAL) tracker_signoff=$(HANDOFF_TRACKER_SIGNOFF) receiver_signoff=$(HANDOFF_RECEIVER_SIGNOFF)
 	mv $(HANDOFF_STAGE) $(HANDOFF)
 
 HANDOFF_TARGETS := handoff-views $(addprefix handoff-,$(HANDOFF_STEPS))
 $(HANDOFF_TARGETS): export HANDOFF_REPORT = $(abspath $(HANDOFF_STAGE))/checks.txt
-$(HANDOFF_TARGETS): export HANDOFF_TRACKER_NETLIST = $(TRACKER_SIGNOFF)/layout/final.v
-$(HANDOFF_TARGETS): export HANDOFF_RECEIVER_NETLIST = $(RECEIVER_SIGNOFF)/layout/final.v
+$(HANDOFF_TARGETS): export HANDOFF_TRACKER_NETLIST = $(HANDOFF_TRACKER_SIGNOFF)/layout/final.v
+$(HANDOFF_TARGETS): export HANDOFF_RECEIVER_NETLIST = $(HANDOFF_RECEIVER_SIGNOFF)/layout/final.v
 
 # the sign-off's extraction at each corner
 handoff_parasitics = declare -A parasitics=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
@@ -68,21 +68,21 @@ handoff-copies:
 	}; \
 	link() { ln $(HANDOFF_STAGE)/$$1 $(HANDOFF_STAGE)/$$2; echo "$$2 $$3" >> $(HANDOFF_ORIGINS); }; \
 	$(handoff_parasitics); \
-	copy $(TRACKER_FINAL)/tracker.gds tracker/tracker.gds; \
-	copy $(TRACKER_FINAL)/tracker.lef tracker/tracker.lef; \
+	copy $(HANDOFF_TRACKER_FINAL)/tracker.gds tracker/tracker.gds; \
+	copy $(HANDOFF_TRACKER_FINAL)/tracker.lef tracker/tracker.lef; \
 	copy $$HANDOFF_TRACKER_NETLIST tracker/tracker.v; \
-	for corner in $(HANDOFF_CORNERS); do copy $(TRACKER_FINAL)/tracker_$$corner.lib tracker/tracker_$$corner.lib; done; \
+	for corner in $(HANDOFF_CORNERS); do copy $(HANDOFF_TRACKER_FINAL)/tracker_$$corner.lib tracker/tracker_$$corner.lib; done; \
 	for corner in slow fast; do \
-		copy $(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef tracker/tracker_$$corner.spef; \
+		copy $(HANDOFF_TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef tracker/tracker_$$corner.spef; \
 	done; \
-	copy $(RECEIVER_FINAL)/receiver.gds receiver/receiver.gds; \
+	copy $(HANDOFF_RECEIVER_FINAL)/receiver.gds receiver/receiver.gds; \
 	copy $$HANDOFF_RECEIVER_NETLIST receiver/receiver.v; \
 	link tracker/tracker.v receiver/tracker.v $$HANDOFF_TRACKER_NETLIST; \
 	for corner in slow fast; do \
-		copy $(RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef receiver/receiver_$$corner.spef; \
+		copy $(HANDOFF_RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef receiver/receiver_$$corner.spef; \
 		for instance in $(HANDOFF_INSTANCES); do \
 			link tracker/tracker_$$corner.spef receiver/$${instance}_$$corner.spef \
-				$(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef; \
+				$(HANDOFF_TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef; \
 		done; \
 	done; \
 	echo "pass  copies: $$(wc -l < $(HANDOFF_ORIGINS)) files copied or linked, none empty" >> $$HANDOFF_REPORT
@@ -93,8 +93,8 @@ handoff-constraints:
 	for level in tracker receiver; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		name=$${level}_$${mode}_$$corner; \
 		export HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-			HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
-			HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_TRACKER_SPEF=$(HANDOFF_TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_RECEIVER_SPEF=$(HANDOFF_RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
 			HANDOFF_SDC=$(HANDOFF_STAGE)/$$level/$$name.sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/$$name.figures; \
 		$(call handoff_session,sdc_$$name,HANDOFF_STEP=write $(HANDOFF_LAYOUT) scripts/handoff_sdc.tcl); \
 		$(call handoff_session,sdc_check_$$name,HANDOFF_STEP=check $(HANDOFF_LAYOUT) scripts/handoff_sdc.tcl); \
@@ -106,8 +106,8 @@ handoff-models:
 	@$(handoff_parasitics); \
 	for corner in $(HANDOFF_CORNERS); do \
 		export HANDOFF_LEVEL=receiver HANDOFF_CORNER=$$corner \
-			HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
-			HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_TRACKER_SPEF=$(HANDOFF_TRACKER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
+			HANDOFF_RECEIVER_SPEF=$(HANDOFF_RECEIVER_SIGNOFF)/parasitics/$${parasitics[$$corner]}.spef \
 			HANDOFF_SDC=$(HANDOFF_STAGE)/receiver/receiver_func_$$corner.sdc \
 			HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/receiver_model_$$corner.sdc \
 			HANDOFF_LIBERTY=$(HANDOFF_STAGE)/receiver/receiver_$$corner.lib; \
@@ -117,7 +117,7 @@ handoff-models:
 
 # the receiver's abstract, open over the keep-out, and the keep-out checked empty in the assembled layout
 handoff-abstract:
-	@$(call handoff_session,abstract,HANDOFF_DATABASE=$(RECEIVER_FINAL)/receiver.odb HANDOFF_KEEPOUT=$(HANDOFF_WORK)/keepout.txt \
+	@$(call handoff_session,abstract,HANDOFF_DATABASE=$(HANDOFF_RECEIVER_FINAL)/receiver.odb HANDOFF_KEEPOUT=$(HANDOFF_WORK)/keepout.txt \
 		HANDOFF_ABSTRACT=$(HANDOFF_WORK)/receiver_abstract.lef HANDOFF_PINS=$(HANDOFF_WORK)/pins.csv \
 		$(HANDOFF_LAYOUT) scripts/handoff_layout.tcl)
 	@python3 scripts/handoff_abstract.py open $(HANDOFF_WORK)/receiver_abstract.lef $(HANDOFF_WORK)/keepout.txt \
@@ -130,7 +130,7 @@ handoff-abstract:
 handoff-pins:
 	@order() { \
 		python3 scripts/pin_order.py --pins $(HANDOFF_WORK)/pins.csv --boxes $(HANDOFF_WORK)/keepout.txt \
-			--database $(RECEIVER_FINAL)/receiver.odb --team $$1 --ports "$$3" \
+			--database $(HANDOFF_RECEIVER_FINAL)/receiver.odb --team $$1 --ports "$$3" \
 			--func $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/receiver/receiver_func_$(corner).sdc) \
 			--shift $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/receiver/receiver_shift_$(corner).sdc) \
 			--out $(HANDOFF_STAGE)/receiver/$$2 >> $$HANDOFF_REPORT 2>&1; \
@@ -155,14 +155,14 @@ define handoff_expect
 endef
 
 handoff_sdc_check = HANDOFF_LEVEL=$(1) HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_STEP=check \
-	HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	HANDOFF_TRACKER_SPEF=$(HANDOFF_TRACKER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	HANDOFF_RECEIVER_SPEF=$(HANDOFF_RECEIVER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	HANDOFF_FIGURES=$(HANDOFF_WORK)/$(1)_func_slow.figures HANDOFF_SDC=$(HANDOFF_BAD)/$(2).sdc \
 	$(HANDOFF_LAYOUT) scripts/handoff_sdc.tcl
 
 handoff-bad: export HANDOFF_REPORT = $(abspath $(HANDOFF_BAD))/checks.txt
-handoff-bad: export HANDOFF_TRACKER_NETLIST = $(TRACKER_SIGNOFF)/layout/final.v
-handoff-bad: export HANDOFF_RECEIVER_NETLIST = $(RECEIVER_SIGNOFF)/layout/final.v
+handoff-bad: export HANDOFF_TRACKER_NETLIST = $(HANDOFF_TRACKER_SIGNOFF)/layout/final.v
+handoff-bad: export HANDOFF_RECEIVER_NETLIST = $(HANDOFF_RECEIVER_SIGNOFF)/layout/final.v
 
 handoff-bad:
 	rm -rf $(HANDOFF_BAD)
@@ -183,8 +183,8 @@ handoff-bad:
 	$(call handoff_expect,sdc-slack,$(call handoff_sdc_check,tracker,uncertainty),setup slack .* read back); \
 	$(call handoff_expect,sdc-sourcing,$(call handoff_sdc_check,tracker,sourcing),read other files); \
 	$(call handoff_expect,model,HANDOFF_LEVEL=receiver HANDOFF_CORNER=slow \
-		HANDOFF_TRACKER_SPEF=$(TRACKER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-		HANDOFF_RECEIVER_SPEF=$(RECEIVER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		HANDOFF_TRACKER_SPEF=$(HANDOFF_TRACKER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		HANDOFF_RECEIVER_SPEF=$(HANDOFF_RECEIVER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		HANDOFF_SDC=$(HANDOFF_BAD)/stopped_clocks.sdc HANDOFF_MODEL_SDC=$(HANDOFF_BAD)/model.sdc \
 		HANDOFF_LIBERTY=$(HANDOFF_BAD)/receiver_slow.lib $(HANDOFF_LAYOUT) scripts/handoff_liberty.tcl,0 setup checks); \
 	$(call handoff_expect,abstract,python3 scripts/handoff_abstract.py check $(HANDOFF_WORK)/receiver_abstract.lef \
