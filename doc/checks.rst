@@ -1,7 +1,7 @@
 Checks beside the sign-off
 ==========================
 
-The sign-off judges each level on its own. Eight checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, the state of the control outputs after reset, and the reach of the tracker's reset pin, on which the constraints' one exception inside a clock rests. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
+The sign-off judges each level on its own. Eight checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, the state of the control outputs after reset, and the reach of the tracker's reset pin, on which the constraints' one exception inside a clock rests. A ninth holds the ECO layouts of release 1.1 to their spare groups. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
 
 Limits
 ------
@@ -128,6 +128,11 @@ Reset fan-out
 
 ``reset-fanout`` reads the tracker's final netlist and follows ``rst_sys_n`` through buffers and inverters to every pin it reaches, antenna diodes aside. It passes only when each of those pins is an asynchronous clear of the reset synchronizer's flops or the input of its test bypass. The constraints' hold false path to the trackers' ``rst_sys_n`` pins rests on this (*Constraints*). It fails when the module is missing or the port reaches no pin. It does not check that every allowed pin is reached.
 
+Spare groups
+------------
+
+``spares`` holds the ECO layouts of release 1.1 (*Release 1.1*) to their spare groups. For each level it reads the final DEF, gathers the cells named ``spare_N_KIND`` by group, and passes only when every group holds each kind of the spare list on its own cell and at least one tie-low cell, every signal input of the group is on a net driven by one of the group's tie-low cells, every output but the ties' is open, and a group's centre lies within 150 um of every free point of the core, on a 10 um grid of points that lie in a row and outside macros, partitions and hard blockages. At the top it also passes only when each of the 16 release bits has its tie cell and an open tie cell of the other polarity within 20 um of it. It reports the groups' count, area and the distance from each to the nearest other. ``make checks-eco`` runs it beside every check above, on the ECO layouts and their sign-off runs, with the windows and limits of release 1.0.
+
 Bad inputs
 ----------
 
@@ -154,6 +159,9 @@ Check              File                        Bad input                        
                                                reset                                       scenarios
 ``reset-fanout``   ``reset_fanout_bad.v``      ``rst_sys_n`` also driving a datapath       ``rst_sys_n reaches u_datapath``
                                                register's data input
+``spares``         ``spares_bad.tcl``          spare groups on the placed tracker with an  ``tied``: ``spare_0_inv/A``; ``open``:
+                                               input untied, an output on a tie net and    ``spare_1_buf/X``; ``complete``:
+                                               a group without its multiplexer             ``spare_2_mux`` missing
 =================  ==========================  ==========================================  =============================================
 
 A layout without a clock tree, such as the placed tracker, makes ``clock-report`` and ``hold-share`` fail with ``no tree``.

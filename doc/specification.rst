@@ -162,3 +162,8 @@ At 3 the tracker's netlist is the one at 2, byte for byte. The slot index is one
 At 1, reads of the cell state with the one-bit slot index can pass the end of a one-entry array. The RTL leaves that value undefined and synthesis chooses one. The receiver still runs two passes over eight positions, and positions 4 to 7 reach trackers without a slot for them. The row at 1 gives the size of the logic, not that of a working receiver.
 
 ``TRACKED_CELLS`` = 2 stands because it is the only value at which the trackers hold the eight cells that the receiver tracks. The value 1 holds four, and 3 builds no third cell in the present RTL. At 2 the receiver places 14 SRAMs, and both levels lie under the specification's limits of 32,000 cells for the tracker (25,820) and 28,000 for the top's own logic (25,236).
+
+Releases
+--------
+
+Release 1.0 is the design as frozen at the RTL freeze. Release 1.1 adds the release number to STATUS word 4 and spare cells in both levels, as a functional ECO on the routed layouts of 1.0, and changes nothing else that the ports show. *Release 1.1* describes the change, the ECO stages and the spare groups.
