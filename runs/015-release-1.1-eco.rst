@@ -124,3 +124,21 @@ Not met or not checked
 - The ECO layouts' DRC checks no density and nothing inside the kit's SRAM, as in 1.0. The ``rtl`` check of each ECO leaves the same 321 and 13 compare points to random cycles as 1.0; the receiver ECO's ``equiv`` check proves every point.
 - No mutant was drawn in the release number. Its check rests on ``eco-bench-bad`` and on a hand-made change outside the repository.
 - The clock note of *Clocking* stays that of run 014; the clock report gives the same figures on the layouts of 1.1.
+
+Release 1.1
+-----------
+
+The figures of the run were recorded in f6d1e6e. On that commit, in the same build folder, ``make -j4 release`` ran ``signoff run --release`` at all four configurations beside each other (55 minutes), each receiver reading the passing report of its tracker of the run:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tracker_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS receiver: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS receiver_eco: 32 passed; not applicable: rebuilt, faults

@@ -2,48 +2,52 @@
 
 The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE base stations (20 MHz, two receive antennas) for the navigation subsystem of a vehicle SoC. It is built in IHP SG13G2 at 122.88 MHz as a top level, `receiver`, that holds four instances of one hardened partition, `tracker`, with 14 SRAMs. The top buffers the reference-signal symbols of the modem's FFT and streams them through the four trackers in a ring, and each tracker cancels the pilots of the cells it follows, so that weak cells can be tracked beside strong ones.
 
-<img src="doc/floorplan_receiver_final.png" width="560" alt="routed receiver">
+<img src="doc/floorplan_receiver_eco.png" width="560" alt="routed receiver">
 
-The routed receiver, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
+The routed receiver of release 1.1, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: signed off, release 1.0.** A clean checkout of c449e43 into an empty build folder gave SIGNOFF PASS at both levels with `make signoff` (run 014, figures recorded in `runs/signoff.csv`), in the modes `func` and `shift` at the slow, typical and fast corners, with the specification's outline goals met. The checks beside the sign-off pass on the same layouts, the scan shift passes every chain, and the hand-off is written. Release 1.0 is 1ff40e7, the record of that run, on which `make release` (`signoff run --release` at both levels) passes. Nothing is pending in `signoff/pending`. What the runs did not check is listed under *Open points* below and in the run record (`runs/014-closure-at-53-percent.rst`).
+**Status: signed off, release 1.1.** Release 1.1 answers with its release number in STATUS word 4 and holds spare cells in both levels for later metal-only fixes. It is a functional ECO on the routed layouts of release 1.0, made by scripted stages with the RTL, model and testbench changes as patches in `eco/` (*Release 1.1*, `doc/eco.rst`). A clean checkout of 0e4100f into an empty build folder gave SIGNOFF PASS at all four configurations with `make signoff` (run 015, figures recorded in `runs/signoff.csv`): `tracker` and `receiver` for release 1.0, and `tracker_eco` and `receiver_eco` for release 1.1, each in the modes `func` and `shift` at the slow, typical and fast corners. The checks beside the sign-off pass on both releases' layouts, the strict antenna deck finds no marker in the assembled GDS of 1.1, the scan shift passes every chain of both releases, and the hand-off of 1.1 is written. Release 1.1 is f6d1e6e, the record of that run, on which `make release` (`signoff run --release` at all four configurations) passed in the same build folder. Nothing is pending in `signoff/pending`. What the runs did not check is listed under *Open points* below and in the run records (`runs/015-release-1.1-eco.rst`, `runs/014-closure-at-53-percent.rst`).
 
-**RTL freeze** at a0e2df8, the last commit that changes `rtl/`. A change to the RTL from there is a functional ECO on the routed databases, recorded with its run, and both levels' sign-off is run again on it.
+**Release 1.0** (1ff40e7, tag v1.0) stays buildable and signed off: its RTL is frozen at a0e2df8, `make finish-tracker finish-receiver` rebuilds its databases exactly, `make handoff-1.0` writes its views, and run 015 repeated its sign-off with the figures of run 014.
 
 ## Targets
 
-All figures are those of run 014 at c449e43.
+The figures are those of release 1.1 in run 015 at 0e4100f. Release 1.0's differ only where the table gives them.
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Clock, `clk_sys`, tracker | 8.138 ns | setup +0.537 ns slow, hold +0.069 ns fast, func; shift +4.992 ns, +0.069 ns (sign-off) |
+| Clock, `clk_sys`, tracker | 8.138 ns | setup +0.532 ns slow (1.0: +0.537), hold +0.069 ns fast, func; shift +4.992 ns, +0.069 ns (sign-off) |
 | Clock, `clk_sys`, receiver | 8.138 ns | setup +0.038 ns slow, hold +0.086 ns fast, func; shift +1.005 ns, +0.086 ns (sign-off) |
-| Flat timing, both levels | slack not negative | func setup +0.456 ns slow, hold +0.068 ns fast; shift +0.635 ns, +0.068 ns; least hop hold +0.182 ns (`u_tracker_3` to top, fast) |
+| Flat timing, both levels | slack not negative | func setup +0.453 ns slow (1.0: +0.456), hold +0.068 ns fast; shift +0.635 ns, +0.068 ns; least hop hold +0.182 ns (`u_tracker_3` to top, fast) |
 | Tracker die area | 1,418,200 um2 at most | 1,413,309 um2 (1,289.28 by 1,096.20 um) |
 | Receiver die area | 9,016,700 um2 at most | 8,927,982 um2 (3,779.52 by 2,362.20 um) |
-| Partition utilization | 53% | 53.39% routed (427,188 um2 of cells and 300,205 um2 of SRAMs in 1,362,426 um2) |
+| Partition utilization | 53% | 53.65% routed (430,797 um2 of cells and 300,205 um2 of SRAMs in 1,362,426 um2; 1.0: 53.39%) |
 | Tracker size | 32,000 cells at most | 25,820 cells synthesized |
-| Top's own logic | 28,000 cells at most | 25,236 cells synthesized |
+| Top's own logic | 28,000 cells at most | 25,177 cells synthesized (1.0: 25,236) |
 | Symbol spacing, steady | 4,840 cycles at most | 4,840 cycles (bench workload) |
 | Symbol spacing, worst | 8,768 cycles at most | 4,889 cycles, after the exchange (bench workload) |
 | Buffer read to write-back | 22 cycles at most | 17 cycles (RTL assertion) |
 | Channels between partitions | 60 um at most | 60.00 um, all four |
 | Clock insertion | 5.1 ns at most | flat 2.721 ns, 2.857 ns with derates, slow |
 | Flat skew, `clk_sys` | 0.8 ns at most | 0.410 ns, 0.661 ns with derates, slow; 0.178 ns, 0.282 ns fast |
-| Hold buffers | under 10% of cell area per level | tracker 0.76% (262 cells), top 1.12% (785 cells) |
+| Hold buffers | under 10% of cell area per level | tracker 0.75% (262 cells), top 1.11% (785 cells) |
 | Static IR drop | 3% per rail, 1.5% per level | tracker 0.020%, top 0.061%; over both levels 0.074% VDD, 0.081% VSS |
 | Coverage | 90% of lines and branches | tracker 99.6% and 99.6%, receiver 99.0% and 98.0% |
+| ECO, cells of 1.0 moved, removed or resized | none | none at either level (sign-off's frozen check) |
+| ECO, cells added | what the change and the spares need | tracker 351 of 390 spare cells (the check counts those with a pin connected), receiver 757: the release number's 37 connected cells and the spares' 720 |
+| Spare groups | one within about 150 um of every point | tracker 39 groups, farthest free point 130.3 um; receiver 80 groups, 137.3 um |
 
-The clock budget of *Clocking*, section *Budget*, was issued again from the built trees, reviewed twice, and every window holds at both corners (*Clocking*, section *Clock note*).
+The clock budget of *Clocking*, section *Budget*, was issued again from the built trees of run 014, reviewed twice, and every window holds at both corners on the layouts of both releases (*Clocking*, section *Clock note*).
 
 ## Open points
 
-- The receiver's worst setup path, +0.038 ns, is the release of the top's reset into the two western trackers, 2,100 um from the synchronizer, within a 3.0 ns bound of which the tracker's view takes 1.635 ns. Moving the reset tree's root to the trackers' branch gave +0.329 ns but doubled the global-route overflow and moved the clock tree, and was not kept.
-- Global route ends 2 tracks over adjusted capacity in the tracker, at the north-west corner of its upper SRAM, and 14 in the receiver, beside and over the SRAMs, all with free tracks, after three attempts each. Detailed routing ends with no violation.
-- The DRC checks no density and nothing inside the kit's SRAM. The sign-off's equivalence leaves 321 of the tracker's and 13 of the receiver's compare points to 20,000 random cycles, and the project's own equivalence check proves the placed tracker only.
-- The surviving mutants (tracker 4 of 30 and 5 of 20 control, receiver 3 of 20 control) change no port of the receiver; *Verification*, section *Mutants*, gives the reason for each.
+- The receiver's worst setup path, +0.038 ns, is the release of the top's reset into the two western trackers, within a 3.0 ns bound of which the tracker's view takes 1.634 ns. *Constraints*, section *Reset release at the tracker pins*, derives the bound: the synchronizer's own recovery has 5.844 ns, and the bound could be about 5.3 ns looser. The constraints of 1.0 keep it.
+- Global route of 1.0 ends 2 tracks over adjusted capacity in the tracker and 14 in the receiver, all with free tracks, after three attempts each. The ECOs' incremental routes stored no congestion marker. Detailed routing ends with no violation in every layout.
+- The spare groups hold no flop: the sign-off wants every register clocked, and a clocked spare would add sinks to the frozen clock tree. A metal-only change of a release bit or a spare gate has not been tried on the layouts.
+- The DRC checks no density and nothing inside the kit's SRAM. The sign-off's `rtl` check leaves 321 of the tracker's and 13 of the receiver's compare points to 20,000 random cycles (*Verification*, section *Equivalence with the RTL*), and the project's own equivalence check proves the placed tracker only. The receiver ECO's `equiv` check proves every point against the synthesized patched RTL.
+- The surviving mutants (tracker 4 of 30 and 5 of 20 control, receiver 3 of 20 control) change no port of the receiver; *Verification*, section *Mutants*, gives the reason for each. No mutant was drawn in the release number.
 - The four-state run covers both reset orders and each reset alone for 32 cycles, not shorter pulses or a reset during a cell exchange.
-- The bench runs take 43 to 48 s, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
+- The bench runs take 45 to 48 s, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
 - The SRAM's fast view is at -55 C against the cells' -40 C, since the kit has none at -40 C.
 
 ## Use
@@ -52,17 +56,20 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 make ci           # the checks of every landing: bench, coverage (90% of lines and branches), mutants, flow through placement, early sign-off
 make model        # the protocol models, outside CI
 make place-tracker place-receiver
-make finish-tracker finish-receiver      # both levels to GDS
-make signoff      # both levels from a clean checkout to GDS, their sign-off with the figures recorded, the checks beside it and the hand-off
-make release      # the release bars on the recorded layouts, once the record is committed
-make -f scripts/checks.mk checks         # the checks beside the sign-off, on the last sign-off runs
-make handoff      # both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
+make finish-tracker finish-receiver      # both levels of release 1.0 to GDS
+make finish-tracker-eco finish-receiver-eco   # release 1.1: the ECO stages on the databases of 1.0
+make signoff      # both releases from a clean checkout to GDS, all four sign-offs with the figures recorded, the checks beside them and the hand-off
+make release      # the release bars at all four configurations on the recorded layouts, once the record is committed
+make -f scripts/checks.mk checks         # the checks beside the sign-off, on the last sign-off runs of 1.0
+make checks-eco   # the same checks and the spare-cell check on the layouts of 1.1
+make handoff      # release 1.1: both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
+make handoff-1.0  # the same views of release 1.0, under build/handoff-1.0
 make size         # the synthesized sizes at TRACKED_CELLS = 1, 2 and 3
 ```
 
 The test command is `make ci`, which `.ci/run` calls.
 
-The project needs the installed `signoff` command, which is the project's sign-off: `signoff run signoff/tracker.toml` and `signoff run signoff/receiver.toml`. It also needs the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the team's synthesis, layout, simulation and equivalence tools, which `tools/README.rst` lists with their versions and the steps each one runs.
+The project needs the installed `signoff` command, which is the project's sign-off: `signoff run signoff/tracker.toml` and `signoff run signoff/receiver.toml` for release 1.0, and `signoff/tracker_eco.toml` and `signoff/receiver_eco.toml` for release 1.1. It also needs the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the team's synthesis, layout, simulation and equivalence tools, which `tools/README.rst` lists with their versions and the steps each one runs.
 
 ## Layout of the repository
 
@@ -72,7 +79,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `tb/` | the self-checking testbench of the receiver, which also tests `u_tracker_0` where it stands |
 | `model/` | the reference model and the protocol models |
 | `constraints/` | timing constraints of both levels, modes `func` and `shift` |
-| `flow/` | the layout stages of both levels |
+| `flow/` | the layout stages of both levels, and the ECO stages of release 1.1 in `flow/eco/` |
+| `eco/` | the RTL, model and testbench patches of release 1.1 and the design descriptions of the patched tree |
 | `tools/` | tool command lines, the synthesis script and their versions |
 | `scripts/` | the project's own checks beside the sign-off |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
