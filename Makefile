@@ -9,6 +9,7 @@ JOBS ?= 8
 -include flow/flow.mk
 -include flow/receiver.mk
 -include flow/eco.mk
+-include flow/metal.mk
 -include eco/function.mk
 -include model/model.mk
 -include scripts/checks.mk
