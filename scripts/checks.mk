@@ -142,6 +142,7 @@ reset-fanout:
 export CHECK_SPARES_TRACKER ?= $(BUILD)/eco/tracker/final/tracker.def
 export CHECK_SPARES_RECEIVER ?= $(BUILD)/eco/receiver/final/receiver.def
 export CHECK_SPARES_TRACKER_LEF ?= $(BUILD)/eco/tracker/final/tracker.lef
+export CHECK_SPARES_USED_RECEIVER ?=
 
 spares:
 	@mkdir -p $(CHECKS)/spares
@@ -149,7 +150,7 @@ spares:
 	echo "spares, tracker"; \
 	( $(call session,CHECK_SPARES_LAYOUT=$(CHECK_SPARES_TRACKER) CHECK_SPARES_LEF= $(CHECK_LAYOUT) scripts/spares.tcl,$(CHECKS)/spares/tracker) ) || status=1; \
 	echo "spares, receiver"; \
-	( $(call session,CHECK_SPARES_LAYOUT=$(CHECK_SPARES_RECEIVER) CHECK_SPARES_LEF=$(CHECK_SPARES_TRACKER_LEF) $(CHECK_LAYOUT) scripts/spares.tcl,$(CHECKS)/spares/receiver) ) || status=1; \
+	( $(call session,CHECK_SPARES_LAYOUT=$(CHECK_SPARES_RECEIVER) CHECK_SPARES_LEF=$(CHECK_SPARES_TRACKER_LEF) CHECK_SPARES_USED=$(CHECK_SPARES_USED_RECEIVER) $(CHECK_LAYOUT) scripts/spares.tcl,$(CHECKS)/spares/receiver) ) || status=1; \
 	exit $$status
 
 # each check on its bad input must fail, and for the reason given
@@ -194,6 +195,8 @@ checks-bad:
 		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  open: 1 outputs reach other cells: spare_1_buf/X); \
 	$(call expect_failure,spares-complete,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
 		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  complete: missing: spare_2_mux); \
+	$(call expect_failure,spares-used,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+		CHECK_SPARES_USED=$(CHECK_CASES)/spares_used_bad.txt $(CHECK_LAYOUT) scripts/spares.tcl,^fail  used: spare_3_nor/A tied.*spare_3_nor drives nothing); \
 	for scenario in $(XCHECK_SCENARIOS); do \
 		$(call expect_failure,xcheck-$$scenario,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force \
 			$(CHECK_CASES)/xcheck_force.sv $(XCHECK_SOURCES) +scenario=$$scenario,link_tx_valid is x .* in scenario); \

@@ -9,6 +9,14 @@ set block [ord::get_db_block]
 say "level: [$block getName]"
 if {[info exists ::env(CHECK_SPARES_EDIT)] && $::env(CHECK_SPARES_EDIT) ne ""} { source $::env(CHECK_SPARES_EDIT) }
 
+# the spare cells that a metal change has taken, as its stage lists them
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set stream [open [input CHECK_SPARES_USED]]
+    set used [lsearch -all -inline -not -exact [split [read $stream] \n] ""]
+    close $stream
+}
+
 # groups by their index, each cell by its kind
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -43,6 +51,7 @@ set untied {}
 set driven {}
 foreach index [dict keys $groups] {
     dict for {kind inst} [dict get $groups $index] {
+        if {[$inst getName] in $used} continue
         set tie [string match low* $kind]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -77,8 +86,70 @@ result tied [expr {[llength $untied] == 0}] \
 result open [expr {[llength $driven] == 0}] \
     [expr {[llength $driven] ? "[llength $driven] outputs reach other cells: [lrange $driven 0 4]" : "every output open but the ties'"}]
 
-# count, area, spacing and reach
+# each used cell drives a load and has no input left on a tie-low cell
+set unused {}
+set used_groups {}
+foreach name $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_(\d+|release)_} $name -> index]} {
+        lappend unused "$name is no spare cell"
+        continue
+    }
+    if {$index ne "release"} { lappend used_groups $index }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::spare_tie_cell
+                    && [string match spare_* [[$other getInst] getName]]} { lappend unused "$name/[$mterm getName] tied" }
+            }
+        } else {
+            incr loads [expr {[llength [$net getITerms]] - 1}]
+        }
+    }
+    if {$loads == 0} { lappend unused "$name drives nothing" }
+}
+if {[llength $used]} {
+    result used [expr {[llength $unused] == 0}] \
+        [expr {[llength $unused] ? [join [lrange $unused 0 4] {; }] : "[llength $used] cells taken by the metal change, each connected"}]
+}
+
+# count, area, spacing and reach of the cells left free
+# the cells that a change took are renamed in this session only, which writes no database
+foreach name $used {
+    if {[regexp {^spare_\d+_} $name]} { [$block findInst $name] rename used_$name }
+}
 result reach [report_spares $block $reach_limit] "within $reach_limit um, as the line above gives"
+
+# after a metal change, the reach of each kind that it took, from the groups that still hold one
+proc farthest_from {block centres} {
+    set farthest 0.0
+    foreach point [spare_free_points $block $::spare_sample] {
+        lassign $point x y
+        set nearest 1e9
+        foreach centre $centres {
+            set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+    return $farthest
+}
+set taken_kinds {}
+foreach name $used {
+    if {[regexp {^spare_\d+_(\w+)$} $name -> kind]} { lappend taken_kinds $kind }
+}
+foreach kind [lsort -unique $taken_kinds] {
+    set centres {}
+    dict for {index cells} $groups {
+        if {![dict exists $cells $kind] || [string match used_* [[dict get $cells $kind] getName]]} continue
+        lassign [box_microns [[dict get $cells $kind] getBBox]] x0 y0 x1 y1
+        lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    say [format "reach after the change: %s in %d groups, every free point within %.1f um" \
+        $kind [llength $centres] [farthest_from $block $centres]]
+}
 
 # the release number's tie cells, each with a cell of the other polarity beside it
 set release {}
@@ -103,11 +174,15 @@ if {[dict size $release]} {
         set distance [expr {hypot($tx - $sx, $ty - $sy)}]
         if {$distance > $release_distance} { lappend far [format "bit %d %.1f um" $bit $distance] }
         if {[[$tie getMaster] getName] eq [[$spare getMaster] getName]} { lappend far "bit $bit spare of the same polarity" }
-        foreach iterm [$spare getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend far "bit $bit spare connected" }
+        set connected 0
+        foreach inst [list $tie $spare] {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { incr connected }
+            }
         }
+        if {$connected != 1} { lappend far "bit $bit with $connected of its two tie cells connected" }
     }
     result release [expr {[dict size $release] == 16 && [llength $far] == 0}] \
-        [expr {[llength $far] ? [join [lrange $far 0 4] {; }] : "[dict size $release] release bits, each with an open tie cell of the other polarity within $release_distance um"}]
+        [expr {[llength $far] ? [join [lrange $far 0 4] {; }] : "[dict size $release] release bits, each driven by one of two tie cells of opposite polarity within $release_distance um, the other open"}]
 }
 finish
