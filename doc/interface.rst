@@ -136,22 +136,25 @@ Type  Name           Length  Payload before the trailer
 0xA   STATUS         5       word 1: [31:16] measurement packets skipped, [15:0] symbols dropped;
                              word 2: [31:16] reorders, [15:0] malformed packets received;
                              word 3: [31:16] FFT symbol counter now, [15] aligned, [13:0] symbol mask;
-                             word 4: [31:24] release major number, [23:16] release minor number, [15:8] 0,
-                             [7:0] enabled positions
+                             word 4: [31:24] release major number, [23:16] release minor number,
+                             [15:12] cells per tracker, [11:8] trackers, [7:0] enabled positions
 ====  =============  ======  ======================================================================================
 
 All counts saturate at their largest value and clear on ``rst_sys_n``, but the malformed count, which clears on ``rst_nav_n``.
 
 The release number in STATUS word 4 was introduced in release 1.1. It is a constant of the design, and no reset or packet changes it. Release 1.0 sends 0 in bits [31:8] of word 4. A navigation side that reads major number 0 is therefore connected to release 1.0.
 
-=========  ==================  ===========================
-Bits       Release 1.0         Release 1.1
-=========  ==================  ===========================
-[31:24]    0                   Release major number, 1
-[23:16]    0                   Release minor number, 1
-[15:8]     0                   0
-[7:0]      Enabled positions   Enabled positions
-=========  ==================  ===========================
+Release 1.2 adds the tracking capacity in bits [15:8]: the number of cells that each tracker follows and the number of trackers. Their product is the number of positions that the receiver can track, 2 times 4 = 8 in this receiver. The capacity is also a constant of the design. Releases 1.0 and 1.1 send 0 in these bits.
+
+=========  ==================  ===========================  ===========================
+Bits       Release 1.0         Release 1.1                  Release 1.2
+=========  ==================  ===========================  ===========================
+[31:24]    0                   Release major number, 1      Release major number, 1
+[23:16]    0                   Release minor number, 1      Release minor number, 2
+[15:12]    0                   0                            Cells per tracker, 2
+[11:8]     0                   0                            Trackers, 4
+[7:0]      Enabled positions   Enabled positions            Enabled positions
+=========  ==================  ===========================  ===========================
 
 Measurement reports
   Each enabled position is reported in one MEAS packet per subframe, after the subframe's last buffered symbol has been processed. The sequencer reads the measurement and state words of enabled positions only, and collects a packet only when the transmit FIFO has room for all of it. A packet that finds no room waits up to 64 ``clk_sys`` cycles for it. A packet still without room is skipped and counted, and so is every later packet of the same report that finds no room. The passes then go on. A navigation side that holds ``link_tx_ready`` low therefore loses whole packets, never parts of them, and the status count tells how many.
