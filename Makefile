@@ -10,12 +10,15 @@ JOBS ?= 8
 -include flow/receiver.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/congestion.mk
 -include eco/function.mk
+-include eco/metal/function.mk
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/antenna.mk
 -include scripts/handoff.mk
 -include scripts/size.mk
+-include scripts/hold_views.mk
 
 .PHONY: help ci ci-function ci-early lock
 
@@ -37,42 +40,49 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
-ci: ci-function ci-function-eco eco-model-test eco-bench-bad ci-flow ci-early checks-bad antenna-bad
+ci: ci-function ci-function-metal eco-model-test eco-bench-bad metal-model-test metal-bench-bad ci-flow ci-early checks-bad antenna-bad
 
-# both releases of every level from their sources to GDS, the sign-off of each with its figures
-# recorded in runs/, then the project's own checks on both releases, the strict antenna check of
-# the assembled GDS of 1.1, the scan shift through every chain and the hand-off of 1.1; every
-# step runs, and the target fails if any of them failed
-# The levels of 1.0 and 1.1 are signed off side by side, each level's pair once its partition is
-# built, and the antenna deck runs beside the receivers. The runs are started directly, so that
-# no two makes check the same stage's digest at once.
+# every release of every level from its sources to GDS, the sign-off of each with its figures
+# recorded in runs/, then the project's own checks on each release, the strict antenna check of
+# the assembled GDS of 1.1 and 1.2, the scan shift through every chain and the hand-off of 1.2;
+# every step runs, and the target fails if any of them failed
+# The trackers of 1.0 and 1.1 are signed off side by side, and then the three receivers, with
+# the antenna decks beside them. The runs are started directly, so that no two makes check the
+# same stage's digest at once.
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff release release-tracker release-receiver release-tracker-eco release-receiver-eco
+.PHONY: signoff release release-tracker release-receiver release-tracker-eco release-receiver-eco release-receiver-metal
 signoff: SIGNOFF_FLAGS = --record
 signoff:
 	@status=0; \
-	$(MAKE) finish-tracker finish-receiver finish-tracker-eco finish-receiver-eco eco-tree || status=1; \
+	$(MAKE) finish-tracker finish-receiver finish-tracker-eco finish-receiver-eco eco-tree \
+		finish-receiver-metal metal-tree route-diff-metal || status=1; \
 	( $(call SIGNOFF_RUN,tracker,$(FLOW_THREADS)) > $(BUILD)/signoff_tracker.log 2>&1 ) & first=$$!; \
 	$(call SIGNOFF_RUN,tracker_eco,$(FLOW_THREADS)) || status=1; \
 	wait $$first || status=1; \
 	cat $(BUILD)/signoff_tracker.log; \
 	( $(MAKE) antenna-receiver-eco > $(BUILD)/antenna_receiver.log 2>&1 ) & antenna=$$!; \
+	( $(MAKE) antenna-receiver-metal > $(BUILD)/antenna_receiver_metal.log 2>&1 ) & antenna_metal=$$!; \
 	( $(call SIGNOFF_RUN,receiver,$(RECEIVER_THREADS)) > $(BUILD)/signoff_receiver.log 2>&1 ) & first=$$!; \
-	$(call SIGNOFF_RUN,receiver_eco,$(RECEIVER_THREADS)) || status=1; \
+	( $(call SIGNOFF_RUN,receiver_eco,$(RECEIVER_THREADS)) > $(BUILD)/signoff_receiver_eco.log 2>&1 ) & second=$$!; \
+	$(call SIGNOFF_RUN,receiver_metal,$(RECEIVER_THREADS)) || status=1; \
 	wait $$first || status=1; \
-	cat $(BUILD)/signoff_receiver.log; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff_receiver.log $(BUILD)/signoff_receiver_eco.log; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) checks-eco || status=1; \
-	$(MAKE) scan-shift-tracker scan-shift-receiver scan-shift-tracker-eco scan-shift-receiver-eco || status=1; \
+	$(MAKE) checks-metal || status=1; \
+	$(MAKE) scan-shift-tracker scan-shift-receiver scan-shift-tracker-eco scan-shift-receiver-eco \
+		scan-shift-receiver-metal || status=1; \
 	$(MAKE) handoff || status=1; \
 	wait $$antenna || status=1; \
-	cat $(BUILD)/antenna_receiver.log; \
+	wait $$antenna_metal || status=1; \
+	cat $(BUILD)/antenna_receiver.log $(BUILD)/antenna_receiver_metal.log; \
 	exit $$status
 
 # the release bars on the layouts of the last make signoff, once its record is committed; each
-# receiver reads the passing report of its tracker of that run, so all four may run at once
-release: release-tracker release-receiver release-tracker-eco release-receiver-eco
+# receiver reads the passing report of its tracker of that run, so all five may run at once
+release: release-tracker release-receiver release-tracker-eco release-receiver-eco release-receiver-metal
 
 release-tracker:
 	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker
@@ -85,3 +95,6 @@ release-tracker-eco:
 
 release-receiver-eco: eco-tree
 	signoff run signoff/receiver_eco.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver_eco
+
+release-receiver-metal: metal-tree
+	signoff run signoff/receiver_metal.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver_metal
