@@ -183,6 +183,6 @@ if {[dict size $release]} {
         if {$connected != 1} { lappend far "bit $bit with $connected of its two tie cells connected" }
     }
     result release [expr {[dict size $release] == 16 && [llength $far] == 0}] \
-        [expr {[llength $far] ? [join [lrange $far 0 4] {; }] : "[dict size $release] release bits, each driven by one of two tie cells of opposite polarity within $release_distance um, the other open"}]
+        [expr {[llength $far] ? [join [lrange $far 0 4] {; }] : "[dict size $release] release bits, each with two tie cells of opposite polarity within $release_distance um, one connected and the other open"}]
 }
 finish

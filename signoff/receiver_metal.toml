@@ -80,6 +80,8 @@ reason = "the cell search takes the eight most significant bits of I and Q, as t
 [frozen]
 start = "build/eco/receiver/final/receiver.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# the change is drawn on Metal1 to Metal5 and Via1 to Via4; the layers above stay as in 1.1
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the capacity field and minor number 2 are made from spare cells and release-bit tie cells already placed in 1.1, so no cell, fill included, is added, moved, removed or resized"
 
 [[goal]]
@@ -98,6 +100,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the 11 nets that the change rewires: the two release-bit tie nets; for each capacity bit its old
+# data net, the inverter's output and the NOR's output; the select; and the tie-low net of each of
+# the two groups used; and up to nine neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 20

@@ -1,5 +1,5 @@
-# release 1.2 in metal: the minor number from the release bits' tie cells of the other polarity,
-# and the tracking capacity in STATUS word 4 [15:8] from spare cells of the groups of 1.1
+# release 1.2 in metal: the minor number from the release bits' tie cells, and the tracking
+# capacity in STATUS word 4 [15:8] from spare cells of the groups of 1.1
 set release_minor 2
 set capacity_cells 2
 set capacity_trackers 4
@@ -9,14 +9,6 @@ set touched_nets {}
 
 proc capacity_value {} {
     expr {(($::capacity_cells & 15) << 4) | ($::capacity_trackers & 15)}
-}
-
-proc release_tie {block bit} {
-    foreach polarity {high low} {
-        set inst [$block findInst [bit_name $::release_assembler.g_release\[$bit\].u_tie.g_$polarity.u_cell]]
-        if {$inst ne "NULL"} { return $inst }
-    }
-    error "release bit $bit has no tie cell"
 }
 
 proc tie_output {inst} {
@@ -41,28 +33,52 @@ proc take_spare {inst} {
     lappend ::used_spares $inst
 }
 
-# each release bit whose value changes takes its net from the tie cell to the spare beside it
+# the release bits whose value changes trade their tie nets in pairs, one from 1 to 0 with one
+# from 0 to 1, so that every tie cell stays connected; a bit left without a partner takes the tie
+# cell of the other polarity beside it, which then joins the netlist
 proc set_release_bits {block} {
-    set changed 0
+    set rising {}
+    set falling {}
     for {set bit 0} {$bit < 16} {incr bit} {
-        set tie [release_tie $block $bit]
-        set spare [find_inst $block spare_release_$bit]
-        set driver [expr {[[tie_output $tie] getNet] ne "NULL" ? $tie : $spare}]
+        set gate [find_inst $block [bit_name $::release_assembler.release_gate\[$bit\]]]
+        set pin [$gate findITerm A2]
+        set driver [[net_driver [$pin getNet]] getInst]
         set value [expr {[[$driver getMaster] getName] eq "sg13g2_tiehi"}]
         if {$value == [release_value $bit]} continue
-        set other [expr {$driver eq $tie ? $spare : $tie}]
-        set net [[tie_output $driver] getNet]
-        $driver setDoNotTouch 0
-        $other setDoNotTouch 0
-        [tie_output $driver] disconnect
-        [tie_output $other] connect $net
-        touch $net
-        lappend ::used_spares $other
-        puts [format "release bit %d: %s from %s, %.1f um from %s" $bit [$net getName] [$other getName] \
-            [centre_distance $other [[lindex [net_loads_of $net] 0] getInst]] [[[lindex [net_loads_of $net] 0] getInst] getName]]
-        incr changed
+        lappend [expr {$value ? "falling" : "rising"}] $pin
     }
-    puts "release number: $changed bits changed to $::release_major.$::release_minor"
+    foreach down $falling up $rising {
+        if {$down ne "" && $up ne ""} {
+            set low [$up getNet]
+            set high [$down getNet]
+            $down disconnect
+            $up disconnect
+            $down connect $low
+            $up connect $high
+            foreach pin [list $down $up] {
+                set tie [[net_driver [$pin getNet]] getInst]
+                touch [$pin getNet]
+                puts [format "release bit: %s/A2 on %s, %.1f um from its tie cell %s" [[$pin getInst] getName] \
+                    [[$pin getNet] getName] [centre_distance [$pin getInst] $tie] [$tie getName]]
+            }
+            continue
+        }
+        set pin [expr {$down ne "" ? $down : $up}]
+        regexp {\[(\d+)\]} [string map {\\ ""} [[$pin getInst] getName]] -> bit
+        set spare [find_inst $block spare_release_$bit]
+        set net [new_net $block [bit_name $::release_assembler.release_number_other\[$bit\]]]
+        $spare setDoNotTouch 0
+        [tie_output $spare] connect $net
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        touch $net
+        touch $old
+        lappend ::used_spares $spare
+        puts [format "release bit: %s/A2 on %s, %.1f um from %s" [[$pin getInst] getName] [$net getName] \
+            [centre_distance [$pin getInst] $spare] [$spare getName]]
+    }
+    puts "release number: [expr {[llength $falling] + [llength $rising]}] bits changed to $::release_major.$::release_minor"
 }
 
 proc net_loads_of {net} {
@@ -97,26 +113,23 @@ proc groups_near {block x y} {
     lsort -real -index 0 $ranked
 }
 
-# a bit that is 0 in every word 4 of 1.1 becomes 1 while the select is high: the nearest group's
-# mux with its tie-high, or else its NOR and inverter
+# a bit that is 0 in every word 4 of 1.1 becomes 1 while the select is high: the NOR and the
+# inverter of the nearest group that still holds both, whose inputs are tied and which are
+# therefore connected cells already
 proc set_capacity_bit {block bit select} {
     set root [write_data_root $block $bit]
     check_row_loads $block $root $bit
     set driver [net_driver $root]
     lassign [inst_centre [$driver getInst]] x y
-    set kind ""
+    set found 0
     foreach candidate [groups_near $block $x $y] {
         lassign $candidate distance index cells
-        if {[dict exists $cells mux] && [dict exists $cells high]} {
-            set kind mux
-            break
-        }
         if {[dict exists $cells nor] && [dict exists $cells inv]} {
-            set kind nor
+            set found 1
             break
         }
     }
-    if {$kind eq ""} { error "bit $bit: no free spare group" }
+    if {!$found} { error "bit $bit: no spare group with a free NOR and inverter" }
 
     set data [new_net $block [bit_name $::release_assembler.capacity_data\[$bit\]]]
     set loads [lmap iterm [net_loads_of $root] {
@@ -127,40 +140,23 @@ proc set_capacity_bit {block bit select} {
         $iterm disconnect
         $iterm connect $data
     }
-    if {$kind eq "mux"} {
-        set mux [dict get $cells mux]
-        set high [dict get $cells high]
-        take_spare $mux
-        take_spare $high
-        set one [new_net $block [bit_name $::release_assembler.capacity_one\[$bit\]]]
-        [$high findITerm L_HI] connect $one
-        [$mux findITerm A0] connect $root
-        [$mux findITerm A1] connect $one
-        [$mux findITerm S] connect $select
-        [$mux findITerm X] connect $data
-        set cells_used [list $mux $high]
-    } else {
-        set nor [dict get $cells nor]
-        set inv [dict get $cells inv]
-        take_spare $nor
-        take_spare $inv
-        set inverse [new_net $block [bit_name $::release_assembler.capacity_data_n\[$bit\]]]
-        [$nor findITerm A] connect $root
-        [$nor findITerm B] connect $select
-        [$nor findITerm Y] connect $inverse
-        [$inv findITerm A] connect $inverse
-        [$inv findITerm Y] connect $data
-        touch $inverse
-        set cells_used [list $nor $inv]
-    }
-    foreach net [list $root $data $select] { touch $net }
-    if {$kind eq "mux"} { touch $one }
+    set nor [dict get $cells nor]
+    set inv [dict get $cells inv]
+    take_spare $nor
+    take_spare $inv
+    set inverse [new_net $block [bit_name $::release_assembler.capacity_data_n\[$bit\]]]
+    [$nor findITerm A] connect $root
+    [$nor findITerm B] connect $select
+    [$nor findITerm Y] connect $inverse
+    [$inv findITerm A] connect $inverse
+    [$inv findITerm Y] connect $data
+    foreach net [list $root $data $select $inverse] { touch $net }
     set far 0.0
     foreach iterm $loads {
-        set far [expr {max($far, [centre_distance [lindex $cells_used 0] [$iterm getInst]])}]
+        set far [expr {max($far, [centre_distance $inv [$iterm getInst]])}]
     }
-    puts [format "capacity bit %d: %s of group %d (%s), %.1f um from the driver %s, loads up to %.1f um away" \
-        $bit $kind $index [join [lmap inst $cells_used { $inst getName }] ", "] $distance [[$driver getInst] getName] $far]
+    puts [format "capacity bit %d: %s and %s of group %d, %.1f um from the driver %s, loads up to %.1f um away" \
+        $bit [$nor getName] [$inv getName] $index $distance [[$driver getInst] getName] $far]
 }
 
 proc set_capacity_field {block} {
