@@ -1,7 +1,7 @@
 Checks beside the sign-off
 ==========================
 
-The sign-off judges each level on its own. Eight checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, the state of the control outputs after reset, and the reach of the tracker's reset pin, on which the constraints' one exception inside a clock rests. A ninth holds the ECO layouts of release 1.1 to their spare groups. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
+The sign-off judges each level on its own. Eight checks in ``scripts/`` measure what it leaves out: the clock tree across both levels, the receiver timed flat, the share of hold buffers, the tracker's utilization, the channels between the trackers, the static drop summed over the levels, the state of the control outputs after reset, and the reach of the tracker's reset pin, on which the constraints' one exception inside a clock rests. A ninth holds the ECO layouts of releases 1.1 and 1.2 to their spare groups. Each check has a make target in ``scripts/checks.mk`` and exits with a non-zero status when its limit is missed or when it cannot run. A missing input, a report without the expected figure and a tool that stops all count as failures.
 
 Limits
 ------
@@ -131,7 +131,9 @@ Reset fan-out
 Spare groups
 ------------
 
-``spares`` holds the ECO layouts of release 1.1 (*Release 1.1*) to their spare groups. For each level it reads the final DEF, gathers the cells named ``spare_N_KIND`` by group, and passes only when every group holds each kind of the spare list on its own cell and at least one tie-low cell, every signal input of the group is on a net driven by one of the group's tie-low cells, every output but the ties' is open, and a group's centre lies within 150 um of every free point of the core, on a 10 um grid of points that lie in a row and outside macros, partitions and hard blockages. At the top it also passes only when each of the 16 release bits has its tie cell and an open tie cell of the other polarity within 20 um of it. It reports the groups' count, area and the distance from each to the nearest other. ``make checks-eco`` runs it beside every check above, on the ECO layouts and their sign-off runs, with the windows and limits of release 1.0.
+``spares`` holds the ECO layouts of release 1.1 (*Release 1.1*) to their spare groups. For each level it reads the final DEF, gathers the cells named ``spare_N_KIND`` by group, and passes only when every group holds each kind of the spare list on its own cell and at least one tie-low cell, every signal input of the group is on a net driven by one of the group's tie-low cells, every output but the ties' is open, and a group's centre lies within 150 um of every free point of the core, on a 10 um grid of points that lie in a row and outside macros, partitions and hard blockages. At the top it also passes only when each of the 16 release bits has two tie cells of opposite polarity within 20 um of each other, one of them driving the bit and the other open. It reports the groups' count, area and the distance from each to the nearest other. ``make checks-eco`` runs it beside every check above, on the ECO layouts and their sign-off runs, with the windows and limits of release 1.0.
+
+On the layout of release 1.2 it reads the list of spare cells that the metal stage took (``spares_used.txt`` in the stage's folder). Those cells leave the tied and open checks and the count, and each must drive a load and have no input left on a spare tie-low cell, or ``used`` fails. The reach against 150 um is that of the groups' centres, and for each kind that the change took the check also gives the distance from every free point to the nearest group that still holds one, without a limit. ``make checks-metal`` runs every check above on the layout of 1.2. Its bad input lists a spare NOR that no change connected.
 
 Bad inputs
 ----------

@@ -54,9 +54,9 @@ Both stages start from the finished database of 1.0, remove the fill, make their
      - 16
      - word bit ``b`` is the old bit, or the select and the tie
 
-The old bit is 0 whenever the select is high, so the gate gives word 4 its new field and leaves every other word as it was. The stage then repairs the new nets on the extracted wires of the rest, with every cell of 1.0 held, and reports the paths through the new gates: setup +2.087 ns at the slow corner and hold +0.285 ns at the fast one, both in function mode. A hold margin just under zero keeps that repair from padding endpoints of 1.0 that meet hold already.
+The old bit is 0 whenever the select is high, so the gate gives word 4 its new field and leaves every other word as it was. The stage then repairs the new nets on the extracted wires of the rest, with every cell of 1.0 held, at a hold margin of -0.001 ns (section *Hold margin of the repair*), and reports the paths through the new gates: setup +2.087 ns at the slow corner and hold +0.285 ns at the fast one, both in function mode.
 
-To change the release number in metal only, the net ``release_number[i]`` of a bit is moved from its tie cell to the cell ``spare_release_i`` beside it, which has the other polarity.
+To change the release number in metal only, the net ``release_number[i]`` of a bit is moved from its tie cell to the cell ``spare_release_i`` beside it, which has the other polarity. Release 1.2 does so for bits 0 and 1 (*Release 1.2*).
 
 Spare groups
 ------------
@@ -100,7 +100,7 @@ receiver   80      800    7,402.8     76.1 to 202.4               137.3
 
 The groups hold no flop. The sign-off wants every register clocked in every mode, and a spare flop could be clocked only from a leaf of the frozen clock tree, which this release keeps as it was. A fix that needs a register therefore needs a change below the metal layers.
 
-``scripts/spares.tcl`` (``make -f scripts/checks.mk spares``) holds each ECO layout to complete groups, every input on its group's tie-low cell, every output open, a group within 150 um of every free point, and an open tie cell of the other polarity within 20 um of each release bit.
+``scripts/spares.tcl`` (``make -f scripts/checks.mk spares``) holds each ECO layout to complete groups, every input on its group's tie-low cell, every output open, a group within 150 um of every free point, and two tie cells of opposite polarity within 20 um of each release bit, one of them driving the bit and the other open. On a layout that a metal change has made, it takes the cells that the change lists as used out of the count, checks that each of them is connected, and gives the reach of every kind that the change took.
 
 Sign-off
 --------
@@ -120,3 +120,28 @@ Equivalence                     final against the synthesized netlist of 1.0    
 ==============================  ==================================================  ===========================================
 
 The tracker's spares have no function, so its logic check finds no change. ``make signoff`` builds 1.0 and both ECOs and signs off all four configurations. ``make checks-eco`` runs every check beside the sign-off on the ECO layouts with the windows and limits of 1.0, and ``make handoff`` writes the views of 1.1.
+
+Hold margin of the repair
+-------------------------
+
+The repair runs at a hold margin of -0.001 ns because, in the stage's first form, a margin of 0 padded ten endpoints of 1.0 that met hold at sign-off. ``make hold-views`` (``flow/eco/hold_views.tcl``) repeats the stage's view of 1.0 before its repair and compares it with the sign-off of 1.0, endpoint by endpoint, and in views that each take one factor as the sign-off takes it: the corners loaded, the parasitics, the derates and the clock latency. On the databases of run 015 the stage's view has no endpoint below zero hold slack (worst +0.088 ns at the fast corner, against +0.086 ns at sign-off), and its repair at a margin of 0 adds no cell, so the padding of the first form was not seen again and its ten endpoints cannot be named.
+
+Of the four factors only the parasitics move the slack. The stage's own extraction gives the clock nets less resistance than the sign-off's, so the clock arrives up to about 60 ps earlier at the fast corner, and over the 15,548 endpoints under 0.3 ns the stage's hold slack differs from the sign-off's by -82 to +40 ps. With the sign-off's parasitics, corner, derates and reference pins all taken, the lowest endpoints match it within 0.1 ps. The stage's hold figures therefore stand for the sign-off's only to within those 40 ps, and the margin of -0.001 ns guards nothing that the sign-off judges. Release 1.2 runs no repair and reads hold at a margin of 0.
+
+Global-route overflow
+---------------------
+
+The ECOs' incremental global routes stored no congestion marker, which says nothing of their overflow, since a global route of a routed database routes none of its nets. ``make congestion`` (``flow/congestion.tcl``) measures the overflow of each finished layout by a full global route of a copy in memory, with every signal wire removed and the settings of the level's own global-route stage, and writes nothing back.
+
+==========  ===========  ===========  ============  ============  ============
+Layer       Tracker 1.0  Tracker 1.1  Receiver 1.0  Receiver 1.1  Receiver 1.2
+==========  ===========  ===========  ============  ============  ============
+Metal2      1            3            3             2             4
+Metal3      1            3            0             2             0
+Metal4      4            2            2             4             2
+Metal5      0            0            1             1             0
+TopMetal1   0            0            17            15            21
+Total       6            8            23            24            27
+==========  ===========  ===========  ============  ============  ============
+
+The figures are tracks over the adjusted capacity, and every overflowing edge has free tracks. The 2 tracks of the tracker's flow were read on the clock-tree database before repair, and its finished layout measures 6. The 14 of the receiver's flow came from its incremental route after repair, while the flow's first full route ended 43 tracks over. The spare groups add 2 tracks in the tracker, around ``spare_7``, and 1 in the receiver. The 3 tracks between the receivers of 1.1 and 1.2, which differ in 11 nets, show how much a full route of a finished layout moves with a small change. The figures are those of run 016. Detailed routing ends with no violation in every layout.

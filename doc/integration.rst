@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 1.1 named here under ``build/handoff``, with a manifest of checksums that names the release, and ``make handoff-1.0`` writes those of release 1.0 under ``build/handoff-1.0``. Release 1.1 is an ECO on the layouts of 1.0 that keeps their outline, pins, clock tree and every placed cell (*Release 1.1*), so the figures below, from run 014 (``runs/``), hold for both releases except where section *Release 1.1* gives those of 1.1.
+The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 1.2 named here under ``build/handoff``, with a manifest of checksums that names the release, and ``make handoff-1.1`` and ``make handoff-1.0`` write those of the earlier releases under ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 1.1 is an ECO on the layouts of 1.0 that keeps their outline, pins, clock tree and every placed cell (*Release 1.1*), and release 1.2 changes only wires and connections of the receiver of 1.1 (*Release 1.2*), so the figures below, from run 014 (``runs/``), hold for every release except where sections *Release 1.1* and *Release 1.2* give others.
 
 Outline and keep-out
 --------------------
@@ -132,3 +132,8 @@ Receiver standard-cell area                         850,816 um2             858,
 ==================================================  ======================  ======================
 
 Hold at both corners, the flat hop figures and the clock figures of *Clocking*, section *Clock note*, are unchanged. Both levels hold spare groups of ten cells within 150 um of every free point of their cores (39 in each tracker, 80 at the top), and each release bit has an open tie cell of the other polarity beside its own, so that a later fix or release number can be made in metal only. *Release 1.1*, section *Spare groups*, lists them. A SoC-level ECO tool that removes unconnected cells must keep cells named ``spare_*``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the tracking capacity to STATUS word 4, bits [15:12] and [11:8], and reads release 1.2 in bits [31:16] (*Receiver interface*, section *Packets from the receiver*). It is a metal-only change of the receiver of 1.1: every cell, fill included, stands as in 1.1, and the sign-off's frozen check confirms the base layers, ports, pins, pin order, outline and clock tree against the routed DEF of 1.1 in run 016. Only Metal1 to Metal5 and Via1 to Via4 differ, in 11 nets, and the trackers are those of 1.1. It took four spare cells of the receiver, the NOR and the inverter of groups 76 and 69, and the two changed release bits trade the tie nets of 1.1, so those groups no longer hold a free NOR or inverter. Setup, hold and the flat figures of 1.2 are those that *Release 1.2* gives.

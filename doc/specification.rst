@@ -166,4 +166,4 @@ At 1, reads of the cell state with the one-bit slot index can pass the end of a 
 Releases
 --------
 
-Release 1.0 is the design as frozen at the RTL freeze. Release 1.1 adds the release number to STATUS word 4 and spare cells in both levels, as a functional ECO on the routed layouts of 1.0, and changes nothing else that the ports show. *Release 1.1* describes the change, the ECO stages and the spare groups.
+Release 1.0 is the design as frozen at the RTL freeze. Release 1.1 adds the release number to STATUS word 4 and spare cells in both levels, as a functional ECO on the routed layouts of 1.0, and changes nothing else that the ports show. *Release 1.1* describes the change, the ECO stages and the spare groups. Release 1.2 adds the tracking capacity to STATUS word 4, the cells that each tracker follows and the number of trackers, and raises the minor number to 2, as a metal-only ECO on the routed receiver of 1.1 from its spare cells. The navigation software reads the capacity to learn how many cells the receiver can track, so that one program can serve derivatives with another number. *Release 1.2* describes the change and its stage.
