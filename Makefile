@@ -47,8 +47,8 @@ ci: ci-function ci-function-metal eco-model-test eco-bench-bad metal-model-test 
 # the assembled GDS of 1.1 and 1.2, the scan shift through every chain and the hand-off of 1.2;
 # every step runs, and the target fails if any of them failed
 # The trackers of 1.0 and 1.1 are signed off side by side, and then the three receivers, with
-# the antenna decks beside them. The runs are started directly, so that no two makes check the
-# same stage's digest at once.
+# the antenna decks beside them. The makes started side by side check the same stages' digests,
+# which each checks with a temporary file of its own (flow/flow.mk).
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff release release-tracker release-receiver release-tracker-eco release-receiver-eco release-receiver-metal

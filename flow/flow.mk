@@ -12,10 +12,11 @@ RECEIVER_NETLIST := $(RECEIVER)/synth/receiver.v
 
 # a stage runs again only when the content of its inputs changes: its digest file is
 # rewritten only then, and the stage's results depend on that file alone
+# each make writes its own temporary file and renames it in one step, so that makes started side
+# by side may check the same digest at once
 define digest
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; sha256sum $(1) > $$next && if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 define layout_stage

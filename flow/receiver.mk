@@ -17,11 +17,11 @@ RECEIVER_LAYOUT = FLOW_THREADS=$(RECEIVER_THREADS) TRACKER_LEF=$(abspath $(TRACK
 	signoff-receiver
 
 # a stage's digest is rewritten only when the content of its inputs changes, and its results
-# depend on the digest alone
+# depend on the digest alone; as in flow/flow.mk, each make checks it with a temporary file of
+# its own
 define receiver_digest
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; sha256sum $(1) > $$next && if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 define receiver_stage
