@@ -31,6 +31,22 @@ receiver_eco,setup_slack_ns,0.037641
 receiver_eco,synth_cells,25177
 receiver_eco,timed_endpoints,44243
 receiver_eco,wire_length_um,2.4481e+06
+receiver_metal,bench_symbol_cycles,4840
+receiver_metal,bench_tracking_frequency_error,1.11027e+07
+receiver_metal,bench_worst_symbol_cycles,4889
+receiver_metal,cell_area_um2,858696
+receiver_metal,core_area_um2,8.54725e+06
+receiver_metal,die_area_um2,8.92798e+06
+receiver_metal,excepted_endpoints,6247
+receiver_metal,exceptions,13
+receiver_metal,hold_slack_ns,0.085976
+receiver_metal,max_delays_ns,26.138
+receiver_metal,period_ns,8.138
+receiver_metal,power_mw,83.6819
+receiver_metal,setup_slack_ns,0.037641
+receiver_metal,synth_cells,25168
+receiver_metal,timed_endpoints,44243
+receiver_metal,wire_length_um,2.44883e+06
 tracker,bench_symbol_cycles,4840
 tracker,bench_tracking_frequency_error,1.11027e+07
 tracker,bench_worst_symbol_cycles,4889
