@@ -88,7 +88,7 @@ The paths through the changed cells have setup slack of +2.978 ns at the slow co
 Sign-off
 --------
 
-``signoff/receiver_metal.toml`` holds the receiver's locked limits and a ``[frozen]`` table whose start is the routed DEF of 1.1, keeping ports, base layers (every cell, fill included, in its place), the clock tree, pins, pin order and outline. Its goals are 0 cells added, moved, removed and resized, and at most 20 nets rerouted. The receiver reads the trackers of 1.1 with their passing report, ``equiv`` proves the final netlist against the synthesized patched RTL of 1.2, and ``rtl`` reads that RTL.
+``signoff/receiver_metal.toml`` holds the receiver's locked limits and a ``[frozen]`` table whose start is the routed DEF of 1.1, keeping ports, base layers (every cell, fill included, in its place), the clock tree, pins, pin order and outline. Its goals are 0 cells added, moved, removed and resized, and at most 20 nets rerouted. The receiver reads the trackers of 1.1 with their passing report, ``equiv`` proves the final netlist against the synthesized patched RTL of 1.2, and ``rtl`` reads that RTL. In run 016 it passed with 0 cells added, moved, removed and resized, 11 nets rerouted and no change in the kept items or in TopVia1 to TopMetal2. Its worst slack is that of 1.1 at every corner and in both modes, setup +0.038 ns at the slow corner and hold +0.086 ns at the fast one, on the same paths; only the shift mode's setup moved, by 0.1 ps. Flat timing with the trackers of 1.1 gives the figures of 1.1 (``runs/016-release-1.2-metal.rst``).
 
 What the spares can fix
 -----------------------

@@ -130,14 +130,20 @@ Skipped count not cleared by ``rst_sys_n``                             reset_sys
 Reorder count not cleared by ``rst_sys_n``                             reset_sys
 =====================================================================  ================================================
 
-Release number
---------------
+Release number and capacity
+---------------------------
 
 Release 1.1 adds the release number to STATUS word 4 (*Receiver interface*, section *Packets from the receiver*). Its bench, patched by ``eco/tb.patch``, takes the expected number from ``RELEASE_MAJOR`` and ``RELEASE_MINOR`` in ``receiver_tb_pkg`` and checks it against bits [31:16] of word 4 in the link monitor, with bits [15:8] against 0. Every STATUS reply of every run is therefore checked, the burst of the backpressure run and the replies that follow ``rst_sys_n`` in reset_sys and ``rst_nav_n`` in reset_nav among them, and a run that receives no reply fails. The nine runs receive 33 replies. The reference model gives the same field, and its packet test compares the model's release number with the bench package's.
 
 ``make eco-bench-bad`` runs this bench on the RTL of release 1.0, whose word 4 has 0 above the enabled positions, in the run reset_nav alone. The target passes only when the sign-off's design check passes and the run fails with ``STATUS release 0.0, expected 1.1`` and with nothing else. It fails when the bench of release 1.0 is put in place of the patched one, since that run passes. With the patches of release 1.1 on the sources of release 1.0 the run failed on each of its three replies, the one after ``rst_nav_n`` included, and the target took 25 s. A copy of the RTL of release 1.1 with minor number 3 and bits [15:8] at 0x40, made outside the repository, failed both checks in every reply of the same run.
 
-``make ci-function-eco`` runs the sign-off's function checks on the patched tree. In a run of these checks on the design of ``eco/receiver.json`` with these patches, the coverage check covered 99.0% of the lines (1,873 of 1,892) and 98.0% of the branches (824 of 841), and the mutants check caught 30 of 30 in the draw over all modules and 17 of 20 in control logic. These are the figures of release 1.0, and the three survivors are the receiver-level survivors listed under *Mutants* below. No mutant was drawn in the release number, whose bits come from tie cells, so its checks rest on the bad inputs above. The run took 942 s, nearly all of it in the mutants check. The nine runs took 45 s in all on a lightly loaded machine, against 46 s for release 1.0 in the run named under *Mutants*, and up to 64 s while other jobs shared the machine.
+``make ci-function-eco`` runs the sign-off's function checks on the patched tree of 1.1. In a run of these checks on the design of ``eco/receiver.json`` with these patches, the coverage check covered 99.0% of the lines (1,873 of 1,892) and 98.0% of the branches (824 of 841), and the mutants check caught 30 of 30 in the draw over all modules and 17 of 20 in control logic. These are the figures of release 1.0, and the three survivors are the receiver-level survivors listed under *Mutants* below. No mutant was drawn in the release number, whose bits come from tie cells, so its checks rest on the bad inputs above. The run took 942 s, nearly all of it in the mutants check. The nine runs took 45 s in all on a lightly loaded machine, against 46 s for release 1.0 in the run named under *Mutants*, and up to 64 s while other jobs shared the machine.
+
+Release 1.2 adds the tracking capacity to bits [15:8] and raises the minor number to 2. Its bench, patched by ``eco/metal/tb.patch`` on top of 1.1's, takes the capacity from ``TRACKED_CELLS`` and ``TRACKERS`` in ``receiver_tb_pkg``, typed from the specification (2 and 4), and checks bits [31:8] of word 4 in every STATUS reply that arrives whole, with one message for the release number and another for the capacity. A reply that ``rst_sys_n`` cuts is completed with zeros and the abort flag, so its word 4 is not checked. The reference model gives both fields, and its test compares its four constants with the bench package's. The model's decoder accepts any capacity that fills the eight positions, while the bench accepts only 2 by 4.
+
+``make metal-bench-bad`` runs the bench of 1.2 on the RTL of 1.1 in the run reset_nav alone. It passes only when the design check passes and the run fails with ``STATUS release 1.1, expected 1.2`` and ``STATUS capacity 0 cells by 0 trackers, expected 2 by 4`` in every reply and with nothing else, and it fails on the RTL of 1.2, where the run passes, and on that of 1.0, where the release reads 0.0. Since the bench prints its first 60 failures only, a run of more than 30 replies would fail the target.
+
+``make ci-function-metal`` runs the sign-off's function checks on the tree of 1.2, and CI runs it in place of those of 1.1, which ``make signoff`` still runs. In the sign-off of ``receiver_metal`` in run 016, on the design of ``eco/metal/receiver.json``, the coverage check covered 99.0% of the lines (1,873 of 1,892) and 98.0% of the branches (824 of 841), and the mutants check caught 30 of 30 over all modules and 17 of 20 in control logic, with the three survivors of release 1.0 listed under *Mutants* below. No mutant was drawn in the release number or the capacity, which are constants, so their checks rest on the bad inputs above. The bench's runs took 107 s there, while the other two receivers' sign-offs and two antenna decks shared the machine.
 
 Mutants
 -------

@@ -28,6 +28,12 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 014,2026-12-22,receiver,c449e43,flat,0.456,0.000,0.068,,,,,both levels linked; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast; every budget window met
 015,2026-12-23,tracker,0e4100f,signoff,0.537,0.000,0.069,2,0,727393,30210,release 1.0 rebuilt from a clean checkout beside its ECO; every figure as in run 014
 015,2026-12-23,receiver,0e4100f,signoff,0.038,0.000,0.086,14,0,850816,34516,release 1.0 rebuilt from a clean checkout beside its ECO; every figure as in run 014
-015,2026-12-23,tracker,0e4100f,eco signoff,0.532,0.000,0.069,0,0,731002,30600,release 1.1: 39 spare groups; 351 cells added, none moved, 149 nets rerouted; incremental global route without congestion; utilization 53.65%
-015,2026-12-23,receiver,0e4100f,eco signoff,0.038,0.000,0.086,0,0,858696,35369,release 1.1: release number in STATUS word 4 (53 cells) and 80 spare groups; 757 cells added, none moved, 306 nets rerouted
+015,2026-12-23,tracker,0e4100f,eco signoff,0.532,0.000,0.069,,0,731002,30600,release 1.1: 39 spare groups; 351 cells added, none moved, 149 nets rerouted; the incremental global route stored no congestion marker, so no overflow was read (run 016 measured the finished layout by a full route of a copy); utilization 53.65%
+015,2026-12-23,receiver,0e4100f,eco signoff,0.038,0.000,0.086,,0,858696,35369,release 1.1: release number in STATUS word 4 (53 cells) and 80 spare groups; 757 cells added, none moved, 306 nets rerouted
 015,2026-12-23,receiver,0e4100f,flat,0.453,0.000,0.068,,,,,ECO netlists of both levels linked; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast; every budget window met
+016,2026-12-23,tracker,862f1de,signoff,0.537,0.000,0.069,6,0,727393,30210,release 1.0 rebuilt from a clean checkout beside 1.1 and 1.2; every figure as in run 015; overflow by a full route of a copy of the finished layout
+016,2026-12-23,receiver,862f1de,signoff,0.038,0.000,0.086,23,0,850816,34516,release 1.0 rebuilt from a clean checkout; every figure as in run 015; overflow by a full route of a copy of the finished layout
+016,2026-12-23,tracker,862f1de,eco signoff,0.532,0.000,0.069,8,0,731002,30600,release 1.1 rebuilt; every figure as in run 015; overflow by a full route of a copy of the finished layout
+016,2026-12-23,receiver,862f1de,eco signoff,0.038,0.000,0.086,24,0,858696,35369,release 1.1 rebuilt; every figure as in run 015; overflow by a full route of a copy of the finished layout
+016,2026-12-23,receiver,862f1de,metal signoff,0.038,0.000,0.086,27,0,858696,35369,release 1.2 in metal on 1.1: capacity and minor number 2 in STATUS word 4; spare NOR and inverter of groups 76 and 69 and the release bits' tie nets traded; 0 cells added moved removed or resized; 11 nets rerouted on Metal2 to Metal5 and Via1 to Via4
+016,2026-12-23,receiver,862f1de,flat,0.453,0.000,0.068,,,,,netlists of 1.2 with the trackers of 1.1 linked; every figure as for 1.1; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast

@@ -6,13 +6,13 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 1.1, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: signed off, release 1.1.** Release 1.1 answers with its release number in STATUS word 4 and holds spare cells in both levels for later metal-only fixes. It is a functional ECO on the routed layouts of release 1.0, made by scripted stages with the RTL, model and testbench changes as patches in `eco/` (*Release 1.1*, `doc/eco.rst`). A clean checkout of 0e4100f into an empty build folder gave SIGNOFF PASS at all four configurations with `make signoff` (run 015, figures recorded in `runs/signoff.csv`): `tracker` and `receiver` for release 1.0, and `tracker_eco` and `receiver_eco` for release 1.1, each in the modes `func` and `shift` at the slow, typical and fast corners. The checks beside the sign-off pass on both releases' layouts, the strict antenna deck finds no marker in the assembled GDS of 1.1, the scan shift passes every chain of both releases, and the hand-off of 1.1 is written. Release 1.1 is f6d1e6e, the record of that run, on which `make release` (`signoff run --release` at all four configurations) passed in the same build folder. Nothing is pending in `signoff/pending`. What the runs did not check is listed under *Open points* below and in the run records (`runs/015-release-1.1-eco.rst`, `runs/014-closure-at-53-percent.rst`).
+**Status: signed off, release 1.2.** Release 1.2 gives the tracking capacity in STATUS word 4, two cells per tracker by four trackers, and release minor number 2. It is a metal-only ECO on the routed receiver of release 1.1: every cell, fill included, stands where 1.1 put it, and only wires, vias and the connections of four spare cells and two release-bit gates change (*Release 1.2*, `doc/metal.rst`). Release 1.1 answers with its release number in STATUS word 4 and holds the spare cells in both levels; it is a functional ECO on the routed layouts of release 1.0 (*Release 1.1*, `doc/eco.rst`). A clean checkout of 862f1de into an empty build folder gave SIGNOFF PASS at all five configurations with `make signoff` (run 016, figures recorded in `runs/signoff.csv`): `tracker` and `receiver` for release 1.0, `tracker_eco` and `receiver_eco` for release 1.1, and `receiver_metal` for release 1.2, which reads the trackers of 1.1, each in the modes `func` and `shift` at the slow, typical and fast corners. The checks beside the sign-off pass on the layouts of all three releases, the strict antenna deck finds no marker in the assembled GDS of 1.1 and 1.2, the scan shift passes every chain of every release, and the hand-off of 1.2 is written. The run's `make signoff` itself exited with status 2: its two antenna decks, started as two makes side by side, raced on one temporary digest file, and the deck of 1.1 did not start. f6ca6ed gives each make its own file, and the deck of 1.1 then ran alone on the same build folder; no full `make signoff` has run on the fixed makefiles. Release 1.2 is 832c338, the record of that run, on which `make release` (`signoff run --release` at all five configurations) passed in the same build folder. Nothing is pending in `signoff/pending`. What the runs did not check is listed under *Open points* below and in the run records (`runs/016-release-1.2-metal.rst`, `runs/015-release-1.1-eco.rst`, `runs/014-closure-at-53-percent.rst`).
 
-**Release 1.0** (1ff40e7, tag v1.0) stays buildable and signed off: its RTL is frozen at a0e2df8, `make finish-tracker finish-receiver` rebuilds its databases exactly, `make handoff-1.0` writes its views, and run 015 repeated its sign-off with the figures of run 014.
+**Releases 1.0 and 1.1** stay buildable and signed off. Release 1.0 (1ff40e7, tag v1.0) has its RTL frozen at a0e2df8; `make finish-tracker finish-receiver` rebuilds its databases exactly and `make handoff-1.0` writes its views. Release 1.1 (f6d1e6e) is rebuilt by `make finish-tracker-eco finish-receiver-eco` and its views by `make handoff-1.1`. Run 016 repeated the sign-off of both with the figures of run 015.
 
 ## Targets
 
-The figures are those of release 1.1 in run 015 at 0e4100f. Release 1.0's differ only where the table gives them.
+The figures are those of release 1.2 in run 016 at 862f1de, whose tracker is that of release 1.1. Releases 1.0 and 1.1 gave the same figures in that run, as in run 015, except where the table gives theirs.
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
@@ -23,7 +23,7 @@ The figures are those of release 1.1 in run 015 at 0e4100f. Release 1.0's differ
 | Receiver die area | 9,016,700 um2 at most | 8,927,982 um2 (3,779.52 by 2,362.20 um) |
 | Partition utilization | 53% | 53.65% routed (430,797 um2 of cells and 300,205 um2 of SRAMs in 1,362,426 um2; 1.0: 53.39%) |
 | Tracker size | 32,000 cells at most | 25,820 cells synthesized |
-| Top's own logic | 28,000 cells at most | 25,177 cells synthesized (1.0: 25,236) |
+| Top's own logic | 28,000 cells at most | 25,168 cells synthesized (1.1: 25,177; 1.0: 25,236) |
 | Symbol spacing, steady | 4,840 cycles at most | 4,840 cycles (bench workload) |
 | Symbol spacing, worst | 8,768 cycles at most | 4,889 cycles, after the exchange (bench workload) |
 | Buffer read to write-back | 22 cycles at most | 17 cycles (RTL assertion) |
@@ -33,19 +33,22 @@ The figures are those of release 1.1 in run 015 at 0e4100f. Release 1.0's differ
 | Hold buffers | under 10% of cell area per level | tracker 0.75% (262 cells), top 1.11% (785 cells) |
 | Static IR drop | 3% per rail, 1.5% per level | tracker 0.020%, top 0.061%; over both levels 0.074% VDD, 0.081% VSS |
 | Coverage | 90% of lines and branches | tracker 99.6% and 99.6%, receiver 99.0% and 98.0% |
-| ECO, cells of 1.0 moved, removed or resized | none | none at either level (sign-off's frozen check) |
+| ECO, cells of 1.0 moved, removed or resized | none | none at either level in 1.1 (sign-off's frozen check) |
 | ECO, cells added | what the change and the spares need | tracker 351 of 390 spare cells (the check counts those with a pin connected), receiver 757: the release number's 37 connected cells and the spares' 720 |
-| Spare groups | one within about 150 um of every point | tracker 39 groups, farthest free point 130.3 um; receiver 80 groups, 137.3 um |
+| Spare groups | one within about 150 um of every point | tracker 39 groups, farthest free point 130.3 um; receiver 80 groups, 137.3 um; after 1.2, a free NOR within 212.1 um and a free inverter within 217.5 um of every free point |
+| Metal change of 1.2, cells added, moved, removed or resized | none (goal 0 each) | none, fill included (sign-off's frozen check against the routed DEF of 1.1) |
+| Metal change of 1.2, nets rerouted | what the change needs (goal 20) | 11, the rewired nets alone, on Metal2 to Metal5 and Via1 to Via4; TopVia1 to TopMetal2 unchanged |
 
-The clock budget of *Clocking*, section *Budget*, was issued again from the built trees of run 014, reviewed twice, and every window holds at both corners on the layouts of both releases (*Clocking*, section *Clock note*).
+The clock budget of *Clocking*, section *Budget*, was issued again from the built trees of run 014, reviewed twice, and every window holds at both corners on the layouts of all three releases (*Clocking*, section *Clock note*).
 
 ## Open points
 
 - The receiver's worst setup path, +0.038 ns, is the release of the top's reset into the two western trackers, within a 3.0 ns bound of which the tracker's view takes 1.634 ns. *Constraints*, section *Reset release at the tracker pins*, derives the bound: the synchronizer's own recovery has 5.844 ns, and the bound could be about 5.3 ns looser. The constraints of 1.0 keep it.
-- Global route of 1.0 ends 2 tracks over adjusted capacity in the tracker and 14 in the receiver, all with free tracks, after three attempts each. The ECOs' incremental routes stored no congestion marker. Detailed routing ends with no violation in every layout.
-- The spare groups hold no flop: the sign-off wants every register clocked, and a clocked spare would add sinks to the frozen clock tree. A metal-only change of a release bit or a spare gate has not been tried on the layouts.
+- The flows of 1.0 read 2 tracks over adjusted capacity in the tracker (on the clock-tree database, before repair) and 14 in the receiver (incremental route after repair), and the ECOs' incremental routes only said that they stored no congestion marker. A full global route of a copy of each finished layout (`make congestion`, *Release 1.1*, section *Global-route overflow*) measures 6 and 8 tracks in the trackers of 1.0 and 1.1 and 23, 24 and 27 in the receivers of 1.0, 1.1 and 1.2, all on edges with free tracks. Detailed routing ends with no violation in every layout.
+- The spare groups hold no flop: the sign-off wants every register clocked, and a clocked spare would add sinks to the frozen clock tree. *Release 1.2*, section *What the spares can fix*, says what metal fixes remain possible and how a later implementation would place clocked spares. After 1.2, groups 76 and 69 hold no free NOR or inverter.
+- The sign-off's frozen check counts a cell as added or removed by its connections, so a metal change that brings an open tie or spare cell into the netlist counts as adding a cell although nothing was placed. Release 1.2 meets its goals of 0 by trading the tie nets of the two release bits that change, and its NOR and inverter pairs came from groups whose tie-low cells stay connected.
 - The DRC checks no density and nothing inside the kit's SRAM. The sign-off's `rtl` check leaves 321 of the tracker's and 13 of the receiver's compare points to 20,000 random cycles (*Verification*, section *Equivalence with the RTL*), and the project's own equivalence check proves the placed tracker only. The receiver ECO's `equiv` check proves every point against the synthesized patched RTL.
-- The surviving mutants (tracker 4 of 30 and 5 of 20 control, receiver 3 of 20 control) change no port of the receiver; *Verification*, section *Mutants*, gives the reason for each. No mutant was drawn in the release number.
+- The surviving mutants (tracker 4 of 30 and 5 of 20 control, receiver 3 of 20 control) change no port of the receiver; *Verification*, section *Mutants*, gives the reason for each. No mutant was drawn in the release number or the capacity, which are constants; their checks rest on the bad inputs `eco-bench-bad` and `metal-bench-bad`. The bench's constants for the capacity are typed from the specification, the model's decoder accepts any capacity that fills the eight positions, a STATUS reply cut by `rst_sys_n` is not checked, and the bench prints its first 60 failures only, so a bad-input run of more than 30 replies would fail `metal-bench-bad`.
 - The four-state run covers both reset orders and each reset alone for 32 cycles, not shorter pulses or a reset during a cell exchange.
 - The bench runs take 45 to 48 s, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
 - The SRAM's fast view is at -55 C against the cells' -40 C, since the kit has none at -40 C.
@@ -58,18 +61,24 @@ make model        # the protocol models, outside CI
 make place-tracker place-receiver
 make finish-tracker finish-receiver      # both levels of release 1.0 to GDS
 make finish-tracker-eco finish-receiver-eco   # release 1.1: the ECO stages on the databases of 1.0
-make signoff      # both releases from a clean checkout to GDS, all four sign-offs with the figures recorded, the checks beside them and the hand-off
-make release      # the release bars at all four configurations on the recorded layouts, once the record is committed
+make finish-receiver-metal   # release 1.2: the metal stage on the receiver of 1.1
+make signoff      # all three releases from a clean checkout to GDS, all five sign-offs with the figures recorded, the checks beside them and the hand-off
+make release      # the release bars at all five configurations on the recorded layouts, once the record is committed
 make -f scripts/checks.mk checks         # the checks beside the sign-off, on the last sign-off runs of 1.0
 make checks-eco   # the same checks and the spare-cell check on the layouts of 1.1
-make handoff      # release 1.1: both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
+make checks-metal # the same checks on the layout of 1.2, with the spares that it used taken out
+make route-diff-metal picture-metal   # the wires that 1.2 changed, by layer, and their picture
+make congestion   # the global-route overflow of every finished layout, by a full route of a copy
+make hold-views   # the ECO stage's hold view of 1.0 against the sign-off's, one factor at a time
+make handoff      # release 1.2: both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
+make handoff-1.1  # the same views of release 1.1, under build/handoff-1.1
 make handoff-1.0  # the same views of release 1.0, under build/handoff-1.0
 make size         # the synthesized sizes at TRACKED_CELLS = 1, 2 and 3
 ```
 
 The test command is `make ci`, which `.ci/run` calls.
 
-The project needs the installed `signoff` command, which is the project's sign-off: `signoff run signoff/tracker.toml` and `signoff run signoff/receiver.toml` for release 1.0, and `signoff/tracker_eco.toml` and `signoff/receiver_eco.toml` for release 1.1. It also needs the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the team's synthesis, layout, simulation and equivalence tools, which `tools/README.rst` lists with their versions and the steps each one runs.
+The project needs the installed `signoff` command, which is the project's sign-off: `signoff run signoff/tracker.toml` and `signoff run signoff/receiver.toml` for release 1.0, `signoff/tracker_eco.toml` and `signoff/receiver_eco.toml` for release 1.1, and `signoff/receiver_metal.toml` for release 1.2. It also needs the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the team's synthesis, layout, simulation and equivalence tools, which `tools/README.rst` lists with their versions and the steps each one runs.
 
 ## Layout of the repository
 
@@ -79,8 +88,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `tb/` | the self-checking testbench of the receiver, which also tests `u_tracker_0` where it stands |
 | `model/` | the reference model and the protocol models |
 | `constraints/` | timing constraints of both levels, modes `func` and `shift` |
-| `flow/` | the layout stages of both levels, and the ECO stages of release 1.1 in `flow/eco/` |
-| `eco/` | the RTL, model and testbench patches of release 1.1 and the design descriptions of the patched tree |
+| `flow/` | the layout stages of both levels, and the ECO stages of releases 1.1 and 1.2 in `flow/eco/` |
+| `eco/` | the RTL, model and testbench patches of release 1.1, those of release 1.2 in `eco/metal/`, and the design descriptions of the patched trees |
 | `tools/` | tool command lines, the synthesis script and their versions |
 | `scripts/` | the project's own checks beside the sign-off |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
