@@ -10,6 +10,7 @@ JOBS ?= 8
 -include flow/receiver.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/release2.mk
 -include flow/congestion.mk
 -include eco/function.mk
 -include eco/metal/function.mk
