@@ -6,6 +6,12 @@ set block [ord::get_db_block]
 # first placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# spare groups of release 2.0, before the scan chains take in their flops
+if {[info exists ::env(FLOW_SPARES)]} {
+    source flow/spares.tcl
+    add_release2_spares $block $spare_pitch clk_sys scan_en
+}
+
 # scan chains by location
 set lengths [stitch_scan_chains $block $scan_chains $scan_columns]
 puts "scan chains: $lengths"
@@ -21,6 +27,10 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
+if {[info exists ::env(FLOW_SPARES)]} {
+    release_spare_groups $block
+    if {![report_spare_reach $block]} { error "a spare lies over 150 um from a free point" }
+}
 
 # checks
 check_macros $block

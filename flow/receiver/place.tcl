@@ -63,6 +63,12 @@ if {$band_index != 6} { error "expected read-data registers beside six SRAMs, fo
 # first placement
 global_placement -timing_driven -density $placement_density
 
+# spare groups of release 2.0, before the scan chains take in their flops
+if {[info exists ::env(FLOW_SPARES)]} {
+    source flow/spares.tcl
+    add_release2_spares $block $spare_pitch clk_sys scan_en
+}
+
 # scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
 lassign [stitch_receiver_chains $block 4 2 $scan_stripes] lengths navigation
@@ -94,6 +100,10 @@ report_setup
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+if {[info exists ::env(FLOW_SPARES)]} {
+    release_spare_groups $block
+    if {![report_spare_reach $block]} { error "a spare lies over 150 um from a free point" }
+}
 
 # reports
 estimate_parasitics -placement
