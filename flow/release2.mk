@@ -98,3 +98,16 @@ $(RELEASE2_EQUIVALENCE)/receiver/passed: $(RELEASE2_EQUIVALENCE)/reference/appli
 	touch $@
 
 endif
+
+ifndef RELEASE2_LEVEL
+
+# power by unit and kind and the clock-gating report of each sign-off run that measured power
+POWER_REPORTS := $(BUILD)/power
+.PHONY: power-report
+power-report:
+	@for run in tracker_eco receiver_metal tracker_2 receiver_2; do \
+		[ -f $(BUILD)/signoff/$$run/power/instances.tsv ] || { echo "power-report: no power check in $(BUILD)/signoff/$$run"; exit 1; }; \
+		python3 scripts/power_report.py $(BUILD)/signoff/$$run $(POWER_REPORTS)/$$run $$run || exit 1; \
+	done
+
+endif

@@ -28,8 +28,11 @@ proc spare_low_net {block index x y} {
     }
 }
 
-# the flop and its gate: clock from the level's clock port, scan enable from its port, data and
-# gate enable tied low, reset held off by the group's tie-high cell
+# the flop and its gate: clock from the level's clock port, scan enable from its port, data tied
+# low and reset held off by the group's tie-high cell
+# the gate's enable is the flop's own output, so one clock clears whatever the flop holds after
+# power-up or a scan load, and the gate then stays shut; a constant enable would stop the timer
+# from seeing the clock, and leave the next scan flop's input untimed
 proc add_spare_register {block index x y clock scan_enable} {
     set gate [place_new_cell $block [dict get $::spare_register_cells gate] spare_${index}_gate $x $y]
     set flop [place_new_cell $block [dict get $::spare_register_cells flop] spare_${index}_flop $x $y]
@@ -41,12 +44,14 @@ proc add_spare_register {block index x y clock scan_enable} {
     [$flop findITerm CLK] connect $gated
     [$flop findITerm SCE] connect $scan_enable
 
-    foreach iterm [list [$gate findITerm GATE] [$flop findITerm D]] {
-        set low [spare_low_net $block $index $x $y]
-        $low setDoNotTouch 0
-        $iterm connect $low
-        $low setDoNotTouch 1
-    }
+    set state [odb::dbNet_create $block spare_${index}_state]
+    [$flop findITerm Q] connect $state
+    [$gate findITerm GATE] connect $state
+
+    set low [spare_low_net $block $index $x $y]
+    $low setDoNotTouch 0
+    [$flop findITerm D] connect $low
+    $low setDoNotTouch 1
 
     set high [$block findInst spare_${index}_high]
     set one [odb::dbNet_create $block spare_${index}_one]

@@ -1,0 +1,67 @@
+Power
+=====
+
+Release 2.0 keeps the function, period, outline and pins of release 1.2 and cuts its power at the causes. Power is the sign-off's ``power`` figure: the routed netlist with its extracted parasitics at the typical corner, on the activity of the testbench's workload run (``+test=workload``, 2.27 ms of clk_sys at 8.138 ns). The receiver's figure counts each tracker at the power of its own sign-off run. Glitch power is left out, since the activity comes from a simulation without cell delays, and the SRAMs' power rests on the kit's Liberty tables and on signal probabilities taken as independent, so it is an estimate.
+
+``make power-report`` splits each sign-off run's power by unit and by kind and lists the clock gates and the ungated registers (``scripts/power_report.py``, written to ``build/power``). A cell without a unit in its name counts to the unit that most of its loads belong to.
+
+Release 1.2
+-----------
+
+Run 016, tracker of release 1.1 and receiver of release 1.2:
+
+=================  ========  ==========  =====  =============  =====
+Level              Total mW  Sequential  Clock  Combinational  SRAMs
+=================  ========  ==========  =====  =============  =====
+tracker            11.74     6.07        2.73   2.81           0.13
+receiver, own      36.74     17.05       7.31   4.19           8.19
+receiver, all      83.68     with the four trackers at 11.74 mW each
+=================  ========  ==========  =====  =============  =====
+
+Internal power is 7.88 mW of the tracker's 11.74 and switching power 3.85. Leakage is under 0.02 mW at either level.
+
+By unit, in mW:
+
+==================  =====  ==========  =====  =============
+Unit                Total  Sequential  Clock  Combinational
+==================  =====  ==========  =====  =============
+tracker correlator  3.39   1.93        0.81   0.66
+tracker chain port  2.46   1.54        0.40   0.52
+tracker canceller   1.87   0.99        0.52   0.22
+tracker cell slots  1.37   0.52        0.48   0.37
+tracker NCOs        0.90   0.57        0.30   0.03
+tracker pilots      0.44   0.32        0.11   0.01
+tracker loop        0.34   0.18        0.11   0.05
+top buffer          19.52  6.64        2.86   1.83
+top sequencer       6.78   4.59        1.63   0.55
+top cell search     5.24   3.69        1.54   0.00
+top packet link     3.23   2.11        1.12   0.00
+==================  =====  ==========  =====  =============
+
+The top's buffer includes its six SRAMs (8.19 mW). Cells that drive only ports or spare cells are left out of the table.
+
+Most of the sequential power is the clock pin of flip-flops that are clocked in every cycle although they hold. A scan flop clocked in every cycle takes 4.5 to 5.5 uW, and one behind a gate that is seldom open takes almost none. In the tracker, 1,044 of 2,581 registers are ungated and take 4.6 of its 6.1 mW of sequential power. 830 of them have an enable that synthesis builds as a hold multiplexer, open in 0.1% to 17% of the workload's cycles. In the top, 2,882 of 9,300 registers are ungated (10.9 mW), 1,790 of them with an enable. The cell search is idle during the workload, and its 692 ungated registers (3.65 mW) never change.
+
+Fixes
+-----
+
+Ranked by the saving expected from the report of 1.2 (the register words' power times the share of cycles in which their gate stays shut, less about 2 uW a gate):
+
+====  ======================================================  ===========  ============
+Rank  Fix                                                     Level        Expected mW
+====  ======================================================  ===========  ============
+1     gates on the correlator's operand, term, sum and power  tracker      1.64
+      registers (5 gates, 375 bits)
+2     gates on the canceller's pipeline words (5, 194 bits)   tracker      0.80
+3     gates on the NCOs, pilot generator, cell slots, loop    tracker      1.29
+      filter and chain port control (11, 304 bits)
+4     the hold multiplexers that the gates make redundant     tracker      not estimated
+      taken out (1,187 cells fewer)
+====  ======================================================  ===========  ============
+
+The tracker's fixes add up to 3.73 mW a tracker, or 14.9 mW at the receiver, against the 2.35 mW a tracker that the 20% goal asks. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``scan_en`` as its test enable, so that the chains shift through every gated register. The registers keep their names and their logic, and only their clock changes, so the synthesized netlist of 2.0 is proved equal to the RTL of 1.2 with a clock gate standing for the enable of the registers behind it (``make release2-equivalence``).
+
+Spare flops
+-----------
+
+Each spare group of 2.0 holds a scan flop behind a clock gate of its own whose enable is tied low, so in functional mode its clock stands still and the flop and the gate's output draw no clock power. Only the gate's clock pin toggles, about 2 uW a group. The gates open for scan shift, so the flops are in the chains and are tested like any other.
