@@ -167,6 +167,9 @@ define expect_failure
 	fi
 endef
 
+# a placed tracker for the cases that edit one
+CHECK_BAD_PLACED ?= $(BUILD)/flow/tracker/place/place.def
+
 checks-bad:
 	@mkdir -p $(BAD)
 	@status=0; \
@@ -179,7 +182,7 @@ checks-bad:
 		CHECK_RECEIVER_SPEF_slow=$(CHECK_CASES)/flat_receiver.spef CHECK_TRACKER_SPEF_slow=$(CHECK_CASES)/flat_tracker.spef \
 		CHECKS=$(BAD)/flat,^fail  setup u_tracker_0 to u_tracker_1); \
 	$(call expect_failure,worst-paths,CHECK_LEVEL=tracker CHECK_SIDES=max CHECK_CORNER=slow CHECK_TRACKER_SPEF_slow= \
-		CHECK_TRACKER_DEF=$(BUILD)/flow/tracker/place/place.def CHECK_TRACKER_SDC=$(CHECK_CASES)/worst_paths_bad.sdc \
+		CHECK_TRACKER_DEF=$(CHECK_BAD_PLACED) CHECK_TRACKER_SDC=$(CHECK_CASES)/worst_paths_bad.sdc \
 		$(CHECK_LAYOUT) scripts/worst_paths.tcl,^fail  setup); \
 	$(call expect_failure,hold-share,CHECK_LEVEL=tracker CHECK_TRACKER_LAYOUT=$(CHECK_CASES)/hold_bad.def \
 		$(CHECK_LAYOUT) scripts/hold_share.tcl,^fail  hold_share); \
@@ -189,14 +192,18 @@ checks-bad:
 		$(CHECK_LAYOUT) scripts/channels.tcl,^fail  channel u_tracker_2 u_tracker_3); \
 	$(call expect_failure,ir-share,python3 scripts/ir_share.py $(CHECK_CASES)/ir_tracker.json $(CHECK_CASES)/ir_receiver.json,^fail  drop/VDD); \
 	$(call expect_failure,reset-fanout,python3 scripts/reset_fanout.py $(CHECK_CASES)/reset_fanout_bad.v $(RESET_FANOUT),^fail  rst_sys_n reaches u_datapath); \
-	$(call expect_failure,spares-tied,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+	$(call expect_failure,spares-tied,CHECK_SPARES_LAYOUT=$(CHECK_BAD_PLACED) CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
 		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  tied: .*spare_0_inv/A); \
-	$(call expect_failure,spares-open,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+	$(call expect_failure,spares-open,CHECK_SPARES_LAYOUT=$(CHECK_BAD_PLACED) CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
 		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  open: 1 outputs reach other cells: spare_1_buf/X); \
-	$(call expect_failure,spares-complete,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+	$(call expect_failure,spares-complete,CHECK_SPARES_LAYOUT=$(CHECK_BAD_PLACED) CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
 		$(CHECK_LAYOUT) scripts/spares.tcl,^fail  complete: missing: spare_2_mux); \
-	$(call expect_failure,spares-used,CHECK_SPARES_LAYOUT=$(BUILD)/flow/tracker/place/place.def CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
+	$(call expect_failure,spares-used,CHECK_SPARES_LAYOUT=$(CHECK_BAD_PLACED) CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_bad.tcl \
 		CHECK_SPARES_USED=$(CHECK_CASES)/spares_used_bad.txt $(CHECK_LAYOUT) scripts/spares.tcl,^fail  used: spare_3_nor/A tied.*spare_3_nor drives nothing); \
+	if grep -q ' spare_0_flop ' $(CHECK_BAD_PLACED); then \
+		$(call expect_failure,spares-registers,CHECK_SPARES_LAYOUT=$(CHECK_BAD_PLACED) CHECK_SPARES_EDIT=$(CHECK_CASES)/spares_registers_bad.tcl \
+			$(CHECK_LAYOUT) scripts/spares.tcl,^fail  registers: 2 faults: spare_0_gate/GATE not on its flop.s output; spare_1_flop/CLK not on its own gate alone); \
+	fi; \
 	for scenario in $(XCHECK_SCENARIOS); do \
 		$(call expect_failure,xcheck-$$scenario,$(CHECK_SIMULATE) --top xcheck_tb --top xcheck_force \
 			$(CHECK_CASES)/xcheck_force.sv $(XCHECK_SOURCES) +scenario=$$scenario,link_tx_valid is x .* in scenario); \

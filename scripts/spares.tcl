@@ -26,8 +26,16 @@ foreach inst [$block getInsts] {
 }
 result groups [expr {[dict size $groups] > 0}] "[dict size $groups] spare groups"
 
+# groups of release 2.0 also hold a scan flop behind a clock gate of their own
+set registers 0
+dict for {index cells} $groups {
+    if {[dict exists $cells flop]} { set registers 1 }
+}
+set register_kinds {gate flop high}
+
 # every group holds each kind with its master, and at least one tie-low cell
 set kinds [dict create {*}$::spare_cells]
+if {$registers} { dict set kinds gate sg13g2_slgcp_1; dict set kinds flop sg13g2_sdfrbpq_1 }
 set incomplete {}
 set wrong_master {}
 foreach index [dict keys $groups] {
@@ -52,6 +60,7 @@ set driven {}
 foreach index [dict keys $groups] {
     dict for {kind inst} [dict get $groups $index] {
         if {[$inst getName] in $used} continue
+        if {$registers && $kind in $register_kinds} continue
         set tie [string match low* $kind]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -73,7 +82,8 @@ foreach index [dict keys $groups] {
             } elseif {$tie && $net ne "NULL"} {
                 foreach other [$net getITerms] {
                     if {[$other isOutputSignal]} continue
-                    if {![regexp "^spare_${index}_" [[$other getInst] getName]]} {
+                    if {![regexp "^spare_${index}_" [[$other getInst] getName]]
+                        || ($registers && [[$other getMTerm] getName] ni {D} && [string match *_flop [[$other getInst] getName]])} {
                         lappend driven [$inst getName]/[$mterm getName]
                     }
                 }
@@ -85,6 +95,108 @@ result tied [expr {[llength $untied] == 0}] \
     [expr {[llength $untied] ? "[llength $untied] inputs not on the group's tie-low: [lrange $untied 0 4]" : "every input on its group's tie-low cell"}]
 result open [expr {[llength $driven] == 0}] \
     [expr {[llength $driven] ? "[llength $driven] outputs reach other cells: [lrange $driven 0 4]" : "every output open but the ties'"}]
+
+# the flop and its gate: the flop's data on the group's tie-low, its reset on the group's tie-high,
+# its clock from its own gate alone, the gate's enable from the flop's output, both scan enables on
+# the scan enable port, and the flop's output on nothing but its gate and the next scan input
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { return NULL }
+    return [$iterm getNet]
+}
+
+proc net_driver {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# a net that a port reaches through buffers, delay cells and pairs of inverters alone
+proc from_port {net port} {
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {$port ne "NULL" && $net eq [$port getNet]} { return [expr {$inverted % 2 == 0}] }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            incr inverted
+        } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            return 0
+        }
+        set net [pin_net $driver A]
+    }
+    return 0
+}
+
+# a load that is a scan input, or a buffer or delay cell whose loads are all scan inputs
+proc scan_load {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            if {![scan_load $load]} { return 0 }
+        }
+        return 1
+    }
+    return 0
+}
+
+if {$registers} {
+    set faults {}
+    set scan_port [$block findBTerm scan_en]
+    foreach index [dict keys $groups] {
+        set cells [dict get $groups $index]
+        if {![dict exists $cells flop] || ![dict exists $cells gate]} continue
+        set flop [dict get $cells flop]
+        set gate [dict get $cells gate]
+        if {[$flop getName] in $used || [$gate getName] in $used} continue
+        set low [net_driver [pin_net $flop D]]
+        if {$low eq "NULL" || ![regexp "^spare_${index}_low\\d+$" [$low getName]]} { lappend faults "[$flop getName]/D not on its group's tie-low" }
+        set high [net_driver [pin_net $flop RESET_B]]
+        if {$high eq "NULL" || [$high getName] ne "spare_${index}_high"} { lappend faults "[$flop getName]/RESET_B not on its group's tie-high" }
+        set clock [pin_net $flop CLK]
+        if {$clock eq "NULL" || [net_driver $clock] ne $gate || [llength [$clock getITerms]] != 2} {
+            lappend faults "[$flop getName]/CLK not on its own gate alone"
+        }
+        set state [pin_net $flop Q]
+        if {$state eq "NULL" || [pin_net $gate GATE] ne $state} { lappend faults "[$gate getName]/GATE not on its flop's output" }
+        if {$state ne "NULL"} {
+            foreach other [$state getITerms] {
+                if {[$other getInst] eq $flop} continue
+                if {[$other getInst] eq $gate && [[$other getMTerm] getName] eq "GATE"} continue
+                if {[scan_load $other]} continue
+                lappend faults "[$flop getName]/Q reaches [[$other getInst] getName]/[[$other getMTerm] getName]"
+            }
+        }
+        foreach inst [list $flop $gate] {
+            set net [pin_net $inst SCE]
+            if {![from_port $net $scan_port]} { lappend faults "[$inst getName]/SCE not on scan_en" }
+        }
+        set clock_in [pin_net $gate CLK]
+        set tree_driver [expr {$clock_in eq "NULL" ? "NULL" : [net_driver $clock_in]}]
+        if {$clock_in eq "NULL" || ($tree_driver ne "NULL" && [string match spare_* [$tree_driver getName]])} {
+            lappend faults "[$gate getName]/CLK not on the clock tree"
+        }
+        if {[dict exists $cells high]} {
+            set net [pin_net [dict get $cells high] L_HI]
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] || ([$other getInst] eq $flop && [[$other getMTerm] getName] eq "RESET_B")} continue
+                    lappend faults "spare_${index}_high reaches [[$other getInst] getName]/[[$other getMTerm] getName]"
+                }
+            }
+        }
+    }
+    foreach fault $faults { puts "spare register fault: $fault" }
+    result registers [expr {[llength $faults] == 0}] \
+        [expr {[llength $faults] ? "[llength $faults] faults: [join [lrange $faults 0 4] {; }]" : "every spare flop clocked by its own gate, enabled by its own output, tied and in scan"}]
+}
 
 # each used cell drives a load and has no input left on a tie-low cell
 set unused {}
@@ -121,9 +233,7 @@ if {[llength $used]} {
 foreach name $used {
     if {[regexp {^spare_\d+_} $name]} { [$block findInst $name] rename used_$name }
 }
-result reach [report_spares $block $reach_limit] "within $reach_limit um, as the line above gives"
-
-# after a metal change, the reach of each kind that it took, from the groups that still hold one
+# the farthest free point from the nearest of some cells' centres
 proc farthest_from {block centres} {
     set farthest 0.0
     foreach point [spare_free_points $block $::spare_sample] {
@@ -136,6 +246,22 @@ proc farthest_from {block centres} {
     }
     return $farthest
 }
+result reach [report_spares $block $reach_limit] "within $reach_limit um, as the line above gives"
+if {$registers} {
+    foreach kind {nor inv buf flop} {
+        set centres {}
+        dict for {index cells} $groups {
+            if {![dict exists $cells $kind] || [string match used_* [[dict get $cells $kind] getName]]} continue
+            lassign [box_microns [[dict get $cells $kind] getBBox]] x0 y0 x1 y1
+            lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+        set farthest [farthest_from $block $centres]
+        result reach_$kind [expr {[llength $centres] > 0 && $farthest <= $reach_limit}] \
+            [format "a free %s within %.1f um of every free point, from %d groups" $kind $farthest [llength $centres]]
+    }
+}
+
+# after a metal change, the reach of each kind that it took, from the groups that still hold one
 set taken_kinds {}
 foreach name $used {
     if {[regexp {^spare_\d+_(\w+)$} $name -> kind]} { lappend taken_kinds $kind }

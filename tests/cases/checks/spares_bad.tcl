@@ -1,6 +1,6 @@
-# spare groups on the placed tracker, then three faults: an input off its tie, an output on a
-# net, and a group without its multiplexer
-add_spare_groups $block 400.0
+# spare groups on the placed tracker, where it has none yet, then three faults: an input off its
+# tie, an output on a net, and a group without its multiplexer
+if {[$block findInst spare_0_inv] eq "NULL"} { add_spare_groups $block 400.0 }
 foreach inst [$block getInsts] { if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 0 } }
 foreach net [$block getNets] { if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 } }
 [[$block findInst spare_0_inv] findITerm A] disconnect
