@@ -21,7 +21,7 @@ JOBS ?= 8
 -include scripts/size.mk
 -include scripts/hold_views.mk
 
-.PHONY: help ci ci-function ci-early lock
+.PHONY: help ci ci-1x ci-function ci-early ci-function-2 ci-flow-2 ci-early-2 lock
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -41,7 +41,22 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
-ci: ci-function ci-function-metal eco-model-test eco-bench-bad metal-model-test metal-bench-bad ci-flow ci-early checks-bad antenna-bad
+# the checks of every landing, on release 2.0
+ci: ci-function-2 release2-model-test release2-bench-bad ci-flow-2 ci-early-2 release2-equivalence-tracker
+	$(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def
+
+# the same checks on releases 1.0 to 1.2
+ci-1x: ci-function ci-function-metal eco-model-test eco-bench-bad metal-model-test metal-bench-bad ci-flow ci-early checks-bad antenna-bad
+
+ci-function-2: release2-tree
+	signoff run signoff/tracker_2.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/tracker_2
+	signoff run signoff/receiver_2.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/receiver_2
+
+ci-flow-2: release2-ci-flow
+
+ci-early-2: release2-place-tracker release2-synth-receiver
+	signoff run signoff/tracker_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_2_early
+	signoff run signoff/receiver_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_2_early
 
 # every release of every level from its sources to GDS, the sign-off of each with its figures
 # recorded in runs/, then the project's own checks on each release, the strict antenna check of

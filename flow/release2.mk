@@ -111,3 +111,68 @@ power-report:
 	done
 
 endif
+
+ifndef RELEASE2_LEVEL
+
+# the bench of 2.0 on the RTL of 1.2, whose STATUS word 4 gives release 1.2: the run passes the
+# design check and must fail in the bench on the release number of every reply and on nothing
+# else; any other failure, or a run that does not fail, fails the target
+RELEASE2_BENCH_BAD := $(RELEASE2_BUILD)/bench_bad
+RELEASE2_BAD_RUN := reset_nav
+.PHONY: release2-bench-bad release2-model-test
+
+release2-model-test: $(RELEASE2_TREE)/applied
+	cd $(RELEASE2_TREE) && for test in model/test_*.py; do python3 $$test || exit 1; done
+
+release2-bench-bad: $(METAL_TREE)/applied $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_BENCH_BAD)
+	mkdir -p $(RELEASE2_BENCH_BAD)
+	sed -e 's#"$(RELEASE2_TREE)/rtl/#"$(METAL_TREE)/rtl/#' \
+	  -e '/"+test=/{/"+test=$(RELEASE2_BAD_RUN)"/!d;s/,$$//}' release2/receiver.json > $(RELEASE2_BENCH_BAD)/receiver.json
+	@grep -q '"$(METAL_TREE)/rtl/receiver/link_assembler.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
+	  && grep -q '"$(RELEASE2_TREE)/tb/receiver_tb.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
+	  && ! grep -q '"$(RELEASE2_TREE)/rtl/' $(RELEASE2_BENCH_BAD)/receiver.json \
+	  || { echo "release2-bench-bad: the design description does not pair the RTL of 1.2 with the bench of 2.0"; exit 1; }
+	printf '%s\n' 'include = ["signoff/receiver.limits.toml", "signoff/receiver.ports.toml"]' \
+	  'design = "$(RELEASE2_BENCH_BAD)/receiver.json"' '' \
+	  '[[macro]]' 'name = "RM_IHPSG13_1P_512x64_c2_bm_bist"' '' \
+	  '[[macro]]' 'name = "tracker"' > $(RELEASE2_BENCH_BAD)/receiver.toml
+	@status=0; \
+	signoff run $(RELEASE2_BENCH_BAD)/receiver.toml -j $(JOBS) --only design,bench --out $(RELEASE2_BENCH_BAD)/out \
+	  > $(RELEASE2_BENCH_BAD)/signoff.log 2>&1 || status=$$?; \
+	log=$(RELEASE2_BENCH_BAD)/out/bench/run.test=$(RELEASE2_BAD_RUN).log; \
+	release_message='STATUS release 1\.2, expected 2\.0$$'; \
+	cat $(RELEASE2_BENCH_BAD)/signoff.log; \
+	if [ $$status -ne 1 ]; then echo "release2-bench-bad: the sign-off ended with $$status, not 1"; exit 1; fi; \
+	grep -q '^PASS  design' $(RELEASE2_BENCH_BAD)/signoff.log || { echo "release2-bench-bad: the design check did not pass"; exit 1; }; \
+	[ -f "$$log" ] || { echo "release2-bench-bad: no log of the run $(RELEASE2_BAD_RUN)"; exit 1; }; \
+	total=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' "$$log"); \
+	[ -n "$$total" ] || { echo "release2-bench-bad: the run did not end with BENCH FAIL"; exit 1; }; \
+	release=$$(grep -c "BENCH FAIL \[.*$$release_message" "$$log" || true); \
+	replies=$$(sed -n 's/.*STATUS replies checked for release 2\.0 and 2 cells by 4 trackers: \([0-9]*\)$$/\1/p' "$$log"); \
+	[ -n "$$replies" ] || { echo "release2-bench-bad: no count of STATUS replies in $$log"; exit 1; }; \
+	if [ "$$release" -eq 0 ] || [ "$$release" -ne "$$replies" ] || [ "$$total" -ne "$$release" ]; then \
+	  echo "release2-bench-bad: $$replies STATUS replies, $$release release failures of $$total in $$log"; exit 1; fi; \
+	grep -m 1 'STATUS release' "$$log"; \
+	echo "release2-bench-bad: the run $(RELEASE2_BAD_RUN) failed on the release number of all $$replies STATUS replies, as it must"
+
+endif
+
+ifndef RELEASE2_LEVEL
+
+# every chain of both finished netlists of 2.0, spare flops included
+.PHONY: release2-scan-shift release2-scan-shift-tracker release2-scan-shift-receiver
+release2-scan-shift: release2-scan-shift-tracker release2-scan-shift-receiver
+
+release2-scan-shift-tracker: release2-finish-tracker
+	@lengths=$$(sed -n 's/^scan chains: //p' $(RELEASE2_BUILD)/flow/tracker/place/log.txt); \
+	set -- $$lengths; [ $$# -eq 2 ] || { echo "no chain lengths in the placement log"; exit 1; }; \
+	$(SIMULATE) --top scan_shift_tb scripts/scan_shift_tb.sv $(RELEASE2_BUILD)/flow/tracker/final/tracker.v $(KIT_MODELS) \
+		+chain0=$$1 +chain1=$$2 > $(RELEASE2_BUILD)/flow/tracker/scan_shift.log 2>&1 \
+		|| { tail -5 $(RELEASE2_BUILD)/flow/tracker/scan_shift.log; exit 1; }
+	@grep -h "shifts through" $(RELEASE2_BUILD)/flow/tracker/scan_shift.log
+
+release2-scan-shift-receiver: release2-finish-receiver
+	$(RELEASE2_MAKE) scan-shift-receiver
+
+endif
