@@ -176,3 +176,31 @@ release2-scan-shift-receiver: release2-finish-receiver
 	$(RELEASE2_MAKE) scan-shift-receiver
 
 endif
+
+ifndef RELEASE2_LEVEL
+
+# the checks beside the sign-off on the layouts of 2.0, with the spare check of its groups
+RELEASE2_CHECKS := $(BUILD)/checks_2
+RELEASE2_TRACKER_FINAL := $(RELEASE2_BUILD)/flow/tracker/final
+RELEASE2_RECEIVER_FINAL := $(RELEASE2_BUILD)/flow_receiver/final
+RELEASE2_CHECK_VARIABLES = CHECKS=$(RELEASE2_CHECKS) CLOCK_NOTE_RUN="release 2.0" \
+	CHECK_TRACKER_LAYOUT=$(RELEASE2_TRACKER_FINAL)/tracker.def CHECK_RECEIVER_LAYOUT=$(RELEASE2_RECEIVER_FINAL)/receiver.def \
+	CHECK_TRACKER_LEF=$(RELEASE2_TRACKER_FINAL)/tracker.lef \
+	CHECK_TRACKER_LIB_slow=$(RELEASE2_TRACKER_FINAL)/tracker_slow.lib CHECK_TRACKER_LIB_fast=$(RELEASE2_TRACKER_FINAL)/tracker_fast.lib \
+	CHECK_TRACKER_NETLIST=$(BUILD)/signoff/tracker_2/layout/final.v CHECK_RECEIVER_NETLIST=$(BUILD)/signoff/receiver_2/layout/final.v \
+	CHECK_TRACKER_SPEF_slow=$(BUILD)/signoff/tracker_2/parasitics/slow_1p08V_125C.spef \
+	CHECK_TRACKER_SPEF_fast=$(BUILD)/signoff/tracker_2/parasitics/fast_1p32V_m40C.spef \
+	CHECK_RECEIVER_SPEF_slow=$(BUILD)/signoff/receiver_2/parasitics/slow_1p08V_125C.spef \
+	CHECK_RECEIVER_SPEF_fast=$(BUILD)/signoff/receiver_2/parasitics/fast_1p32V_m40C.spef \
+	CHECK_TRACKER_REPORT=$(BUILD)/signoff/tracker_2/report.json CHECK_RECEIVER_REPORT=$(BUILD)/signoff/receiver_2/report.json \
+	CHECK_TRACKER_DEF=$(BUILD)/signoff/tracker_2/layout/final.def CHECK_RECEIVER_DEF=$(BUILD)/signoff/receiver_2/layout/final.def \
+	CHECK_RTL="$(sort $(wildcard $(RELEASE2_TREE)/rtl/common/*.sv $(RELEASE2_TREE)/rtl/receiver/*.sv $(RELEASE2_TREE)/rtl/tracker/*.sv))" \
+	RESET_FANOUT_NETLIST=$(RELEASE2_TRACKER_FINAL)/tracker.v \
+	CHECK_SPARES_TRACKER=$(RELEASE2_TRACKER_FINAL)/tracker.def CHECK_SPARES_RECEIVER=$(RELEASE2_RECEIVER_FINAL)/receiver.def \
+	CHECK_SPARES_TRACKER_LEF=$(RELEASE2_TRACKER_FINAL)/tracker.lef
+
+.PHONY: checks-2
+checks-2: release2-tree
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks spares $(RELEASE2_CHECK_VARIABLES)
+
+endif

@@ -131,22 +131,6 @@ proc from_port {net port} {
     return 0
 }
 
-# a load that is a scan input, or a buffer or delay cell whose loads are all scan inputs
-proc scan_load {iterm} {
-    if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isOutputSignal]} continue
-            if {![scan_load $load]} { return 0 }
-        }
-        return 1
-    }
-    return 0
-}
-
 if {$registers} {
     set faults {}
     set scan_port [$block findBTerm scan_en]
@@ -164,16 +148,31 @@ if {$registers} {
         if {$clock eq "NULL" || [net_driver $clock] ne $gate || [llength [$clock getITerms]] != 2} {
             lappend faults "[$flop getName]/CLK not on its own gate alone"
         }
-        set state [pin_net $flop Q]
-        if {$state eq "NULL" || [pin_net $gate GATE] ne $state} { lappend faults "[$gate getName]/GATE not on its flop's output" }
-        if {$state ne "NULL"} {
-            foreach other [$state getITerms] {
-                if {[$other getInst] eq $flop} continue
-                if {[$other getInst] eq $gate && [[$other getMTerm] getName] eq "GATE"} continue
-                if {[scan_load $other]} continue
-                lappend faults "[$flop getName]/Q reaches [[$other getInst] getName]/[[$other getMTerm] getName]"
+        # the flop's output through the buffers and inverter pairs that repair put on it: its gate's
+        # enable and scan inputs alone
+        set tree [list [list [pin_net $flop Q] 0]]
+        set reaches_gate 0
+        for {set i 0} {$i < [llength $tree]} {incr i} {
+            lassign [lindex $tree $i] net inverted
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} continue
+                set name [[$other getMTerm] getName]
+                set master [[[$other getInst] getMaster] getName]
+                if {[$other getInst] eq $gate && $name eq "GATE" && !$inverted} { set reaches_gate 1; continue }
+                if {$name eq "SCD"} continue
+                if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    lappend tree [list [pin_net [$other getInst] X] $inverted]
+                    continue
+                }
+                if {[string match sg13g2_inv_* $master]} {
+                    lappend tree [list [pin_net [$other getInst] Y] [expr {!$inverted}]]
+                    continue
+                }
+                lappend faults "[$flop getName]/Q reaches [[$other getInst] getName]/$name"
             }
         }
+        if {!$reaches_gate} { lappend faults "[$gate getName]/GATE not on its flop's output" }
         foreach inst [list $flop $gate] {
             set net [pin_net $inst SCE]
             if {![from_port $net $scan_port]} { lappend faults "[$inst getName]/SCE not on scan_en" }
