@@ -58,7 +58,27 @@ ci-early-2: release2-place-tracker release2-synth-receiver
 	signoff run signoff/tracker_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_2_early
 	signoff run signoff/receiver_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_2_early
 
-# every release of every level from its sources to GDS, the sign-off of each with its figures
+# release 2.0 from a clean checkout to GDS at both levels, with the layouts of 1.1 and 1.2 that its
+# frozen checks compare with; both sign-offs with the figures recorded, the equivalence with 1.2,
+# the checks beside the sign-off, the scan shift, the strict antenna deck and the hand-off
+signoff: SIGNOFF_FLAGS = --record
+signoff:
+	@status=0; \
+	$(MAKE) finish-tracker-eco finish-receiver-metal release2-finish-tracker release2-finish-receiver || status=1; \
+	( $(MAKE) release2-equivalence > $(BUILD)/release2_equivalence.log 2>&1 ) & equivalence=$$!; \
+	( $(MAKE) antenna-receiver-2 > $(BUILD)/antenna_receiver_2.log 2>&1 ) & antenna=$$!; \
+	$(call SIGNOFF_RUN,tracker_2,$(FLOW_THREADS)) || status=1; \
+	$(call SIGNOFF_RUN,receiver_2,$(RECEIVER_THREADS)) || status=1; \
+	$(MAKE) -k checks-2 || status=1; \
+	$(MAKE) release2-scan-shift || status=1; \
+	$(MAKE) power-report-2 || status=1; \
+	$(MAKE) handoff || status=1; \
+	wait $$antenna || status=1; \
+	wait $$equivalence || status=1; \
+	cat $(BUILD)/antenna_receiver_2.log $(BUILD)/release2_equivalence.log; \
+	exit $$status
+
+# releases 1.0 to 1.2 at every level from their sources to GDS, the sign-off of each with its figures
 # recorded in runs/, then the project's own checks on each release, the strict antenna check of
 # the assembled GDS of 1.1 and 1.2, the scan shift through every chain and the hand-off of 1.2;
 # every step runs, and the target fails if any of them failed
@@ -67,9 +87,10 @@ ci-early-2: release2-place-tracker release2-synth-receiver
 # which each checks with a temporary file of its own (flow/flow.mk).
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff release release-tracker release-receiver release-tracker-eco release-receiver-eco release-receiver-metal
-signoff: SIGNOFF_FLAGS = --record
-signoff:
+.PHONY: signoff signoff-1x release release-1x release-tracker release-receiver release-tracker-eco release-receiver-eco \
+	release-receiver-metal release-tracker-2 release-receiver-2
+signoff-1x: SIGNOFF_FLAGS = --record
+signoff-1x:
 	@status=0; \
 	$(MAKE) finish-tracker finish-receiver finish-tracker-eco finish-receiver-eco eco-tree \
 		finish-receiver-metal metal-tree route-diff-metal || status=1; \
@@ -90,15 +111,24 @@ signoff:
 	$(MAKE) checks-metal || status=1; \
 	$(MAKE) scan-shift-tracker scan-shift-receiver scan-shift-tracker-eco scan-shift-receiver-eco \
 		scan-shift-receiver-metal || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-1.2 || status=1; \
 	wait $$antenna || status=1; \
 	wait $$antenna_metal || status=1; \
 	cat $(BUILD)/antenna_receiver.log $(BUILD)/antenna_receiver_metal.log; \
 	exit $$status
 
 # the release bars on the layouts of the last make signoff, once its record is committed; each
-# receiver reads the passing report of its tracker of that run, so all five may run at once
-release: release-tracker release-receiver release-tracker-eco release-receiver-eco release-receiver-metal
+# receiver reads the passing report of its tracker of that run, so both levels may run at once,
+# and the five configurations of 1.x likewise after make signoff-1x
+release: release-tracker-2 release-receiver-2
+
+release-1x: release-tracker release-receiver release-tracker-eco release-receiver-eco release-receiver-metal
+
+release-tracker-2: release2-tree
+	signoff run signoff/tracker_2.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker_2
+
+release-receiver-2: release2-tree
+	signoff run signoff/receiver_2.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver_2
 
 release-tracker:
 	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker

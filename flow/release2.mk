@@ -103,9 +103,14 @@ ifndef RELEASE2_LEVEL
 
 # power by unit and kind and the clock-gating report of each sign-off run that measured power
 POWER_REPORTS := $(BUILD)/power
-.PHONY: power-report
+.PHONY: power-report power-report-2
+POWER_RUNS ?= tracker_eco receiver_metal tracker_2 receiver_2
+
+power-report-2:
+	$(MAKE) --no-print-directory power-report POWER_RUNS="tracker_2 receiver_2"
+
 power-report:
-	@for run in tracker_eco receiver_metal tracker_2 receiver_2; do \
+	@for run in $(POWER_RUNS); do \
 		[ -f $(BUILD)/signoff/$$run/power/instances.tsv ] || { echo "power-report: no power check in $(BUILD)/signoff/$$run"; exit 1; }; \
 		python3 scripts/power_report.py $(BUILD)/signoff/$$run $(POWER_REPORTS)/$$run $$run || exit 1; \
 	done
@@ -202,5 +207,14 @@ RELEASE2_CHECK_VARIABLES = CHECKS=$(RELEASE2_CHECKS) CLOCK_NOTE_RUN="release 2.0
 .PHONY: checks-2
 checks-2: release2-tree
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks spares $(RELEASE2_CHECK_VARIABLES)
+
+endif
+
+ifndef RELEASE2_LEVEL
+
+# the strict antenna deck on the assembled GDS of 2.0
+.PHONY: antenna-receiver-2
+antenna-receiver-2: release2-finish-receiver
+	$(MAKE) --no-print-directory antenna-receiver ANTENNA=$(BUILD)/antenna_2 ANTENNA_GDS=$(RELEASE2_BUILD)/flow_receiver/final/receiver.gds
 
 endif

@@ -20,14 +20,18 @@ HANDOFF_STEPS := copies constraints models abstract pins
 # a session's log, and its tail when it fails
 handoff_session = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_STEPS))
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_STEPS))
 
-# release 1.2, the metal change of the receiver around the trackers of 1.1; the earlier
-# releases from their own layouts
-HANDOFF_RELEASE ?= 1.2
+# release 2.0 from its own layouts; the earlier releases from theirs
+HANDOFF_RELEASE ?= 2.0
 
-handoff: finish-tracker-eco finish-receiver-metal
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.2 \
+handoff: release2-finish-tracker release2-finish-receiver
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=2.0 \
+		HANDOFF_TRACKER_FINAL=$(BUILD)/release2/flow/tracker/final HANDOFF_RECEIVER_FINAL=$(BUILD)/release2/flow_receiver/final \
+		HANDOFF_TRACKER_SIGNOFF=$(BUILD)/signoff/tracker_2 HANDOFF_RECEIVER_SIGNOFF=$(BUILD)/signoff/receiver_2
+
+handoff-1.2: finish-tracker-eco finish-receiver-metal
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.2 HANDOFF=$(BUILD)/handoff-1.2 \
 		HANDOFF_TRACKER_FINAL=$(BUILD)/eco/tracker/final HANDOFF_RECEIVER_FINAL=$(BUILD)/metal/receiver/final \
 		HANDOFF_TRACKER_SIGNOFF=$(BUILD)/signoff/tracker_eco HANDOFF_RECEIVER_SIGNOFF=$(BUILD)/signoff/receiver_metal
 
