@@ -245,10 +245,15 @@ def main():
         index = 0 if enable == 'enable' else 2
         by_unit[unit][index] += len(entries)
         by_unit[unit][index + 1] += sum(e[3] for e in entries)
+    tree = [name for name, group in groups.items() if group == 'clock' and name in power]
+    tree_gates = [name for name in tree if 'lgcp' in power[name][0]]
+    tree_power = sum(power[name][1][3] for name in tree)
     with open(os.path.join(out, 'summary.txt'), 'w') as handle:
         handle.write(f'power of {label}: {totals["total"]:.3f} mW\n')
         for key in columns[1:]:
             handle.write(f'  {key:14s} {totals[key]:8.3f} mW\n')
+        handle.write(f'clock tree: {len(tree) - len(tree_gates)} buffers and inverters, {len(tree_gates)} gates, '
+                     f'{tree_power:.3f} mW in its cells\n')
         handle.write(f'clock gates: {len(behind)}, registers behind them: {sum(len(v) for v in behind.values())}, '
                      f'ungated registers: {len(ungated)}\n')
         handle.write('ungated registers by unit: with an enable (bits, mW), without one (bits, mW)\n')

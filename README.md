@@ -56,23 +56,29 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 ## Use
 
 ```
-make ci           # the checks of every landing: bench, coverage (90% of lines and branches), mutants, flow through placement, early sign-off
+make ci           # the checks of every landing, on release 2.0: bench, coverage, mutants, model, the bench's bad input, flow through placement, early sign-off, equivalence of the tracker with 1.2
+make ci-1x        # the same checks on releases 1.0 to 1.2
 make model        # the protocol models, outside CI
-make place-tracker place-receiver
+make release2-tree                                  # the sources of 2.0: the tree of 1.2 with the patches in release2/
+make release2-finish-tracker release2-finish-receiver   # release 2.0 at both levels to GDS, in build/release2
+make release2-equivalence                           # the synthesized netlists of 2.0 against the RTL of 1.2
+make signoff      # release 2.0 from a clean checkout: both sign-offs recorded, equivalence, checks, scan shift, antenna deck, hand-off
+make release      # the release bars of 2.0 at both levels, once the record of make signoff is committed
+make checks-2     # the checks beside the sign-off and the spare check on the layouts of 2.0
+make power-report # power by unit and kind and the clock-gating report of 1.2 and 2.0, from their sign-off runs
+make handoff      # release 2.0: both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
+make signoff-1x   # releases 1.0, 1.1 and 1.2 from a clean checkout to GDS, all five sign-offs recorded, their checks and the hand-off of 1.2
+make release-1x   # the release bars at the five configurations of 1.x
 make finish-tracker finish-receiver      # both levels of release 1.0 to GDS
 make finish-tracker-eco finish-receiver-eco   # release 1.1: the ECO stages on the databases of 1.0
 make finish-receiver-metal   # release 1.2: the metal stage on the receiver of 1.1
-make signoff      # all three releases from a clean checkout to GDS, all five sign-offs with the figures recorded, the checks beside them and the hand-off
-make release      # the release bars at all five configurations on the recorded layouts, once the record is committed
 make -f scripts/checks.mk checks         # the checks beside the sign-off, on the last sign-off runs of 1.0
 make checks-eco   # the same checks and the spare-cell check on the layouts of 1.1
 make checks-metal # the same checks on the layout of 1.2, with the spares that it used taken out
 make route-diff-metal picture-metal   # the wires that 1.2 changed, by layer, and their picture
-make congestion   # the global-route overflow of every finished layout, by a full route of a copy
+make congestion   # the global-route overflow of every finished layout of 1.x, by a full route of a copy
 make hold-views   # the ECO stage's hold view of 1.0 against the sign-off's, one factor at a time
-make handoff      # release 1.2: both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
-make handoff-1.1  # the same views of release 1.1, under build/handoff-1.1
-make handoff-1.0  # the same views of release 1.0, under build/handoff-1.0
+make handoff-1.2 handoff-1.1 handoff-1.0   # the same views of the earlier releases, under build/handoff-1.x
 make size         # the synthesized sizes at TRACKED_CELLS = 1, 2 and 3
 ```
 
