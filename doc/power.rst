@@ -50,16 +50,47 @@ Ranked by the saving expected from the report of 1.2 (the register words' power 
 ====  ======================================================  ===========  ============
 Rank  Fix                                                     Level        Expected mW
 ====  ======================================================  ===========  ============
-1     gates on the correlator's operand, term, sum and power  tracker      1.64
+1     gates on the cell search, idle while cells are tracked  top          3.59
+      (6 gates, 683 bits)
+2     gates on the buffer's read data, write-back stages and  top          2.73
+      issue registers (16 gates, 755 bits)
+3     gates on the sequencer, position readout and reorder    top          2.50
+      rule (10 gates, 516 bits)
+4     the write-back's return bus held at zero between        top          1.8
+      words, for the gated power and position words
+5     gates on the correlator's operand, term, sum and power  tracker      1.64 each
       registers (5 gates, 375 bits)
-2     gates on the canceller's pipeline words (5, 194 bits)   tracker      0.80
-3     gates on the NCOs, pilot generator, cell slots, loop    tracker      1.29
+6     gates on the NCOs, pilot generator, cell slots, loop    tracker      1.29 each
       filter and chain port control (11, 304 bits)
-4     the hold multiplexers that the gates make redundant     tracker      not estimated
+7     gates on the link parser and framers, both clocks       top          0.89
+      (3 gates, 181 bits)
+8     gates on the canceller's pipeline words (5, 194 bits)   tracker      0.80 each
+9     the hold multiplexers that the gates make redundant     tracker      not estimated
       taken out (1,187 cells fewer)
 ====  ======================================================  ===========  ============
 
-The tracker's fixes add up to 3.73 mW a tracker, or 14.9 mW at the receiver, against the 2.35 mW a tracker that the 20% goal asks. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``scan_en`` as its test enable, so that the chains shift through every gated register. The registers keep their names and their logic, and only their clock changes, so the synthesized netlist of 2.0 is proved equal to the RTL of 1.2 with a clock gate standing for the enable of the registers behind it (``make release2-equivalence``).
+The tracker's fixes add up to 3.73 mW a tracker, or 14.9 mW at the receiver, against the 2.35 mW a tracker that the 20% goal asks, and the top's to about 11.5 mW. The FFT ingest's gates (1.34 mW) were left out, since their enables come from the FFT port late in the cycle. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``scan_en`` as its test enable, so that the chains shift through every gated register. The registers keep their names and their logic, and only their clock changes, so the synthesized netlist of 2.0 is proved equal to the RTL of 1.2 with a clock gate standing for the enable of the registers behind it (``make release2-equivalence``).
+
+Release 2.0
+-----------
+
+Tracker, sign-off of run 018 against run 016, in mW:
+
+==================  ===========  ===========
+Unit                Release 1.2  Release 2.0
+==================  ===========  ===========
+correlator          3.39         1.47
+chain port          2.46         2.35
+canceller           1.87         0.97
+cell slots          1.37         1.22
+NCOs                0.90         0.16
+pilots              0.44         0.14
+loop                0.34         0.26
+other cells         0.97         0.82
+total               11.74        7.39
+==================  ===========  ===========
+
+By kind, sequential power fell from 6.07 to 2.70 mW, clock from 2.73 to 1.94 mW and combinational from 2.81 to 2.61 mW, and the SRAMs stay at 0.13 mW. The tracker saves 4.35 mW, against 3.73 mW expected from the gates. The difference is the hold multiplexers that the gates made redundant (1,187 cells fewer after synthesis) and the smaller leaves of the clock tree. 171 registers remain ungated, 148 of them the chain port's data and tag pipeline (1.25 mW), which moves in nearly every cycle. The clock tree holds 510 buffers and inverters and 87 gates (1.2: 460 and 27): the subtrees behind the gates add buffers, while the tree's power falls by 29% because most of its leaves now stand behind gates that are seldom open. The 39 spare groups take 0.074 mW, almost all of it in the clock pins of their gates.
 
 Spare flops
 -----------
