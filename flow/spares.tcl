@@ -168,3 +168,20 @@ proc report_spare_reach {block {limit 150.0}} {
     }
     return [expr {$worst <= $limit}]
 }
+
+# each release bit keeps its own tie cell, with a spare tie of the other polarity beside it, so
+# that a metal change can raise the release number
+proc add_release_spares {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {\.g_release\\?\[(\d+)\\?\]\.u_tie\.g_(high|low)\.u_cell$} [$inst getName] -> bit polarity]} continue
+        $inst setDoNotTouch 1
+        set other [expr {$polarity eq "high" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+        lassign [$inst getLocation] x y
+        set spare [place_new_cell $block $other spare_release_$bit [microns $x] [microns $y]]
+        $spare setDoNotTouch 1
+        incr count
+    }
+    puts "release bits: $count tie cells kept, each with a spare of the other polarity"
+    return $count
+}

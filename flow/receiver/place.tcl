@@ -67,6 +67,7 @@ global_placement -timing_driven -density $placement_density
 if {[info exists ::env(FLOW_SPARES)]} {
     source flow/spares.tcl
     add_release2_spares $block $spare_pitch clk_sys scan_en
+    if {[add_release_spares $block] != 16} { error "expected the tie cells of 16 release bits" }
 }
 
 # scan chains by location
