@@ -169,19 +169,31 @@ proc report_spare_reach {block {limit 150.0}} {
     return [expr {$worst <= $limit}]
 }
 
-# each release bit keeps its own tie cell, with a spare tie of the other polarity beside it, so
-# that a metal change can raise the release number
-proc add_release_spares {block} {
+# each release bit keeps its own tie cell from repair
+proc keep_release_ties {block} {
     set count 0
     foreach inst [$block getInsts] {
-        if {![regexp {\.g_release\\?\[(\d+)\\?\]\.u_tie\.g_(high|low)\.u_cell$} [$inst getName] -> bit polarity]} continue
+        if {![regexp {\.g_release\\?\[(\d+)\\?\]\.u_tie\.g_(high|low)\.u_cell$} [$inst getName]]} continue
         $inst setDoNotTouch 1
-        set other [expr {$polarity eq "high" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-        lassign [$inst getLocation] x y
-        set spare [place_new_cell $block $other spare_release_$bit [microns $x] [microns $y]]
-        $spare setDoNotTouch 1
         incr count
     }
-    puts "release bits: $count tie cells kept, each with a spare of the other polarity"
     return $count
+}
+
+# once the design is legal, a spare tie of the other polarity beside each release bit's tie cell,
+# so that a metal change can raise the release number; only the new cells move
+proc add_release_spares {block} {
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {![regexp {\.g_release\\?\[(\d+)\\?\]\.u_tie\.g_(high|low)\.u_cell$} [$inst getName] -> bit polarity]} continue
+        set other [expr {$polarity eq "high" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+        lassign [$inst getLocation] x y
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        set spare [place_new_cell $block $other spare_release_$bit [microns $x] [microns $y]]
+        $spare setDoNotTouch 1
+        lappend spares $spare
+    }
+    if {[llength $spares]} { legalize_new_cells $block $spares }
+    puts "release bits: [llength $spares] tie cells kept, each with a spare of the other polarity beside it"
+    return [llength $spares]
 }

@@ -67,7 +67,7 @@ global_placement -timing_driven -density $placement_density
 if {[info exists ::env(FLOW_SPARES)]} {
     source flow/spares.tcl
     add_release2_spares $block $spare_pitch clk_sys scan_en
-    if {[add_release_spares $block] != 16} { error "expected the tie cells of 16 release bits" }
+    if {[keep_release_ties $block] != 16} { error "expected the tie cells of 16 release bits" }
 }
 
 # scan chains by location
@@ -102,6 +102,8 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 if {[info exists ::env(FLOW_SPARES)]} {
+    if {[add_release_spares $block] != 16} { error "expected a spare beside each of 16 release bits" }
+    check_placement -verbose
     release_spare_groups $block
     if {![report_spare_reach $block]} { error "a spare lies over 150 um from a free point" }
 }
