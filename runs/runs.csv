@@ -37,3 +37,4 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 016,2026-12-23,receiver,862f1de,eco signoff,0.038,0.000,0.086,24,0,858696,35369,release 1.1 rebuilt; every figure as in run 015; overflow by a full route of a copy of the finished layout
 016,2026-12-23,receiver,862f1de,metal signoff,0.038,0.000,0.086,27,0,858696,35369,release 1.2 in metal on 1.1: capacity and minor number 2 in STATUS word 4; spare NOR and inverter of groups 76 and 69 and the release bits' tie nets traded; 0 cells added moved removed or resized; 11 nets rerouted on Metal2 to Metal5 and Via1 to Via4
 016,2026-12-23,receiver,862f1de,flat,0.453,0.000,0.068,,,,,netlists of 1.2 with the trackers of 1.1 linked; every figure as for 1.1; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast
+017,2026-12-23,both,4bf5f38,signoff,,,,,0,,,make signoff on a clean checkout of 4bf5f38 on the fixed makefiles: exit 0 in 3 h 07 min; SIGNOFF PASS at all five configurations; runs/signoff.csv unchanged from run 016
