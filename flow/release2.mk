@@ -22,12 +22,14 @@ $(RELEASE2_TREE)/applied: $(RELEASE2_TREE)/digest
 	touch $@
 
 # the stages of 1.0 on the tree of 2.0, in a build folder of its own, with the spare groups
-# placed after the first global placement: make release2-place-tracker, release2-finish-receiver
+# placed after the first global placement, and the receiver in the outline and pins of the finished
+# receiver of 1.2: make release2-place-tracker, release2-finish-receiver
 RELEASE2_SPARES := flow/spares.tcl flow/eco/spares.tcl
-RELEASE2_MAKE = FLOW_SPARES=1 $(MAKE) --no-print-directory RELEASE2_LEVEL=1 BUILD=$(RELEASE2_BUILD) \
+RELEASE2_KEEP_OUTLINE := $(BUILD)/metal/receiver/final/receiver.def
+RELEASE2_MAKE = FLOW_SPARES=1 FLOW_KEEP_OUTLINE_DEF=$(abspath $(RELEASE2_KEEP_OUTLINE)) $(MAKE) --no-print-directory RELEASE2_LEVEL=1 BUILD=$(RELEASE2_BUILD) \
 	TRACKER_RTL="$(sort $(wildcard $(RELEASE2_TREE)/rtl/common/*.sv $(RELEASE2_TREE)/rtl/tracker/*.sv))" \
 	RECEIVER_RTL="$(sort $(wildcard $(RELEASE2_TREE)/rtl/common/*.sv $(RELEASE2_TREE)/rtl/receiver/*.sv)) $(RELEASE2_TREE)/rtl/tracker/tracker.sv" \
-	TRACKER_FLOW="$(TRACKER_FLOW) $(RELEASE2_SPARES)" RECEIVER_SETUP="$(RECEIVER_SETUP) $(RELEASE2_SPARES)"
+	TRACKER_FLOW="$(TRACKER_FLOW) $(RELEASE2_SPARES)" RECEIVER_SETUP="$(RECEIVER_SETUP) $(RELEASE2_SPARES) $(RELEASE2_KEEP_OUTLINE)"
 
 release2-%: $(RELEASE2_TREE)/applied
 	$(RELEASE2_MAKE) $*

@@ -64,6 +64,23 @@ while 1 {
 }
 puts [format "column: %.2f um wide over %.2f um" $column_width [expr {$core_top - $core_bottom}]]
 
+# release 2.0 keeps the outline of the receiver that it replaces
+if {[info exists ::env(FLOW_KEEP_OUTLINE_DEF)]} {
+    set stream [open $::env(FLOW_KEEP_OUTLINE_DEF)]
+    set kept_def [read $stream]
+    close $stream
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $kept_def -> kept_width kept_height]} { error "no die area in $::env(FLOW_KEEP_OUTLINE_DEF)" }
+    set die_width [expr {double($kept_width) / $dbu}]
+    set die_height [expr {double($kept_height) / $dbu}]
+    set core_right [expr {$die_width - $core_left}]
+    set core_rows [expr {int(floor(($die_height - $core_bottom - $core_margin) / $row_height + 1e-6))}]
+    set core_top [expr {$core_bottom + $core_rows * $row_height}]
+    set column_width [expr {$core_right - $core_left - $block_width - $tracker_halo}]
+    if {$core_top - $core_bottom < $block_height} { error "the kept outline does not hold the trackers" }
+    puts [format "column: the kept outline holds %.0f%% of the area that the column's utilization asks" \
+        [expr {100.0 * ($column_width + $tracker_halo) * ($core_top - $core_bottom) / $column_area}]]
+}
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top] \
     -site $site
@@ -214,6 +231,24 @@ set_io_pin_constraint -region left:$channel_bottom-$channel_top \
     -pin_names [get_ports {scan_* test_mode}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance $pin_spacing
+
+# release 2.0 keeps every signal pin of the receiver that it replaces, shape for shape
+if {[info exists ::env(FLOW_KEEP_OUTLINE_DEF)]} {
+    set pins_section [string range $kept_def [string first "\nPINS " $kept_def] [string first "\nEND PINS" $kept_def]]
+    set kept 0
+    foreach {- name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
+        {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} $pins_section] {
+        set width [expr {double($x1 - $x0) / $dbu}]
+        set height [expr {double($y1 - $y0) / $dbu}]
+        if {$orient in {E W FE FW}} { lassign [list $height $width] width height }
+        set centre_x [expr {($x + ($orient in {N FS} ? ($x0 + $x1) / 2.0 : -($x0 + $x1) / 2.0)) / $dbu}]
+        set centre_y [expr {($y + ($orient in {N FN} ? ($y0 + $y1) / 2.0 : -($y0 + $y1) / 2.0)) / $dbu}]
+        place_pin -pin_name [string map {\\ {}} $name] -layer $layer -location [list $centre_x $centre_y] -pin_size [list $width $height]
+        incr kept
+    }
+    puts "pins: $kept kept from $::env(FLOW_KEEP_OUTLINE_DEF)"
+    if {$kept != [llength [get_ports *]]} { error "kept $kept pins of [llength [get_ports *]] signal ports" }
+}
 
 puts [format "tracker block %.2f x %.2f um, column %.2f to %.2f um, SRAMs from x %.2f, top of the stack %.2f um" \
     $block_width $block_height $column_left $column_right $sram_left $sram_top]
