@@ -109,7 +109,8 @@ proc clock_sinks {clock} {
     list $flops $srams
 }
 
-# sinks whose net is not driven by a buffer or an inverter, as before the tree is built
+# sinks whose net is not driven by a buffer or an inverter, or by a clock gate behind one, as
+# before the tree is built
 proc unbuffered {pins} {
     set found {}
     foreach pin $pins {
@@ -117,6 +118,11 @@ proc unbuffered {pins} {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             set instance [get_property $driver instance]
             if {[get_property $instance is_buffer] || [get_property $instance is_inverter]} { set buffered 1 }
+            # a gate with a single sink, as a spare flop's, drives it without a buffer of its own
+            if {[get_property $instance is_clock_gate]} {
+                set clock_input [get_pins -quiet -of_objects $instance -filter "lib_pin_name == CLK"]
+                if {[llength $clock_input] && ![llength [unbuffered $clock_input]]} { set buffered 1 }
+            }
         }
         if {!$buffered} { lappend found $pin }
     }
