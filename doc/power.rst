@@ -92,6 +92,22 @@ total               11.74        7.39
 
 By kind, sequential power fell from 6.07 to 2.70 mW, clock from 2.73 to 1.94 mW and combinational from 2.81 to 2.61 mW, and the SRAMs stay at 0.13 mW. The tracker saves 4.35 mW, against 3.73 mW expected from the gates. The difference is the hold multiplexers that the gates made redundant (1,187 cells fewer after synthesis) and the smaller leaves of the clock tree. 171 registers remain ungated, 148 of them the chain port's data and tag pipeline (1.25 mW), which moves in nearly every cycle. The clock tree holds 510 buffers and inverters and 87 gates (1.2: 460 and 27): the subtrees behind the gates add buffers, while the tree's power falls by 29% because most of its leaves now stand behind gates that are seldom open. The 39 spare groups take 0.074 mW, almost all of it in the clock pins of their gates.
 
+Receiver, own logic and SRAMs, sign-off of run 018 against run 016, in mW:
+
+==================  ===========  ===========
+Unit                Release 1.2  Release 2.0
+==================  ===========  ===========
+buffer and SRAMs    19.52        16.57
+sequencer           6.78         1.04
+cell search         5.24         0.92
+packet link         3.23         2.11
+other cells         1.98         2.36
+own total           36.74        22.99
+with 4 trackers     83.68        52.55
+==================  ===========  ===========
+
+By kind, the top's sequential power fell from 17.05 to 6.00 mW, clock from 7.31 to 5.04 mW and combinational from 4.19 to 3.75 mW, and the six SRAMs stay at 8.19 mW, which the workload's reads and writes need. The top saves 13.75 mW, against about 11.5 mW expected. Its clock tree holds 1,747 buffers and inverters and 175 gates (1.2: 1,631 and 60). 752 of its registers remain ungated (4.27 mW): the FFT ingest's, the issue and write-back port words that move in most cycles, the link's receive word and the synchronizers of its malformed-packet count among them. The 80 spare groups take 0.15 mW.
+
 Spare flops
 -----------
 

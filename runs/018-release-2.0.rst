@@ -45,7 +45,27 @@ Checks beside the sign-off
 - Equivalence with 1.2 (``make release2-equivalence``): the tracker is proved. The receiver's proof ended without an answer in mode ``replace`` (1,140 s) and in mode ``reset`` (1,985 s), and a third attempt was stopped; the points left open are those of *Release 2.0*, section *Equivalence with release 1.2*.
 - CI on a clean clone of 708244b with an empty home: passed in 45 minutes with other runs on the machine.
 
+Flat timing and checks
+----------------------
+
+``make checks-2`` on the sign-off's netlists and extraction of both levels, the four trackers linked into the top:
+
+======================  ================  ================
+Figure                  Release 1.2       Release 2.0
+======================  ================  ================
+flat setup, func, slow  +0.453 ns         +0.410 ns
+flat hold, func, fast   +0.068 ns         +0.071 ns
+flat setup, shift       +0.635 ns         +0.553 ns
+least hop hold          +0.182 ns         +0.235 ns
+insertion, derated      2.857 ns          2.977 ns
+skew, derated, slow     0.661 ns          0.555 ns
+hold buffers            0.75% and 1.11%   0.68% and 1.34%
+partition utilization   53.65%            53.15%
+======================  ================  ================
+
+The channels stay at 60.00 um, the four-state runs end with no unknown control output, and the tracker's reset pin reaches only its synchronizer. The clock windows of *Clocking*, section *Budget*, fail: behind the new gates the tracker's flops see their clock up to 0.20 ns past the end of the budget's window (1.408 to 1.576 ns against 1.13 to 1.38, slow), and the top's flops and SRAMs up to 0.07 and 0.10 ns past theirs. The budget was drawn from the trees of 1.0 and has not been issued again for 2.0. Flat timing, which the windows stand for, holds at both corners in both modes.
+
 Not run or open
 ---------------
 
-Flat timing of the 2.0 netlists, the checks beside the sign-off other than the spare check, the hand-off of 2.0 and ``make signoff`` as a whole have not run. The clock trees were built by the flow of 1.0 and not planned for power: the tracker's tree has 50 more buffers than that of 1.2, behind the new gates.
+The hand-off of 2.0, ``make signoff`` of 2.0 as a whole and ``make release`` of 2.0 have not run, and the clock budget has not been issued again for 2.0. The clock trees were built by the flow of 1.0 and not planned for power: the tracker's tree has 50 more buffers than that of 1.2, behind the new gates.
