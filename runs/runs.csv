@@ -38,3 +38,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 016,2026-12-23,receiver,862f1de,metal signoff,0.038,0.000,0.086,27,0,858696,35369,release 1.2 in metal on 1.1: capacity and minor number 2 in STATUS word 4; spare NOR and inverter of groups 76 and 69 and the release bits' tie nets traded; 0 cells added moved removed or resized; 11 nets rerouted on Metal2 to Metal5 and Via1 to Via4
 016,2026-12-23,receiver,862f1de,flat,0.453,0.000,0.068,,,,,netlists of 1.2 with the trackers of 1.1 linked; every figure as for 1.1; insertion 2.857 and skew 0.661 with derates; least hop hold +0.182 fast
 017,2026-12-23,both,4bf5f38,signoff,,,,,0,,,make signoff on a clean checkout of 4bf5f38 on the fixed makefiles: exit 0 in 3 h 07 min; SIGNOFF PASS at all five configurations; runs/signoff.csv unchanged from run 016
+018,2026-12-23,tracker,8354649,signoff,0.706,0.000,0.072,,0,423858,24643,release 2.0: 21 new clock gates; 7.39 mW against 11.74; SIGNOFF PASS (tracker_2)
+018,2026-12-23,receiver,274c992,signoff,0.166,0.000,0.072,,0,863591,25334,release 2.0: 35 new clock gates in the outline and pins of 1.2; 52.55 mW against 83.68; SIGNOFF FAIL on gatesim from one power-up state (pending)
+018,2026-12-23,receiver,274c992,flat,0.410,0.000,0.071,,,,,netlists of 2.0; least hop hold +0.235 fast; insertion 2.977 and skew 0.555 with derates
