@@ -24,6 +24,10 @@ LAYOUT_VIEWER := openroad
 # gate-level simulation without delays: sources and plusargs
 SIMULATE = poppy sim -nospecify
 
+# the RTL bench from a random power-up state of one module and all below it (registers, latches,
+# memories): seed, module; one thread a run, so that runs go side by side
+simulate_powerup = poppy sim -nospecify --threads 1 --build-threads 1 --seed $(1) --two-state=random:$(1) --two-state-module $(2)
+
 # reference and proof: the RTL as words, the netlist without its scan outputs
 REFERENCE = gatesyn ref $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
 EQUIVALENCE = eqcheck --config
