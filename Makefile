@@ -42,8 +42,24 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
 # the checks of every landing, on release 2.0
-ci: ci-function-2 release2-model-test release2-bench-bad ci-flow-2 ci-early-2 release2-equivalence-tracker
-	$(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def
+# The trees come first; then three groups run side by side, each into a log of its own: the
+# function checks with mutants, the model and the bench's bad input; the RTL bench from random
+# power-up states and its bad input; the flow through placement, the early sign-off, the
+# tracker's equivalence and the bad inputs of the own checks. Every group runs to its end, and
+# the target fails if any of them failed.
+ci:
+	$(MAKE) release2-tree metal-tree
+	@status=0; \
+	( $(MAKE) ci-function-2 release2-model-test release2-bench-bad > $(BUILD)/ci_function.log 2>&1 ) & function=$$!; \
+	( $(MAKE) release2-powerup release2-powerup-bad > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
+	( $(MAKE) ci-flow-2 ci-early-2 release2-equivalence-tracker \
+	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
+	  > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
+	wait $$function || { status=1; echo "ci: the function group failed"; }; \
+	wait $$powerup || { status=1; echo "ci: the power-up group failed"; }; \
+	wait $$flow || { status=1; echo "ci: the flow group failed"; }; \
+	for log in function powerup flow; do echo "==== $$log"; cat $(BUILD)/ci_$$log.log; done; \
+	exit $$status
 
 # the same checks on releases 1.0 to 1.2
 ci-1x: ci-function ci-function-metal eco-model-test eco-bench-bad metal-model-test metal-bench-bad ci-flow ci-early checks-bad antenna-bad

@@ -220,3 +220,79 @@ antenna-receiver-2: release2-finish-receiver
 	$(MAKE) --no-print-directory antenna-receiver ANTENNA=$(BUILD)/antenna_2 ANTENNA_GDS=$(RELEASE2_BUILD)/flow_receiver/final/receiver.gds
 
 endif
+
+ifndef RELEASE2_LEVEL
+
+# The RTL bench of 2.0 from random power-up states of the receiver and its trackers: every
+# register, latch and memory below the receiver starts from values drawn from the seed, as in the
+# sign-off's gate-level runs, and each run must end with BENCH PASS and exit 0. A register behind
+# a clock gate that stays shut through the reset takes an asynchronous reset only on an edge of the
+# reset in simulation, so it keeps its drawn value when the reset starts low; the bench from its
+# single start does not see that, and the gate-level runs see it only after layout.
+# release2-powerup-bad takes the reset term out of the enable of one tracker gate
+# (tests/cases/checks/powerup_bad.patch) and passes only if a run of its seeds ends with BENCH FAIL
+# on a measurement and no run ends without a verdict.
+RELEASE2_POWERUP := $(RELEASE2_BUILD)/powerup
+RELEASE2_POWERUP_SEEDS ?= 1 2 3 4
+RELEASE2_POWERUP_BAD_SEEDS ?= 2 3
+RELEASE2_POWERUP_TEST ?= requests
+# one period of the system clock in the bench's picoseconds
+RELEASE2_POWERUP_SETTLE_PS := 8138
+RELEASE2_DESIGN_FILES := $(shell python3 -c "import json; d = json.load(open('release2/receiver.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+# runs of one tree: tree, output folder, seeds; each run leaves its log and exit code
+define release2_powerup_runs
+	rm -rf $(2) && mkdir -p $(2)
+	printf '%s\n' $(3) | xargs -P 4 -I SEED sh -c '$(call simulate_powerup,SEED,receiver) --top receiver_tb \
+	  -I$(1)/tb -I$(1)/rtl/common $(KIT_MODELS) $(subst $(RELEASE2_TREE)/,$(1)/,$(RELEASE2_DESIGN_FILES)) \
+	  +test=$(RELEASE2_POWERUP_TEST) > $(2)/seedSEED.log 2>&1; echo $$? > $(2)/seedSEED.code'
+endef
+
+# the figures of a run's log: exit code, last verdict, assertion failures up to the first clock
+# period of the system clock (before the reset has acted, judged by no check) and after it, and
+# errors of any other kind; a failure whose time cannot be read counts as late
+define release2_powerup_verdict
+code=$$(cat $${log%.log}.code 2>/dev/null || echo none); \
+verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+set -- $$(awk -v settle=$(RELEASE2_POWERUP_SETTLE_PS) '/\[ProcAssertFail\]/ {failed = 1; next} \
+  failed { failed = 0; if (match($$0, /Time: [0-9]+/)) { t = substr($$0, RSTART + 6, RLENGTH - 6) + 0; if (t <= settle) early++; else late++ } else late++ } \
+  END { if (failed) late++; print early + 0, late + 0 }' $$log); early=$$1; late=$$2; \
+other=$$(grep '^ERROR:' $$log | grep -vc 'ProcAssertFail' || true)
+endef
+
+.PHONY: release2-powerup release2-powerup-bad
+release2-powerup: $(RELEASE2_TREE)/applied
+	$(call release2_powerup_runs,$(RELEASE2_TREE),$(RELEASE2_POWERUP)/good,$(RELEASE2_POWERUP_SEEDS))
+	@status=0; \
+	for seed in $(RELEASE2_POWERUP_SEEDS); do \
+	  log=$(RELEASE2_POWERUP)/good/seed$$seed.log; $(call release2_powerup_verdict); \
+	  if [ "$$code" = 0 -o "$$code" = 1 ] && [ "$$verdict" = "BENCH PASS" ] && [ "$$late" = 0 ] && [ "$$other" = 0 ]; then \
+	    echo "pass power-up seed $$seed, $(RELEASE2_POWERUP_TEST): $$verdict, $$early assertion failures before the reset acted"; \
+	  else \
+	    echo "fail power-up seed $$seed, $(RELEASE2_POWERUP_TEST): exit $$code, $${verdict:-no verdict}, $$late assertion failures after the reset acted, $$other other errors ($$log)"; \
+	    grep -m 3 '^BENCH FAIL \[' $$log; tail -3 $$log; status=1; \
+	  fi; \
+	done; exit $$status
+
+release2-powerup-bad: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_POWERUP)/bad_tree && mkdir -p $(RELEASE2_POWERUP)/bad_tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb | tar xf - -C $(RELEASE2_POWERUP)/bad_tree
+	patch -p1 -s -d $(RELEASE2_POWERUP)/bad_tree < tests/cases/checks/powerup_bad.patch
+	$(call release2_powerup_runs,$(RELEASE2_POWERUP)/bad_tree,$(RELEASE2_POWERUP)/bad,$(RELEASE2_POWERUP_BAD_SEEDS))
+	@failed=0; status=0; \
+	for seed in $(RELEASE2_POWERUP_BAD_SEEDS); do \
+	  log=$(RELEASE2_POWERUP)/bad/seed$$seed.log; $(call release2_powerup_verdict); \
+	  echo "bad case, seed $$seed: exit $$code, $${verdict:-no verdict}, $$late assertion failures after the reset acted, $$other other errors"; \
+	  case "$$verdict" in \
+	    "BENCH PASS") ;; \
+	    "BENCH FAIL"*) grep -m 1 '^BENCH FAIL \[' $$log; \
+	      if grep -q '^BENCH FAIL \[[0-9]*\] .*MEAS' $$log; then failed=1; fi;; \
+	    *) tail -3 $$log; status=1;; \
+	  esac; \
+	  [ "$$code" = 0 -o "$$code" = 1 ] || status=1; \
+	done; \
+	[ $$status -eq 0 ] || { echo "release2-powerup-bad: a run of the bad case ended without a verdict"; exit 1; }; \
+	[ $$failed -eq 1 ] || { echo "release2-powerup-bad: no run of the bad case failed on a measurement"; exit 1; }; \
+	echo "release2-powerup-bad: the gate without its reset term fails the bench from a random power-up, as it must"
+
+endif
