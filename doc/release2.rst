@@ -11,7 +11,9 @@ The sources of 2.0 are patches on the tree of 1.2, in ``release2/``: ``release.p
 Clock gates
 -----------
 
-Every new gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` as its test enable. A gated register keeps its name and its ``always_ff``, and only its clock changes to the gate's output. The gate's enable is the condition under which the block loads, and the hold that the gate makes redundant is taken out of the block, so that synthesis builds no hold multiplexer behind a gate. Where the enable is wider than one register's condition (the cell slots' flags, the mode registers, the expected-subcarrier counter), the condition stays inside the block. Gates in front of registers with an asynchronous reset also open while their reset is asserted, so that a simulation that starts in reset loads the reset values.
+Every new gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` as its test enable. A gated register keeps its name and its ``always_ff``, and only its clock changes to the gate's output. The gate's enable is the condition under which the block loads, and the hold that the gate makes redundant is taken out of the block, so that synthesis builds no hold multiplexer behind a gate. Where the enable is wider than one register's condition (the cell slots' flags, the mode registers, the expected-subcarrier counter), the condition stays inside the block. Gates in front of registers with an asynchronous reset also open while their reset is asserted. In simulation an asynchronous reset acts on its falling edge and on a clock edge while it is low; where the tracker's reset synchronizer powers up low, its output never falls, and a register behind a gate that stays shut through the reset keeps its power-up value. Ten of the tracker's gates lacked the reset term in run 018 (flags, mode, chain-port pass, lead and expect, correlator sums and power, loop sequence, both NCO advances), and the receiver's gate-level runs from one random power-up state failed on the noise and loop measurements; the RTL bench, from a single start, passed. Every gate in front of registers with an asynchronous reset now has the term (run 019).
+
+``make release2-powerup`` runs the RTL bench of 2.0 from four random power-up states of the receiver and its trackers (every register, latch and memory drawn from the seed, as in the sign-off's gate-level runs) and fails unless each run ends with BENCH PASS and no assertion fails after the first clock period. Its bad input, ``make release2-powerup-bad``, takes the reset term out of the flag gate again and fails on the noise, loop and power measurements from both of its seeds.
 
 ==========  =====  ==========================================================================
 Level       Gates  Registers behind them
