@@ -82,19 +82,19 @@ tracker,wire_length_um,1.59351e+06
 tracker_2,bench_symbol_cycles,4840
 tracker_2,bench_tracking_frequency_error,1.11027e+07
 tracker_2,bench_worst_symbol_cycles,4889
-tracker_2,cell_area_um2,423858
+tracker_2,cell_area_um2,425880
 tracker_2,core_area_um2,1.36243e+06
 tracker_2,die_area_um2,1.41331e+06
-tracker_2,excepted_endpoints,2640
+tracker_2,excepted_endpoints,2660
 tracker_2,exceptions,6
-tracker_2,hold_slack_ns,0.071987
+tracker_2,hold_slack_ns,0.055293
 tracker_2,max_delays_ns,5
 tracker_2,period_ns,8.138
-tracker_2,power_mw,7.39003
-tracker_2,setup_slack_ns,0.705907
-tracker_2,synth_cells,24643
+tracker_2,power_mw,7.36184
+tracker_2,setup_slack_ns,0.781825
+tracker_2,synth_cells,24782
 tracker_2,timed_endpoints,13601
-tracker_2,wire_length_um,1.60089e+06
+tracker_2,wire_length_um,1.57566e+06
 tracker_eco,bench_symbol_cycles,4840
 tracker_eco,bench_tracking_frequency_error,1.11027e+07
 tracker_eco,bench_worst_symbol_cycles,4889
