@@ -20,6 +20,7 @@ JOBS ?= 8
 -include scripts/handoff.mk
 -include scripts/size.mk
 -include scripts/hold_views.mk
+-include flow/power_estimate.mk
 
 .PHONY: help ci ci-1x ci-function ci-early ci-function-2 ci-flow-2 ci-early-2 lock
 
