@@ -22,7 +22,7 @@ JOBS ?= 8
 -include scripts/hold_views.mk
 -include flow/power_estimate.mk
 
-.PHONY: help ci ci-1x ci-function ci-early ci-function-2 ci-flow-2 ci-early-2 lock
+.PHONY: help ci ci-1x ci-function ci-early ci-function-2 ci-function-tracker-2 ci-function-receiver-2 ci-flow-2 ci-early-2 lock
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -43,30 +43,37 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
 # the checks of every landing, on release 2.0
-# The trees come first; then three groups run side by side, each into a log of its own: the
-# function checks with mutants, the model and the bench's bad input; the RTL bench from random
-# power-up states and its bad input; the flow through placement, the early sign-off, the
-# tracker's equivalence and the bad inputs of the own checks. Every group runs to its end, and
-# the target fails if any of them failed.
+# The trees come first; then four groups run side by side, each into a log of its own: the
+# tracker's function checks with mutants; the receiver's, the model and the bench's bad input;
+# the RTL bench from random power-up states and its bad input; the flow through placement, the
+# early sign-off, the tracker's equivalence and the bad inputs of the own checks. Every group
+# runs to its end, and the target fails if any of them failed.
+CI_JOBS ?= 4
 ci:
 	$(MAKE) release2-tree metal-tree
 	@status=0; \
-	( $(MAKE) ci-function-2 release2-model-test release2-bench-bad > $(BUILD)/ci_function.log 2>&1 ) & function=$$!; \
+	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
+	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
 	( $(MAKE) release2-powerup release2-powerup-bad > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 release2-equivalence-tracker \
 	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
 	  > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
-	wait $$function || { status=1; echo "ci: the function group failed"; }; \
+	wait $$tracker || { status=1; echo "ci: the tracker's function group failed"; }; \
+	wait $$receiver || { status=1; echo "ci: the receiver's function group failed"; }; \
 	wait $$powerup || { status=1; echo "ci: the power-up group failed"; }; \
 	wait $$flow || { status=1; echo "ci: the flow group failed"; }; \
-	for log in function powerup flow; do echo "==== $$log"; cat $(BUILD)/ci_$$log.log; done; \
+	for log in tracker receiver powerup flow; do echo "==== $$log"; cat $(BUILD)/ci_$$log.log; done; \
 	exit $$status
 
 # the same checks on releases 1.0 to 1.2
 ci-1x: ci-function ci-function-metal eco-model-test eco-bench-bad metal-model-test metal-bench-bad ci-flow ci-early checks-bad antenna-bad
 
-ci-function-2: release2-tree
+ci-function-2: ci-function-tracker-2 ci-function-receiver-2
+
+ci-function-tracker-2: release2-tree
 	signoff run signoff/tracker_2.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/tracker_2
+
+ci-function-receiver-2: release2-tree
 	signoff run signoff/receiver_2.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci/receiver_2
 
 ci-flow-2: release2-ci-flow

@@ -111,4 +111,21 @@ By kind, the top's sequential power fell from 17.05 to 6.00 mW, clock from 7.31 
 Spare flops
 -----------
 
-Each spare group of 2.0 holds a scan flop behind a clock gate of its own whose enable is tied low, so in functional mode its clock stands still and the flop and the gate's output draw no clock power. Only the gate's clock pin toggles, about 2 uW a group. The gates open for scan shift, so the flops are in the chains and are tested like any other.
+Each spare group of 2.0 holds a scan flop behind a clock gate of its own whose enable is the flop's own output, and the flop's data is tied low, so one clock after power-up the gate shuts and in functional mode its clock stands still and the flop and the gate's output draw no clock power. Only the gate's clock pin toggles, about 2 uW a group. The gates open for scan shift, so the flops are in the chains and are tested like any other.
+
+Placement-stage estimate
+------------------------
+
+``make power-estimate-2`` and ``make power-estimate-1x`` estimate the tracker's power from its placed layout. The bench's workload runs with the placed netlist standing in for every tracker, and the activity of ``u_tracker_0`` over the whole run (278,891 cycles) is set net by net on the placed layout, with wires estimated from the placement and ideal clocks, at the typical corner. ``make power-estimate-2-routed`` applies the same activity to the routed tracker, once with estimated and once with extracted wires. The estimate fails if the workload fails, if fewer than 80% of the nets get activity, or if buffers and inverters do not toggle with their inputs, which catches activity taken from another netlist.
+
+===========================================  ==========  =====  =============  =====  ==========
+Tracker, mW                                  Sequential  Clock  Combinational  Total  Sign-off
+===========================================  ==========  =====  =============  =====  ==========
+1.0 placed, workload of 1.2                  3.97        0.06   2.78           6.94   11.74 (1.2)
+2.0 placed (run 019)                         1.95        0.22   2.55           4.86   7.36
+2.0 routed, estimated wires                  1.95        2.10   2.72           6.89   7.36
+2.0 routed, extracted wires                  1.86        2.01   2.56           6.56   7.36
+===========================================  ==========  =====  =============  =====  ==========
+
+The SRAMs add 0.13 mW to each row. The estimate at placement reads 41% under the sign-off on 1.x and 34% under it on 2.0. The clock tree, which does not exist yet at placement, is about 1.9 mW of the difference in 2.0 and 2.7 mW in 1.x, and the placement's wire estimate reads 0.33 mW more switching power than extraction. The rest is sequential. The layout session weighs a flop's clock-pin power by the state conditions of the Liberty groups, and uses the group without a condition only where none holds. The sign-off's timer adds that group as well: with it, the same estimate on the extracted routed tracker of 2.0 came within 0.4% of the sign-off in every kind, and the two readings differ by 0.82 mW of sequential power in 2.0 and 2.25 mW in 1.x. The saving of 2.0 over 1.2 is therefore about 32% by the layout session's reading and 37% by the sign-off's, and both meet the goal. The estimate was written after the layouts of 2.0 had been routed, so the ideas of 2.0 were judged on the sign-off's figures of the routed layouts, not on this estimate.
+
