@@ -48,6 +48,29 @@ A chain hop's hold depends on how much later its capture registers are clocked t
 
 Each instance has the same budget. ``make -f scripts/checks.mk clock-report`` times the flat design at both corners and fails if any sink lies outside its window, if any SRAM's lead over the registers that launch its inputs or capture its read data lies outside the lead row, or if any hop's late capture against early launch, over every pair of its port registers, exceeds the hop row. The clock note below gives the measured figures of each instance.
 
+Release 2.0
+~~~~~~~~~~~
+
+The gates of release 2.0 put a cell into the tree in front of most registers, and the trees of 2.0 were built anew. Inside the tracker the flops and SRAMs are clocked up to 0.07 ns later than the windows of 1.x allow at the slow corner, while the top's trunk reaches the tracker pins at 1.08 to 1.10 ns, under the 1.17 ns of 1.x, so a tracker flop is clocked at 2.36 to 2.52 ns from the ``clk_sys`` pin, inside the domain window of 1.x. The top's flops and SRAMs start up to 0.01 ns before their windows of 1.x. The budget of 2.0 is issued from the trees of run 019 by the rules above. The lower edges of the tracker pins' and SRAMs' windows give way to the domain window, by 0.022 and 0.023 ns at the slow corner and by 0.020 and 0.012 ns at the fast corner. The lead of the SRAMs' read data reaches 0.302 ns at the slow corner, which the read path's setup in the sign-off covers, and its row is widened to 0.35 ns. The hop rows are those of 1.x. ``make checks-2`` judges the layouts of 2.0 against this budget (``CLOCK_BUDGET=2.0``), and the layouts of 1.x keep theirs.
+
+=================================================  ==============  ==============  ==================================
+Sinks, release 2.0                                 Slow (ns)       Fast (ns)       Run 019, slow and fast (ns)
+=================================================  ==============  ==============  ==================================
+Tracker clock pins, four                           1.06 to 1.15    0.46 to 0.52    1.082 to 1.104, 0.480 to 0.486
+Tracker flops, from the tracker pin                1.24 to 1.48    0.51 to 0.62    1.282 to 1.432, 0.535 to 0.587
+Tracker SRAM clock pins, from the tracker pin      1.17 to 1.26    0.47 to 0.52    1.192 to 1.211, 0.482 to 0.490
+Top flops                                          2.39 to 2.75    1.00 to 1.17    2.430 to 2.702, 1.032 to 1.140
+Top SRAM clock pins                                2.29 to 2.45    0.95 to 1.04    2.338 to 2.401, 0.983 to 1.009
+Every sink of ``clk_sys``                          2.23 to 2.75    0.93 to 1.17    2.275 to 2.702, 0.962 to 1.140
+Spread over the domain                             0.52 at most    0.24 at most    0.427, 0.178
+Insertion, pin to any sink                         2.75 at most    1.17 at most    2.702, 1.140
+SRAM lead over the registers around it             0.00 to 0.35    0.00 to 0.15    0.119 to 0.302, 0.046 to 0.126
+Chain hop, late capture against early launch,      0.55 at most    0.30 at most    0.449, 0.151
+with derates
+=================================================  ==============  ==============  ==================================
+
+The tracker's own windows of flops and SRAMs cover both the tracker timed alone and the four instances in the flat design. With the derates, the domain window bounds the skew at (2.75 - 2.23) + 0.05 (2.23 + 2.75) = 0.769 ns at the slow corner and 0.345 ns at the fast corner, under the specification's limit of 0.8 ns, and the windows add up as in 1.x: a tracker flop lies between 2.30 and 2.63 ns and a tracker SRAM between 2.23 and 2.41 ns at the slow corner.
+
 Clock note
 ----------
 

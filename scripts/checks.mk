@@ -29,6 +29,8 @@ CHECK_TRACKER_REPORT ?= $(BUILD)/signoff/tracker/report.json
 CHECK_RECEIVER_REPORT ?= $(BUILD)/signoff/receiver/report.json
 
 CLOCK_FORMS ?= tracker receiver flat
+# the clock budget of Clocking that the windows come from: 1.x, or 2.0 for the trees behind its gates
+CLOCK_BUDGET ?= 1.x
 CHECK_CORNERS ?= slow fast
 CHECK_MODES ?= func shift
 
@@ -58,7 +60,7 @@ clock-report:
 	@status=0; \
 	for form in $(CLOCK_FORMS); do for corner in $(CHECK_CORNERS); do \
 		echo "clock report, $$form, $$corner corner"; \
-		( $(call session,CLOCK_FORM=$$form CHECK_CORNER=$$corner $(CHECK_LAYOUT) scripts/clock_report.tcl,$(CHECKS)/clock/$$form-$$corner) ) || status=1; \
+		( $(call session,CLOCK_FORM=$$form CHECK_CORNER=$$corner CLOCK_BUDGET=$(CLOCK_BUDGET) $(CHECK_LAYOUT) scripts/clock_report.tcl,$(CHECKS)/clock/$$form-$$corner) ) || status=1; \
 	done; done; \
 	exit $$status
 

@@ -5,18 +5,35 @@ set insertion_limit 5.1
 set skew_limit 0.8
 
 # budget windows without derates, from the clk_sys pin unless inside a tracker (Clocking, Budget)
-set budget {
-    slow {
-        tracker_pin {1.17 1.27} tracker_flops {1.13 1.38} tracker_srams {1.06 1.14}
-        flops {2.23 2.77} top_flops {2.44 2.77} top_srams {2.34 2.50} sram_lead {0.00 0.30}
-        hop {-0.55 0.55} insertion {0.00 2.77} spread {0.00 0.54}
+set budgets {
+    1.x {
+        slow {
+            tracker_pin {1.17 1.27} tracker_flops {1.13 1.38} tracker_srams {1.06 1.14}
+            flops {2.23 2.77} top_flops {2.44 2.77} top_srams {2.34 2.50} sram_lead {0.00 0.30}
+            hop {-0.55 0.55} insertion {0.00 2.77} spread {0.00 0.54}
+        }
+        fast {
+            tracker_pin {0.46 0.52} tracker_flops {0.47 0.60} tracker_srams {0.43 0.49}
+            flops {0.89 1.15} top_flops {0.99 1.15} top_srams {0.94 1.02} sram_lead {0.00 0.15}
+            hop {-0.30 0.30} insertion {0.00 1.15} spread {0.00 0.26}
+        }
     }
-    fast {
-        tracker_pin {0.46 0.52} tracker_flops {0.47 0.60} tracker_srams {0.43 0.49}
-        flops {0.89 1.15} top_flops {0.99 1.15} top_srams {0.94 1.02} sram_lead {0.00 0.15}
-        hop {-0.30 0.30} insertion {0.00 1.15} spread {0.00 0.26}
+    2.0 {
+        slow {
+            tracker_pin {1.06 1.15} tracker_flops {1.24 1.48} tracker_srams {1.17 1.26}
+            flops {2.23 2.75} top_flops {2.39 2.75} top_srams {2.29 2.45} sram_lead {0.00 0.35}
+            hop {-0.55 0.55} insertion {0.00 2.75} spread {0.00 0.52}
+        }
+        fast {
+            tracker_pin {0.46 0.52} tracker_flops {0.51 0.62} tracker_srams {0.47 0.52}
+            flops {0.93 1.17} top_flops {1.00 1.17} top_srams {0.95 1.04} sram_lead {0.00 0.15}
+            hop {-0.30 0.30} insertion {0.00 1.17} spread {0.00 0.24}
+        }
     }
 }
+set budget_name [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : "1.x"}]
+if {![dict exists $budgets $budget_name]} { cannot_run "no clock budget named $budget_name" }
+set budget [dict get $budgets $budget_name]
 if {![dict exists $budget $corner]} { cannot_run "no budget for the $corner corner" }
 set windows [dict get $budget $corner]
 
