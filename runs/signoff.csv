@@ -18,19 +18,19 @@ receiver,wire_length_um,2.44297e+06
 receiver_2,bench_symbol_cycles,4840
 receiver_2,bench_tracking_frequency_error,1.11027e+07
 receiver_2,bench_worst_symbol_cycles,4889
-receiver_2,cell_area_um2,863591
+receiver_2,cell_area_um2,865801
 receiver_2,core_area_um2,8.54725e+06
 receiver_2,die_area_um2,8.92798e+06
 receiver_2,excepted_endpoints,6285
 receiver_2,exceptions,13
-receiver_2,hold_slack_ns,0.072324
+receiver_2,hold_slack_ns,0.084843
 receiver_2,max_delays_ns,26.138
 receiver_2,period_ns,8.138
-receiver_2,power_mw,52.5471
-receiver_2,setup_slack_ns,0.16643
+receiver_2,power_mw,52.8211
+receiver_2,setup_slack_ns,0.13041
 receiver_2,synth_cells,25334
 receiver_2,timed_endpoints,44657
-receiver_2,wire_length_um,2.52301e+06
+receiver_2,wire_length_um,2.52411e+06
 receiver_eco,bench_symbol_cycles,4840
 receiver_eco,bench_tracking_frequency_error,1.11027e+07
 receiver_eco,bench_worst_symbol_cycles,4889
