@@ -74,39 +74,39 @@ The tracker's fixes add up to 3.73 mW a tracker, or 14.9 mW at the receiver, aga
 Release 2.0
 -----------
 
-Tracker, sign-off of run 018 against run 016, in mW:
+Tracker, sign-off of run 019 against run 016, in mW:
 
 ==================  ===========  ===========
 Unit                Release 1.2  Release 2.0
 ==================  ===========  ===========
-correlator          3.39         1.47
-chain port          2.46         2.35
-canceller           1.87         0.97
-cell slots          1.37         1.22
-NCOs                0.90         0.16
-pilots              0.44         0.14
-loop                0.34         0.26
-other cells         0.97         0.82
-total               11.74        7.39
+correlator          3.39         1.51
+chain port          2.46         2.37
+canceller           1.87         1.00
+cell slots          1.37         1.12
+NCOs                0.90         0.15
+pilots              0.44         0.10
+loop                0.34         0.30
+other cells         0.97         0.81
+total               11.74        7.36
 ==================  ===========  ===========
 
-By kind, sequential power fell from 6.07 to 2.70 mW, clock from 2.73 to 1.94 mW and combinational from 2.81 to 2.61 mW, and the SRAMs stay at 0.13 mW. The tracker saves 4.35 mW, against 3.73 mW expected from the gates. The difference is the hold multiplexers that the gates made redundant (1,187 cells fewer after synthesis) and the smaller leaves of the clock tree. 171 registers remain ungated, 148 of them the chain port's data and tag pipeline (1.25 mW), which moves in nearly every cycle. The clock tree holds 510 buffers and inverters and 87 gates (1.2: 460 and 27): the subtrees behind the gates add buffers, while the tree's power falls by 29% because most of its leaves now stand behind gates that are seldom open. The 39 spare groups take 0.074 mW, almost all of it in the clock pins of their gates.
+By kind, sequential power fell from 6.07 to 2.71 mW, clock from 2.73 to 1.97 mW and combinational from 2.81 to 2.55 mW, and the SRAMs stay at 0.13 mW. Internal power fell from 7.88 to 4.29 mW and switching power from 3.85 to 3.07 mW. The tracker saves 4.37 mW, against 3.73 mW expected from the gates. The difference is the hold multiplexers that the gates made redundant (1,187 cells fewer after synthesis) and the smaller leaves of the clock tree. 171 registers remain ungated, 148 of them the chain port's data and tag pipeline (1.25 mW), which moves in nearly every cycle. The clock tree holds 522 buffers and inverters and 87 gates (1.2: 460 and 27): the subtrees behind the gates add buffers, while the tree's power falls by 29% because most of its leaves now stand behind gates that are seldom open. The 39 spare groups take 0.074 mW, almost all of it in the clock pins of their gates.
 
-Receiver, own logic and SRAMs, sign-off of run 018 against run 016, in mW:
+Receiver, own logic and SRAMs, sign-off of run 019 against run 016, in mW:
 
 ==================  ===========  ===========
 Unit                Release 1.2  Release 2.0
 ==================  ===========  ===========
-buffer and SRAMs    19.52        16.57
-sequencer           6.78         1.04
-cell search         5.24         0.92
-packet link         3.23         2.11
-other cells         1.98         2.36
-own total           36.74        22.99
-with 4 trackers     83.68        52.55
+buffer and SRAMs    19.52        16.97
+sequencer           6.78         1.00
+cell search         5.24         0.75
+packet link         3.23         2.14
+other cells         1.98         2.52
+own total           36.74        23.37
+with 4 trackers     83.68        52.82
 ==================  ===========  ===========
 
-By kind, the top's sequential power fell from 17.05 to 6.00 mW, clock from 7.31 to 5.04 mW and combinational from 4.19 to 3.75 mW, and the six SRAMs stay at 8.19 mW, which the workload's reads and writes need. The top saves 13.75 mW, against about 11.5 mW expected. Its clock tree holds 1,747 buffers and inverters and 175 gates (1.2: 1,631 and 60). 752 of its registers remain ungated (4.27 mW): the FFT ingest's, the issue and write-back port words that move in most cycles, the link's receive word and the synchronizers of its malformed-packet count among them. The 80 spare groups take 0.15 mW.
+By kind, the top's sequential power fell from 17.05 to 6.00 mW, clock from 7.31 to 5.46 mW and combinational from 4.19 to 3.72 mW, and the six SRAMs stay at 8.19 mW, which the workload's reads and writes need. The top saves 13.37 mW, against about 11.5 mW expected. Its clock tree holds 1,753 buffers and inverters and 175 gates (1.2: 1,631 and 60). 752 of its registers remain ungated (4.27 mW): the FFT ingest's, the issue and write-back port words that move in most cycles, the link's receive word and the synchronizers of its malformed-packet count among them. The 80 spare groups take 0.15 mW.
 
 Spare flops
 -----------

@@ -31,7 +31,7 @@ The FFT ingest's registers stay ungated: their enables come from the FFT port, w
 Equivalence with release 1.2
 ----------------------------
 
-``make release2-equivalence`` proves each synthesized netlist of 2.0 against the RTL of 1.2 with the release number of 2.0 applied, with a library clock gate standing for the enable of the registers behind it. The tracker is proved in full. The receiver's proof from any power-up found no relation between the registers and ended without an answer: the read-data registers of the buffer load from a registered read flag of 2.0, and the issue stage's access and held words load only when they are used, so in idle cycles they hold other values than in 1.2 and the SRAM, a black box to the proof, gives them nothing to compare. These 384 read-data bits and 28 issue bits are the points left open. The bench checks every output of the receiver on the workload and the other runs, and the sign-off's ``rtl`` check proves the netlists of 2.0 against their own RTL.
+``make release2-equivalence`` proves each synthesized netlist of 2.0 against the RTL of 1.2 with the release number of 2.0 applied, with a library clock gate standing for the enable of the registers behind it. The tracker of run 018 was proved in full. With the reset term in its gates (run 019) the proof from any power-up of the netlist ends NOT-EQUIVALENT: the checker names a difference at ``res_out_data[0]`` and suspects the chain port's pass gate and ``pass_slot``, but finds no run in which a port shows it, and a proof of both designs after a reset ended without an answer. The term opens a gate only while the reset holds the registers behind it, and the bench from random power-up states, the gate-level runs and the sign-off's ``rtl`` check pass, but the proof stands failed and the target fails. The receiver's proof from any power-up found no relation between the registers and ended without an answer: the read-data registers of the buffer load from a registered read flag of 2.0, and the issue stage's access and held words load only when they are used, so in idle cycles they hold other values than in 1.2 and the SRAM, a black box to the proof, gives them nothing to compare. These 384 read-data bits and 28 issue bits are the points left open. The bench checks every output of the receiver on the workload and the other runs, and the sign-off's ``rtl`` check proves the netlists of 2.0 against their own RTL.
 
 Layout
 ------

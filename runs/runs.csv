@@ -41,3 +41,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 018,2026-12-23,tracker,8354649,signoff,0.706,0.000,0.072,,0,423858,24643,release 2.0: 21 new clock gates; 7.39 mW against 11.74; SIGNOFF PASS (tracker_2)
 018,2026-12-23,receiver,274c992,signoff,0.166,0.000,0.072,,0,863591,25334,release 2.0: 35 new clock gates in the outline and pins of 1.2; 52.55 mW against 83.68; SIGNOFF FAIL on gatesim from one power-up state (pending)
 018,2026-12-23,receiver,274c992,flat,0.410,0.000,0.071,,,,,netlists of 2.0; least hop hold +0.235 fast; insertion 2.977 and skew 0.555 with derates
+019,2026-12-24,tracker,5cb018e,signoff,0.782,0.000,0.055,,0,425880,24782,release 2.0 with the reset term in ten tracker gates; 7.36 mW against 11.74; SIGNOFF PASS (tracker_2)
+019,2026-12-24,receiver,5cb018e,signoff,0.130,0.000,0.085,,0,865800,25334,release 2.0; 52.82 mW against 83.68; every gate-level run passes; SIGNOFF PASS (receiver_2)
+019,2026-12-24,receiver,62198c6,flat,0.190,0.000,0.081,,,,,netlists of 2.0; least hop hold +0.227 fast; insertion 2.837 and skew 0.676 with derates; every window of the 2.0 clock budget holds
