@@ -69,7 +69,7 @@ Rank  Fix                                                     Level        Expec
       taken out (1,187 cells fewer)
 ====  ======================================================  ===========  ============
 
-The tracker's fixes add up to 3.73 mW a tracker, or 14.9 mW at the receiver, against the 2.35 mW a tracker that the 20% goal asks, and the top's to about 11.5 mW. The FFT ingest's gates (1.34 mW) were left out, since their enables come from the FFT port late in the cycle. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``scan_en`` as its test enable, so that the chains shift through every gated register. The registers keep their names and their logic, and only their clock changes, so the synthesized netlist of 2.0 is proved equal to the RTL of 1.2 with a clock gate standing for the enable of the registers behind it (``make release2-equivalence``).
+The tracker's fixes add up to 3.73 mW a tracker, or 14.9 mW at the receiver, against the 2.35 mW a tracker that the 20% goal asks, and the top's to about 11.5 mW. The FFT ingest's gates (1.34 mW) were left out, since their enables come from the FFT port late in the cycle. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with ``scan_en`` as its test enable, so that the chains shift through every gated register. The registers keep their names and their logic, and only their clock changes, so the synthesized netlist of 2.0 can be compared with the RTL of 1.2 with a clock gate standing for the enable of the registers behind it (``make release2-equivalence``). *Release 2.0*, section *Equivalence with release 1.2*, gives what the proofs decided.
 
 Release 2.0
 -----------
