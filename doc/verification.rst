@@ -215,6 +215,26 @@ A copy of the bench that hashes every output in every cycle, the data words incl
 
 Two of the reasons are narrow. The floor word of a report that opens during a second pass leaves only a few cycles after the floor is given, so a longer chain or a faster readout would let the third receiver-level survivor show. The tracker-level survivors rest on the top's traffic alone, so a tracker reused under another top needs a bench of its own ports.
 
+Mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-offs of run 019 drew the mutants on the tree of 2.0. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 27 of 30 and 17 of 20, all above the bars.
+
+=========  ==========================================================================================
+Level      Survivors of run 019
+=========  ==========================================================================================
+tracker    the phase angle's ``dividing`` stuck at 1 on its first step; the reset synchronizer's first
+           stage stuck at 1; ``enabled[pass_slot]`` stuck at 1 in ``read_busy``; and in control logic
+           ``res_out_valid`` and ``antenna_start`` without reset, ``first_held`` stuck at 1 and
+           ``update_loops`` inverted
+receiver   ``mode_active`` and the loop's ``update_counter`` in ``u_tracker_2`` without reset; the
+           canceller's ``mode_grid_valid && !pass_coast`` stuck at 1; and in control logic a bit of
+           the readout's ``room_wait`` stuck at 0, ``return_position == low`` stuck at 1 in
+           ``answer_taken``, and a slot's ``passing`` stuck at 1 in the coasting flag
+=========  ==========================================================================================
+
+The bench of 2.0 is that of 1.2 with its release constants alone, and it is kept as it is so that the workload of the power figures stays that of 1.2, so no run was added for these survivors. Their reasons were not worked out one by one as for 1.0 above, and they stand as open points.
+
 Running
 -------
 

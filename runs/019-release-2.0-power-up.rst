@@ -94,7 +94,7 @@ static IR, both levels  0.074% VDD        n/a               0.082% VDD
 
 Every check passed (169 items): the channels stay at 60.00 um, the four-state runs end with no unknown control output, the tracker's reset pin reaches only its synchronizer, and every clock window of the budget of 2.0 holds at both corners. The windows of 1.x failed on these trees (tracker flops to 1.432 ns against 1.38, tracker pins at 1.08 ns against 1.17, SRAM read lead 0.302 ns against 0.30, slow), while the domain window, spread, insertion and hops of 1.x held; the budget of 2.0 was issued from these trees by the rules of 1.x (f36747f).
 
-The spare check finds 39 and 80 complete groups, a free NOR within 130.0 and 135.9 um, an inverter within 134.5 and 140.2 um, a buffer within 133.0 and 138.8 um and a flop within 130.9 and 138.2 um of every free point, and 16 release bits each with a tie of each polarity within 20 um. The scan shift (``make release2-scan-shift``) passes the tracker's two chains of 1,309 flops and the receiver's eight of 2,471 and 2,472.
+The spare check finds 39 and 80 complete groups, a free NOR within 130.0 and 135.9 um, an inverter within 134.5 and 140.2 um, a buffer within 133.0 and 138.8 um and a flop within 130.9 and 138.2 um of every free point, and 16 release bits each with a tie of each polarity within 20 um. The scan shift (``make release2-scan-shift``) passes the tracker's two chains of 1,309 flops and the receiver's eight of 2,471 and 2,472. The strict antenna deck (``make antenna-receiver-2``) finds no marker in 31 rules on the assembled GDS of run 019, and ``make handoff`` wrote the hand-off of 2.0 (42 files, the manifest giving release 2.0 at b1752e9).
 
 Equivalence with 1.2
 --------------------

@@ -72,6 +72,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.0: the tracker is not proved equal to the RTL of 1.2 (`make release2-equivalence-tracker` fails). With the reset term in its gates, the proof from any power-up ends NOT-EQUIVALENT at `res_out_data[0]` without a run that shows the difference at a port, and a proof of both designs after a reset ended without an answer after 3,367 s (run 019). The tracker of run 018, without the term, was proved. The receiver's synthesized netlist is not proved either: two proofs on run 018 ended without an answer, since the buffer's read-data registers (384 bits) and the issue stage's access and held words (28 bits) hold other values than in 1.2 in idle cycles, and the SRAM is a black box to the proof (*Release 2.0*, section *Equivalence with release 1.2*). The bench passes on both, from its own start and from random power-up states, and the sign-off's `rtl` check proves each netlist against its own RTL.
 - Release 2.0: the clock budget of *Clocking* was issued again from the trees of run 019, since the windows of 1.x fail behind the new gates (tracker flops up to 0.05 ns late and SRAMs 0.07 ns late, tracker pins 0.09 ns early, slow); the domain window, spread, insertion and hop rows of 1.x still hold. The clock trees were built as in 1.0 and not planned for power; the tracker's tree holds 522 buffers against 460 in 1.2, with 87 gates against 27.
 - Release 2.0: the ideas were judged on the sign-off's power of the routed layouts. The placement-stage estimate (*Power*, section *Placement-stage estimate*) came afterwards, and reads 34% under the sign-off on 2.0 and 41% on 1.x, from the missing clock tree and from how the two timers weigh a flop's clock-pin power (0.82 mW of the tracker's 7.36 mW).
+- Release 2.0: thirteen mutants survive the locked bench (tracker 3 of 30 and 4 of 20 control, receiver 3 and 3), listed in *Verification*, section *Mutants of release 2.0*; no run was added, since the bench stays that of 1.2, and their reasons were not worked out one by one.
 - Release 2.0: CI's time has not been measured on an idle machine; the CI of cf44d1c took 3,087 s before its function checks were split into groups that run side by side.
 - Release 2.0 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.26 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top (1.34 mW expected), whose enables come from the FFT port late in the cycle. The receiver's synthesis estimate reads `clk_sys` missed by 1.27 ns (1.2: 0.48 ns, an estimate with the ports), which layout closes.
 
