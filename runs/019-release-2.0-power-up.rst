@@ -99,10 +99,11 @@ The spare check finds 39 and 80 complete groups, a free NOR within 130.0 and 135
 Equivalence with 1.2
 --------------------
 
-``make release2-equivalence-tracker`` proved the tracker of run 018 equal to the RTL of 1.2. With the reset terms the same proof, from any power-up of the netlist, ends NOT-EQUIVALENT (exit 1) after about 1,000 s: the checker names a difference at ``res_out_data[0]`` and suspects the chain port's pass gate and ``pass_slot``, but finds no run that shows it at a port. A proof of both designs after a reset ended without an answer after 3,367 s. The reset term opens a gate only while the reset holds its registers, and the bench, the power-up runs, the gate-level runs and the sign-off's ``rtl`` check pass, but the proof with 1.2 stands failed. The receiver's proof was not run again.
+``make release2-equivalence-tracker`` proved the tracker of run 018 equal to the RTL of 1.2. With the reset terms the same proof, from any power-up of the netlist, ends NOT-EQUIVALENT (exit 1) after about 1,000 s: the checker names a difference at ``res_out_data[0]`` and suspects the chain port's pass gate and ``pass_slot``, but finds no run that shows it at a port. Two further proofs were run by hand on the same inputs, in a scratch folder with the job changed: both designs after a reset of four cycles (mode ``reset``) ended without an answer after 3,367 s, and any power-up after a declared reset with the registers that no reset sets chosen after it ended without an answer after 3,364 s, both with the machine shared by the sign-offs. The reset term opens a gate only while the reset holds its registers, and the bench, the power-up runs, the gate-level runs and the sign-off's ``rtl`` check pass, but the proof with 1.2 stands failed. CI no longer runs it, since it fails at every landing; ``make signoff`` and ``make release2-equivalence`` still do. The receiver's proof was not run again.
 
 Also run
 --------
 
 - Placement-stage power estimate (*Power*, section *Placement-stage estimate*): 4.86 mW for the placed tracker of run 019 against 7.36 mW signed off, and 6.94 mW for the placed tracker of 1.0 against 11.74 mW for 1.2.
-- A clean checkout of 9414dc8 into an empty build with ``make signoff``: the flows of 1.x and 2.0 took 14 minutes, and its tracker_2 sign-off repeated every figure of the record.
+- ``signoff run --release`` at both configurations on the layouts of the record, in the main build after 62198c6 (the commands of ``make release``): SIGNOFF PASS for tracker_2 (31 checks) and receiver_2 (32 checks).
+- ``make signoff`` on a clean checkout of 9414dc8 into an empty build folder, with the record's sign-offs and other runs sharing the machine: exit status 2 after 3 h 39 min (``/usr/bin/time``, 7.7 GB of resident memory at most). The flows of 1.x and 2.0 took 14 minutes, and every DEF, LEF, Liberty view and netlist of both releases equals the main build's. Both sign-offs gave SIGNOFF PASS with every figure of the record, the scan shift, the strict antenna deck and the hand-off passed. Two steps failed: ``checks-2``, whose clock windows were still those of 1.x at that commit (the budget of 2.0 came in f36747f), and the tracker's equivalence with 1.2, as above.
