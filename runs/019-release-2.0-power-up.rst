@@ -107,3 +107,4 @@ Also run
 - Placement-stage power estimate (*Power*, section *Placement-stage estimate*): 4.86 mW for the placed tracker of run 019 against 7.36 mW signed off, and 6.94 mW for the placed tracker of 1.0 against 11.74 mW for 1.2.
 - ``signoff run --release`` at both configurations on the layouts of the record, in the main build after 62198c6 (the commands of ``make release``): SIGNOFF PASS for tracker_2 (31 checks) and receiver_2 (32 checks).
 - ``make signoff`` on a clean checkout of 9414dc8 into an empty build folder, with the record's sign-offs and other runs sharing the machine: exit status 2 after 3 h 39 min (``/usr/bin/time``, 7.7 GB of resident memory at most). The flows of 1.x and 2.0 took 14 minutes, and every DEF, LEF, Liberty view and netlist of both releases equals the main build's. Both sign-offs gave SIGNOFF PASS with every figure of the record, the scan shift, the strict antenna deck and the hand-off passed. Two steps failed: ``checks-2``, whose clock windows were still those of 1.x at that commit (the budget of 2.0 came in f36747f), and the tracker's equivalence with 1.2, as above.
+- CI (``.ci/run``) on a clean clone of 7055e7a with an empty home and no other run on the machine: passed in 2,258 s. The mutants of the two function groups took 1,728 s and 2,214 s, and the flow and power-up groups ended after about 10 minutes.
