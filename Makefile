@@ -50,12 +50,16 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # checks. Every group runs to its end, and the target fails if any of them failed.
 # The proof of 2.0 against the RTL of 1.2 (release2-equivalence) fails for the tracker of run 019
 # and is undecided for the receiver, so it runs in make signoff and not here.
-CI_JOBS ?= 4
+# The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
+# 1,728 s for the tracker's), and the power-up and flow groups end after about 10 minutes, so the
+# receiver's group takes the larger share of the 15 cores
+CI_TRACKER_JOBS ?= 5
+CI_RECEIVER_JOBS ?= 7
 ci:
 	$(MAKE) release2-tree metal-tree
 	@status=0; \
-	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
-	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
+	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_TRACKER_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
+	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_RECEIVER_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
 	( $(MAKE) release2-powerup release2-powerup-bad > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 \
 	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
