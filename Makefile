@@ -6,6 +6,7 @@ BUILD := build
 JOBS ?= 8
 
 -include tools/tools.mk
+-include tools/equivalence.mk
 -include flow/flow.mk
 -include flow/receiver.mk
 -include flow/eco.mk
@@ -48,8 +49,8 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # the RTL bench from random power-up states and its bad input; the flow through placement with
 # the placed tracker's proof against its RTL, the early sign-off and the bad inputs of the own
 # checks. Every group runs to its end, and the target fails if any of them failed.
-# The proof of 2.0 against the RTL of 1.2 (release2-equivalence) fails for the tracker of run 019
-# and is undecided for the receiver, so it runs in make signoff and not here.
+# The proofs of 2.0 against the RTL of 1.2 (release2-equivalence) end without an answer at both
+# levels, so they run in make signoff and not here.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
 # 1,728 s for the tracker's), and the power-up and flow groups end after about 10 minutes, so the
 # receiver's group takes the larger share of the 15 cores
@@ -95,7 +96,7 @@ signoff: SIGNOFF_FLAGS = --record
 signoff:
 	@status=0; \
 	$(MAKE) finish-tracker-eco finish-receiver-metal release2-finish-tracker release2-finish-receiver || status=1; \
-	( $(MAKE) release2-equivalence > $(BUILD)/release2_equivalence.log 2>&1 ) & equivalence=$$!; \
+	( $(MAKE) -k release2-equivalence > $(BUILD)/release2_equivalence.log 2>&1 ) & equivalence=$$!; \
 	( $(MAKE) antenna-receiver-2 > $(BUILD)/antenna_receiver_2.log 2>&1 ) & antenna=$$!; \
 	$(call SIGNOFF_RUN,tracker_2,$(FLOW_THREADS)) || status=1; \
 	$(call SIGNOFF_RUN,receiver_2,$(RECEIVER_THREADS)) || status=1; \

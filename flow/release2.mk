@@ -47,28 +47,20 @@ define newline
 
 endef
 
-define release2_equivalence_job
-input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
-verilog_design1_top: '$(1)'
-verilog_design2_top: '$(1)'
-liberty_files: [$(subst $(space),$(comma) ,$(SLOW_LIBS))]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock_gates: as_enables
-clock: [$(2)]$(3)
-constants: {scan_en: 0, test_mode: 0}
-threads: $(FLOW_THREADS)
-budget_wall_s: 3600
-report_json: report.json
-log_file: log.txt
+# a job in its folder, which the checker takes by its real path; the verdict and the points that
+# it names are printed either way, and only a proof passes
+define release2_equivalence_run
+cd "$$(realpath $(@D))" && { $(EQUIVALENCE) job.yaml > run.log 2>&1 && status=0 || status=$$?; }; \
+	  $(call release2_equivalence_verdict,run.log); \
+	  if [ $$status != 0 ]; then echo "$(@D): no proof, exit $$status"; exit 1; fi
 endef
 
-.PHONY: release2-equivalence release2-equivalence-tracker release2-equivalence-receiver
-release2-equivalence: release2-equivalence-tracker release2-equivalence-receiver
+
+.PHONY: release2-equivalence release2-equivalence-tracker release2-equivalence-receiver release2-equivalence-tracker-steps
+release2-equivalence: release2-equivalence-tracker release2-equivalence-tracker-steps release2-equivalence-receiver
 release2-equivalence-tracker: $(RELEASE2_EQUIVALENCE)/tracker/passed
+release2-equivalence-tracker-steps: $(RELEASE2_EQUIVALENCE)/gate_resets.tsv $(RELEASE2_EQUIVALENCE)/tracker_without_terms/passed \
+	$(RELEASE2_EQUIVALENCE)/tracker_reset_terms/passed
 release2-equivalence-receiver: $(RELEASE2_EQUIVALENCE)/receiver/passed
 
 # the reference: the RTL of 1.2 with the release number of 2.0, which is all that 2.0 changes in
@@ -84,9 +76,52 @@ $(RELEASE2_EQUIVALENCE)/tracker/passed: $(RELEASE2_EQUIVALENCE)/reference/applie
 	$(REFERENCE) --top tracker -o $(@D)/in/reference.v \
 		$(abspath $(sort $(wildcard $(RELEASE2_EQUIVALENCE)/reference/rtl/common/*.sv $(RELEASE2_EQUIVALENCE)/reference/rtl/tracker/*.sv))) > $(@D)/reference.log 2>&1
 	python3 tools/without_port.py $(RELEASE2_BUILD)/flow/tracker/synth/tracker.v $(@D)/in/netlist.v scan_out
+	$(file > $(@D)/job.yaml,$(call release2_equivalence_job,tracker,'clk_sys',$(RELEASE2_EQUIVALENCE_RACE)))
+	$(call release2_equivalence_run)
+	touch $@
+
+# The same proof in two steps, which name what the proof above leaves open: the tracker of 2.0
+# with the reset term taken out of its ten gates again, synthesized, against the RTL of 1.2; then
+# the netlist of 2.0 against that netlist. Each power-up of a candidate acting as one of its
+# golden, the two steps together prove the netlist of 2.0 against the RTL of 1.2.
+RELEASE2_WITHOUT_TERMS := $(RELEASE2_EQUIVALENCE)/without_reset_terms
+RELEASE2_RESET_TERM_GATES := u_cell_context.u_flag_gate.u_cell u_cell_context.u_mode_gate.u_cell \
+	u_chain_port.u_pass_gate.u_cell u_chain_port.u_lead_gate.u_cell u_chain_port.u_expect_gate.u_cell \
+	u_correlator.u_accumulate_gate.u_cell u_correlator.u_power_gate.u_cell u_loop_filter.u_sequence_gate.u_cell \
+	u_carrier_nco.u_advance_gate.u_cell u_timing_nco.u_advance_gate.u_cell
+
+# the registers behind those ten gates in the netlist of 2.0, by the net on their reset pin: the
+# reset synchronizer's output, or a tie for a register without a reset
+$(RELEASE2_EQUIVALENCE)/gate_resets.tsv: $(RELEASE2_BUILD)/flow/tracker/synth/tracker.v scripts/gate_resets.py
+	@mkdir -p $(@D)
+	python3 scripts/gate_resets.py $< u_reset_sync.u_bypass $@ $(RELEASE2_RESET_TERM_GATES)
+	@column -t $@
+
+$(RELEASE2_WITHOUT_TERMS)/synth/tracker.v: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_WITHOUT_TERMS) && mkdir -p $(@D)
+	@tar cf - -C $(RELEASE2_TREE) rtl | tar xf - -C $(RELEASE2_WITHOUT_TERMS)
+	sed -i 's/\(\.enable *(\)!rst_n || /\1/' $(RELEASE2_WITHOUT_TERMS)/rtl/tracker/*.sv
+	@taken=$$({ diff -r $(RELEASE2_TREE)/rtl $(RELEASE2_WITHOUT_TERMS)/rtl || true; } | grep -c '^>' || true); \
+	  if [ "$$taken" != 10 ]; then echo "the reset term was taken from $$taken gates, not from the tracker's ten"; exit 1; fi
+	SYNTH_BLACKBOX= $(SYNTHESIZE) tracker $(@D) constraints/tracker.sdc $(FLOW_THREADS) \
+		$(RELEASE2_WITHOUT_TERMS)/rtl/common/*.sv $(RELEASE2_WITHOUT_TERMS)/rtl/tracker/*.sv > $(@D)/log.txt 2>&1 \
+		|| { tail -25 $(@D)/log.txt; exit 1; }
+
+$(RELEASE2_EQUIVALENCE)/tracker_without_terms/passed: $(RELEASE2_EQUIVALENCE)/reference/applied $(RELEASE2_WITHOUT_TERMS)/synth/tracker.v
+	$(shell mkdir -p $(@D))rm -rf $(@D)/in $(@D)/run.log $@ && mkdir -p $(@D)/in
+	$(REFERENCE) --top tracker -o $(@D)/in/reference.v \
+		$(abspath $(sort $(wildcard $(RELEASE2_EQUIVALENCE)/reference/rtl/common/*.sv $(RELEASE2_EQUIVALENCE)/reference/rtl/tracker/*.sv))) > $(@D)/reference.log 2>&1
+	python3 tools/without_port.py $(RELEASE2_WITHOUT_TERMS)/synth/tracker.v $(@D)/in/netlist.v scan_out
 	$(file > $(@D)/job.yaml,$(call release2_equivalence_job,tracker,'clk_sys'))
-	cd "$$(realpath $(@D))" && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	@grep -h "Verdict" $(@D)/run.log
+	$(call release2_equivalence_run)
+	touch $@
+
+$(RELEASE2_EQUIVALENCE)/tracker_reset_terms/passed: $(RELEASE2_WITHOUT_TERMS)/synth/tracker.v $(RELEASE2_BUILD)/flow/tracker/synth/tracker.v
+	$(shell mkdir -p $(@D))rm -rf $(@D)/in $(@D)/run.log $@ && mkdir -p $(@D)/in
+	$(REFERENCE) --top tracker -o $(@D)/in/reference.v $(abspath $(RELEASE2_WITHOUT_TERMS)/synth/tracker.v) > $(@D)/reference.log 2>&1
+	python3 tools/without_port.py $(RELEASE2_BUILD)/flow/tracker/synth/tracker.v $(@D)/in/netlist.v scan_out
+	$(file > $(@D)/job.yaml,$(call release2_equivalence_job,tracker,'clk_sys',$(RELEASE2_EQUIVALENCE_RACE)))
+	$(call release2_equivalence_run)
 	touch $@
 
 $(RELEASE2_EQUIVALENCE)/receiver/passed: $(RELEASE2_EQUIVALENCE)/reference/applied $(RELEASE2_BUILD)/flow/receiver/synth/receiver.v
@@ -94,9 +129,8 @@ $(RELEASE2_EQUIVALENCE)/receiver/passed: $(RELEASE2_EQUIVALENCE)/reference/appli
 	$(REFERENCE) --top receiver --blackbox tracker -o $(@D)/in/reference.v \
 		$(abspath $(sort $(wildcard $(RELEASE2_EQUIVALENCE)/reference/rtl/common/*.sv $(RELEASE2_EQUIVALENCE)/reference/rtl/receiver/*.sv)) $(RELEASE2_EQUIVALENCE)/reference/rtl/tracker/tracker.sv) > $(@D)/reference.log 2>&1
 	python3 tools/without_port.py $(RELEASE2_BUILD)/flow/receiver/synth/receiver.v $(@D)/in/netlist.v scan_out
-	$(file > $(@D)/job.yaml,$(call release2_equivalence_job,receiver,'clk_sys'$(comma) 'clk_nav',$(newline)control_rule: off))
-	cd "$$(realpath $(@D))" && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	@grep -h "Verdict" $(@D)/run.log
+	$(file > $(@D)/job.yaml,$(call release2_equivalence_job,receiver,'clk_sys'$(comma) 'clk_nav',$(newline)control_rule: off$(RELEASE2_EQUIVALENCE_RACE)))
+	$(call release2_equivalence_run)
 	touch $@
 
 endif
