@@ -179,7 +179,7 @@ No run was added for the twelve survivors below, because none of them can change
      - The angle is loaded once, 33 steps after the divider's start at step 9 of the loop filter's run, and the update takes it at step 52, where the filter's gated clock stops. A divider left running still has about 20 of its 32 steps to go at that point, and the next run gives it only 8 more before its start at step 9 reloads it, so the angle is never loaded a second time.
    * - tracker, all
      - ``sync_cell.sv`` line 12: first flop of the tracker's reset synchronizer stuck at 1
-     - The tracker leaves reset one ``clk_sys`` edge before the top. The top's chain output is held by the top's own synchronizer through that edge, and the top sends no chain traffic until 16 cycles after its release (*Receiver interface*, section *Resets*), so the tracker takes no word in the extra cycle. A release that comes earlier is allowed at every port, so the accesses in the first cycle after each reset cannot show it either.
+     - The tracker leaves reset one ``clk_sys`` edge earlier than the other trackers, which is still one edge after the top, and the top sends no chain traffic until 16 cycles after its release (*Receiver interface*, section *Resets*), so the tracker takes no word in the extra cycle. A release that comes earlier is allowed at every port, so the accesses in the first cycle after each reset cannot show it either.
    * - tracker, all
      - ``carrier_nco.sv`` line 50: the advance count loses its reset
      - The count shifts down to 0 within eight edges, and only a ``rst_sys_n`` pulse shorter than six cycles leaves part of an advance after the release. That part is added to the carrier phase of slot 0, whose cell the reset has disabled. A position is enabled again only by CONFIG index 0, which clears the phase, and the top reads enabled positions only.
@@ -218,22 +218,72 @@ Two of the reasons are narrow. The floor word of a report that opens during a se
 Mutants of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-offs of run 019 drew the mutants on the tree of 2.0. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 27 of 30 and 17 of 20, all above the bars.
+The sign-offs of run 019 drew the mutants on the tree of 2.0. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 27 of 30 and 17 of 20, all above the bars. Eight of the thirteen survivors are survivors of 1.0 again at the line numbers of 2.0, and their reasons above still hold behind the clock gates. The reasons below were found by reading the RTL of 2.0 and the bench, and no run was made to confirm them. The numbers are those of the sign-off's list of mutants.
 
-=========  ==========================================================================================
-Level      Survivors of run 019
-=========  ==========================================================================================
-tracker    the phase angle's ``dividing`` stuck at 1 on its first step; the reset synchronizer's first
-           stage stuck at 1; ``enabled[pass_slot]`` stuck at 1 in ``read_busy``; and in control logic
-           ``res_out_valid`` and ``antenna_start`` without reset, ``first_held`` stuck at 1 and
-           ``update_loops`` inverted
-receiver   ``mode_active`` and the loop's ``update_counter`` in ``u_tracker_2`` without reset; the
-           canceller's ``mode_grid_valid && !pass_coast`` stuck at 1; and in control logic a bit of
-           the readout's ``room_wait`` stuck at 0, ``return_position == low`` stuck at 1 in
-           ``answer_taken``, and a slot's ``passing`` stuck at 1 in the coasting flag
-=========  ==========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 28 50
 
-The bench of 2.0 is that of 1.2 with its release constants alone, and it is kept as it is so that the workload of the power figures stays that of 1.2, so no run was added for these survivors. Their reasons were not worked out one by one as for 1.0 above, and they stand as open points.
+   * - Number
+     - Level, draw
+     - Mutant
+     - Why no port shows it
+   * - 5
+     - tracker, all
+     - ``pseudo_angle.sv`` line 57: the phase divider keeps running after its last step
+     - As in 1.0. The divider is clocked only while the loop filter runs, so at the update in step 52 it still has about 20 steps to go, and the next run gives it 8 more before its start at step 9 reloads it. The angle is therefore loaded once per run.
+   * - 8
+     - tracker, all
+     - ``sync_cell.sv`` line 12: first flop of the tracker's reset synchronizer stuck at 1
+     - As in 1.0. The tracker leaves reset one ``clk_sys`` edge earlier than the other trackers, which is still one edge after the top. The top sends no chain traffic until 16 cycles after its own release (*Receiver interface*, section *Resets*), so the tracker idles through the extra cycle.
+   * - 30
+     - tracker, all
+     - ``cell_context.sv`` line 282: BUSY in the cycle after a PASS_START without the cell's enable
+     - As in 1.0. It changes only the answer to a read of a disabled cell's slot. The sequencer reads enabled positions only (*Receiver interface*, section *Measurement reports*), and a tracker's enable follows the CONFIG words, which reach it ahead of any read.
+   * - 90
+     - tracker, control
+     - ``chain_port.sv`` line 145: ``res_out_valid`` loses its reset
+     - As in 1.0. It is loaded in every cycle from the internal stage, which the reset clears, so it differs only from the fall of ``rst_sys_n`` to the next edge. The next tracker's input register and the top's write-back, which read it, are held in reset for longer.
+   * - 91
+     - tracker, control
+     - ``pilot_generator.sv`` line 94: the antenna start loses its reset
+     - As in 1.0. It is loaded in every cycle from the lead stream, which the reset clears, so it differs only until the next edge. It is read only by the pilot sequence registers, whose gate opens on a group start, and the reset holds that register at 0.
+   * - 100
+     - tracker, control
+     - ``canceller.sv`` line 312: the first half of a grid word always taken as held
+     - As in 1.0. It writes a grid word that the design would not write only when a stored second pilot follows another stored second pilot instead of its group's first. The top sends every pass whole and in order, and a pass stores all its pilots or none, so the stored pilots alternate between the first and the second of one group.
+   * - 111
+     - tracker, control
+     - ``loop_filter.sv`` line 69: ``update_loops`` read inverted
+     - The register's hold path reads the inverted output too, so the register toggles at every edge of the loop filter's gated clock after it is loaded. Its only reader is the update at step 52, 51 edges after the load, where the inverted output equals the value loaded. Between runs the clock is stopped and nothing reads it.
+   * - 0
+     - receiver, all
+     - ``cell_context.sv`` line 300: ``mode_active`` of ``u_tracker_2`` loses its reset
+     - It is read only together with the lead stream, the lead stream's delayed valid or ``mode_ready``. Each of these follows a PASS_START, which reloads ``mode_active`` in the cycle after it, and the reset clears all three, so the value left by a reset is never read.
+   * - 9
+     - receiver, all
+     - ``loop_filter.sv`` line 69: ``update_counter`` of ``u_tracker_2`` loses its reset
+     - It is loaded from the pass counter at the start of every loop filter run and read only by the update at step 52 of that run. The reset stops any run, so the value left by a reset is never read.
+   * - 20
+     - receiver, all
+     - ``canceller.sv`` line 202: the pilot sums of ``u_tracker_1`` built in every pass, also without a valid grid and while coasting
+     - The update takes the sums only under the same condition, ``mode_grid_valid && !pass_coast``, which it latches at the start of the run. The pilot power is summed from the updated estimates and not from these sums, and the run clears the sums at step 18, before the first pilot of the next pass is added.
+   * - 100
+     - receiver, control
+     - ``position_readout.sv`` line 282: bit 0 of the wait for transmit room cleared while no packet waits
+     - As in 1.0. The wait counts only while the current position's packet is ready and finds no room, and it is cleared when that packet is sent or skipped. A packet stays ready until then, since a report's noise wait only falls, so the wait is already 0 whenever the changed branch is taken.
+   * - 103
+     - receiver, control
+     - ``position_readout.sv`` line 147: every answer taken during an exchange's reads, whatever its position
+     - As in 1.0. Only the two positions of the exchange are read in an exchange. A report ends only after every read that it issued has been answered with data, and the exchange starts after the report, so no other answer can arrive.
+   * - 112
+     - receiver, control
+     - ``cell_context.sv`` line 122: the coast flag of ``u_tracker_0`` slot 1 (position 4) copied from the last PASS_START at every edge of the flag gate
+     - The tracker's coast flag is read only as bit 29 of state word 0, and nothing in the tracker uses it. The sequencer reads that word only in an exchange and writes it unchanged into the other position, and MEAS packets take their coast flags from the sequencer's own copies, so the flag reaches no port.
+
+All thirteen survivors change no port of the receiver, whatever is applied at its ports with ``scan_en`` and ``test_mode`` low. None would show under a stimulus that the nine runs lack, such as a reset at another time or another power-up state, and none was left undecided. The reasons of 8, 30, 90 and 100 at the tracker level and of 20 and 112 at the receiver level rest on what the top does with its trackers, so these survivors could show at a tracker's own ports. The bench of 2.0 is that of 1.2 with its release constants alone, and it is kept as it is so that the workload of the power figures stays that of 1.2, so no run was added for these survivors.
+
+The reason of survivor 111 is narrow. It rests only on the update coming an odd number of edges after the load, so a run one step longer or shorter would show it. Survivor 112 points at a gap in the bench. The tracker's coast flag reaches no port of the receiver at all, so the rule *Coasting bit of word 0* of *Receiver interface*, section *Further tracker rules*, is checked by no run, and only a bench of the tracker's own ports can check it.
 
 Running
 -------
