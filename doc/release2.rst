@@ -31,7 +31,23 @@ The FFT ingest's registers stay ungated: their enables come from the FFT port, w
 Equivalence with release 1.2
 ----------------------------
 
-``make release2-equivalence`` proves each synthesized netlist of 2.0 against the RTL of 1.2 with the release number of 2.0 applied, with a library clock gate standing for the enable of the registers behind it. The tracker of run 018 was proved in full. With the reset term in its gates (run 019) the proof from any power-up of the netlist ends NOT-EQUIVALENT: the checker names a difference at ``res_out_data[0]`` and suspects the chain port's pass gate and ``pass_slot``, but finds no run in which a port shows it, and a proof of both designs after a reset ended without an answer. The term opens a gate only while the reset holds the registers behind it, and the bench from random power-up states, the gate-level runs and the sign-off's ``rtl`` check pass, but the proof stands failed and the target fails. The receiver's proof from any power-up found no relation between the registers and ended without an answer: the read-data registers of the buffer load from a registered read flag of 2.0, and the issue stage's access and held words load only when they are used, so in idle cycles they hold other values than in 1.2 and the SRAM, a black box to the proof, gives them nothing to compare. These 384 read-data bits and 28 issue bits are the points left open. The bench checks every output of the receiver on the workload and the other runs, and the sign-off's ``rtl`` check proves the netlists of 2.0 against their own RTL.
+``make release2-equivalence`` compares each synthesized netlist of 2.0 with the RTL of 1.2, with the release number of 2.0 applied. A clock gate of 2.0 that 1.2 lacks stands for the enable of the registers behind it, and each power-up state of the netlist must act as some power-up state of the RTL. Each level's reset is released at a clock edge by its synchronizer, and the sign-off times removal on every register that the reset clears, so the edge at which a clear ends loads no register. The proofs are told so. Without it the checker lets that edge load the registers behind a gate that the reset holds open, and the tracker's proof of run 019 ended NOT-EQUIVALENT at ``res_out_data[0]`` with no run that shows the difference at a port.
+
+The tracker of run 018 was proved in full. The tracker of run 019 is not. Its proof ends without an answer after about 9 minutes, because no relation between the registers of the two designs is found, and five attempts with a declared reset of four cycles (both designs after the reset, or any power-up after it with the registers that no reset sets fixed or chosen after it, with and without the release edge excluded) used up their hour each. ``make release2-equivalence-tracker-steps`` therefore splits the proof in two:
+
+=====================================================  ===========================================
+Step                                                   Result (run 019 netlist)
+=====================================================  ===========================================
+Tracker of 2.0 with the reset term taken out of its    EQUIVALENT to the RTL of 1.2 in 35 s
+ten gates again, synthesized
+Netlist of 2.0 against that netlist                    no answer: the enables of the ten gates
+                                                       differ, and the checker pairs the gates by
+                                                       name
+=====================================================  ===========================================
+
+The points left open are therefore the enables of the ten gates that took the reset term, and nothing else. The term changes an enable only while the tracker's reset is asserted. Behind eight of the gates every register is cleared by the reset synchronizer's output (``gate_resets.tsv``, written by the same target), so these registers hold zero in both designs while the term acts. The two NCO advance gates also clock 32 registers each without a reset (``rate_shift`` and ``frequency_shift``). These shift while the reset holds the gate open, where 1.2 holds them. Each NCO reads its shift register only while its count is nonzero, and the count is cleared by the reset and loaded together with the shift register when the mode is ready, so the shifted value is never read. This argument is not machine-checked. The bench from random power-up states, the gate-level runs and the sign-off's ``rtl`` check pass on run 019.
+
+The receiver's proof ends without an answer after about 12 minutes, with no relation found between the registers (run 018 ended the same way without the release edge excluded). The read-data registers of the buffer load from read flags that 2.0 adds, and the issue stage's access and held words load only when they are used, so in idle cycles they hold other values than in 1.2, and the SRAM, a black box to the proof, gives them nothing to compare. The checker names 407 points that it could not match, among them the issue stage's access and held words, and leaves 384 points that rest on the new read flags uncompared. These are the points left open. The bench checks every output of the receiver on the workload and the other runs, and the sign-off's ``rtl`` check proves the netlists of 2.0 against their own RTL. Every target of ``make release2-equivalence`` fails unless its proof passes.
 
 Layout
 ------
