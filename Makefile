@@ -12,6 +12,7 @@ JOBS ?= 8
 -include flow/eco.mk
 -include flow/metal.mk
 -include flow/release2.mk
+-include tests/tracker/tracker_bench.mk
 -include flow/congestion.mk
 -include eco/function.mk
 -include eco/metal/function.mk
@@ -46,9 +47,10 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # the checks of every landing, on release 2.0
 # The trees come first; then four groups run side by side, each into a log of its own: the
 # tracker's function checks with mutants; the receiver's, the model and the bench's bad input;
-# the RTL bench from random power-up states and its bad input; the flow through placement with
-# the placed tracker's proof against its RTL, the early sign-off and the bad inputs of the own
-# checks. Every group runs to its end, and the target fails if any of them failed.
+# the RTL bench from random power-up states, the tracker's own bench and their bad inputs; the
+# flow through placement with the placed tracker's proof against its RTL, the early sign-off and
+# the bad inputs of the own checks. Every group runs to its end, and the target fails if any of
+# them failed.
 # The proofs of 2.0 against the RTL of 1.2 (release2-equivalence) end without an answer at both
 # levels, so they run in make signoff and not here.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
@@ -61,7 +63,7 @@ ci:
 	@status=0; \
 	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_TRACKER_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
 	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_RECEIVER_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
-	( $(MAKE) release2-powerup release2-powerup-bad > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
+	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 \
 	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
 	  > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \

@@ -283,7 +283,12 @@ The sign-offs of run 019 drew the mutants on the tree of 2.0. The tracker caught
 
 All thirteen survivors change no port of the receiver, whatever is applied at its ports with ``scan_en`` and ``test_mode`` low. None would show under a stimulus that the nine runs lack, such as a reset at another time or another power-up state, and none was left undecided. The reasons of 8, 30, 90 and 100 at the tracker level and of 20 and 112 at the receiver level rest on what the top does with its trackers, so these survivors could show at a tracker's own ports. The bench of 2.0 is that of 1.2 with its release constants alone, and it is kept as it is so that the workload of the power figures stays that of 1.2, so no run was added for these survivors.
 
-The reason of survivor 111 is narrow. It rests only on the update coming an odd number of edges after the load, so a run one step longer or shorter would show it. Survivor 112 points at a gap in the bench. The tracker's coast flag reaches no port of the receiver at all, so the rule *Coasting bit of word 0* of *Receiver interface*, section *Further tracker rules*, is checked by no run, and only a bench of the tracker's own ports can check it.
+The reason of survivor 111 is narrow. It rests only on the update coming an odd number of edges after the load, so a run one step longer or shorter would show it. Survivor 112 points at a gap in the bench. The tracker's coast flag reaches no port of the receiver at all, so the rule *Coasting bit of word 0* of *Receiver interface*, section *Further tracker rules*, is checked by no run of the receiver's bench.
+
+Tracker bench
+~~~~~~~~~~~~~
+
+``make tracker-bench`` runs a directed bench of one tracker of 2.0 at its own ports, for that rule. It configures both slots, sends passes on symbols with and without pilots whose coast bits differ, with the other instances' coast bits inverted, and reads state word 0 of each slot back over the chain after each step, 14 checks of bit 29 in all. It also checks that each answer belongs to the slot read and arrives three cycles after the read. The run starts from a random power-up state and takes about 3 s. ``make tracker-bench-bad`` applies survivor 112 to a copy of the tree and must see the bench fail on the coasting bit, which it does at two checks. Both run in CI. STATE_WRITE is not exercised, and the other survivors that could show at a tracker's own ports (8, 30, 90 and 100 of the tracker, 20 of the receiver) have no test yet.
 
 Running
 -------
