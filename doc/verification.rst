@@ -288,7 +288,60 @@ The reason of survivor 111 is narrow. It rests only on the update coming an odd 
 Tracker bench
 ~~~~~~~~~~~~~
 
-``make tracker-bench`` runs a directed bench of one tracker of 2.0 at its own ports, for that rule. It configures both slots, sends passes on symbols with and without pilots whose coast bits differ, with the other instances' coast bits inverted, and reads state word 0 of each slot back over the chain after each step, 14 checks of bit 29 in all. It also checks that each answer belongs to the slot read and arrives three cycles after the read. The run starts from a random power-up state and takes about 3 s. ``make tracker-bench-bad`` applies survivor 112 to a copy of the tree and must see the bench fail on the coasting bit, which it does at two checks. Both run in CI. STATE_WRITE is not exercised, and the other survivors that could show at a tracker's own ports (8, 30, 90 and 100 of the tracker, 20 of the receiver) have no test yet.
+``make tracker-bench`` runs a directed bench of one tracker of 2.0 at its own ports, from a random power-up state, for rules of the tracker that reach no port of the receiver. It configures both slots, sends passes on symbols with and without pilots, and reads state words back over the chain, checking that each answer belongs to the slot read and arrives three cycles after the read. Each check prints its own message when it fails, and the run also fails when any group of checks ran a number of times other than planned. The run takes about 5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 28 12
+
+   * - Rule
+     - Source
+     - Checks
+     - Survivor
+   * - The coasting bit of word 0 is the coast flag of the slot's last pass on a symbol with pilots
+     - *Receiver interface*, section *Further tracker rules*
+     - 14 reads of word 0 after passes whose coast bits differ and after CONFIG indexes 1 and 2, with the other instances' coast bits inverted
+     - 112 of the receiver
+   * - The tracker leaves reset through its own two-flop synchronizer, so a chain word offered at the second ``clk_sys`` edge after ``rst_sys_n`` rises is not taken, and one offered at the third leaves three cycles later
+     - *Receiver interface*, section *Resets*, and *Constraints*, section *Reset release at the tracker pins*
+     - 4, at the power-up release and at a release after a reset in traffic. Any other word on ``res_out`` also fails
+     - 8 of the tracker
+   * - ``rst_sys_n`` is asserted asynchronously and clears the tracker, so ``res_out_valid`` falls without waiting for a clock edge
+     - *Receiver interface*, section *Resets*
+     - 1, 1 ns after ``rst_sys_n`` falls between two edges while a word leaves
+     - 90 of the tracker
+   * - An RE out of its expected order is passed unchanged and not used. A pilot RE whose estimate is zero leaves unchanged, since its prediction s is zero
+     - *Receiver interface*, section *Further tracker rules*, and *Receiver specification*, section *Per pilot RE*
+     - 4,800 REs of slot 1 compared between ``res_in`` and ``res_out`` over two passes, and 2 reads of word 0 that show the grid valid
+     - 100 of the tracker
+   * - The BUSY window opens in the cycle after a PASS_START of a symbol with pilots that finds the slot's cell enabled
+     - *Receiver interface*, section *Further tracker rules*
+     - 3 reads in the cycle after a PASS_START: an enabled cell with pilots (BUSY), an enabled cell without pilots and a disabled cell with pilots (STATE_DATA)
+     - 30 of the tracker
+
+The bench thus makes 24 checks and 4,800 RE comparisons. The grid rule needs a grid whose every estimate is known. Slot 1 is restarted and sent only REs of zero, so its despread values, and with them all its estimates, are zero, and every RE of slot 1 must leave as it entered. A pass of slot 0 then leaves the first pilot of grid word 399 (antenna 1, pilot 199) as the last first half stored. In the next pass of slot 1 every RE but the last three carries the other antenna's bit, so that the second pilot of word 399 is the only RE in order. Whatever the tracker writes for that word, no rule lets the pilot that was not used change slot 1's estimates. The run was repeated from power-up seeds 1, 2 and 3, and it passed each time.
+
+``make tracker-bench-bad`` copies the tree of 2.0 once for each patch below, applies the patch to its own copy and runs the bench on it. Each patch reproduces its survivor exactly. The target passes only when every run exits non-zero with its mutant's own message, and the five runs take about 25 s.
+
+=============================  ============  ====================================================================
+Patch                          Survivor      Message seen
+=============================  ============  ====================================================================
+``coast_flag_mutant.patch``    receiver 112  ``coasting bit of slot 1 after slot 0 alone passed on a symbol with
+                                             pilots is 0, expected 1``, and once more after CONFIG index 1
+``reset_sync_mutant.patch``    tracker 8     ``word offered at the second edge after the release of rst_sys_n at
+                                             power-up left res_out``, and once more after the reset in traffic
+``output_reset_mutant.patch``  tracker 90    ``res_out_valid still high 1 ns after rst_sys_n fell``
+``grid_word_mutant.patch``     tracker 100   ``RE of slot 1 at antenna 1 subcarrier 1199 left res_out as 00250032,
+                                             entered as 00000000``
+``busy_window_mutant.patch``   tracker 30    ``read in the cycle after a PASS_START with pilots of disabled slot 1
+                                             answered with opcode 4, expected 3``
+=============================  ============  ====================================================================
+
+Each run fails on its own message alone. Survivor 100 shows in the pass after the one that wrote the word, on the pilot of the port that was first in symbol 0, which symbol 4 places second.
+
+Survivor 20 of the receiver, the pilot sums built in every pass, has no rule at the tracker's ports, so the bench passes with it. The loop filter's run at the end of every pass with pilots of an enabled cell clears the sums at step 18, and the update takes them only under the condition that the mutant drops. The sums of a coasting pass or of a pass that builds the grid therefore reach no update, except when a pass with pilots ends before its 2,400 REs because the next PASS_START cuts it. Then no run clears the sums, and the next update adds them to its own. A coasting pass of slot 0 cut after 1,000 REs and followed by a whole pass gave a phase error (word 6) of 0xda0371d0 with the mutant and 0xcb397d93 without it. The documents define a pass only as the PASS_START and its 2,400 REs, and they do not say what a pass cut short leaves in the loops. The RTL of 2.0 also carries the sums of a cut pass that does not coast into the next update, so what happens after such a pass is a choice of the implementation, and the bench does not test it.
+
+The other survivors of 2.0 change no port of the tracker either, for the reasons in the table above, or lie in the top's readout. STATE_WRITE and MEAS_READ are not exercised. The RTL of 2.0 passes every check.
 
 Running
 -------

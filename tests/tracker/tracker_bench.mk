@@ -1,5 +1,5 @@
-# the tracker's own bench on the tree of 2.0, for the coasting bit of state word 0, which reaches
-# no port of the receiver
+# the tracker's own bench on the tree of 2.0, for rules of its ports that reach no port of the
+# receiver
 
 ifndef RELEASE2_LEVEL
 
@@ -25,19 +25,34 @@ tracker-bench: $(RELEASE2_TREE)/applied
 	  echo "tracker-bench: fail on the RTL of 2.0, exit $$code ($(TRACKER_BENCH)/good.log)"; exit 1; \
 	fi
 
-# the coast flag of slot 1 loaded from the last PASS_START at every edge of the flag gate, which
-# must fail the bench on that flag
+# mutants and the message each must raise
+TRACKER_MUTANTS := coast_flag reset_sync busy_window output_reset grid_word
+tracker_message_coast_flag := coasting bit of slot 1 .* is [01], expected [01]$$
+tracker_message_reset_sync := word offered at the second edge after the release of rst_sys_n .* left res_out
+tracker_message_busy_window := cycle after a PASS_START with pilots of disabled slot 1 answered with opcode 4, expected 3
+tracker_message_output_reset := res_out_valid still high 1 ns after rst_sys_n fell
+tracker_message_grid_word := RE of slot 1 at antenna 1 subcarrier [0-9]* left res_out as
+
+# one mutant on its own copy of the tree: name
+define tracker_bench_bad_run
+dir=$(TRACKER_BENCH)/$(1); rm -rf $$dir && mkdir -p $$dir/tree; \
+tar cf - -C $(RELEASE2_TREE) rtl | tar xf - -C $$dir/tree; \
+patch -p1 -s -d $$dir/tree < tests/tracker/$(1)_mutant.patch || exit 1; \
+$(call tracker_bench_run,$$dir/tree,$$dir/bad.log); \
+failed='$(tracker_message_$(1))'; \
+if [ $$code -ne 0 ] && grep -q "$$failed" $$dir/bad.log; then \
+  grep -o "$$failed" $$dir/bad.log | sed 's/^/  /'; \
+  echo "tracker-bench-bad: $(1) fails the bench, exit $$code, as it must"; \
+else \
+  tail -12 $$dir/bad.log; \
+  echo "tracker-bench-bad: $(1) did not fail the bench with its own message, exit $$code ($$dir/bad.log)"; status=1; \
+fi
+endef
+
+# Each mutant runs on its own copy of the tree, one after the other, and every one must fail.
 tracker-bench-bad: $(RELEASE2_TREE)/applied
-	rm -rf $(TRACKER_BENCH)/bad_tree && mkdir -p $(TRACKER_BENCH)/bad_tree
-	tar cf - -C $(RELEASE2_TREE) rtl | tar xf - -C $(TRACKER_BENCH)/bad_tree
-	patch -p1 -s -d $(TRACKER_BENCH)/bad_tree < tests/tracker/coast_flag_mutant.patch
-	@$(call tracker_bench_run,$(TRACKER_BENCH)/bad_tree,$(TRACKER_BENCH)/bad.log); \
-	failed='coasting bit of slot 1 .* is [01], expected [01]$$'; \
-	grep -o "$$failed" $(TRACKER_BENCH)/bad.log || true; \
-	if [ $$code -eq 0 ] || ! grep -q "$$failed" $(TRACKER_BENCH)/bad.log; then \
-	  tail -12 $(TRACKER_BENCH)/bad.log; \
-	  echo "tracker-bench-bad: the bench did not fail on the coasting bit of slot 1, exit $$code ($(TRACKER_BENCH)/bad.log)"; exit 1; \
-	fi; \
-	echo "tracker-bench-bad: the changed coast flag fails the bench, exit $$code, as it must"
+	@status=0; \
+	$(foreach mutant,$(TRACKER_MUTANTS),$(call tracker_bench_bad_run,$(mutant)); ) \
+	exit $$status
 
 endif
