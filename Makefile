@@ -54,8 +54,8 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # The proofs of 2.0 against the RTL of 1.2 (release2-equivalence) end without an answer at both
 # levels, so they run in make signoff and not here.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
-# 1,728 s for the tracker's), and the power-up and flow groups end after about 10 minutes, so the
-# receiver's group takes the larger share of the 15 cores
+# 1,728 s for the tracker's), so the receiver's group takes the larger share of the 15 cores; on
+# an idle machine CI then took 1,845 s, with 1,799 s and 1,697 s for the two groups' mutants
 CI_TRACKER_JOBS ?= 5
 CI_RECEIVER_JOBS ?= 7
 ci:

@@ -73,7 +73,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.0: the clock budget of *Clocking* was issued again from the trees of run 019, since the windows of 1.x fail behind the new gates (tracker flops up to 0.05 ns late and SRAMs 0.07 ns late, tracker pins 0.09 ns early, slow); the domain window, spread, insertion and hop rows of 1.x still hold. The clock trees were built as in 1.0 and not planned for power; the tracker's tree holds 522 buffers against 460 in 1.2, with 87 gates against 27.
 - Release 2.0: the ideas were judged on the sign-off's power of the routed layouts. The placement-stage estimate (*Power*, section *Placement-stage estimate*) came afterwards, and reads 34% under the sign-off on 2.0 and 41% on 1.x, from the missing clock tree and from how the two timers weigh a flop's clock-pin power (0.82 mW of the tracker's 7.36 mW).
 - Release 2.0: thirteen mutants survive the locked bench (tracker 3 of 30 and 4 of 20 control, receiver 3 and 3). *Verification*, section *Mutants of release 2.0*, gives a reason for each, found by reading the RTL and the bench and not confirmed by a run: none changes a port of the receiver. Six of them could show at a tracker's own ports, and survivor 112 shows that the tracker's coast flag in state word 0 reaches no port of the receiver, so the locked bench cannot check that rule. A directed bench at the tracker's own ports now checks that rule and four more of the tracker's documented rules, and fails on each of survivors 112, 8, 30, 90 and 100 applied as a patch (`make tracker-bench tracker-bench-bad`, in CI). Survivor 20 of the receiver shows only after a pass cut short by the next PASS_START, which the documents do not define, so it has no test.
-- Release 2.0: CI (`.ci/run` on a clean clone of 7055e7a, empty home, no other run on the machine) passed in 2,258 s (38 minutes), against the aim of 20. The two function groups with their mutants take the time (1,728 s for the tracker's mutants and 2,214 s for the receiver's at four threads each); the flow and power-up groups end after about 10 minutes.
+- Release 2.0: CI (`.ci/run` on a clean clone of 3212989, empty home, no other run on the machine) passed in 1,845 s (31 minutes), against the aim of 20 (7055e7a: 2,258 s). The two function groups with their mutants take the time: 1,697 s for the tracker's mutants at five threads and 1,799 s for the receiver's at seven. The flow, power-up and tracker-bench groups end after about 20 minutes.
 - Release 2.0 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.26 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top (1.34 mW expected), whose enables come from the FFT port late in the cycle. The receiver's synthesis estimate reads `clk_sys` missed by 1.27 ns (1.2: 0.48 ns, an estimate with the ports), which layout closes.
 
 - The receiver's worst setup path, +0.038 ns, is the release of the top's reset into the two western trackers, within a 3.0 ns bound of which the tracker's view takes 1.634 ns. *Constraints*, section *Reset release at the tracker pins*, derives the bound: the synchronizer's own recovery has 5.844 ns, and the bound could be about 5.3 ns looser. The constraints of 1.0 keep it.
