@@ -136,11 +136,14 @@ groute-tracker: $(TRACKER)/groute/groute.odb
 route-tracker: $(TRACKER)/route/route.odb
 finish-tracker: $(TRACKER_FINAL)/tracker.gds $(TRACKER_FINAL)/tracker.lef $(TRACKER_VIEWS)
 
+# the tree stage's script: flow/cts.tcl, or flow/cts_power.tcl in the clock-tree plan's trial
+TRACKER_CTS ?= cts
+
 $(TRACKER)/cts/digest: $(TRACKER)/place/place.odb FORCE
-	$(call digest,$< $(TRACKER_LATE_FLOW) flow/cts.tcl)
+	$(call digest,$< $(TRACKER_LATE_FLOW) flow/$(TRACKER_CTS).tcl)
 
 $(TRACKER)/cts/cts.odb: $(TRACKER)/cts/digest
-	$(call layout_stage,cts,tracker,$(TRACKER)/place/place.odb)
+	$(call layout_stage,$(TRACKER_CTS),tracker,$(TRACKER)/place/place.odb)
 	@sed -n '/^after repair/,/^hold buffers/p' $(@D)/log.txt
 
 $(TRACKER)/groute/digest: $(TRACKER)/cts/cts.odb FORCE

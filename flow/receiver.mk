@@ -131,11 +131,15 @@ cts-receiver: $(RECEIVER_FLOW)/cts/cts.odb
 RECEIVER_LATE := $(RECEIVER_SETUP) flow/receiver/parasitics.tcl flow/receiver/reports.tcl \
 	flow/reports.tcl flow/clocks.tcl flow/checks.tcl
 
+# the tree stage's script: flow/receiver/cts.tcl, or flow/receiver/cts_power.tcl in the clock-tree
+# plan's trial
+RECEIVER_CTS ?= cts
+
 $(RECEIVER_FLOW)/cts/digest: $(RECEIVER_FLOW)/place/place.odb FORCE
-	$(call receiver_digest,$< $(RECEIVER_LATE) flow/receiver/cts.tcl)
+	$(call receiver_digest,$< $(RECEIVER_LATE) flow/receiver/$(RECEIVER_CTS).tcl)
 
 $(RECEIVER_FLOW)/cts/cts.odb: $(RECEIVER_FLOW)/cts/digest
-	$(call receiver_stage,cts,$(RECEIVER_FLOW)/place/place.odb)
+	$(call receiver_stage,$(RECEIVER_CTS),$(RECEIVER_FLOW)/place/place.odb)
 	@sed -n '/^after repair/,/^Design area/p' $(@D)/log.txt
 
 # global routes, repair on them and antennas

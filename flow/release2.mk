@@ -31,6 +31,17 @@ RELEASE2_MAKE = FLOW_SPARES=1 FLOW_KEEP_OUTLINE_DEF=$(abspath $(RELEASE2_KEEP_OU
 	RECEIVER_RTL="$(sort $(wildcard $(RELEASE2_TREE)/rtl/common/*.sv $(RELEASE2_TREE)/rtl/receiver/*.sv)) $(RELEASE2_TREE)/rtl/tracker/tracker.sv" \
 	TRACKER_FLOW="$(TRACKER_FLOW) $(RELEASE2_SPARES)" RECEIVER_SETUP="$(RECEIVER_SETUP) $(RELEASE2_SPARES) $(RELEASE2_KEEP_OUTLINE)"
 
+# the clock-tree plan's trial (Power, section Clock-tree plan): the stages of 2.0 in a build folder
+# of their own, with the tracker's tree built by flow/cts_power.tcl and the top's by its own
+# stage: make release2-trial-finish-tracker release2-trial-finish-receiver. The top's tree from
+# the three smallest buffers (RELEASE2_TRIAL_RECEIVER_CTS=cts_power) was tried and is not used
+RELEASE2_TRIAL_BUILD := $(BUILD)/release2_trial
+RELEASE2_TRIAL_RECEIVER_CTS ?= cts
+RELEASE2_TRIAL_MAKE = $(subst BUILD=$(RELEASE2_BUILD),BUILD=$(RELEASE2_TRIAL_BUILD) TRACKER_CTS=cts_power RECEIVER_CTS=$(RELEASE2_TRIAL_RECEIVER_CTS),$(RELEASE2_MAKE))
+
+release2-trial-%: $(RELEASE2_TREE)/applied
+	$(RELEASE2_TRIAL_MAKE) $*
+
 release2-%: $(RELEASE2_TREE)/applied
 	$(RELEASE2_MAKE) $*
 
@@ -145,11 +156,33 @@ POWER_RUNS ?= tracker_eco receiver_metal tracker_2 receiver_2
 power-report-2:
 	$(MAKE) --no-print-directory power-report POWER_RUNS="tracker_2 receiver_2"
 
+# with each run's clock tree split into the part that every cycle reaches and the branches behind
+# the gates (scripts/clock_tree_split.py)
 power-report:
 	@for run in $(POWER_RUNS); do \
 		[ -f $(BUILD)/signoff/$$run/power/instances.tsv ] || { echo "power-report: no power check in $(BUILD)/signoff/$$run"; exit 1; }; \
 		python3 scripts/power_report.py $(BUILD)/signoff/$$run $(POWER_REPORTS)/$$run $$run || exit 1; \
+		case $$run in receiver*) clocks="clk_sys clk_nav";; *) clocks=clk_sys;; esac; \
+		python3 scripts/clock_tree_split.py $(BUILD)/signoff/$$run $(POWER_REPORTS)/$$run $$clocks || exit 1; \
 	done
+
+# the map of the tracker's tree, as signed off in 2.0 and in the clock-tree plan's trial
+.PHONY: clock-tree-map-2
+clock-tree-map-2:
+	$(MAKE) --no-print-directory power-report POWER_RUNS="tracker_2 tracker_2_tree"
+	python3 scripts/clock_tree_map.py doc/clock_tree_tracker.svg \
+		"tracker_2, run 019: the builder's cells" $(BUILD)/signoff/tracker_2/layout/final.def $(POWER_REPORTS)/tracker_2/tree.tsv \
+		"tracker_2_tree, run 021: 1x to 4x buffers" $(BUILD)/signoff/tracker_2_tree/layout/final.def $(POWER_REPORTS)/tracker_2_tree/tree.tsv
+
+# the clock-tree plan's trial: the sign-off's clock, timing and power checks of the trial's layouts
+.PHONY: release2-trial-signoff-tracker release2-trial-signoff-receiver
+release2-trial-signoff-tracker: release2-trial-finish-tracker
+	signoff run signoff/tracker_2_tree.toml -j $(JOBS) --only clocks,slack,electrical,power --out $(BUILD)/signoff/tracker_2_tree_quick
+	$(MAKE) --no-print-directory power-report POWER_RUNS=tracker_2_tree_quick
+
+release2-trial-signoff-receiver: release2-trial-finish-receiver
+	signoff run signoff/receiver_2_tree.toml -j $(JOBS) --only clocks,slack,electrical,power --out $(BUILD)/signoff/receiver_2_tree_quick
+	$(MAKE) --no-print-directory power-report POWER_RUNS=receiver_2_tree_quick
 
 endif
 
@@ -243,6 +276,17 @@ RELEASE2_CHECK_VARIABLES = CHECKS=$(RELEASE2_CHECKS) CLOCK_NOTE_RUN="release 2.0
 .PHONY: checks-2
 checks-2: release2-tree
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks spares $(RELEASE2_CHECK_VARIABLES)
+
+# the clock-tree plan's trial: its trees' windows against the budget of 2.0, and its flat timing,
+# from the trial's layouts and the sign-off runs named here
+RELEASE2_TRIAL_TRACKER_RUN ?= tracker_2_tree_quick
+RELEASE2_TRIAL_RECEIVER_RUN ?= receiver_2_tree_quick
+RELEASE2_TRIAL_CHECK_VARIABLES = $(subst $(BUILD)/signoff/receiver_2/,$(BUILD)/signoff/$(RELEASE2_TRIAL_RECEIVER_RUN)/,$(subst \
+	$(BUILD)/signoff/tracker_2/,$(BUILD)/signoff/$(RELEASE2_TRIAL_TRACKER_RUN)/,$(subst $(RELEASE2_BUILD)/flow,$(RELEASE2_TRIAL_BUILD)/flow,$(subst \
+	CHECKS=$(RELEASE2_CHECKS),CHECKS=$(BUILD)/checks_2_trial,$(RELEASE2_CHECK_VARIABLES)))))
+.PHONY: release2-trial-checks
+release2-trial-checks: release2-tree
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk clock-report flat-timing $(RELEASE2_TRIAL_CHECK_VARIABLES)
 
 endif
 
