@@ -129,3 +129,59 @@ Tracker, mW                                  Sequential  Clock  Combinational  T
 
 The SRAMs add 0.13 mW to each row. The estimate at placement reads 41% under the sign-off on 1.x and 34% under it on 2.0. The clock tree, which does not exist yet at placement, is about 1.9 mW of the difference in 2.0 and 2.7 mW in 1.x, and the placement's wire estimate reads 0.33 mW more switching power than extraction. The rest is sequential. The layout session weighs a flop's clock-pin power by the state conditions of the Liberty groups, and uses the group without a condition only where none holds. The sign-off's timer adds that group as well: with it, the same estimate on the extracted routed tracker of 2.0 came within 0.4% of the sign-off in every kind, and the two readings differ by 0.82 mW of sequential power in 2.0 and 2.25 mW in 1.x. The saving of 2.0 over 1.2 is therefore about 32% by the layout session's reading and 37% by the sign-off's, and both meet the goal. The estimate was written after the layouts of 2.0 had been routed, so the ideas of 2.0 were judged on the sign-off's figures of the routed layouts, not on this estimate.
 
+
+Clock-tree plan
+---------------
+
+The trees of run 019 were built as in 1.0. The plan below looks at where their power goes, judges the ideas on the placed tracker of 2.0 with the workload's activity before any routing, and carries the best one through routing and the sign-off as a trial (run 021). The layouts of the release stay those of run 019 until the trial is taken over (*Release 2.0*).
+
+Where the tree's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-report`` also splits each run's tree into the part that every cycle reaches (from the clock pin to the gates and to the ungated registers), the gates themselves, and the branches behind the gates (``scripts/clock_tree_split.py``, written to ``build/power/RUN/split.txt`` and ``tree.tsv``). Sign-off of run 019, in mW:
+
+===========================  ===================  ==========  ========================
+Tree of run 019              Ungated part          Gates       Behind the gates
+===========================  ===================  ==========  ========================
+tracker: cells, mW, sinks    87, 1.506, 174        87, 0.175   435, 0.291, 2,449
+top: cells, mW, sinks        325, 4.645, 772       175, 0.358  1,428, 0.459, 8,635
+===========================  ===================  ==========  ========================
+
+The part that every cycle reaches takes 76% of the tracker's tree power and 85% of the top's, although it holds a seventh of the tracker's tree cells. The builder sized it with large cells: 16 of its 87 cells in the tracker are 16x buffers and 43 are 8x, and at the top 55 and 100 of 325. The branches behind the gates cost little, since most gates are open in under 10% of the cycles: the loop filter's 749 registers behind one gate open 0.6% of the time take 0.010 mW in 138 cells. The costliest branches are behind the gates open in about 28% of the cycles (correlator operands, timing phase, canceller lead, chain-port expect), 0.013 to 0.064 mW each.
+
+So the plan aims at the ungated part: its cells' size, where the gates stand, and how many sinks each gate has.
+
+- **Sinks per gate** are set by the RTL's gates (*Fixes*): 48 gates of the function, with 9 to 749 registers each, and the 39 spare gates with one flop each. The layout does not change them.
+- **Where the gates stand.** The placer put the function's gates a median 122 um and up to 646 um from the centroid of the registers that they clock, nearer their enable logic. Moving each gate to that centroid and legalizing makes the branches behind it shorter, so the ungated part has to reach further.
+- **The tree's cells.** Built from the 1x, 2x and 4x buffers only, the ungated part loses its large cells, at the price of more levels and a later clock.
+
+Judged at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-plan-variants`` builds the tracker's tree on the placed tracker of 2.0 once for each variant (``flow/clock_plan.tcl``, no timing repair, so that only the tree differs). It then prices each tree with the estimate of *Placement-stage estimate*, clocks propagated, at the typical corner. Insertion and skew are the builder's own figures, without derates:
+
+=========================================  ==============  ==========  ================  ==========
+Variant (run 021)                          Insertion (ns)  Skew (ns)   Tree power (mW)   Total (mW)
+=========================================  ==============  ==========  ================  ==========
+builder's cells, gates as placed (2.0)     1.23 to 1.43    0.203       2.097             6.726
+builder's cells, gates at the centroid     1.26 to 1.48    0.215       1.967             6.596
+1x to 4x buffers, gates as placed          1.69 to 1.96    0.269       1.498             6.125
+1x to 4x buffers, gates at the centroid    1.68 to 1.91    0.228       1.631             6.259
+1x to 8x buffers, gates as placed          1.45 to 1.72    0.267       1.857             6.485
+=========================================  ==============  ==========  ================  ==========
+
+The small cells save 0.60 mW of the tree's 2.10 mW, and moving the gates saves 0.13 mW with the builder's cells but costs 0.13 mW with the small ones, whose ungated part then has further to reach. Allowing 8x buffers gives back most of the saving. The plan therefore takes the 1x to 4x buffers with the gates where the placer put them (``flow/cts_power.tcl``, the tree stage of 2.0 with ``-buf_list``). Its tree is 0.47 ns later and has 0.07 ns more skew, and 709 cells in place of 522.
+
+With the stage's timing repair as well, the same comparison (``make power-estimate-2-tree``) gives 6.824 mW for the tree stage of 2.0 and 6.227 mW for the plan's, 0.597 mW less. On the routed trial with extracted wires the estimate reads 6.148 mW against 6.561 mW for the routed tracker of 2.0, 0.414 mW less: the tree saves 0.586 mW, and 0.175 mW more combinational power takes some of it back. The trial has fewer hold buffers (310 against 317), and the estimate does not say which of the repaired cells draw the rest.
+
+The top's tree was tried the same way on the trial's placed receiver (run 021). With 1x to 4x buffers its insertion reached 3.61 to 5.54 ns, over the specification's 5.1 ns, with 349 ps of slew at a register and 2,069 hold buffers. With 1x to 8x buffers it reached 1.66 to 3.47 ns with 181 ps of slew, far outside the domain window of 2.23 to 2.75 ns. The top's trunk crosses the die, and small cells cannot carry it. The top keeps its builder's tree, which meets the later trackers by reaching their clock pins about 0.17 ns earlier.
+
+The trial, signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make release2-trial-finish-tracker release2-trial-finish-receiver`` builds 2.0 again in ``build/release2_trial`` with the plan's tree in the tracker; every stage before the tree is that of 2.0 (the placed tracker's DEF is the same). ``signoff/tracker_2_tree.toml`` and ``signoff/receiver_2_tree.toml`` sign it off. Run 021 gives the figures.
+
+.. figure:: clock_tree_tracker.svg
+   :width: 100%
+
+   The tracker's tree cells as signed off in run 019 and in the trial of run 021, red where every cycle reaches them, green for the gates and blue behind the gates, each dot's area following the cell's power (``make clock-tree-map-2``).

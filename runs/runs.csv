@@ -45,3 +45,4 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 019,2026-12-24,receiver,5cb018e,signoff,0.130,0.000,0.085,,0,865800,25334,release 2.0; 52.82 mW against 83.68; every gate-level run passes; SIGNOFF PASS (receiver_2)
 019,2026-12-24,receiver,62198c6,flat,0.190,0.000,0.081,,,,,netlists of 2.0; least hop hold +0.227 fast; insertion 2.837 and skew 0.676 with derates; every window of the 2.0 clock budget holds
 020,2026-12-24,both,e862b8e,signoff,,,,,0,,,make signoff-1x in the main build: exit 0 in 2 h 58 min; SIGNOFF PASS at all five configurations of 1.x; runs/signoff.csv unchanged; proofs of 2.0 against 1.2 with the release edge excluded end without an answer at both levels
+021,2026-12-24,tracker,0e263a2,signoff,0.800,0.000,0.046,,0,434485,24782,clock-tree plan's trial: tree of 1x to 4x buffers at 1.38 mW against 1.97; 6.90 mW against 7.36; SIGNOFF PASS (tracker_2_tree); not taken into the release

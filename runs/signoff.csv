@@ -95,6 +95,22 @@ tracker_2,setup_slack_ns,0.781825
 tracker_2,synth_cells,24782
 tracker_2,timed_endpoints,13601
 tracker_2,wire_length_um,1.57566e+06
+tracker_2_tree,bench_symbol_cycles,4840
+tracker_2_tree,bench_tracking_frequency_error,1.11027e+07
+tracker_2_tree,bench_worst_symbol_cycles,4889
+tracker_2_tree,cell_area_um2,434485
+tracker_2_tree,core_area_um2,1.36243e+06
+tracker_2_tree,die_area_um2,1.41331e+06
+tracker_2_tree,excepted_endpoints,2660
+tracker_2_tree,exceptions,6
+tracker_2_tree,hold_slack_ns,0.045678
+tracker_2_tree,max_delays_ns,5
+tracker_2_tree,period_ns,8.138
+tracker_2_tree,power_mw,6.90403
+tracker_2_tree,setup_slack_ns,0.800457
+tracker_2_tree,synth_cells,24782
+tracker_2_tree,timed_endpoints,13601
+tracker_2_tree,wire_length_um,1.58728e+06
 tracker_eco,bench_symbol_cycles,4840
 tracker_eco,bench_tracking_frequency_error,1.11027e+07
 tracker_eco,bench_worst_symbol_cycles,4889

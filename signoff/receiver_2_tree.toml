@@ -23,7 +23,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "tracker"
 lef = "build/release2_trial/flow/tracker/final/tracker.lef"
 gds = "build/release2_trial/flow/tracker/final/tracker.gds"
-report = "build/signoff/tracker_2_tree_quick/report.json"
+report = "build/signoff/tracker_2_tree/report.json"
 lib = { slow = "build/release2_trial/flow/tracker/final/tracker_slow.lib", typical = "build/release2_trial/flow/tracker/final/tracker_typ.lib", fast = "build/release2_trial/flow/tracker/final/tracker_fast.lib" }
 
 [[inserted]]
