@@ -249,6 +249,17 @@ release2-scan-shift-tracker: release2-finish-tracker
 release2-scan-shift-receiver: release2-finish-receiver
 	$(RELEASE2_MAKE) scan-shift-receiver
 
+# the same shifts through the chains of the clock-tree plan's trial
+.PHONY: release2-trial-scan-shift
+release2-trial-scan-shift: release2-trial-finish-receiver
+	@lengths=$$(sed -n 's/^scan chains: //p' $(RELEASE2_TRIAL_BUILD)/flow/tracker/place/log.txt); \
+	set -- $$lengths; [ $$# -eq 2 ] || { echo "no chain lengths in the placement log"; exit 1; }; \
+	$(SIMULATE) --top scan_shift_tb scripts/scan_shift_tb.sv $(RELEASE2_TRIAL_BUILD)/flow/tracker/final/tracker.v $(KIT_MODELS) \
+		+chain0=$$1 +chain1=$$2 > $(RELEASE2_TRIAL_BUILD)/flow/tracker/scan_shift.log 2>&1 \
+		|| { tail -5 $(RELEASE2_TRIAL_BUILD)/flow/tracker/scan_shift.log; exit 1; }
+	@grep -h "shifts through" $(RELEASE2_TRIAL_BUILD)/flow/tracker/scan_shift.log
+	$(RELEASE2_TRIAL_MAKE) scan-shift-receiver
+
 endif
 
 ifndef RELEASE2_LEVEL
@@ -279,7 +290,7 @@ checks-2: release2-tree
 
 # the clock-tree plan's trial: its trees' windows against the budget of 2.0, and its flat timing,
 # from the trial's layouts and the sign-off runs named here
-RELEASE2_TRIAL_TRACKER_RUN ?= tracker_2_tree_quick
+RELEASE2_TRIAL_TRACKER_RUN ?= tracker_2_tree
 RELEASE2_TRIAL_RECEIVER_RUN ?= receiver_2_tree_quick
 RELEASE2_TRIAL_CHECK_VARIABLES = $(subst $(BUILD)/signoff/receiver_2/,$(BUILD)/signoff/$(RELEASE2_TRIAL_RECEIVER_RUN)/,$(subst \
 	$(BUILD)/signoff/tracker_2/,$(BUILD)/signoff/$(RELEASE2_TRIAL_TRACKER_RUN)/,$(subst $(RELEASE2_BUILD)/flow,$(RELEASE2_TRIAL_BUILD)/flow,$(subst \
@@ -296,6 +307,11 @@ ifndef RELEASE2_LEVEL
 .PHONY: antenna-receiver-2
 antenna-receiver-2: release2-finish-receiver
 	$(MAKE) --no-print-directory antenna-receiver ANTENNA=$(BUILD)/antenna_2 ANTENNA_GDS=$(RELEASE2_BUILD)/flow_receiver/final/receiver.gds
+
+# the same deck on the assembled GDS of the clock-tree plan's trial
+.PHONY: release2-trial-antenna
+release2-trial-antenna: release2-trial-finish-receiver
+	$(MAKE) --no-print-directory antenna-receiver ANTENNA=$(BUILD)/antenna_2_trial ANTENNA_GDS=$(RELEASE2_TRIAL_BUILD)/flow_receiver/final/receiver.gds
 
 endif
 

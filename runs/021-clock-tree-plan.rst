@@ -93,9 +93,16 @@ Flat timing and the clock windows
 
 ``make release2-trial-checks`` (flat timing and the clock windows from the trial's sign-off netlists and parasitics): flat setup +0.445 ns slow and hold +0.054 ns fast in ``func`` (run 019: +0.190 and +0.081), shift +0.639 and +0.054 ns, least hop hold +0.139 ns fast, from ``u_tracker_3`` to the top (run 019: +0.227 ns). The domain holds the windows of the budget of 2.0 that bound the specification's figures: every sink of ``clk_sys`` between 2.261 and 2.697 ns against 2.23 to 2.75, spread 0.436 against 0.52, insertion 2.697 ns (2.832 ns with derates, against 5.1), skew 0.684 ns with derates against 0.8. The partition's own windows fail, as the trees moved: tracker flops 1.418 to 1.697 ns from the tracker pin against 1.24 to 1.48, tracker SRAMs 1.39 against 1.17 to 1.26, tracker pins 0.874 to 0.919 ns against 1.06 to 1.15, at the slow corner; at the fast corner the top's flops reach 1.219 ns against 1.17. The hop row's clock difference reaches 0.576 ns against 0.55 at the slow corner, where the hops' hold is +0.711 ns at the least. Taking the trial over would need the budget issued again from its trees, as run 019 did.
 
+Also run on the trial
+---------------------
+
+- ``make release2-trial-scan-shift``: the tracker's two chains shift through 1,309 flops each, and the receiver's eight through 2,471 and 2,472.
+- The spare check (``scripts/checks.mk spares`` with the trial's layouts): 39 and 80 complete groups, a free NOR within 130.0 and 135.9 um, an inverter within 134.5 and 140.2 um, a buffer within 133.0 and 138.8 um and a flop within 130.6 and 138.2 um of every free point, and 16 release bits each with a tie of each polarity within 20 um.
+- ``make release2-trial-antenna``: the strict antenna deck finds no marker in 31 rules on the trial's assembled GDS (35 minutes).
+
 Not done
 --------
 
-- The trial is not release 2.0: ``signoff run --release``, the checks beside the sign-off (``checks-2``), the scan shift, the strict antenna deck, the hand-off and the equivalence proofs were run on the layouts of run 019 and not on the trial's.
+- The trial is not release 2.0: ``signoff run --release``, the checks beside the sign-off other than flat timing, the clock windows and the spares, the hand-off and the equivalence proofs of 2.0 were run on the layouts of run 019 and not on the trial's. The trial's RTL and netlists are those of 2.0, so the proofs do not change.
 - The top's tree was not planned for power beyond the two trials above: its ungated part (4.8 mW) crosses the die from the south pin, and no variant of the builder's cells was found that meets the domain window.
 - The variants were judged by the layout session's estimate, which reads the tracker's power 0.8 mW under the sign-off (*Power*, section *Placement-stage estimate*); the sign-off's own figure of the trial's tree (1.384 mW against 1.972 mW) confirms the saving that the estimate foretold (1.498 mW against 2.097 mW).
