@@ -71,7 +71,7 @@ with derates
 
 The tracker's own windows of flops and SRAMs cover both the tracker timed alone and the four instances in the flat design. With the derates, the domain window bounds the skew at (2.75 - 2.23) + 0.05 (2.23 + 2.75) = 0.769 ns at the slow corner and 0.345 ns at the fast corner, under the specification's limit of 0.8 ns, and the windows add up as in 1.x: a tracker flop lies between 2.30 and 2.63 ns and a tracker SRAM between 2.23 and 2.41 ns at the slow corner.
 
-The clock-tree plan's trial (*Power*, section *Clock-tree plan*; run 021) builds the tracker's tree from 1x to 4x buffers, and the tracker's flops are then clocked 1.42 to 1.70 ns after its pin at the slow corner, later than the tracker's window of 2.0. The top's tree meets them by reaching the tracker pins at 0.87 to 0.92 ns, earlier than the pins' window, so that every sink of the domain still lies between 2.26 and 2.70 ns, inside the domain window, with the spread, insertion, skew and lead rows held. ``make release2-trial-checks`` judges the trial against the budget of 2.0, and its partition, pin and hop rows fail there (run 021); taking the trial over would issue the budget again from its trees by the rules above.
+The clock-tree plan's trial (*Power*, section *Clock-tree plan*; run 021) builds the tracker's tree from 1x to 4x buffers, and the tracker's flops are then clocked 1.42 to 1.70 ns after its pin at the slow corner, later than the tracker's window of 2.0. The top's tree meets them by reaching the tracker pins at 0.87 to 0.92 ns, earlier than the pins' window, so that at the slow corner every sink of the domain still lies between 2.26 and 2.70 ns, inside the domain window, with the spread, insertion and lead rows held. At the fast corner the domain reaches 0.935 to 1.219 ns, and its sinks', insertion and spread rows fail (1.17 and 0.24 ns), while the specification's skew holds at 0.391 ns with derates. ``make release2-trial-checks`` judges the trial against the budget of 2.0, and 41 of its window rows fail (run 021); taking the trial over would issue the budget again from its trees by the rules above.
 
 Clock note
 ----------

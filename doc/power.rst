@@ -179,7 +179,7 @@ The top's tree was tried the same way on the trial's placed receiver (run 021). 
 The trial, signed off
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make release2-trial-finish-tracker release2-trial-finish-receiver`` builds 2.0 again in ``build/release2_trial`` with the plan's tree in the tracker; every stage before the tree is that of 2.0 (the placed tracker's DEF is the same). ``signoff/tracker_2_tree.toml`` and ``signoff/receiver_2_tree.toml`` sign it off. Run 021 gives the figures.
+``make release2-trial-finish-tracker release2-trial-finish-receiver`` builds 2.0 again in ``build/release2_trial`` with the plan's tree in the tracker; every stage before the tree is that of 2.0 (the placed tracker's DEF is the same). ``signoff/tracker_2_tree.toml`` and ``signoff/receiver_2_tree.toml`` sign it off, and both give SIGNOFF PASS (run 021). The tracker draws 6.90 mW against 7.36 mW in run 019: its tree 1.38 mW against 1.97, its ungated part 0.98 mW in 107 cells against 1.51 mW in 87, and combinational power 2.68 mW against 2.55. The receiver draws 51.08 mW with its four trackers against 52.82 mW: the top's own tree rises from 5.46 to 5.59 mW, and its own logic and SRAMs from 23.37 to 23.46 mW. The trial's trees fail 41 rows of the clock budget of 2.0 (*Clocking*), so the release keeps the trees of run 019 until the budget is issued again from the trial's.
 
 .. figure:: clock_tree_tracker.svg
    :width: 100%

@@ -288,16 +288,16 @@ RELEASE2_CHECK_VARIABLES = CHECKS=$(RELEASE2_CHECKS) CLOCK_NOTE_RUN="release 2.0
 checks-2: release2-tree
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks spares $(RELEASE2_CHECK_VARIABLES)
 
-# the clock-tree plan's trial: its trees' windows against the budget of 2.0, and its flat timing,
+# the clock-tree plan's trial: the checks beside the sign-off and the spare check against the budget of 2.0,
 # from the trial's layouts and the sign-off runs named here
 RELEASE2_TRIAL_TRACKER_RUN ?= tracker_2_tree
-RELEASE2_TRIAL_RECEIVER_RUN ?= receiver_2_tree_quick
+RELEASE2_TRIAL_RECEIVER_RUN ?= receiver_2_tree
 RELEASE2_TRIAL_CHECK_VARIABLES = $(subst $(BUILD)/signoff/receiver_2/,$(BUILD)/signoff/$(RELEASE2_TRIAL_RECEIVER_RUN)/,$(subst \
 	$(BUILD)/signoff/tracker_2/,$(BUILD)/signoff/$(RELEASE2_TRIAL_TRACKER_RUN)/,$(subst $(RELEASE2_BUILD)/flow,$(RELEASE2_TRIAL_BUILD)/flow,$(subst \
 	CHECKS=$(RELEASE2_CHECKS),CHECKS=$(BUILD)/checks_2_trial,$(RELEASE2_CHECK_VARIABLES)))))
 .PHONY: release2-trial-checks
 release2-trial-checks: release2-tree
-	$(MAKE) --no-print-directory -k -f scripts/checks.mk clock-report flat-timing $(RELEASE2_TRIAL_CHECK_VARIABLES)
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk checks spares $(RELEASE2_TRIAL_CHECK_VARIABLES)
 
 endif
 

@@ -68,7 +68,7 @@ hold buffers (route)       262          317          310
 Trial: receiver
 ---------------
 
-``make release2-trial-finish-receiver`` at 0e263a2 with the top's own tree: 2,173 buffers and inverters and 175 gates (run 019: 1,753 and 175), detailed routing without violation. The sign-off's clock, slack, electrical and power checks (``make release2-trial-signoff-receiver``) pass. RESULT_RECEIVER
+``make release2-trial-finish-receiver`` at 0e263a2 with the top's own tree: 2,173 buffers and inverters and 175 gates (run 019: 1,753 and 175), detailed routing without violation. The sign-off's clock, slack, electrical and power checks (``make release2-trial-signoff-receiver``) passed first. ``signoff run signoff/receiver_2_tree.toml --record`` at b6dbcfa, in 56 minutes at 12 jobs: SIGNOFF PASS, 31 checks passed, the figures recorded in ``runs/signoff.csv``. Its levels check reads the PASS of ``tracker_2_tree``. The frozen check against the routed receiver of 1.2 keeps ports, pins, pin order and outline with 0 changes, the gate-level runs pass from all ones and three random states, mutants 27 of 30 and 17 of 20 control and coverage 98.7% of lines and 95.5% of branches as in run 019, and static IR drop is 0.059% and 0.073%.
 
 =========================  ===========  ===========  ===========
 Figure                     Release 1.2  Run 019      Trial
@@ -91,7 +91,9 @@ The trackers save 4 x 0.46 mW and the top's own tree costs 0.13 mW more, since i
 Flat timing and the clock windows
 ---------------------------------
 
-``make release2-trial-checks`` (flat timing and the clock windows from the trial's sign-off netlists and parasitics): flat setup +0.445 ns slow and hold +0.054 ns fast in ``func`` (run 019: +0.190 and +0.081), shift +0.639 and +0.054 ns, least hop hold +0.139 ns fast, from ``u_tracker_3`` to the top (run 019: +0.227 ns). The domain holds the windows of the budget of 2.0 that bound the specification's figures: every sink of ``clk_sys`` between 2.261 and 2.697 ns against 2.23 to 2.75, spread 0.436 against 0.52, insertion 2.697 ns (2.832 ns with derates, against 5.1), skew 0.684 ns with derates against 0.8. The partition's own windows fail, as the trees moved: tracker flops 1.418 to 1.697 ns from the tracker pin against 1.24 to 1.48, tracker SRAMs 1.39 against 1.17 to 1.26, tracker pins 0.874 to 0.919 ns against 1.06 to 1.15, at the slow corner; at the fast corner the top's flops reach 1.219 ns against 1.17. The hop row's clock difference reaches 0.576 ns against 0.55 at the slow corner, where the hops' hold is +0.711 ns at the least. Taking the trial over would need the budget issued again from its trees, as run 019 did.
+``make release2-trial-checks`` (the checks beside the sign-off and the spare check, on the trial's layouts and sign-off runs) passes every check but the clock windows. Flat setup is +0.445 ns slow and hold +0.054 ns fast in ``func`` (run 019: +0.190 and +0.081), shift +0.639 and +0.054 ns, and the least hop hold +0.139 ns fast, from ``u_tracker_3`` to the top (run 019: +0.227 ns). The specification's figures hold: insertion 2.832 ns with derates at the slow corner against 5.1, and skew 0.684 ns with derates slow and 0.391 ns fast against 0.8. Hold buffers are 0.83% and 1.18%, utilization 53.93%, the channels 60.00 um, IR over both levels 0.081% and 0.099%, and the reset fan-out and the four-state runs pass.
+
+The budget of 2.0 fails in 41 rows. At the slow corner the domain still holds it: every sink of ``clk_sys`` lies between 2.261 and 2.697 ns against 2.23 to 2.75, and the spread is 0.436 against 0.52. The partition's own rows fail, as the trees moved: tracker flops 1.418 to 1.697 ns from the tracker pin against 1.24 to 1.48, tracker SRAMs 1.39 against 1.17 to 1.26, tracker pins 0.874 to 0.919 ns against 1.06 to 1.15. At the fast corner the domain's rows fail too: every sink between 0.935 and 1.219 ns against 0.93 to 1.17, insertion 1.219 against 1.17, and spread 0.283 against 0.24. The hop row's clock difference reaches 0.576 ns against 0.55 slow and 0.308 against 0.30 fast, where the hops' hold is +0.711 ns and +0.139 ns at the least. Taking the trial over would need the budget issued again from its trees, as run 019 did.
 
 Also run on the trial
 ---------------------
@@ -103,6 +105,6 @@ Also run on the trial
 Not done
 --------
 
-- The trial is not release 2.0: ``signoff run --release``, the checks beside the sign-off other than flat timing, the clock windows and the spares, the hand-off and the equivalence proofs of 2.0 were run on the layouts of run 019 and not on the trial's. The trial's RTL and netlists are those of 2.0, so the proofs do not change.
+- The trial is not release 2.0: the hand-off and the equivalence proofs were run on the layouts of run 019 and not on the trial's, and the budget of 2.0 was not issued again from the trial's trees. The trial's RTL and synthesized netlists are those of 2.0, byte for byte, so the proofs, which compare synthesized netlists, do not change.
 - The top's tree was not planned for power beyond the two trials above: its ungated part (4.8 mW) crosses the die from the south pin, and no variant of the builder's cells was found that meets the domain window.
 - The variants were judged by the layout session's estimate, which reads the tracker's power 0.8 mW under the sign-off (*Power*, section *Placement-stage estimate*); the sign-off's own figure of the trial's tree (1.384 mW against 1.972 mW) confirms the saving that the estimate foretold (1.498 mW against 2.097 mW).

@@ -46,3 +46,5 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 019,2026-12-24,receiver,62198c6,flat,0.190,0.000,0.081,,,,,netlists of 2.0; least hop hold +0.227 fast; insertion 2.837 and skew 0.676 with derates; every window of the 2.0 clock budget holds
 020,2026-12-24,both,e862b8e,signoff,,,,,0,,,make signoff-1x in the main build: exit 0 in 2 h 58 min; SIGNOFF PASS at all five configurations of 1.x; runs/signoff.csv unchanged; proofs of 2.0 against 1.2 with the release edge excluded end without an answer at both levels
 021,2026-12-24,tracker,0e263a2,signoff,0.800,0.000,0.046,,0,434485,24782,clock-tree plan's trial: tree of 1x to 4x buffers at 1.38 mW against 1.97; 6.90 mW against 7.36; SIGNOFF PASS (tracker_2_tree); not taken into the release
+021,2026-12-24,receiver,b6dbcfa,signoff,0.455,0.000,0.082,,0,863992,25334,clock-tree plan's trial with four tracker_2_tree; 51.08 mW against 52.82; SIGNOFF PASS (receiver_2_tree); not taken into the release
+021,2026-12-24,receiver,b6dbcfa,flat,0.445,0.000,0.054,,,,,trial's netlists; least hop hold +0.139 fast; insertion 2.832 and skew 0.684 with derates; 41 rows of the 2.0 clock budget fail

@@ -31,6 +31,22 @@ receiver_2,setup_slack_ns,0.13041
 receiver_2,synth_cells,25334
 receiver_2,timed_endpoints,44657
 receiver_2,wire_length_um,2.52411e+06
+receiver_2_tree,bench_symbol_cycles,4840
+receiver_2_tree,bench_tracking_frequency_error,1.11027e+07
+receiver_2_tree,bench_worst_symbol_cycles,4889
+receiver_2_tree,cell_area_um2,863992
+receiver_2_tree,core_area_um2,8.54725e+06
+receiver_2_tree,die_area_um2,8.92798e+06
+receiver_2_tree,excepted_endpoints,6285
+receiver_2_tree,exceptions,13
+receiver_2_tree,hold_slack_ns,0.081596
+receiver_2_tree,max_delays_ns,26.138
+receiver_2_tree,period_ns,8.138
+receiver_2_tree,power_mw,51.0794
+receiver_2_tree,setup_slack_ns,0.454977
+receiver_2_tree,synth_cells,25334
+receiver_2_tree,timed_endpoints,44657
+receiver_2_tree,wire_length_um,2.55291e+06
 receiver_eco,bench_symbol_cycles,4840
 receiver_eco,bench_tracking_frequency_error,1.11027e+07
 receiver_eco,bench_worst_symbol_cycles,4889

@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.0, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.0 signed off at both levels (SIGNOFF PASS, run 019); release 1.2 signed off.** Release 2.0 is the function of 1.2 drawn again from RTL through sign-off at both levels, with clock gates on the registers that hold in most cycles (*Release 2.0*, `doc/release2.rst`; *Power*, `doc/power.rst`). Its tracker gives SIGNOFF PASS as `tracker_2` at 7.36 mW on the bench's workload, 37% under the 11.74 mW of 1.2, and its receiver gives SIGNOFF PASS as `receiver_2` at 52.82 mW with its four trackers, 37% under the 83.68 mW of 1.2 (run 019, `runs/019-release-2.0-power-up.rst`). Run 018's receiver failed its gate-level runs from one random power-up state; the cause was ten tracker gates without the reset term, which run 019 adds. The bench is that of 1.2 with release number 2.0, so the power is measured on the same workload. The checks beside the sign-off, the scan shift of every chain and the spare check pass on 2.0 against a clock budget issued again for its trees. The proofs of 2.0 against the RTL of 1.2 end without an answer at both levels. The tracker's, in two steps, leaves open only the enables of the ten gates that take the reset term (*Open points*). `signoff run --release` passes at both configurations on the layouts of run 019 (the commands of `make release`). `make signoff` on a clean checkout of 9414dc8 exited with status 2 after 3 h 39 min with other runs on the machine: both sign-offs passed with the record's figures, and two steps failed, the clock windows (still those of 1.x at that commit) and the tracker's proof against 1.2. `make signoff` builds and signs off release 2.0, with the layouts of 1.1 and 1.2 that its frozen checks compare with, and `make signoff-1x` does what `make signoff` did for releases 1.0 to 1.2. A clean checkout of 4bf5f38 gave SIGNOFF PASS at all five configurations of 1.x with `make signoff`, exit 0, every recorded figure as in run 016 (run 017). `make signoff-1x` from main (sources of e862b8e) rebuilt every layout of 1.x and gave SIGNOFF PASS at all five configurations with every recorded figure unchanged, exit 0 in 2 h 58 min (run 020, `runs/020-proofs-and-1x-from-main.rst`).
+**Status: release 2.0 signed off at both levels (SIGNOFF PASS, run 019); release 1.2 signed off.** Release 2.0 is the function of 1.2 drawn again from RTL through sign-off at both levels, with clock gates on the registers that hold in most cycles (*Release 2.0*, `doc/release2.rst`; *Power*, `doc/power.rst`). Its tracker gives SIGNOFF PASS as `tracker_2` at 7.36 mW on the bench's workload, 37% under the 11.74 mW of 1.2, and its receiver gives SIGNOFF PASS as `receiver_2` at 52.82 mW with its four trackers, 37% under the 83.68 mW of 1.2 (run 019, `runs/019-release-2.0-power-up.rst`). Run 018's receiver failed its gate-level runs from one random power-up state; the cause was ten tracker gates without the reset term, which run 019 adds. The bench is that of 1.2 with release number 2.0, so the power is measured on the same workload. The checks beside the sign-off, the scan shift of every chain and the spare check pass on 2.0 against a clock budget issued again for its trees. The proofs of 2.0 against the RTL of 1.2 end without an answer at both levels. The tracker's, in two steps, leaves open only the enables of the ten gates that take the reset term (*Open points*). `signoff run --release` passes at both configurations on the layouts of run 019 (the commands of `make release`). `make signoff` on a clean checkout of 9414dc8 exited with status 2 after 3 h 39 min with other runs on the machine: both sign-offs passed with the record's figures, and two steps failed, the clock windows (still those of 1.x at that commit) and the tracker's proof against 1.2. `make signoff` builds and signs off release 2.0, with the layouts of 1.1 and 1.2 that its frozen checks compare with, and `make signoff-1x` does what `make signoff` did for releases 1.0 to 1.2. A clean checkout of 4bf5f38 gave SIGNOFF PASS at all five configurations of 1.x with `make signoff`, exit 0, every recorded figure as in run 016 (run 017). `make signoff-1x` from main (sources of e862b8e) rebuilt every layout of 1.x and gave SIGNOFF PASS at all five configurations with every recorded figure unchanged, exit 0 in 2 h 58 min (run 020, `runs/020-proofs-and-1x-from-main.rst`). The clock-tree plan for power (*Power*, section *Clock-tree plan*) builds the tracker's tree from 1x to 4x buffers; as a trial beside the release it gives SIGNOFF PASS at both levels, the tracker at 6.90 mW and the receiver at 51.08 mW with its four trackers, and fails 41 rows of the clock budget of 2.0 (run 021, `runs/021-clock-tree-plan.rst`).
 
 **Release 1.2** is signed off. Release 1.2 gives the tracking capacity in STATUS word 4, two cells per tracker by four trackers, and release minor number 2. It is a metal-only ECO on the routed receiver of release 1.1: every cell, fill included, stands where 1.1 put it, and only wires, vias and the connections of four spare cells and two release-bit gates change (*Release 1.2*, `doc/metal.rst`). Release 1.1 answers with its release number in STATUS word 4 and holds the spare cells in both levels; it is a functional ECO on the routed layouts of release 1.0 (*Release 1.1*, `doc/eco.rst`). A clean checkout of 862f1de into an empty build folder gave SIGNOFF PASS at all five configurations with `make signoff` (run 016, figures recorded in `runs/signoff.csv`): `tracker` and `receiver` for release 1.0, `tracker_eco` and `receiver_eco` for release 1.1, and `receiver_metal` for release 1.2, which reads the trackers of 1.1, each in the modes `func` and `shift` at the slow, typical and fast corners. The checks beside the sign-off pass on the layouts of all three releases, the strict antenna deck finds no marker in the assembled GDS of 1.1 and 1.2, the scan shift passes every chain of every release, and the hand-off of 1.2 is written. The run's `make signoff` itself exited with status 2: its two antenna decks, started as two makes side by side, raced on one temporary digest file, and the deck of 1.1 did not start. f6ca6ed gives each make its own file, and the deck of 1.1 then ran alone on the same build folder; no full `make signoff` has run on the fixed makefiles. Release 1.2 is 832c338, the record of that run, on which `make release` (`signoff run --release` at all five configurations) passed in the same build folder. Nothing is pending in `signoff/pending`. What the runs did not check is listed under *Open points* below and in the run records (`runs/016-release-1.2-metal.rst`, `runs/015-release-1.1-eco.rst`, `runs/014-closure-at-53-percent.rst`).
 
@@ -72,7 +72,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.0: neither netlist is proved equal to the RTL of 1.2 (`make release2-equivalence` fails; CI does not run it and `make signoff` does). The proofs take the reset's release edge as loading no register, as the sign-off's removal check ensures (`tools/README.rst`). The tracker's proof then ends without an answer after about 9 minutes. Without that setting it ended NOT-EQUIVALENT with no run that shows a difference, and five proofs with a declared reset used up an hour each. In two steps, the tracker with the reset term taken out of its ten gates again is proved against 1.2 (35 s), and the netlist of 2.0 is left open against it only at the enables of those ten gates. Behind eight of them the reset clears every register, and the NCOs' two shift registers without a reset are loaded again before they are read, an argument that is not machine-checked (*Release 2.0*, section *Equivalence with release 1.2*). The receiver's proof ends without an answer after about 12 minutes: the buffer's read data and the issue stage's access and held words hold other values than in 1.2 in idle cycles, and the SRAM is a black box to the proof. The bench passes on both, from its own start and from random power-up states, and the sign-off's `rtl` check proves each netlist against its own RTL.
 - Release 2.0: the clock budget of *Clocking* was issued again from the trees of run 019, since the windows of 1.x fail behind the new gates (tracker flops up to 0.05 ns late and SRAMs 0.07 ns late, tracker pins 0.09 ns early, slow); the domain window, spread, insertion and hop rows of 1.x still hold. The trees of the release were built as in 1.0; the tracker's tree holds 522 buffers against 460 in 1.2, with 87 gates against 27.
 - Release 2.0: the RTL's ideas were judged on the sign-off's power of the routed layouts. The placement-stage estimate (*Power*, section *Placement-stage estimate*) came afterwards, and reads 34% under the sign-off on 2.0 and 41% on 1.x, from the missing clock tree and from how the two timers weigh a flop's clock-pin power (0.82 mW of the tracker's 7.36 mW). The clock-tree plan's ideas were judged with it at the tree stage, before routing (run 021).
-- Release 2.0: the clock-tree plan (*Power*, section *Clock-tree plan*; run 021) is signed off as a trial and not taken into the release. Built from 1x to 4x buffers, the tracker's tree falls from 1.97 to 1.38 mW and the tracker from 7.36 to 6.90 mW, and the receiver with its own tree and four such trackers draws 51.08 mW against 52.82. The top's tree could not be built from small cells within the specification's insertion of 5.1 ns, and its part that every cycle reaches (4.8 mW) stays as the builder makes it. The trial's trees fail the partition, pin and hop rows of the budget of 2.0, while the domain's rows hold; the release runs, the checks beside the sign-off, the scan shift, the antenna deck, the hand-off and the proofs were not run on it.
+- Release 2.0: the clock-tree plan (*Power*, section *Clock-tree plan*; run 021) is signed off as a trial and not taken into the release. Built from 1x to 4x buffers, the tracker's tree falls from 1.97 to 1.38 mW and the tracker from 7.36 to 6.90 mW, and the receiver with its own tree and four such trackers draws 51.08 mW against 52.82. The top's tree could not be built from small cells within the specification's insertion of 5.1 ns, and its part that every cycle reaches (4.8 mW) stays as the builder makes it. Both trial levels give SIGNOFF PASS (`tracker_2_tree`, `receiver_2_tree`, recorded), and its flat timing, scan shift, spare check, antenna deck and every other check beside the sign-off pass, but 41 rows of the clock budget of 2.0 fail on its trees: the partition's, pins' and hops' rows at both corners, and the domain's rows at the fast corner (insertion 1.219 ns against 1.17, spread 0.283 ns against 0.24), while the specification's insertion and skew hold. The budget has not been issued again for it, and the hand-off was not written from it.
 - Release 2.0: thirteen mutants survive the locked bench (tracker 3 of 30 and 4 of 20 control, receiver 3 and 3). *Verification*, section *Mutants of release 2.0*, gives a reason for each, found by reading the RTL and the bench and not confirmed by a run: none changes a port of the receiver. Six of them could show at a tracker's own ports, and survivor 112 shows that the tracker's coast flag in state word 0 reaches no port of the receiver, so the locked bench cannot check that rule. A directed bench at the tracker's own ports now checks that rule and four more of the tracker's documented rules, and fails on each of survivors 112, 8, 30, 90 and 100 applied as a patch (`make tracker-bench tracker-bench-bad`, in CI). Survivor 20 of the receiver shows only after a pass cut short by the next PASS_START, which the documents do not define, so it has no test.
 - Release 2.0: CI (`.ci/run` on a clean clone of 3212989, empty home, no other run on the machine) passed in 1,845 s (31 minutes), against the aim of 20 (7055e7a: 2,258 s). The two function groups with their mutants take the time: 1,697 s for the tracker's mutants at five threads and 1,799 s for the receiver's at seven. The flow, power-up and tracker-bench groups end after about 20 minutes.
 - Release 2.0 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.26 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top (1.34 mW expected), whose enables come from the FFT port late in the cycle. The receiver's synthesis estimate reads `clk_sys` missed by 1.27 ns (1.2: 0.48 ns, an estimate with the ports), which layout closes.
