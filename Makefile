@@ -120,7 +120,7 @@ signoff:
 # which each checks with a temporary file of its own (flow/flow.mk).
 SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(2) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff signoff-1x release release-1x release-tracker release-receiver release-tracker-eco release-receiver-eco \
+.PHONY: signoff signoff-1x release release-1x release-trial release-tracker-2-tree release-receiver-2-tree release-tracker release-receiver release-tracker-eco release-receiver-eco \
 	release-receiver-metal release-tracker-2 release-receiver-2
 signoff-1x: SIGNOFF_FLAGS = --record
 signoff-1x:
@@ -162,6 +162,15 @@ release-tracker-2: release2-tree
 
 release-receiver-2: release2-tree
 	signoff run signoff/receiver_2.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver_2
+
+# the same bars on the clock-tree plan's trial, after its sign-offs (make release2-trial-signoff-full)
+release-trial: release-tracker-2-tree release-receiver-2-tree
+
+release-tracker-2-tree: release2-tree
+	signoff run signoff/tracker_2_tree.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker_2_tree
+
+release-receiver-2-tree: release2-tree
+	signoff run signoff/receiver_2_tree.toml -j $(RECEIVER_THREADS) --release --out $(BUILD)/signoff/release/receiver_2_tree
 
 release-tracker:
 	signoff run signoff/tracker.toml -j $(FLOW_THREADS) --release --out $(BUILD)/signoff/release/tracker

@@ -180,6 +180,13 @@ release2-trial-signoff-tracker: release2-trial-finish-tracker
 	signoff run signoff/tracker_2_tree.toml -j $(JOBS) --only clocks,slack,electrical,power --out $(BUILD)/signoff/tracker_2_tree_quick
 	$(MAKE) --no-print-directory power-report POWER_RUNS=tracker_2_tree_quick
 
+# the whole sign-offs of the trial, recorded: the tracker first, since the receiver's levels check
+# reads its passing report
+.PHONY: release2-trial-signoff-full
+release2-trial-signoff-full: release2-trial-finish-receiver
+	signoff run signoff/tracker_2_tree.toml -j $(FLOW_THREADS) --record --out $(BUILD)/signoff/tracker_2_tree
+	signoff run signoff/receiver_2_tree.toml -j $(RECEIVER_THREADS) --record --out $(BUILD)/signoff/receiver_2_tree
+
 release2-trial-signoff-receiver: release2-trial-finish-receiver
 	signoff run signoff/receiver_2_tree.toml -j $(JOBS) --only clocks,slack,electrical,power --out $(BUILD)/signoff/receiver_2_tree_quick
 	$(MAKE) --no-print-directory power-report POWER_RUNS=receiver_2_tree_quick

@@ -101,7 +101,9 @@ make tracker-bench tracker-bench-bad               # the tracker's own bench for
 make power-estimate-2 power-estimate-1x             # the placed tracker's power on the workload, 2.0 and 1.x
 make clock-plan-variants power-estimate-2-tree      # the clock-tree plan: five trees of the placed tracker of 2.0 priced on the workload, and the trial's tree stage and routed tracker
 make release2-trial-finish-tracker release2-trial-finish-receiver   # 2.0 with the plan's tracker tree, in build/release2_trial
-make release2-trial-signoff-tracker release2-trial-signoff-receiver release2-trial-checks   # its clock, timing and power checks, flat timing and clock windows
+make release2-trial-signoff-tracker release2-trial-signoff-receiver   # its clock, timing and power checks
+make release2-trial-signoff-full release-trial   # its whole sign-offs, recorded, and their release bars
+make release2-trial-checks release2-trial-scan-shift release2-trial-antenna   # the checks beside the sign-off, the spares, the scan shift and the strict antenna deck on it
 make clock-tree-map-2   # the map of the tracker's tree cells in run 019 and in the trial, doc/clock_tree_tracker.svg
 make signoff      # release 2.0 from a clean checkout: both sign-offs recorded, equivalence, checks, scan shift, antenna deck, hand-off
 make release      # the release bars of 2.0 at both levels, once the record of make signoff is committed
