@@ -101,6 +101,7 @@ Also run on the trial
 - ``make release2-trial-scan-shift``: the tracker's two chains shift through 1,309 flops each, and the receiver's eight through 2,471 and 2,472.
 - The spare check (``scripts/checks.mk spares`` with the trial's layouts): 39 and 80 complete groups, a free NOR within 130.0 and 135.9 um, an inverter within 134.5 and 140.2 um, a buffer within 133.0 and 138.8 um and a flop within 130.6 and 138.2 um of every free point, and 16 release bits each with a tie of each polarity within 20 um.
 - ``make release2-trial-antenna``: the strict antenna deck finds no marker in 31 rules on the trial's assembled GDS (35 minutes).
+- ``signoff run --release`` on both trial configurations at 03d0ad9 (the commands that ``make release-trial`` holds since a5430e5, run at 5 and 10 jobs side by side): SIGNOFF PASS for ``tracker_2_tree`` (31 checks, 61 minutes) and ``receiver_2_tree`` (32 checks, 50 minutes), each recorded figure equal to the record.
 
 Not done
 --------

@@ -72,7 +72,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.0: neither netlist is proved equal to the RTL of 1.2 (`make release2-equivalence` fails; CI does not run it and `make signoff` does). The proofs take the reset's release edge as loading no register, as the sign-off's removal check ensures (`tools/README.rst`). The tracker's proof then ends without an answer after about 9 minutes. Without that setting it ended NOT-EQUIVALENT with no run that shows a difference, and five proofs with a declared reset used up an hour each. In two steps, the tracker with the reset term taken out of its ten gates again is proved against 1.2 (35 s), and the netlist of 2.0 is left open against it only at the enables of those ten gates. Behind eight of them the reset clears every register, and the NCOs' two shift registers without a reset are loaded again before they are read, an argument that is not machine-checked (*Release 2.0*, section *Equivalence with release 1.2*). The receiver's proof ends without an answer after about 12 minutes: the buffer's read data and the issue stage's access and held words hold other values than in 1.2 in idle cycles, and the SRAM is a black box to the proof. The bench passes on both, from its own start and from random power-up states, and the sign-off's `rtl` check proves each netlist against its own RTL.
 - Release 2.0: the clock budget of *Clocking* was issued again from the trees of run 019, since the windows of 1.x fail behind the new gates (tracker flops up to 0.05 ns late and SRAMs 0.07 ns late, tracker pins 0.09 ns early, slow); the domain window, spread, insertion and hop rows of 1.x still hold. The trees of the release were built as in 1.0; the tracker's tree holds 522 buffers against 460 in 1.2, with 87 gates against 27.
 - Release 2.0: the RTL's ideas were judged on the sign-off's power of the routed layouts. The placement-stage estimate (*Power*, section *Placement-stage estimate*) came afterwards, and reads 34% under the sign-off on 2.0 and 41% on 1.x, from the missing clock tree and from how the two timers weigh a flop's clock-pin power (0.82 mW of the tracker's 7.36 mW). The clock-tree plan's ideas were judged with it at the tree stage, before routing (run 021).
-- Release 2.0: the clock-tree plan (*Power*, section *Clock-tree plan*; run 021) is signed off as a trial and not taken into the release. Built from 1x to 4x buffers, the tracker's tree falls from 1.97 to 1.38 mW and the tracker from 7.36 to 6.90 mW, and the receiver with its own tree and four such trackers draws 51.08 mW against 52.82. The top's tree could not be built from small cells within the specification's insertion of 5.1 ns, and its part that every cycle reaches (4.8 mW) stays as the builder makes it. Both trial levels give SIGNOFF PASS (`tracker_2_tree`, `receiver_2_tree`, recorded), and its flat timing, scan shift, spare check, antenna deck and every other check beside the sign-off pass, but 41 rows of the clock budget of 2.0 fail on its trees: the partition's, pins' and hops' rows at both corners, and the domain's rows at the fast corner (insertion 1.219 ns against 1.17, spread 0.283 ns against 0.24), while the specification's insertion and skew hold. The budget has not been issued again for it, and the hand-off was not written from it.
+- Release 2.0: the clock-tree plan (*Power*, section *Clock-tree plan*; run 021) is signed off as a trial and not taken into the release. Built from 1x to 4x buffers, the tracker's tree falls from 1.97 to 1.38 mW and the tracker from 7.36 to 6.90 mW, and the receiver with its own tree and four such trackers draws 51.08 mW against 52.82. The top's tree could not be built from small cells within the specification's insertion of 5.1 ns, and its part that every cycle reaches (4.8 mW) stays as the builder makes it. Both trial levels give SIGNOFF PASS (`tracker_2_tree`, `receiver_2_tree`, recorded) and pass `signoff run --release`, and its flat timing, scan shift, spare check, antenna deck and every other check beside the sign-off pass, but 41 rows of the clock budget of 2.0 fail on its trees: the partition's, pins' and hops' rows at both corners, and the domain's rows at the fast corner (insertion 1.219 ns against 1.17, spread 0.283 ns against 0.24), while the specification's insertion and skew hold. The budget has not been issued again for it, and the hand-off was not written from it.
 - Release 2.0: thirteen mutants survive the locked bench (tracker 3 of 30 and 4 of 20 control, receiver 3 and 3). *Verification*, section *Mutants of release 2.0*, gives a reason for each, found by reading the RTL and the bench and not confirmed by a run: none changes a port of the receiver. Six of them could show at a tracker's own ports, and survivor 112 shows that the tracker's coast flag in state word 0 reaches no port of the receiver, so the locked bench cannot check that rule. A directed bench at the tracker's own ports now checks that rule and four more of the tracker's documented rules, and fails on each of survivors 112, 8, 30, 90 and 100 applied as a patch (`make tracker-bench tracker-bench-bad`, in CI). Survivor 20 of the receiver shows only after a pass cut short by the next PASS_START, which the documents do not define, so it has no test.
 - Release 2.0: CI (`.ci/run` on a clean clone of 3212989, empty home, no other run on the machine) passed in 1,845 s (31 minutes), against the aim of 20 (7055e7a: 2,258 s). The two function groups with their mutants take the time: 1,697 s for the tracker's mutants at five threads and 1,799 s for the receiver's at seven. The flow, power-up and tracker-bench groups end after about 20 minutes.
 - Release 2.0 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.26 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top (1.34 mW expected), whose enables come from the FFT port late in the cycle. The receiver's synthesis estimate reads `clk_sys` missed by 1.27 ns (1.2: 0.48 ns, an estimate with the ports), which layout closes.
