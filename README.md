@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.0, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.0 signed off at both levels (SIGNOFF PASS, run 019); release 1.2 signed off.** Release 2.0 is the function of 1.2 drawn again from RTL through sign-off at both levels, with clock gates on the registers that hold in most cycles (*Release 2.0*, `doc/release2.rst`; *Power*, `doc/power.rst`). Its tracker gives SIGNOFF PASS as `tracker_2` at 7.36 mW on the bench's workload, 37% under the 11.74 mW of 1.2, and its receiver gives SIGNOFF PASS as `receiver_2` at 52.82 mW with its four trackers, 37% under the 83.68 mW of 1.2 (run 019, `runs/019-release-2.0-power-up.rst`). Run 018's receiver failed its gate-level runs from one random power-up state; the cause was ten tracker gates without the reset term, which run 019 adds. The bench is that of 1.2 with release number 2.0, so the power is measured on the same workload. The checks beside the sign-off, the scan shift of every chain and the spare check pass on 2.0 against a clock budget issued again for its trees. The proofs of 2.0 against the RTL of 1.2 end without an answer at both levels. The tracker's, in two steps, leaves open only the enables of the ten gates that take the reset term (*Open points*). `signoff run --release` passes at both configurations on the layouts of run 019 (the commands of `make release`). `make signoff` on a clean checkout of 9414dc8 exited with status 2 after 3 h 39 min with other runs on the machine: both sign-offs passed with the record's figures, and two steps failed, the clock windows (still those of 1.x at that commit) and the tracker's proof against 1.2. `make signoff` builds and signs off release 2.0, with the layouts of 1.1 and 1.2 that its frozen checks compare with, and `make signoff-1x` does what `make signoff` did for releases 1.0 to 1.2. A clean checkout of 4bf5f38 gave SIGNOFF PASS at all five configurations of 1.x with `make signoff`, exit 0, every recorded figure as in run 016 (run 017). `make signoff-1x` from main (sources of e862b8e) rebuilt every layout of 1.x and gave SIGNOFF PASS at all five configurations with every recorded figure unchanged, exit 0 in 2 h 58 min (run 020, `runs/020-proofs-and-1x-from-main.rst`). The clock-tree plan for power (*Power*, section *Clock-tree plan*) builds the tracker's tree from 1x to 4x buffers; as a trial beside the release it gives SIGNOFF PASS at both levels, the tracker at 6.90 mW and the receiver at 51.08 mW with its four trackers, and fails 41 rows of the clock budget of 2.0 (run 021, `runs/021-clock-tree-plan.rst`).
+**Status: release 2.0 signed off at both levels (SIGNOFF PASS, run 019); release 1.2 signed off.** Release 2.0 is the function of 1.2 drawn again from RTL through sign-off at both levels, with clock gates on the registers that hold in most cycles (*Release 2.0*, `doc/release2.rst`; *Power*, `doc/power.rst`). Its tracker gives SIGNOFF PASS as `tracker_2` at 7.36 mW on the bench's workload, 37% under the 11.74 mW of 1.2, and its receiver gives SIGNOFF PASS as `receiver_2` at 52.82 mW with its four trackers, 37% under the 83.68 mW of 1.2 (run 019, `runs/019-release-2.0-power-up.rst`). Run 018's receiver failed its gate-level runs from one random power-up state; the cause was ten tracker gates without the reset term, which run 019 adds. The bench is that of 1.2 with release number 2.0, so the power is measured on the same workload. The checks beside the sign-off, the scan shift of every chain and the spare check pass on 2.0 against a clock budget issued again for its trees. The proofs of 2.0 against the RTL of 1.2 end without an answer at both levels. The tracker's, in two steps, leaves open only the enables of the ten gates that take the reset term (*Open points*). `signoff run --release` passes at both configurations on the layouts of run 019 (the commands of `make release`). `make signoff` on a clean checkout of 9414dc8 exited with status 2 after 3 h 39 min with other runs on the machine: both sign-offs passed with the record's figures, and two steps failed, the clock windows (still those of 1.x at that commit) and the tracker's proof against 1.2. `make signoff` builds and signs off release 2.0, with the layouts of 1.1 and 1.2 that its frozen checks compare with, and `make signoff-1x` does what `make signoff` did for releases 1.0 to 1.2. A clean checkout of 4bf5f38 gave SIGNOFF PASS at all five configurations of 1.x with `make signoff`, exit 0, every recorded figure as in run 016 (run 017). `make signoff-1x` from main (sources of e862b8e) rebuilt every layout of 1.x and gave SIGNOFF PASS at all five configurations with every recorded figure unchanged, exit 0 in 2 h 58 min (run 020, `runs/020-proofs-and-1x-from-main.rst`). The clock-tree plan for power (*Power*, section *Clock-tree plan*) builds the tracker's tree from 1x to 4x buffers; as a trial beside the release it gives SIGNOFF PASS at both levels, the tracker at 6.90 mW and the receiver at 51.08 mW with its four trackers, and fails 41 rows of the clock budget of 2.0 (run 021, in the run record *Release 2.0: the clock-tree plan for power, judged at the tree stage and signed off as a trial*).
 
 **Release 1.2** is signed off. Release 1.2 gives the tracking capacity in STATUS word 4, two cells per tracker by four trackers, and release minor number 2. It is a metal-only ECO on the routed receiver of release 1.1: every cell, fill included, stands where 1.1 put it, and only wires, vias and the connections of four spare cells and two release-bit gates change (*Release 1.2*, `doc/metal.rst`). Release 1.1 answers with its release number in STATUS word 4 and holds the spare cells in both levels; it is a functional ECO on the routed layouts of release 1.0 (*Release 1.1*, `doc/eco.rst`). A clean checkout of 862f1de into an empty build folder gave SIGNOFF PASS at all five configurations with `make signoff` (run 016, figures recorded in `runs/signoff.csv`): `tracker` and `receiver` for release 1.0, `tracker_eco` and `receiver_eco` for release 1.1, and `receiver_metal` for release 1.2, which reads the trackers of 1.1, each in the modes `func` and `shift` at the slow, typical and fast corners. The checks beside the sign-off pass on the layouts of all three releases, the strict antenna deck finds no marker in the assembled GDS of 1.1 and 1.2, the scan shift passes every chain of every release, and the hand-off of 1.2 is written. The run's `make signoff` itself exited with status 2: its two antenna decks, started as two makes side by side, raced on one temporary digest file, and the deck of 1.1 did not start. f6ca6ed gives each make its own file, and the deck of 1.1 then ran alone on the same build folder; no full `make signoff` has run on the fixed makefiles. Release 1.2 is 832c338, the record of that run, on which `make release` (`signoff run --release` at all five configurations) passed in the same build folder. Nothing is pending in `signoff/pending`. What the runs did not check is listed under *Open points* below and in the run records (`runs/016-release-1.2-metal.rst`, `runs/015-release-1.1-eco.rst`, `runs/014-closure-at-53-percent.rst`).
 
