@@ -54,7 +54,7 @@ Link word counters            Kept (they run on ``clk_nav``)              Cleare
 ``link_tx_valid``             See *Resets and the link* below             Low until both domains are out of reset
 ============================  ==========================================  ==========================================
 
-No port accepts a transfer while the logic behind it is in reset: ``link_rx_ready`` falls as soon as either reset asserts. ``fft_ready`` rises on the third ``clk_sys`` edge after ``rst_sys_n`` rises at the latest, and an FFT word offered in that cycle is taken. The top sends no chain traffic until 16 cycles after its reset is released. Each tracker synchronizes ``rst_sys_n`` again on its own.
+No port accepts a transfer while the logic behind it is in reset: ``link_rx_ready`` falls as soon as either reset asserts. After ``rst_sys_n``, FFT words before the first symbol start are discarded and not counted. ``fft_ready`` rises on the third ``clk_sys`` edge after ``rst_sys_n`` rises at the latest, and an FFT word offered in that cycle is taken. The top sends no chain traffic until 16 cycles after its reset is released. Each tracker synchronizes ``rst_sys_n`` again on its own.
 
 FFT stream
 ----------
@@ -65,7 +65,7 @@ Symbol counter and alignment
   Every symbol start increments a free-running 16-bit counter, the *FFT symbol counter*, which starts at 0 after reset with the first symbol numbered 0. An ALIGN packet states that the symbol with counter value C is symbol S of the radio frame (S = 14 times the subframe plus the symbol within the subframe, 0 to 139). From then on symbol number = (S + counter - C) mod 140, for earlier and later counter values alike, so the time at which the packet arrives does not matter. Until the first ALIGN after reset, and after a broken symbol, the receiver is *unaligned*. While unaligned, every symbol is accepted and dropped.
 
 Order check
-  Within a symbol, every word must carry the next antenna and subcarrier in order. A word that does not breaks the symbol. A broken symbol is dropped, the status count of dropped symbols is incremented, and the receiver becomes unaligned. A word with antenna 0 and subcarrier 0 always starts a new symbol, so a short symbol is dropped and the next one is checked normally. Words after a break, up to the next symbol start, are accepted and discarded.
+  Within a symbol, every word must carry the next antenna and subcarrier in order. A word that does not breaks the symbol. A broken symbol is dropped, the status count of dropped symbols is incremented whether or not the symbol would have been buffered, and the receiver becomes unaligned. A word with antenna 0 and subcarrier 0 always starts a new symbol, so a short symbol is dropped and the next one is checked normally. Words after a break, up to the next symbol start, are accepted and discarded.
 
 Symbol mask
   The mask has one bit for each of the 14 symbols of a subframe. A symbol is *buffered* when the receiver is aligned and its bit is set. Other symbols are accepted and dropped without counting. The mask after reset is 0x0891 (symbols 0, 4, 7 and 11, the CRS symbols of antenna ports 0 and 1).
@@ -79,7 +79,7 @@ Sample stream
 ``smp_data`` carries one complex sample of the 1.92 Msps stream in each cycle with ``smp_valid`` high, at most one in 64 cycles. The receiver keeps a free-running 32-bit *sample counter* of valid samples, 0 for the first sample after reset. Samples are used only during a cell search.
 
 Cell search
-  A SEARCH packet starts a search. The receiver correlates the next 9,600 samples (5 ms, a half frame) with the three primary synchronization signals, and takes the largest correlation over the window and the three sequences. At the same sample offset 9,600 samples later it captures the 128 samples of the secondary synchronization symbol, which ends 9 samples before the primary one starts, and tests the 168 group numbers in both half-frame positions. It then sends one SEARCH_RESULT packet, within 300,000 ``clk_sys`` cycles of the later of the window's end and the secondary symbol's last sample. A SEARCH packet during a search restarts it.
+  A SEARCH packet starts a search. The receiver correlates the next 9,600 samples (5 ms, a half frame) with the three primary synchronization signals, and takes the largest correlation over the window and the three sequences. At the same sample offset 9,600 samples later it captures the 128 samples of the secondary synchronization symbol, which ends 9 samples before the primary one starts, and tests the 168 group numbers in both half-frame positions. It then sends one SEARCH_RESULT packet, within 300,000 ``clk_sys`` cycles of the later of the window's end and the secondary symbol's last sample. A SEARCH packet with [0] set during a search restarts it. A SEARCH packet with [0] clear stops the search, and a stopped search sends no SEARCH_RESULT.
 
 Packet link
 -----------
@@ -113,7 +113,7 @@ Type  Name        Length  Payload before the trailer
 0x5   STATUS      1       none. The receiver answers with a STATUS packet
 ====  ==========  ======  ==================================================================================
 
-A packet is applied once it has arrived whole and its trailer has no abort flag. A packet with a marker error, a type that is not listed, a length that does not match its type, a value out of range (S over 139, a cell ID over 503), or a set abort flag is discarded and counted as malformed. A header that carries the marker is always taken at its stated length, so its payload is never searched for a header. After any other word that is not a header where one is expected, the receiver discards words until the next word with the marker.
+A packet is applied once it has arrived whole and its trailer has no abort flag. A packet with a marker error, a type that is not listed, a length that does not match its type, a value out of range (S over 139, a cell ID over 503), or a set abort flag is discarded and counted as malformed. A header that carries the marker is always taken at its stated length, so its payload is never searched for a header. After any other word that is not a header where one is expected, the receiver discards words until the next word with the marker, and counts the run as one malformed packet. Payload bits that the table does not name are ignored. Packets are applied in order, so a packet behind a STATUS request waits until the reply has room in the transmit FIFO.
 
 A CELL packet with enable set makes the cell at that rank position track the given cell ID from the given carrier frequency and timing slope, with an invalid pilot grid. With enable clear it stops the position. Positions are numbered by rank: position p is tracked by instance p mod 4 in slot p div 4. A CELL packet that arrives during a pass takes effect at the start of the next symbol's first pass. When two CELL packets for one position arrive before that, the later one wins.
 
@@ -140,7 +140,7 @@ Type  Name           Length  Payload before the trailer
                              [15:12] cells per tracker, [11:8] trackers, [7:0] enabled positions
 ====  =============  ======  ======================================================================================
 
-All counts saturate at their largest value and clear on ``rst_sys_n``, but the malformed count, which clears on ``rst_nav_n``.
+Bits that the tables do not name are 0. STATUS words 3 and 4 give the aligned bit, the symbol mask and the enabled positions as in effect, so an ALIGN, MASK or CELL packet shows once it has taken effect. In a SEARCH_RESULT with found clear, the other fields are free. All counts saturate at their largest value and clear on ``rst_sys_n``, but the malformed count, which clears on ``rst_nav_n``.
 
 The release number in STATUS word 4 was introduced in release 1.1. It is a constant of the design, and no reset or packet changes it. Release 1.0 sends 0 in bits [31:8] of word 4. A navigation side that reads major number 0 is therefore connected to release 1.0.
 
@@ -157,13 +157,13 @@ Bits       Release 1.0         Release 1.1                  Release 1.2
 =========  ==================  ===========================  ===========================
 
 Measurement reports
-  Each enabled position is reported in one MEAS packet per subframe, after the subframe's last buffered symbol has been processed. The sequencer reads the measurement and state words of enabled positions only, and collects a packet only when the transmit FIFO has room for all of it. A packet that finds no room waits up to 64 ``clk_sys`` cycles for it. A packet still without room is skipped and counted, and so is every later packet of the same report that finds no room. The passes then go on. A navigation side that holds ``link_tx_ready`` low therefore loses whole packets, never parts of them, and the status count tells how many.
+  Each enabled position is reported in one MEAS packet per subframe, after the subframe's last buffered symbol has been processed. A subframe ends with its last symbol that the mask buffers or, where that symbol is not buffered, at the next buffered symbol that lies in another subframe or 14 or more counter values later. A MASK that buffers a later symbol of a subframe already reported gives that subframe a second report. The sequencer reads the measurement and state words of enabled positions only, and collects a packet only when the transmit FIFO has room for all of it. A packet that finds no room waits up to 64 ``clk_sys`` cycles for it. A packet still without room is skipped and counted, and so is every later packet of the same report that finds no room. The passes then go on. A navigation side that holds ``link_tx_ready`` low therefore loses whole packets, never parts of them, and the status count tells how many.
 
 Link timing
-  A packet is sent only once it is whole in the transmit FIFO, and then without gaps while ``link_tx_ready`` is high. ``link_rx_ready`` is low while the receive FIFO is full.
+  A packet is sent only once it is whole in the transmit FIFO, and then without gaps while ``link_tx_ready`` is high. A word on offer is held, with ``link_tx_valid`` high, until it is taken. ``link_rx_ready`` is low while the receive FIFO is full.
 
 Resets and the link
-  The word counters that find packet boundaries run on ``clk_nav`` and are reset only by ``rst_nav_n``. After ``rst_sys_n`` alone, the receive side discards the rest of the packet that the reset cut, and the transmit side completes the packet that the reset cut with zero words and a trailer with the abort flag. While ``rst_sys_n`` is asserted, ``link_tx_valid`` is high only for those completion words. After ``rst_nav_n`` alone, both sides start at a packet boundary: the receive side waits for a header and the transmit side starts with a new packet, sequence number 0.
+  The word counters that find packet boundaries run on ``clk_nav`` and are reset only by ``rst_nav_n``. After ``rst_sys_n`` alone, the receive side discards the rest of the packet that the reset cut. The transmit side holds the word on offer until it is taken, then completes the packet that the reset cut with zero words and a trailer with the abort flag; a packet whose trailer is on offer ends with it. While ``rst_sys_n`` is asserted, ``link_tx_valid`` is high only for the word on offer and those completion words. After ``rst_nav_n`` alone, both sides start at a packet boundary: the receive side waits for a header and the transmit side starts with a new packet, sequence number 0.
 
 Residual chain
 --------------
@@ -276,7 +276,7 @@ Control words and passes
   The sequencer sends CONFIG and STATE_WRITE words only ahead of a pass's PASS_START, never between a PASS_START and the last RE of its pass. A CONFIG word with index 0 discards a loop update of its slot that is still pending, so the new cell starts with cleared loops.
 
 Coasting and grids
-  A cell's grid is invalid after CONFIG index 0 or STATE_WRITE word 7. In its next pass on a symbol with pilots the cell subtracts nothing and builds its grid, and the grid is valid from then on. A cell coasts in a pass when its coast flag is set: it subtracts with its grid if that is valid, but holds its grid, loops and pilot power. The sequencer sets the coast flag of a position when any position of a lower number had an invalid grid at the start of the symbol. A cell also holds its loops in the pass that builds its grid.
+  A cell's grid is invalid after CONFIG index 0 or STATE_WRITE word 7. In its next pass on a symbol with pilots in which it does not coast, the cell subtracts nothing and builds its grid, and the grid is valid from then on. A cell coasts in a pass when its coast flag is set: it subtracts with its grid if that is valid, but holds its grid, loops and pilot power. The sequencer sets the coast flag of a position when any enabled position of a lower number had an invalid grid at the start of the symbol. A cell also holds its loops in the pass that builds its grid.
 
 Further tracker rules
   These complete the rules above.
@@ -291,6 +291,7 @@ Further tracker rules
                                               slot's cell enabled, until that pass's results are written, 50 cycles
                                               after its last RE, whether the loops were updated or not
   First advance after CONFIG index 0          d is 0
+  First advance after STATE_WRITE word 7      d counts from the slot's last pass on a symbol with pilots
   CONFIG index 0                              Clears theta, rho, P, the last errors, the update counter and the coast
                                               bit, marks the grid invalid, and loads f and sigma from indexes 1 and 2
                                               (0 when never written)
@@ -299,14 +300,16 @@ Further tracker rules
                                               the pass that builds the grid included. The loops, the last errors and
                                               the update counter change only when the grid was valid at the start
   Coasting bit of word 0                      The coast flag of the slot's last pass on a symbol with pilots
-  Rounding                                    q(x) rounds toward minus infinity, e - e_previous is exact before its
-                                              shift, and the rotation table is rounded to nearest
+  Rounding                                    The quotient 2^30 Im x / (abs(Re x) + abs(Im x)) in q(x) rounds toward
+                                              minus infinity, and q is a 32-bit value, -2^31 for Re x < 0 and
+                                              Im x = 0. e - e_previous is exact before its shift, and the rotation
+                                              table is rounded to nearest
   Estimates                                   Not saturated, since abs(z) stays below 32,764
   RE out of its expected order                Passed unchanged and not used
   ==========================================  ==========================================================================
 
 Reordering
-  The sequencer ranks by pilot power against the noise floor of the final residual, which is common to every position. After the last pass of each subframe it takes the lowest position p whose pilot power is more than twice (3 dB) below that of some higher position q, and of those q the one with the most power. When the same pair of cells was found at the end of the previous subframe too, it exchanges them: it reads all eight state words of both positions, retrying after BUSY, and then writes each into the other position. No pass starts while an exchange is in progress, and at most one exchange happens per subframe. The noise floor is taken from the write-back of the second pass of a symbol with pilots (l = 0 or 4). That of a symbol in which any enabled cell had an invalid grid at its start is not used.
+  The sequencer ranks by pilot power against the noise floor of the final residual, which is common to every position. After the last pass of each subframe it takes the lowest enabled position p whose pilot power is more than twice (3 dB) below that of some higher enabled position q, and of those q the one with the most power, the lowest on a tie. When the same pair of cells was found at the end of the previous subframe too, it exchanges them: it reads all eight state words of both positions, retrying after BUSY, and then writes each into the other position. No pass starts while an exchange is in progress, and at most one exchange happens per subframe. An exchange clears the pair found, so another exchange needs a pair found at two more subframe ends. The MEAS packets of a subframe show its positions before its exchange. The noise floor is taken from the write-back of the second pass of a symbol with pilots (l = 0 or 4). That of a symbol in which any enabled cell had an invalid grid at its start is not used.
 
 Where requests meet
 -------------------
@@ -323,12 +326,18 @@ A cell move against a pass                        No pass starts during an excha
                                                   pass. A pass that is due waits for the exchange to finish
 State or measurement read before the loop update  The tracker answers BUSY and the sequencer asks again
 CONFIG index 0 while a loop update is pending      The pending update is discarded
-CELL packet during a pass                         Applied before the next symbol's first pass
+CELL packet during a pass                         Applied before the next symbol's first pass. Whether the report of a
+                                                  subframe shows a CELL packet that arrives during the subframe's last
+                                                  buffered symbol is free; MEAS word 2 names the cell reported
+CELL packet and an exchange, both before the      The exchange first. The packet then acts on the cell that the
+next symbol's first pass                          exchange moved into its position
 Two packets for one position                      The later one wins
 MEAS packet due and the FIFO lacks room           Packet skipped whole and counted
 SEARCH result and MEAS packet due together        The packet that started first is written whole, then the other
-``rst_sys_n`` alone in mid-traffic                See *Resets*. The navigation side sees a completed packet with the
-                                                  abort flag, and the rest of its cut packet is discarded
+``rst_sys_n`` alone in mid-traffic                The transmit side holds the word on offer until it is taken, then
+                                                  completes the cut packet with zero words and a trailer with the abort
+                                                  flag; a packet whose trailer is on offer ends with it. The rest of a
+                                                  received packet that the reset cut is discarded
 ``rst_nav_n`` alone in mid-traffic                Both FIFOs are cleared, trackers keep running. A MEAS packet that
                                                   finds no room, or that the reset keeps from being written whole into
                                                   the transmit FIFO, is skipped and counted. Packets already whole in

@@ -156,7 +156,6 @@ Point                                                       Interpretation in th
 ==========================================================  ===========================================================
 Despread, estimates and the grid beyond 16 bits             Wrapped to 16 bits
 Division in the pseudo-angle                                Rounded toward minus infinity
-q(x) for Re x < 0 and Im x = 0                              0, from sign(0) = 0, although the angle is half a cycle
 Pilot power in the pass that builds a grid                  Updated with the estimates, in every pass that does not
                                                             coast, while the loops are held
 First NCO advance after CONFIG index 0                      None, the counter is only recorded
@@ -167,4 +166,4 @@ Half-frame bit of SEARCH_RESULT                             The half-frame of th
 Malformed count for words skipped before a header           One for each run of skipped words
 ==========================================================  ===========================================================
 
-The search threshold does not reject noise. The rule that 8,192 times the peak must exceed the sum of the 28,800 metrics asks for a peak 3.5 times the mean metric, while the largest of 28,800 metrics of Gaussian noise is about four times the mean. With noise alone, 8,192 times the peak exceeded the sum by 1.01 to 1.42 in every one of 18 trials, so every search without a cell reports one. The planted cell of ``search_stream.hex`` passes with a factor of 3.7, and the self-test asks for a factor of 2, the margin that a threshold of 4,096 would need.
+The search's threshold, 4,096 times the peak against the sum of the 28,800 metrics, asks for a peak about 7 times the mean metric, above the 3.5 to 5 times that noise alone reaches, so a search on noise alone finds no cell. In ``search_stream.hex`` the planted cell's peak is 13 times the mean metric, and 4,096 times the peak is 1.85 times the sum.

@@ -36,15 +36,12 @@ Readings of the documents
 
 Where the documents allow more than one reading, the bench takes the following, and a run fails when the design takes another.
 
-* The reorder rule and the coast flags consider enabled positions only. The runs enable positions from 0 upwards, so that a disabled position never lies below an enabled one.
+* The runs enable positions from 0 upwards, so that a disabled position never lies below an enabled one.
 * The FFT symbol counter that STATUS reports is the number of symbol starts since reset, the value that the next symbol will carry.
 * A STATUS request is answered with the state at the time of the answer. The enabled positions are compared only when no CELL packet is waiting for its pass.
-* A MEAS packet reports the state after the symbol named in its first word. At the end of a subframe with an exchange, the two positions may be reported before or after the exchange.
-* A word without the marker where a header is expected counts as one malformed packet, and the words after it up to the next marker are discarded without counting.
-* A broken symbol is counted whether or not it would have been buffered.
+* A MEAS packet reports the state after the symbol named in its first word. At the end of a subframe with an exchange, the bench accepts the two positions reported before or after the exchange, although the interface fixes before.
 * Whether the discarded rest of a packet cut by ``rst_sys_n`` counts as malformed is left open, and the bench accepts either count.
-* The completion of a packet cut by ``rst_sys_n`` may begin with the word that was on offer when the reset came, since an offered word is held until it is taken. Every later word of the packet is zero and the trailer carries the abort flag.
-* The search has no stated latency. The bench waits up to 300,000 cycles after the window for its result, which comes about 218,000 cycles after the secondary symbol.
+* The bench waits up to 300,000 cycles after the window for the search's result, which comes about 218,000 cycles after the secondary symbol.
 
 Test plan
 ---------

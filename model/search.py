@@ -5,7 +5,7 @@ from sequences import pss_replica, sss, sync_bins
 WINDOW = 9600
 REPLICA = 128
 SSS_BACK = 137
-THRESHOLD = 8192
+THRESHOLD = 4096
 
 
 def primary_metrics(i, q):

@@ -33,7 +33,7 @@ def test_other_cells():
 def test_threshold_margin():
     i, q = vectors.search_stream()
     metrics = primary_metrics(i, q)
-    assert 8192 * int(metrics.max()) > 2 * int(metrics.sum())
+    assert 4096 * int(metrics.max()) > int(metrics.sum())
 
 
 if __name__ == '__main__':

@@ -30,6 +30,7 @@ def test_pseudo_angle():
     assert pseudo_angle((-3, 3)) == 3 << 29
     assert pseudo_angle((-3, -3)) == -(3 << 29)
     assert pseudo_angle((0, 0)) == 0
+    assert pseudo_angle((-5, 0)) == -(1 << 31)
 
 
 def test_build_then_cancel():

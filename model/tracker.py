@@ -41,7 +41,7 @@ def pseudo_angle(x):
     ratio = ((1 << 30) * im) // (abs(re) + abs(im))
     if re >= 0:
         return signed32(ratio)
-    sign = (im > 0) - (im < 0)
+    sign = 1 if im >= 0 else -1
     return signed32(sign * (1 << 31) - ratio)
 
 
