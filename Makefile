@@ -44,10 +44,11 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
-# the checks of every landing, on release 2.0
+# the checks of every landing, on release 2.1
 # The trees come first; then four groups run side by side, each into a log of its own: the
 # tracker's function checks with mutants; the receiver's, the model and the bench's bad input;
-# the RTL bench from random power-up states, the tracker's own bench and their bad inputs; the
+# the RTL bench from random power-up states, the tracker's own bench, the tests of the mends of
+# 2.1 on the tree without them and the reset checks' bad copy, with their bad inputs; the
 # flow through placement with the placed tracker's proof against its RTL, the early sign-off and
 # the bad inputs of the own checks. Every group runs to its end, and the target fails if any of
 # them failed.
@@ -63,7 +64,8 @@ ci:
 	@status=0; \
 	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_TRACKER_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
 	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_RECEIVER_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
-	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
+	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad release2-mends-bad release2-reset-bench-bad \
+	  > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 \
 	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
 	  > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
@@ -91,14 +93,15 @@ ci-early-2: release2-place-tracker release2-synth-receiver
 	signoff run signoff/tracker_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_2_early
 	signoff run signoff/receiver_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_2_early
 
-# release 2.0 from a clean checkout to GDS at both levels, with the layouts of 1.1 and 1.2 that its
-# frozen checks compare with; both sign-offs with the figures recorded, the equivalence with 1.2,
-# the checks beside the sign-off, the scan shift, the strict antenna deck and the hand-off
+# release 2.1 from a clean checkout to GDS at both levels, with the layouts of 1.1 and 1.2 that its
+# frozen checks compare with; both sign-offs with the figures recorded, the checks beside the
+# sign-off, the scan shift, the strict antenna deck and the hand-off. The function of 2.1 differs
+# from that of 1.2 by the mends of 2.1, so the proofs against 1.2 (release2-equivalence) are not
+# part of it
 signoff: SIGNOFF_FLAGS = --record
 signoff:
 	@status=0; \
 	$(MAKE) finish-tracker-eco finish-receiver-metal release2-finish-tracker release2-finish-receiver || status=1; \
-	( $(MAKE) -k release2-equivalence > $(BUILD)/release2_equivalence.log 2>&1 ) & equivalence=$$!; \
 	( $(MAKE) antenna-receiver-2 > $(BUILD)/antenna_receiver_2.log 2>&1 ) & antenna=$$!; \
 	$(call SIGNOFF_RUN,tracker_2,$(FLOW_THREADS)) || status=1; \
 	$(call SIGNOFF_RUN,receiver_2,$(RECEIVER_THREADS)) || status=1; \
@@ -107,8 +110,7 @@ signoff:
 	$(MAKE) power-report-2 || status=1; \
 	$(MAKE) handoff || status=1; \
 	wait $$antenna || status=1; \
-	wait $$equivalence || status=1; \
-	cat $(BUILD)/antenna_receiver_2.log $(BUILD)/release2_equivalence.log; \
+	cat $(BUILD)/antenna_receiver_2.log; \
 	exit $$status
 
 # releases 1.0 to 1.2 at every level from their sources to GDS, the sign-off of each with its figures

@@ -62,7 +62,7 @@ FFT stream
 The modem delivers every OFDM symbol, antenna 0 then antenna 1, each in subcarrier order 0 to 1199, so one symbol is 2,400 words. The word with antenna 0 and subcarrier 0 starts a symbol. A word is taken in each cycle in which ``fft_valid`` and ``fft_ready`` are both high. Gaps between words are allowed anywhere.
 
 Symbol counter and alignment
-  Every symbol start increments a free-running 16-bit counter, the *FFT symbol counter*, which starts at 0 after reset with the first symbol numbered 0. An ALIGN packet states that the symbol with counter value C is symbol S of the radio frame (S = 14 times the subframe plus the symbol within the subframe, 0 to 139). From then on symbol number = (S + counter - C) mod 140, for earlier and later counter values alike, so the time at which the packet arrives does not matter. Until the first ALIGN after reset, and after a broken symbol, the receiver is *unaligned*. While unaligned, every symbol is accepted and dropped.
+  Every symbol start increments a free-running 16-bit counter, the *FFT symbol counter*, which starts at 0 after reset with the first symbol numbered 0. An ALIGN packet states that the symbol with counter value C is symbol S of the radio frame (S = 14 times the subframe plus the symbol within the subframe, 0 to 139). C is taken as the counter value nearest to the counter when the packet takes effect: the next symbol start, with counter value X, is numbered (S + d) mod 140, where d is X - C read as a signed 16-bit number. From then on the number advances by one, modulo 140, at every symbol start, also where the counter wraps from 65,535 to 0. C may therefore lie up to 32,767 symbols (2.3 s) before or after the counter, and the time at which the packet arrives does not matter within that range. Until the first ALIGN after reset, and after a broken symbol, the receiver is *unaligned*. While unaligned, every symbol is accepted and dropped.
 
 Order check
   Within a symbol, every word must carry the next antenna and subcarrier in order. A word that does not breaks the symbol. A broken symbol is dropped, the status count of dropped symbols is incremented whether or not the symbol would have been buffered, and the receiver becomes unaligned. A word with antenna 0 and subcarrier 0 always starts a new symbol, so a short symbol is dropped and the next one is checked normally. Words after a break, up to the next symbol start, are accepted and discarded.

@@ -21,7 +21,7 @@ Search reference
   The bench computes the cell search with the specification's arithmetic, from eight-bit samples and the sign replicas of the three primary sequences, through the metric and the threshold, to the 62-bin transform with its rounded twiddles and all 336 secondary hypotheses. It checks itself on the stored sample stream against the expected-result file that comes with the stream, and then gives the result for the stream that the receiver is sent.
 
 Port rules
-  ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, never stays low for more than 9,880 cycles (two symbols of passes and an exchange) while a word is offered, and never follows ``fft_valid`` within a cycle. A run whose FFT stream is stuck ends there. ``link_rx_ready`` and ``link_tx_valid`` are low while ``rst_nav_n`` is asserted. During ``rst_sys_n``, ``link_rx_ready`` is low from the third ``clk_nav`` edge on, the time the reset needs to cross into the navigation domain, and ``link_tx_valid`` is high only for the completion of a cut packet.
+  ``fft_ready`` is low during reset, takes a word by the fourth ``clk_sys`` edge after ``rst_sys_n`` rises, is low only before the first word of a symbol that would be buffered, never stays low for more than 9,880 cycles (two symbols of passes and an exchange) while a word is offered, and never follows ``fft_valid`` within a cycle. A run whose FFT stream is stuck ends there. ``link_rx_ready`` and ``link_tx_valid`` are low while ``rst_nav_n`` is asserted. While ``rst_sys_n`` is asserted, ``link_rx_ready`` is low at every ``clk_nav`` edge, and ``link_tx_valid`` is high only for the word that was on offer when the reset asserted, held until it is taken, and for the completion of the packet that the reset cut.
 
 Drive timing
   Every input of the receiver changes on the falling edge of its clock, and every output is sampled on the rising edge. A process that waits for an edge and then changes an input in the same time step can race the register that samples it, and an optimised two-state build resolved that race the other way round for ``link_rx_data``. A netlist whose clock passes through buffers without delay would race in the same way. The resets fall 1 ns after time 0, so that every asynchronous reset sees an edge.
@@ -91,6 +91,22 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
    * - requests
      - A CELL packet for a slot-1 position during the passes of the symbol before, two CELL packets for one position, a position stopped and a mask change, each taking effect at the pass or symbol start that the documents give. The CELL packet for position 4 states a carrier frequency a tenth of a cycle per symbol away from the cell's, so that its first loop updates find A and B_low turned by more than a quarter cycle, with negative real parts. Cells 490 and 499 in positions 4 and 5 run through slots 18 and 19, where c_init reaches 2^27.
      - *Where requests meet*, *Control words and passes*, *Loops and measurements*, *Pilots and cancellation*, M2
+     - none
+   * - status_collision
+     - Three positions on the default mask with the FFT offered back to back. In each subframe a STATUS request is sent a few cycles later than in the one before, around the cycle in which the readout starts the subframe's MEAS report. Every request is answered by exactly one STATUS packet with the expected contents, every MEAS packet due arrives whole with its own header, and no packet carries a set bit that the tables do not name.
+     - *Packets from the receiver*, *Where requests meet*
+     - none
+   * - cell_late
+     - Mask 0x0180, so a subframe buffers symbols 7 and 8, both offered at full rate, with eight cells. A CELL packet for position 2 alternates two cells, its last word taken at offsets around the end of symbol 7's first pass. The report of symbol 8 shows the new cell with an invalid grid at every offset.
+     - *Packets into the receiver*, *Where requests meet*
+     - none
+   * - counter_wrap
+     - 65,496 one-word symbol starts, then an ALIGN with C = 65,496 and 82 symbols across the wrap of the FFT symbol counter, then an ALIGN whose C lies across the wrap from the counter (C = 65,510 with the counter at 56). Every symbol number, and so every MEAS packet due, follows the count of symbols since the stated one.
+     - *Symbol counter and alignment*
+     - none
+   * - timing_delay
+     - One cell with a delay of 100 ns (timing slope 0.0015 cycle per subcarrier) configured with timing slope 0. The reported slope converges to the cell's own within the test's stated tolerance.
+     - *Loops and measurements*
      - none
 
 The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier and timing phase that the cell had when its grid was built, so the phase and slope errors settle at a constant, and the bench bounds their spread rather than their value. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.1 x 10^7, a phase spread of 3.3 x 10^7 and a slope spread of 5.8 x 10^4. The bench allows about twice that.

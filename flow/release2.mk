@@ -195,7 +195,7 @@ endif
 
 ifndef RELEASE2_LEVEL
 
-# the bench of 2.0 on the RTL of 1.2, whose STATUS word 4 gives release 1.2: the run passes the
+# the bench of 2.1 on the RTL of 1.2, whose STATUS word 4 gives release 1.2: the run passes the
 # design check and must fail in the bench on the release number of every reply and on nothing
 # else; any other failure, or a run that does not fail, fails the target
 RELEASE2_BENCH_BAD := $(RELEASE2_BUILD)/bench_bad
@@ -213,7 +213,7 @@ release2-bench-bad: $(METAL_TREE)/applied $(RELEASE2_TREE)/applied
 	@grep -q '"$(METAL_TREE)/rtl/receiver/link_assembler.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
 	  && grep -q '"$(RELEASE2_TREE)/tb/receiver_tb.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
 	  && ! grep -q '"$(RELEASE2_TREE)/rtl/' $(RELEASE2_BENCH_BAD)/receiver.json \
-	  || { echo "release2-bench-bad: the design description does not pair the RTL of 1.2 with the bench of 2.0"; exit 1; }
+	  || { echo "release2-bench-bad: the design description does not pair the RTL of 1.2 with the bench of 2.1"; exit 1; }
 	printf '%s\n' 'include = ["signoff/receiver.limits.toml", "signoff/receiver.ports.toml"]' \
 	  'design = "$(RELEASE2_BENCH_BAD)/receiver.json"' '' \
 	  '[[macro]]' 'name = "RM_IHPSG13_1P_512x64_c2_bm_bist"' '' \
@@ -222,7 +222,7 @@ release2-bench-bad: $(METAL_TREE)/applied $(RELEASE2_TREE)/applied
 	signoff run $(RELEASE2_BENCH_BAD)/receiver.toml -j $(JOBS) --only design,bench --out $(RELEASE2_BENCH_BAD)/out \
 	  > $(RELEASE2_BENCH_BAD)/signoff.log 2>&1 || status=$$?; \
 	log=$(RELEASE2_BENCH_BAD)/out/bench/run.test=$(RELEASE2_BAD_RUN).log; \
-	release_message='STATUS release 1\.2, expected 2\.0$$'; \
+	release_message='STATUS release 1\.2, expected 2\.1$$'; \
 	cat $(RELEASE2_BENCH_BAD)/signoff.log; \
 	if [ $$status -ne 1 ]; then echo "release2-bench-bad: the sign-off ended with $$status, not 1"; exit 1; fi; \
 	grep -q '^PASS  design' $(RELEASE2_BENCH_BAD)/signoff.log || { echo "release2-bench-bad: the design check did not pass"; exit 1; }; \
@@ -230,12 +230,80 @@ release2-bench-bad: $(METAL_TREE)/applied $(RELEASE2_TREE)/applied
 	total=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' "$$log"); \
 	[ -n "$$total" ] || { echo "release2-bench-bad: the run did not end with BENCH FAIL"; exit 1; }; \
 	release=$$(grep -c "BENCH FAIL \[.*$$release_message" "$$log" || true); \
-	replies=$$(sed -n 's/.*STATUS replies checked for release 2\.0 and 2 cells by 4 trackers: \([0-9]*\)$$/\1/p' "$$log"); \
+	replies=$$(sed -n 's/.*STATUS replies checked for release 2\.1 and 2 cells by 4 trackers: \([0-9]*\)$$/\1/p' "$$log"); \
 	[ -n "$$replies" ] || { echo "release2-bench-bad: no count of STATUS replies in $$log"; exit 1; }; \
 	if [ "$$release" -eq 0 ] || [ "$$release" -ne "$$replies" ] || [ "$$total" -ne "$$release" ]; then \
 	  echo "release2-bench-bad: $$replies STATUS replies, $$release release failures of $$total in $$log"; exit 1; fi; \
 	grep -m 1 'STATUS release' "$$log"; \
 	echo "release2-bench-bad: the run $(RELEASE2_BAD_RUN) failed on the release number of all $$replies STATUS replies, as it must"
+
+endif
+
+ifndef RELEASE2_LEVEL
+
+# The bench's tests of the mends of 2.1, each on the tree of 2.1 with its mend taken out again:
+# the three tests of the ports on the tree without release2/port_faults.patch, the timing loop's
+# on the tree without release2/timing_loop.patch. Each run must end with BENCH FAIL and print its
+# fault's message; a run that passes, ends without a verdict or fails on anything else fails the
+# target. release2-reset-bench-bad runs reset_sys on a copy whose link_rx_ready follows the reset
+# a cycle late (tests/cases/checks/ready_late_bad.patch), which must fail on that check alone.
+RELEASE2_MENDS_BAD := $(RELEASE2_BUILD)/mends_bad
+RELEASE2_PORT_TESTS := status_collision cell_late counter_wrap
+release2_mend_message_status_collision := no request left to answer
+release2_mend_message_cell_late := MEAS position 2 .* cell 52/81
+release2_mend_message_counter_wrap := MEAS for position 0 at symbol counter 1 was not due
+release2_mend_message_timing_delay := timing slope off by
+release2_mend_message_reset_sys := link_rx_ready is not low during rst_sys_n
+
+# runs of one tree: tree, output folder, tests; each leaves its log and exit code
+define release2_bench_runs
+	printf '%s\n' $(3) | xargs -P 4 -I TEST sh -c '$(SIMULATE) --top receiver_tb \
+	  -I$(1)/tb -I$(1)/rtl/common $(KIT_MODELS) $(subst $(RELEASE2_TREE)/,$(1)/,$(RELEASE2_DESIGN_FILES)) \
+	  +test=TEST > $(2)/TEST.log 2>&1; echo $$? > $(2)/TEST.code'
+endef
+
+# the verdict of each run in a folder: folder, tests
+define release2_bench_bad_verdict
+	@status=0; \
+	for test in $(2); do \
+	  log=$(1)/$$test.log; \
+	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	  case "$$test" in \
+	    status_collision) message='$(release2_mend_message_status_collision)';; \
+	    cell_late) message='$(release2_mend_message_cell_late)';; \
+	    counter_wrap) message='$(release2_mend_message_counter_wrap)';; \
+	    timing_delay) message='$(release2_mend_message_timing_delay)';; \
+	    reset_sys) message='$(release2_mend_message_reset_sys)';; \
+	  esac; \
+	  if [ "$${verdict%% *}" = BENCH ] && [ "$$verdict" != "BENCH PASS" ] && grep -q "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; then \
+	    echo "$$test fails without its mend, as it must:"; grep -m 1 "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; \
+	  else \
+	    echo "$$test: $${verdict:-no verdict} without its mend, and no failure '$$message' ($$log)"; tail -3 $$log; status=1; \
+	  fi; \
+	done; exit $$status
+endef
+
+.PHONY: release2-mends-bad release2-reset-bench-bad
+release2-mends-bad: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_MENDS_BAD) && mkdir -p $(RELEASE2_MENDS_BAD)/ports/tree $(RELEASE2_MENDS_BAD)/timing/tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb tests | tar xf - -C $(RELEASE2_MENDS_BAD)/ports/tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb tests | tar xf - -C $(RELEASE2_MENDS_BAD)/timing/tree
+	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/ports/tree < release2/port_faults.patch
+	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/timing/tree < release2/timing_loop.patch
+	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/ports/tree,$(RELEASE2_MENDS_BAD)/ports,$(RELEASE2_PORT_TESTS))
+	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/timing/tree,$(RELEASE2_MENDS_BAD)/timing,timing_delay)
+	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/ports,$(RELEASE2_PORT_TESTS))
+	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/timing,timing_delay)
+
+release2-reset-bench-bad: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_MENDS_BAD)/reset && mkdir -p $(RELEASE2_MENDS_BAD)/reset/tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb tests | tar xf - -C $(RELEASE2_MENDS_BAD)/reset/tree
+	patch -p1 -s -d $(RELEASE2_MENDS_BAD)/reset/tree < tests/cases/checks/ready_late_bad.patch
+	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/reset/tree,$(RELEASE2_MENDS_BAD)/reset,reset_sys)
+	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/reset,reset_sys)
+	@total=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' $(RELEASE2_MENDS_BAD)/reset/reset_sys.log); \
+	  others=$$(grep '^BENCH FAIL \[' $(RELEASE2_MENDS_BAD)/reset/reset_sys.log | grep -vc '$(release2_mend_message_reset_sys)' || true); \
+	  if [ "$$others" != 0 ]; then echo "release2-reset-bench-bad: $$others other failures of $$total"; exit 1; fi
 
 endif
 
@@ -275,7 +343,7 @@ ifndef RELEASE2_LEVEL
 RELEASE2_CHECKS := $(BUILD)/checks_2
 RELEASE2_TRACKER_FINAL := $(RELEASE2_BUILD)/flow/tracker/final
 RELEASE2_RECEIVER_FINAL := $(RELEASE2_BUILD)/flow_receiver/final
-RELEASE2_CHECK_VARIABLES = CHECKS=$(RELEASE2_CHECKS) CLOCK_NOTE_RUN="release 2.0" CLOCK_BUDGET=2.0 \
+RELEASE2_CHECK_VARIABLES = CHECKS=$(RELEASE2_CHECKS) CLOCK_NOTE_RUN="release 2.1" CLOCK_BUDGET=2.0 \
 	CHECK_TRACKER_LAYOUT=$(RELEASE2_TRACKER_FINAL)/tracker.def CHECK_RECEIVER_LAYOUT=$(RELEASE2_RECEIVER_FINAL)/receiver.def \
 	CHECK_TRACKER_LEF=$(RELEASE2_TRACKER_FINAL)/tracker.lef \
 	CHECK_TRACKER_LIB_slow=$(RELEASE2_TRACKER_FINAL)/tracker_slow.lib CHECK_TRACKER_LIB_fast=$(RELEASE2_TRACKER_FINAL)/tracker_fast.lib \

@@ -1,4 +1,4 @@
-# the tracker's own bench on the tree of 2.0, for rules of its ports that reach no port of the
+# the tracker's own bench on the tree of 2.1, for rules of its ports that reach no port of the
 # receiver
 
 ifndef RELEASE2_LEVEL
@@ -19,10 +19,10 @@ tracker-bench: $(RELEASE2_TREE)/applied
 	@mkdir -p $(TRACKER_BENCH)
 	@$(call tracker_bench_run,$(RELEASE2_TREE),$(TRACKER_BENCH)/good.log); \
 	if [ $$code -eq 0 ] && grep -q '^TRACKER BENCH PASS$$' $(TRACKER_BENCH)/good.log; then \
-	  echo "tracker-bench: pass on the RTL of 2.0"; \
+	  echo "tracker-bench: pass on the RTL of 2.1"; \
 	else \
 	  tail -12 $(TRACKER_BENCH)/good.log; \
-	  echo "tracker-bench: fail on the RTL of 2.0, exit $$code ($(TRACKER_BENCH)/good.log)"; exit 1; \
+	  echo "tracker-bench: fail on the RTL of 2.1, exit $$code ($(TRACKER_BENCH)/good.log)"; exit 1; \
 	fi
 
 # mutants and the message each must raise
