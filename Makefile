@@ -64,7 +64,7 @@ ci:
 	@status=0; \
 	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_TRACKER_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
 	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_RECEIVER_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
-	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad release2-mends-bad release2-reset-bench-bad \
+	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad release2-timing-delay release2-mends-bad release2-reset-bench-bad \
 	  > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 \
 	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \

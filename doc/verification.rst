@@ -105,18 +105,19 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *Symbol counter and alignment*
      - none
    * - timing_delay
-     - One cell with a delay of 100 ns (timing slope 0.0015 cycle per subcarrier) configured with timing slope 0. The reported slope converges to the cell's own within the test's stated tolerance.
+     - One cell with a delay of 100 ns (timing slope 0.0015 cycle per subcarrier) configured with timing slope 0. From the 15th subframe on the reported slope stays within 50,000 of the cell's own (the reference gives 16,985 at most). The sign-off's bench takes at most 12 runs, so this run is made by ``make release2-timing-delay``, in CI, and the search run bounds the slope error of its followed cell from the 14th subframe on.
      - *Loops and measurements*
      - none
 
-The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier and timing phase that the cell had when its grid was built, so the phase and slope errors settle at a constant, and the bench bounds their spread rather than their value. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.1 x 10^7, a phase spread of 3.3 x 10^7 and a slope spread of 5.8 x 10^4. The bench allows about twice that.
+The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier phase that the cell had when its grid was built, so the phase error settles at a constant, and the bench bounds its spread rather than its value. The timing loop removes the slope's offset within about 14 subframes, and the carrier phase moves with it, so the bench bounds the spreads over the run and the slope error itself from the 14th subframe on. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.09 x 10^7, a phase spread of 8.7 x 10^7, a slope spread of 1.5 x 10^5 and a slope error of up to 70,574 from the 14th subframe. The bench allows about twice that.
 
 =====================  ==============  ===============================================================
 Quantity               Bound           Meaning
 =====================  ==============  ===============================================================
 Frequency error        2^24            55 Hz at 14 symbols per millisecond, against 130 Hz at the start
-Spread of phase error  2^26            0.016 cycle
-Spread of slope error  2^17            About 40 symbols of the 3,000 per symbol drift
+Spread of phase error  175,000,000     0.041 cycle
+Spread of slope error  310,000         About 100 symbols of the 3,000 per symbol drift
+Slope error, settled   2^17            From the 14th subframe on, 2 ns of delay
 =====================  ==============  ===============================================================
 
 Checks seen to fail

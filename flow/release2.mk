@@ -276,18 +276,27 @@ define release2_bench_bad_verdict
 	    reset_sys) message='$(release2_mend_message_reset_sys)';; \
 	  esac; \
 	  if [ "$${verdict%% *}" = BENCH ] && [ "$$verdict" != "BENCH PASS" ] && grep -q "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; then \
-	    echo "$$test fails without its mend, as it must:"; grep -m 1 "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; \
+	    echo "$$test fails on its bad tree, as it must:"; grep -m 1 "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; \
 	  else \
-	    echo "$$test: $${verdict:-no verdict} without its mend, and no failure '$$message' ($$log)"; tail -3 $$log; status=1; \
+	    echo "$$test: $${verdict:-no verdict} on its bad tree, and no failure '$$message' ($$log)"; tail -3 $$log; status=1; \
 	  fi; \
 	done; exit $$status
 endef
 
-.PHONY: release2-mends-bad release2-reset-bench-bad
+# The sign-off's bench takes at most 12 runs, so the timing loop's own test runs here: it must
+# pass on the tree of 2.1, and release2-mends-bad runs it on the tree without the mend.
+.PHONY: release2-mends-bad release2-reset-bench-bad release2-timing-delay
+release2-timing-delay: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_MENDS_BAD)/good && mkdir -p $(RELEASE2_MENDS_BAD)/good
+	$(call release2_bench_runs,$(RELEASE2_TREE),$(RELEASE2_MENDS_BAD)/good,timing_delay)
+	@grep -h '^\[[0-9]*\] timing_delay: ' $(RELEASE2_MENDS_BAD)/good/timing_delay.log || true; \
+	  if grep -q '^BENCH PASS$$' $(RELEASE2_MENDS_BAD)/good/timing_delay.log; then echo "release2-timing-delay: BENCH PASS"; \
+	  else tail -5 $(RELEASE2_MENDS_BAD)/good/timing_delay.log; echo "release2-timing-delay: the run did not pass"; exit 1; fi
+
 release2-mends-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD) && mkdir -p $(RELEASE2_MENDS_BAD)/ports/tree $(RELEASE2_MENDS_BAD)/timing/tree
-	tar cf - -C $(RELEASE2_TREE) rtl tb tests | tar xf - -C $(RELEASE2_MENDS_BAD)/ports/tree
-	tar cf - -C $(RELEASE2_TREE) rtl tb tests | tar xf - -C $(RELEASE2_MENDS_BAD)/timing/tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb tests model | tar xf - -C $(RELEASE2_MENDS_BAD)/ports/tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb tests model | tar xf - -C $(RELEASE2_MENDS_BAD)/timing/tree
 	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/ports/tree < release2/port_faults.patch
 	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/timing/tree < release2/timing_loop.patch
 	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/ports/tree,$(RELEASE2_MENDS_BAD)/ports,$(RELEASE2_PORT_TESTS))
@@ -297,7 +306,7 @@ release2-mends-bad: $(RELEASE2_TREE)/applied
 
 release2-reset-bench-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD)/reset && mkdir -p $(RELEASE2_MENDS_BAD)/reset/tree
-	tar cf - -C $(RELEASE2_TREE) rtl tb tests | tar xf - -C $(RELEASE2_MENDS_BAD)/reset/tree
+	tar cf - -C $(RELEASE2_TREE) rtl tb tests model | tar xf - -C $(RELEASE2_MENDS_BAD)/reset/tree
 	patch -p1 -s -d $(RELEASE2_MENDS_BAD)/reset/tree < tests/cases/checks/ready_late_bad.patch
 	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/reset/tree,$(RELEASE2_MENDS_BAD)/reset,reset_sys)
 	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/reset,reset_sys)
