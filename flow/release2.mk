@@ -195,9 +195,10 @@ endif
 
 ifndef RELEASE2_LEVEL
 
-# the bench of 2.1 on the RTL of 1.2, whose STATUS word 4 gives release 1.2: the run passes the
-# design check and must fail in the bench on the release number of every reply and on nothing
-# else; any other failure, or a run that does not fail, fails the target
+# the bench of 2.1 on the RTL of 2.1 with the release number of 1.2 (release2/release.patch taken
+# out again), whose STATUS word 4 gives release 1.2: the run passes the design check and must fail
+# in the bench on the release number of every reply and on nothing else; any other failure, or a
+# run that does not fail, fails the target. The RTL of 1.2 itself would fail on the mends of 2.1.
 RELEASE2_BENCH_BAD := $(RELEASE2_BUILD)/bench_bad
 RELEASE2_BAD_RUN := reset_nav
 .PHONY: release2-bench-bad release2-model-test
@@ -205,15 +206,18 @@ RELEASE2_BAD_RUN := reset_nav
 release2-model-test: $(RELEASE2_TREE)/applied
 	cd $(RELEASE2_TREE) && for test in model/test_*.py; do python3 $$test || exit 1; done
 
-release2-bench-bad: $(METAL_TREE)/applied $(RELEASE2_TREE)/applied
+release2-bench-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_BENCH_BAD)
-	mkdir -p $(RELEASE2_BENCH_BAD)
-	sed -e 's#"$(RELEASE2_TREE)/rtl/#"$(METAL_TREE)/rtl/#' \
+	mkdir -p $(RELEASE2_BENCH_BAD)/tree
+	tar cf - -C $(RELEASE2_TREE) rtl | tar xf - -C $(RELEASE2_BENCH_BAD)/tree
+	patch -R -p1 -s -d $(RELEASE2_BENCH_BAD)/tree < release2/release.patch
+	sed -e 's#"$(RELEASE2_TREE)/rtl/#"$(RELEASE2_BENCH_BAD)/tree/rtl/#' \
 	  -e '/"+test=/{/"+test=$(RELEASE2_BAD_RUN)"/!d;s/,$$//}' release2/receiver.json > $(RELEASE2_BENCH_BAD)/receiver.json
-	@grep -q '"$(METAL_TREE)/rtl/receiver/link_assembler.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
+	@grep -q '"$(RELEASE2_BENCH_BAD)/tree/rtl/receiver/link_assembler.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
 	  && grep -q '"$(RELEASE2_TREE)/tb/receiver_tb.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
 	  && ! grep -q '"$(RELEASE2_TREE)/rtl/' $(RELEASE2_BENCH_BAD)/receiver.json \
-	  || { echo "release2-bench-bad: the design description does not pair the RTL of 1.2 with the bench of 2.1"; exit 1; }
+	  && grep -q "RELEASE_MINOR *= 8'd2;" $(RELEASE2_BENCH_BAD)/tree/rtl/receiver/link_assembler.sv \
+	  || { echo "release2-bench-bad: the design description does not pair the RTL with release 1.2 with the bench of 2.1"; exit 1; }
 	printf '%s\n' 'include = ["signoff/receiver.limits.toml", "signoff/receiver.ports.toml"]' \
 	  'design = "$(RELEASE2_BENCH_BAD)/receiver.json"' '' \
 	  '[[macro]]' 'name = "RM_IHPSG13_1P_512x64_c2_bm_bist"' '' \
