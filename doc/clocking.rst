@@ -73,6 +73,29 @@ The tracker's own windows of flops and SRAMs cover both the tracker timed alone 
 
 The clock-tree plan's trial (*Power*, section *Clock-tree plan*; run 021) builds the tracker's tree from 1x to 4x buffers, and the tracker's flops are then clocked 1.42 to 1.70 ns after its pin at the slow corner, later than the tracker's window of 2.0. The top's tree meets them by reaching the tracker pins at 0.87 to 0.92 ns, earlier than the pins' window, so that at the slow corner every sink of the domain still lies between 2.26 and 2.70 ns, inside the domain window, with the spread, insertion and lead rows held. At the fast corner the domain reaches 0.935 to 1.219 ns, and its sinks', insertion and spread rows fail (1.17 and 0.24 ns), while the specification's skew holds at 0.391 ns with derates. ``make release2-trial-checks`` judges the trial against the budget of 2.0, and 41 of its window rows fail (run 021); taking the trial over would issue the budget again from its trees by the rules above.
 
+Release 2.1
+~~~~~~~~~~~
+
+The trees of release 2.1 were built anew with the tracker's new registers. The top's trunk now reaches the tracker pins at 0.93 to 0.96 ns at the slow corner, earlier than the pins' window of 2.0, and the top's flops and SRAMs start up to 0.10 ns before their windows of 2.0, while the domain's insertion, spread and skew stay within the specification's limits. The budget of 2.1 is issued from the trees of run 022 by the rules above. The domain window's lower edge gives way to the skew bound, by 0.021 ns at the slow corner, and so do the lower edges of the tracker pins' and SRAMs' windows, so that the windows still add up: (2.61 - 2.05) + 0.05 (2.05 + 2.61) = 0.793 ns at the slow corner and 0.379 ns at the fast corner. The SRAM lead and hop rows are those of 1.x. ``make checks-2`` judges the layouts of 2.1 against this budget (``CLOCK_BUDGET=2.1``), and every one of its 76 rows holds.
+
+=================================================  ==============  ==============  ==================================
+Sinks, release 2.1                                 Slow (ns)       Fast (ns)       Run 022, slow and fast (ns)
+=================================================  ==============  ==============  ==================================
+Tracker clock pins, four                           0.92 to 1.00    0.40 to 0.47    0.926 to 0.956, 0.405 to 0.438
+Tracker flops, from the tracker pin                1.18 to 1.46    0.49 to 0.63    1.222 to 1.419, 0.519 to 0.597
+Tracker SRAM clock pins, from the tracker pin      1.13 to 1.21    0.45 to 0.52    1.139 to 1.169, 0.477 to 0.488
+Top flops                                          2.28 to 2.61    0.94 to 1.13    2.323 to 2.568, 0.972 to 1.098
+Top SRAM clock pins                                2.14 to 2.37    0.91 to 1.03    2.188 to 2.329, 0.938 to 1.003
+Every sink of ``clk_sys``                          2.05 to 2.61    0.85 to 1.13    2.071 to 2.568, 0.882 to 1.098
+Spread over the domain                             0.56 at most    0.28 at most    0.497, 0.216
+Insertion, pin to any sink                         2.61 at most    1.13 at most    2.568, 1.098
+SRAM lead over the registers around it             0.00 to 0.30    0.00 to 0.15    0.010 to 0.237, 0.002 to 0.102
+Chain hop, late capture against early launch,      0.55 at most    0.30 at most    0.496, 0.211
+with derates
+=================================================  ==============  ==============  ==================================
+
+The tracker's rows cover the tracker timed alone and its four instances in the flat design.
+
 Clock note
 ----------
 

@@ -30,6 +30,18 @@ set budgets {
             hop {-0.30 0.30} insertion {0.00 1.17} spread {0.00 0.24}
         }
     }
+    2.1 {
+        slow {
+            tracker_pin {0.92 1.00} tracker_flops {1.18 1.46} tracker_srams {1.13 1.21}
+            flops {2.05 2.61} top_flops {2.28 2.61} top_srams {2.14 2.37} sram_lead {0.00 0.30}
+            hop {-0.55 0.55} insertion {0.00 2.61} spread {0.00 0.56}
+        }
+        fast {
+            tracker_pin {0.40 0.47} tracker_flops {0.49 0.63} tracker_srams {0.45 0.52}
+            flops {0.85 1.13} top_flops {0.94 1.13} top_srams {0.91 1.03} sram_lead {0.00 0.15}
+            hop {-0.30 0.30} insertion {0.00 1.13} spread {0.00 0.28}
+        }
+    }
 }
 set budget_name [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : "1.x"}]
 if {![dict exists $budgets $budget_name]} { cannot_run "no clock budget named $budget_name" }
