@@ -16,21 +16,21 @@ receiver,synth_cells,25236
 receiver,timed_endpoints,44243
 receiver,wire_length_um,2.44297e+06
 receiver_2,bench_symbol_cycles,4840
-receiver_2,bench_tracking_frequency_error,1.11027e+07
+receiver_2,bench_tracking_frequency_error,1.08563e+07
 receiver_2,bench_worst_symbol_cycles,4889
-receiver_2,cell_area_um2,865801
+receiver_2,cell_area_um2,865933
 receiver_2,core_area_um2,8.54725e+06
 receiver_2,die_area_um2,8.92798e+06
 receiver_2,excepted_endpoints,6285
 receiver_2,exceptions,13
-receiver_2,hold_slack_ns,0.084843
+receiver_2,hold_slack_ns,0.0936
 receiver_2,max_delays_ns,26.138
 receiver_2,period_ns,8.138
-receiver_2,power_mw,52.8211
-receiver_2,setup_slack_ns,0.13041
-receiver_2,synth_cells,25334
+receiver_2,power_mw,55.3771
+receiver_2,setup_slack_ns,0.072568
+receiver_2,synth_cells,25721
 receiver_2,timed_endpoints,44657
-receiver_2,wire_length_um,2.52411e+06
+receiver_2,wire_length_um,2.56754e+06
 receiver_2_tree,bench_symbol_cycles,4840
 receiver_2_tree,bench_tracking_frequency_error,1.11027e+07
 receiver_2_tree,bench_worst_symbol_cycles,4889
@@ -96,21 +96,21 @@ tracker,synth_cells,25820
 tracker,timed_endpoints,13407
 tracker,wire_length_um,1.59351e+06
 tracker_2,bench_symbol_cycles,4840
-tracker_2,bench_tracking_frequency_error,1.11027e+07
+tracker_2,bench_tracking_frequency_error,1.08563e+07
 tracker_2,bench_worst_symbol_cycles,4889
-tracker_2,cell_area_um2,425880
+tracker_2,cell_area_um2,464223
 tracker_2,core_area_um2,1.36243e+06
 tracker_2,die_area_um2,1.41331e+06
-tracker_2,excepted_endpoints,2660
+tracker_2,excepted_endpoints,2790
 tracker_2,exceptions,6
-tracker_2,hold_slack_ns,0.055293
+tracker_2,hold_slack_ns,0.068804
 tracker_2,max_delays_ns,5
 tracker_2,period_ns,8.138
-tracker_2,power_mw,7.36184
-tracker_2,setup_slack_ns,0.781825
-tracker_2,synth_cells,24782
-tracker_2,timed_endpoints,13601
-tracker_2,wire_length_um,1.57566e+06
+tracker_2,power_mw,8.04098
+tracker_2,setup_slack_ns,0.588612
+tracker_2,synth_cells,26996
+tracker_2,timed_endpoints,14727
+tracker_2,wire_length_um,1.72551e+06
 tracker_2_tree,bench_symbol_cycles,4840
 tracker_2_tree,bench_tracking_frequency_error,1.11027e+07
 tracker_2_tree,bench_worst_symbol_cycles,4889
