@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 1.2 named here under ``build/handoff``, with a manifest of checksums that names the release, and ``make handoff-1.1`` and ``make handoff-1.0`` write those of the earlier releases under ``build/handoff-1.1`` and ``build/handoff-1.0``. Release 1.1 is an ECO on the layouts of 1.0 that keeps their outline, pins, clock tree and every placed cell (*Release 1.1*), and release 1.2 changes only wires and connections of the receiver of 1.1 (*Release 1.2*), so the figures below, from run 014 (``runs/``), hold for every release except where sections *Release 1.1* and *Release 1.2* give others.
+The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 2.1 named here under ``build/handoff``, with a manifest of checksums that names the release. The figures below are those of release 2.1 from run 022 (``runs/``). Release 2.1 keeps the outline, ports, pins and pin order of releases 1.2 and 2.0, so a SoC floorplan made for them takes it unchanged. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases under ``build/handoff-1.x``.
 
 Outline and keep-out
 --------------------
@@ -49,12 +49,12 @@ Supply
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``: 8 um wide, horizontal, in pairs 20 um apart at a 100 um pitch over the whole die but the keep-out. The SoC's grid must land on them from TopMetal2 or above, over their whole length. Below them the top's grid runs TopMetal1 stripes 4 um wide in pairs at a 75.6 um pitch, Metal5 stripes over the SRAMs and Metal1 rails. The trackers' supply pins on TopMetal1 are joined from the straps by vias alone.
 
-The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.074% on VDD and 0.081% on VSS together (run 014), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
+The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.092% on VDD and 0.084% on VSS together (run 022), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
 
 Clock
 -----
 
-``clk_sys`` (122.88 MHz) clocks all but the navigation side of the packet link, and ``clk_nav`` (100 MHz) that side alone. Both run at 25 MHz in scan shift. The SoC's tree balances against the receiver's insertion from the ``clk_sys`` pin to its sinks, given in *Clocking*, section *Clock note*: at the slow corner without derates 2.31 to 2.72 ns, at the fast corner 0.95 to 1.13 ns (run 014). The receiver's Liberty models (``receiver_slow.lib``, ``receiver_typ.lib``, ``receiver_fast.lib``) carry that latency in their arcs.
+``clk_sys`` (122.88 MHz) clocks all but the navigation side of the packet link, and ``clk_nav`` (100 MHz) that side alone. Both run at 25 MHz in scan shift. The SoC's tree balances against the receiver's insertion from the ``clk_sys`` pin to its sinks, given in *Clocking*, section *Clock note*: at the slow corner without derates 2.071 to 2.568 ns, at the fast corner 0.882 to 1.098 ns (run 022). The receiver's Liberty models (``receiver_slow.lib``, ``receiver_typ.lib``, ``receiver_fast.lib``) carry that latency in their arcs.
 
 Resets
 ------
@@ -80,7 +80,7 @@ Every input is modelled as driven by an ``sg13g2_buf_4`` and every output as loa
 Scan
 ----
 
-The receiver has eight chains. Chain k runs from ``scan_in[k]`` through chain j of ``u_tracker_i`` (k = 2i + j) and a segment of the top's flops to ``scan_out[k]``. The even chains hold 2,442 flops and the odd ones 2,441. ``scan_en`` selects shift, and ``test_mode`` must be 1 throughout test, which opens the clock gates and takes the reset synchronizers' outputs straight from the reset pins. Both must be 0 in function mode. Lockup latches join segments clocked from different branches.
+The receiver has eight chains. Chain k runs from ``scan_in[k]`` through chain j of ``u_tracker_i`` (k = 2i + j) and a segment of the top's flops to ``scan_out[k]``. Chains 2 and 6 hold 2,595 flops and the others 2,596. ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` must be 1 throughout test, which takes the reset synchronizers' outputs straight from the reset pins. Both must be 0 in function mode. Of the 75 clock-gate connections in the RTL, 71 take ``scan_en`` as their test enable (39 in the tracker, among them the gated registers of ``cell_context``, and 32 in the top), and only four take ``test_mode``: the link FIFOs' rows, the parser's payload, the assembler's result and the search ring. In capture, with ``scan_en`` at 0, the registers behind the other 71 therefore load on their functional enables. Lockup latches join segments clocked from different branches.
 
 SRAMs
 -----
@@ -113,27 +113,10 @@ Not checked
 -----------
 
 - The DRC runs no density rules, and nothing inside the kit's SRAM is checked, since the kit gives it as a black box.
-- The sign-off's equivalence check leaves 321 compare points of the tracker and 13 of the top to 20,000 random cycles rather than proof.
+- The sign-off's equivalence check leaves 382 compare points of the tracker and 12 of the top to 20,000 random cycles rather than proof (run 022).
 - The abstract's open keep-out was checked against the assembled GDS only, not in a SoC tool.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 answers with its release number in STATUS word 4, bits [31:24] and [23:16], which read 0 in release 1.0 (*Receiver interface*, section *Packets from the receiver*). Its outline, pins, pin order, supply straps, clock insertion and port budgets are those of 1.0, as the sign-off's frozen check confirms against the DEF of 1.0 in run 015. The figures of 1.1 that differ:
-
-==================================================  ======================  ======================
-Figure                                              Release 1.0 (run 014)   Release 1.1 (run 015)
-==================================================  ======================  ======================
-Tracker setup, ``func``, slow                       +0.537 ns               +0.532 ns
-Receiver setup, ``func``, slow                      +0.038 ns               +0.038 ns
-Flat setup, ``func``, slow                          +0.456 ns               +0.453 ns
-Tracker standard-cell area                          427,188 um2             430,797 um2
-Receiver standard-cell area                         850,816 um2             858,696 um2
-==================================================  ======================  ======================
-
-Hold at both corners, the flat hop figures and the clock figures of *Clocking*, section *Clock note*, are unchanged. Both levels hold spare groups of ten cells within 150 um of every free point of their cores (39 in each tracker, 80 at the top), and each release bit has an open tie cell of the other polarity beside its own, so that a later fix or release number can be made in metal only. *Release 1.1*, section *Spare groups*, lists them. A SoC-level ECO tool that removes unconnected cells must keep cells named ``spare_*``.
-
-Release 1.2
------------
-
-Release 1.2 adds the tracking capacity to STATUS word 4, bits [15:12] and [11:8], and reads release 1.2 in bits [31:16] (*Receiver interface*, section *Packets from the receiver*). It is a metal-only change of the receiver of 1.1: every cell, fill included, stands as in 1.1, and the sign-off's frozen check confirms the base layers, ports, pins, pin order, outline and clock tree against the routed DEF of 1.1 in run 016. Only Metal1 to Metal5 and Via1 to Via4 differ, in 11 nets, and the trackers are those of 1.1. It took four spare cells of the receiver, the NOR and the inverter of groups 76 and 69, and the two changed release bits trade the tie nets of 1.1, so those groups no longer hold a free NOR or inverter. Setup, hold and the flat figures of 1.2 are those that *Release 1.2* gives.
+Releases 1.0 to 1.2 and 2.0 contain the four faults that release 2.1 mends (*Releases 2.0 and 2.1*, section *Release 2.1*) and are not supported. Their figures are in the run records that signed them off (``runs/``): release 1.0 in run 014, 1.1 in run 015, 1.2 in run 016 and 2.0 in run 019.

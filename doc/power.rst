@@ -5,6 +5,11 @@ Release 2.0 keeps the function, period, outline and pins of release 1.2 and cuts
 
 ``make power-report`` splits each sign-off run's power by unit and by kind and lists the clock gates and the ungated registers (``scripts/power_report.py``, written to ``build/power``). A cell without a unit in its name counts to the unit that most of its loads belong to.
 
+Release 2.1
+-----------
+
+Release 2.1 mends four faults at the ports (*Releases 2.0 and 2.1*). Its tracker draws 8.04 mW on the same workload (sequential 2.82, clock 2.11, combinational 2.98, SRAMs 0.13), 0.68 mW more than 2.0 with the timing loop's new registers and logic, and the receiver 55.38 mW with its four trackers, its own logic and SRAMs 23.21 mW (run 022). Both stay under the goals of 2.0, 9.39 and 66.9 mW. The figures below are those of 2.0 and 1.2.
+
 Release 1.2
 -----------
 
@@ -15,10 +20,10 @@ Level              Total mW  Sequential  Clock  Combinational  SRAMs
 =================  ========  ==========  =====  =============  =====
 tracker            11.74     6.07        2.73   2.81           0.13
 receiver, own      36.74     17.05       7.31   4.19           8.19
-receiver, all      83.68     with the four trackers at 11.74 mW each
+receiver, all      83.68
 =================  ========  ==========  =====  =============  =====
 
-Internal power is 7.88 mW of the tracker's 11.74 and switching power 3.85. Leakage is under 0.02 mW at either level.
+The receiver's whole figure holds its four trackers at 11.74 mW each. Internal power is 7.88 mW of the tracker's 11.74 and switching power 3.85. Leakage is under 0.02 mW at either level.
 
 By unit, in mW:
 
@@ -140,12 +145,12 @@ Where the tree's power goes
 
 ``make power-report`` also splits each run's tree into the part that every cycle reaches (from the clock pin to the gates and to the ungated registers), the gates themselves, and the branches behind the gates (``scripts/clock_tree_split.py``, written to ``build/power/RUN/split.txt`` and ``tree.tsv``). Sign-off of run 019, in mW:
 
-===========================  ===================  ==========  ========================
-Tree of run 019              Ungated part          Gates       Behind the gates
-===========================  ===================  ==========  ========================
-tracker: cells, mW, sinks    87, 1.506, 174        87, 0.175   435, 0.291, 2,449
-top: cells, mW, sinks        325, 4.645, 772       175, 0.358  1,428, 0.459, 8,635
-===========================  ===================  ==========  ========================
+===========================  ===================  ===========  ========================
+Tree of run 019              Ungated part         Gates        Behind the gates
+===========================  ===================  ===========  ========================
+tracker: cells, mW, sinks    87, 1.506, 174       87, 0.175    435, 0.291, 2,449
+top: cells, mW, sinks        325, 4.645, 772      175, 0.358   1,428, 0.459, 8,635
+===========================  ===================  ===========  ========================
 
 The part that every cycle reaches takes 76% of the tracker's tree power and 85% of the top's, although it holds a seventh of the tracker's tree cells. The builder sized it with large cells: 16 of its 87 cells in the tracker are 16x buffers and 43 are 8x, and at the top 55 and 100 of 325. The branches behind the gates cost little, since most gates are open in under 10% of the cycles: the loop filter's 749 registers behind one gate open 0.6% of the time take 0.010 mW in 138 cells. The costliest branches are behind the gates open in about 28% of the cycles (correlator operands, timing phase, canceller lead, chain-port expect), 0.013 to 0.064 mW each.
 

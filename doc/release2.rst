@@ -1,15 +1,50 @@
+Releases 2.0 and 2.1
+====================
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with four faults at the receiver's ports mended in the RTL of both levels and drawn again through sign-off at both levels in the outline, pins and pin order of 2.0. STATUS word 4 gives release 2.1. The faults are in release 1.0 and every release built on it, and 2.1 is the release that the repository supports; 1.0 to 1.2 and 2.0 stay buildable to reproduce their records (README).
+
+==========================================  ==============================================================
+Fault                                       Mend
+==========================================  ==============================================================
+A STATUS reply or a SEARCH_RESULT written   The position readout starts a MEAS header on the room that
+into the transmit FIFO in the cycle in      ``link_assembler`` registered in the cycle before. The room is
+which a MEAS header is                      now registered low whenever a reply or a result will be
+                                            pending, so one packet starts at a time
+                                            (``one_packet_at_a_time`` asserts it)
+A CELL packet parsed in the cycle in which  IDLE takes the parser's ``cfg_cell_valid`` of its own cycle
+the sequencer leaves IDLE for a first pass  into the choice between CONFIG and the first pass, and into
+applied a symbol late                       the scheduler's clock-gate enable
+Symbol numbers 16 too low once the FFT      The counter's residues modulo 140 count on across the wrap,
+symbol counter wraps, and an ALIGN across   and an ALIGN takes the counter less C as a signed 16-bit
+the wrap numbered from 65,454 symbols away  number (*Receiver interface*, *Symbol counter and alignment*)
+A timing loop that keeps the slope of the   The timing error adds q(G) / 16, the grid's own ramp between
+CELL packet, since the grid absorbs its     adjacent pilots (*Receiver specification*, section
+error                                       *Loops and measurements*)
+==========================================  ==============================================================
+
+The sources are two more patches on the tree of 2.0, ``release2/port_faults.patch`` for the top and ``release2/timing_loop.patch`` for the tracker and the reference model, with the bench's changes in ``release2/tb.patch`` and the release number in ``release2/release.patch``. The release2 targets build 2.1 in ``build/release2``, and the configurations ``tracker_2`` and ``receiver_2`` sign it off.
+
+The timing loop's rule was chosen in the reference model on the fault's input (one cell of pilot amplitude 8,000 in noise of 20, 100 ns of delay, a CELL packet with slope 0) and on the hysteresis run's two cells 0.5 dB apart on the same pilot subcarriers. A differential sum of the signs of adjacent despread pilots had a dead zone at high SNR, where the quadrants of a fixed channel's pilots hardly change, and settled up to 8% of the delay away. Any sum over the pass's own pilots, full values included, moved sigma by millions where two cells share pilot subcarriers, against +-150,000 for the specified loop, and the two cells lost their grids. The grid's estimates are averaged over many symbols, so the grid's own ramp keeps that noise, and with q(G) / 16 the model converges to within 15,000 of the delay in 15 subframes on three channel draws (q(G) / 8 oscillated, and q(G) / 32 took about ten times as long). Across 24 draws the error after 15 subframes reaches 64,736, and two draws keep a limit cycle of about 33,000.
+
+Each mend has a test of the bench that fails without it: ``status_collision``, ``cell_late``, ``counter_wrap`` and ``timing_delay`` (*Verification*, section *Test plan*). ``make release2-mends-bad`` takes each mend out of a copy of the tree and requires its tests to fail with the fault's message, and ``make release2-timing-delay`` runs the timing loop's test on 2.1, since the sign-off's bench takes at most 12 runs. Both run in CI.
+
+The tracker grows by 2,214 standard cells in synthesis (26,996 against 24,782), nearly all in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider for 28-bit inputs, since the two dividers of 2.0 are busy until the loop update. In the frozen outline the routed tracker uses 56.11% of its core, over the floorplan's 53% to 56%.
+
 Release 2.0
-===========
+-----------
 
 Release 2.0 is the function of release 1.2 drawn again from RTL through sign-off at both levels, with its power cut at the causes (*Power*). The receiver keeps the outline, ports, pins and pin order of release 1.2, and the tracker the outline, pins and pin order of release 1.1, so that 2.0 drops in where 1.2 sat. STATUS word 4 gives release 2.0 and the capacity of two cells by four trackers from the RTL (*Receiver interface*, section *Packets from the receiver*). Releases 1.0, 1.1 and 1.2 stay as they are, and ``make`` still rebuilds them.
 
 Sources
--------
+~~~~~~~
 
 The sources of 2.0 are patches on the tree of 1.2, in ``release2/``: ``release.patch`` sets the release number, ``rtl.patch`` holds the clock gates, ``model.patch`` the model's release number and ``tb.patch`` the bench's two release constants. The bench of 1.2 is otherwise unchanged, so the workload and its activity are those on which 1.2 was measured. ``make release2-tree`` copies the sources of 1.0 to ``build/release2/tree`` and applies the patches of 1.1, 1.2 and 2.0 in turn. ``release2/tracker.json`` and ``release2/receiver.json`` describe the tree to the sign-off.
 
 Clock gates
------------
+~~~~~~~~~~~
 
 Every new gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` as its test enable. A gated register keeps its name and its ``always_ff``, and only its clock changes to the gate's output. The gate's enable is the condition under which the block loads, and the hold that the gate makes redundant is taken out of the block, so that synthesis builds no hold multiplexer behind a gate. Where the enable is wider than one register's condition (the cell slots' flags, the mode registers, the expected-subcarrier counter), the condition stays inside the block. Gates in front of registers with an asynchronous reset also open while their reset is asserted. In simulation an asynchronous reset acts on its falling edge and on a clock edge while it is low; where the tracker's reset synchronizer powers up low, its output never falls, and a register behind a gate that stays shut through the reset keeps its power-up value. Ten of the tracker's gates lacked the reset term in run 018 (flags, mode, chain-port pass, lead and expect, correlator sums and power, loop sequence, both NCO advances), and the receiver's gate-level runs from one random power-up state failed on the noise and loop measurements; the RTL bench, from a single start, passed. Every gate in front of registers with an asynchronous reset now has the term (run 019).
 
@@ -29,7 +64,7 @@ receiver    35     cell search (idle while the cells are tracked); buffer read d
 The FFT ingest's registers stay ungated: their enables come from the FFT port, whose input delay leaves a gate's enable too little of the cycle. The buffer's read-data registers load one cycle after a read of their own SRAM, from a registered read flag, and hold in between. The kit's SRAM model changes its read data only on a clock edge with the memory and read enables both high, so the registers hold what 1.2 held whenever the issue stage uses them. The write-back stage holds its return bus at zero while no word returns, so that the data inputs of the sequencer's power words and the position readout's words, which stand behind gates of 1.0, stop toggling.
 
 Equivalence with release 1.2
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release2-equivalence`` compares each synthesized netlist of 2.0 with the RTL of 1.2, with the release number of 2.0 applied. A clock gate of 2.0 that 1.2 lacks stands for the enable of the registers behind it, and each power-up state of the netlist must act as some power-up state of the RTL. Each level's reset is released at a clock edge by its synchronizer, and the sign-off times removal on every register that the reset clears, so the edge at which a clear ends loads no register. The proofs are told so. Without it the checker lets that edge load the registers behind a gate that the reset holds open, and the tracker's proof of run 019 ended NOT-EQUIVALENT at ``res_out_data[0]`` with no run that shows the difference at a port.
 
@@ -50,22 +85,22 @@ The points left open are therefore the enables of the ten gates that took the re
 The receiver's proof ends without an answer after about 12 minutes, with no relation found between the registers (run 018 ended the same way without the release edge excluded). The read-data registers of the buffer load from read flags that 2.0 adds, and the issue stage's access and held words load only when they are used, so in idle cycles they hold other values than in 1.2, and the SRAM, a black box to the proof, gives them nothing to compare. The checker names 407 points that it could not match, among them the issue stage's access and held words, and leaves 384 points that rest on the new read flags uncompared. These are the points left open. The bench checks every output of the receiver on the workload and the other runs, and the sign-off's ``rtl`` check proves the netlists of 2.0 against their own RTL. Every target of ``make release2-equivalence`` fails unless its proof passes.
 
 Layout
-------
+~~~~~~
 
 Both levels run the stages of 1.0 on the tree of 2.0 in ``build/release2`` (``make release2-finish-tracker``, ``make release2-finish-receiver``), with the floorplans, pins, channels, power grids, constraints and margins of 1.0. The only change to the stages is the spare groups, which are placed after the first global placement.
 
 Spares
-------
+~~~~~~
 
 Each group holds the logic cells of release 1.1 (inverter, buffer, NAND, NOR, AND-OR-invert, multiplexer, XOR, tie-high and two tie-low cells) and a scan flop behind a clock gate of its own, on a 200 um grid of the core. The cells stand at fixed legal sites in two rows while the rest of the design is placed around them, and are placed like any other cell after legalization. The flop's data is tied low and its reset is held off by the group's tie-high cell. The gate's enable is the flop's own output, so one clock after power-up or a scan load the flop holds 0 and the gate stays shut. Its clock then stands still in functional mode and only the gate's clock pin toggles. A constant enable would stop the timer from seeing the flop's clock and leave the next scan flop's input untimed. The gate opens for scan shift, so the flops are in the chains and are tested like any other.
 
 ``make checks-2`` runs the spare check on both layouts: every group complete, every logic input on its group's tie-low cell and every logic output open, every flop clocked by its own gate and enabled by its own output, and the reach of a free NOR, inverter, buffer and flop from every free point of the core.
 
-==========  ======  ==========  ======  ======  ======  ======
-Level       Groups  Cells each  NOR     Inverter Buffer Flop
-==========  ======  ==========  ======  ======  ======  ======
-tracker     39      13          130.0   134.5   133.0   130.5
-receiver    80      13          135.9   140.2   138.8   138.2
-==========  ======  ==========  ======  ======  ======  ======
+==========  ======  ==========  ======  ========  ======  ======
+Level       Groups  Cells each  NOR     Inverter  Buffer  Flop
+==========  ======  ==========  ======  ========  ======  ======
+tracker     39      13          130.0   134.5     133.0   130.5
+receiver    80      13          135.9   140.2     138.8   138.2
+==========  ======  ==========  ======  ========  ======  ======
 
 The reach is in um, the farthest free point of the core from the nearest free cell of the kind.

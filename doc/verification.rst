@@ -229,6 +229,33 @@ A copy of the bench that hashes every output in every cycle, the data words incl
 
 Two of the reasons are narrow. The floor word of a report that opens during a second pass leaves only a few cycles after the floor is given, so a longer chain or a faster readout would let the third receiver-level survivor show. The tracker-level survivors rest on the top's traffic alone, so a tracker reused under another top needs a bench of its own ports.
 
+Mutants of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-offs of run 022 drew the mutants on the tree of 2.1 with its twelve runs. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 28 of 30 and 17 of 20, all above the bars. Eleven of the twelve survivors are those of 2.0 below at the line numbers of 2.1, and their reasons hold for 2.1 as written there. The reason of the new one was found by reading the RTL of 2.1, and no run was made to confirm it.
+
+==========  ==================  ==============================================================================
+Number      Level, draw         Survivor of 2.0, or the reason
+==========  ==================  ==============================================================================
+0           tracker, all        New. ``pseudo_angle.sv`` line 52: the grid ramp's divider signals its finish
+                                in the cycle after a start too, so its angle register first takes the
+                                quotient of the run before. The real finish loads it again at step 41,
+                                before the update reads it at step 52.
+8           tracker, all        8
+26          tracker, all        5 (the phase divider keeps running after its last step)
+90          tracker, control    90
+91          tracker, control    91
+100         tracker, control    100, at line 314
+112         tracker, control    111, at line 71
+0           receiver, all       0
+9           receiver, all       9, at line 71
+100         receiver, control   100
+103         receiver, control   103
+112         receiver, control   112
+==========  ==================  ==============================================================================
+
+Survivor 20 of the receiver in 2.0 is not among them. Survivor 112 still shows that the tracker's coast flag reaches no port of the receiver, and the tracker's own bench checks that rule (``make tracker-bench``).
+
 Mutants of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -48,3 +48,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 021,2026-12-24,tracker,0e263a2,signoff,0.800,0.000,0.046,,0,434485,24782,clock-tree plan's trial: tree of 1x to 4x buffers at 1.38 mW against 1.97; 6.90 mW against 7.36; SIGNOFF PASS (tracker_2_tree); not taken into the release
 021,2026-12-24,receiver,b6dbcfa,signoff,0.455,0.000,0.082,,0,863992,25334,clock-tree plan's trial with four tracker_2_tree; 51.08 mW against 52.82; SIGNOFF PASS (receiver_2_tree); not taken into the release
 021,2026-12-24,receiver,b6dbcfa,flat,0.445,0.000,0.054,,,,,trial's netlists; least hop hold +0.139 fast; insertion 2.832 and skew 0.684 with derates; 41 rows of the 2.0 clock budget fail
+022,2026-12-25,tracker,10697cb,signoff,0.589,0.000,0.069,,0,464223,26996,release 2.1: the timing loop's mend (grid ramp term q(G) / 16); 8.04 mW against 7.36; utilization 56.11%; SIGNOFF PASS (tracker_2)
+022,2026-12-25,receiver,10697cb,signoff,0.073,0.000,0.094,,0,865933,25721,release 2.1: the mends at the ports; 55.38 mW against 52.82; SIGNOFF PASS (receiver_2)
+022,2026-12-25,receiver,10697cb,flat,0.337,0.000,0.080,,,,,netlists of 2.1; least hop hold +0.175 fast; insertion 2.696 and skew 0.729 with derates; every window of the 2.1 clock budget holds, the 2.0 budget fails
