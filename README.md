@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.1, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.1 signed off at both levels (SIGNOFF PASS, run 022), and the release that the repository supports.** Release 2.1 is release 2.0 with four faults at the receiver's ports mended in the RTL of both levels and drawn again from RTL through sign-off (*Releases 2.0 and 2.1*, section *Release 2.1*, `doc/release2.rst`): a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. The timing loop's rule changes with the RTL (*Receiver specification*, section *Loops and measurements*), and so does the ALIGN rule (*Receiver interface*, section *Symbol counter and alignment*). Each fault has a test of the bench that fails without its mend. Its tracker gives SIGNOFF PASS as `tracker_2` at 8.04 mW on the bench's workload, and its receiver as `receiver_2` at 55.38 mW with its four trackers (run 022, in the run record *Release 2.1: four faults at the receiver's ports mended and drawn again*). The checks beside the sign-off pass, with the clock budget issued again from the trees of 2.1, except the tracker's utilization, 56.11% of its frozen core against the floorplan's 53% to 56%. The scan shift passes every chain, the spare check both levels, and the strict antenna deck finds no marker in the assembled GDS. `make handoff` writes the views of 2.1. `signoff run --release` has not yet been run on 2.1. `make signoff` builds and signs off release 2.1 from a clean checkout, with the layouts of 1.1 and 1.2 that its frozen checks compare with; it was not run on a clean checkout of 2.1, and run 022's figures come from the targets that it calls, run one by one in the main build.
+**Status: release 2.1 signed off at both levels (SIGNOFF PASS, run 022), and the release that the repository supports.** Release 2.1 is release 2.0 with four faults at the receiver's ports mended in the RTL of both levels and drawn again from RTL through sign-off (*Releases 2.0 and 2.1*, section *Release 2.1*, `doc/release2.rst`): a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. The timing loop's rule changes with the RTL (*Receiver specification*, section *Loops and measurements*), and so does the ALIGN rule (*Receiver interface*, section *Symbol counter and alignment*). Each fault has a test of the bench that fails without its mend. Its tracker gives SIGNOFF PASS as `tracker_2` at 8.04 mW on the bench's workload, and its receiver as `receiver_2` at 55.38 mW with its four trackers (run 022, in the run record *Release 2.1: four faults at the receiver's ports mended and drawn again*). The checks beside the sign-off pass, with the clock budget issued again from the trees of 2.1, except the tracker's utilization, 56.11% of its frozen core against the floorplan's 53% to 56%. The scan shift passes every chain, the spare check both levels, and the strict antenna deck finds no marker in the assembled GDS. `make handoff` writes the views of 2.1. `signoff run --release` passes at both configurations on the layouts of run 022 (`tracker_2` with 31 checks, `receiver_2` with 32; the commands of `make release`), every recorded figure equal to the record. `make signoff` builds and signs off release 2.1 from a clean checkout, with the layouts of 1.1 and 1.2 that its frozen checks compare with; it was not run on a clean checkout of 2.1, and run 022's figures come from the targets that it calls, run one by one in the main build.
 
 **Earlier releases.** Releases 1.0, 1.1, 1.2 and 2.0 hold the four faults, are not supported, and stay buildable to reproduce their records. `make signoff-1x` rebuilds every layout of 1.x and signs off its five configurations (run 020). Release 2.0 is built, signed off and released by the same targets as 2.1 at 604dbee, where `tracker_2` and `receiver_2` are its configurations and run 019 its record; the clock-tree plan's trial on 2.0 (run 021) and the proofs of 2.0 against 1.2 (`make release2-equivalence`, which compares the 2.x netlists with 1.2 and so no longer applies to 2.1) also run at that commit. Release 1.2 is a metal-only ECO on the routed receiver of 1.1 (*Release 1.2*, `doc/metal.rst`), 1.1 a functional ECO on the layouts of 1.0 (*Release 1.1*, `doc/eco.rst`), and 1.0 (tag v1.0) has its RTL frozen at a0e2df8.
 
@@ -71,6 +71,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.1: the tracker's routed utilization is 56.11% of its frozen core (464,223 um2 of standard cells and 300,205 um2 of SRAMs in 1,362,426 um2), over the 53% to 56% that the floorplan allows (`make checks-2`, utilization). The timing loop's mend adds 2,214 standard cells in synthesis, most of them in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider, since the two dividers of 2.0 are busy until the loop update. A build that decodes the three dividers' angles from their state instead of a register each was tried: it saved 86 registers but the longer update path grew the tracker to 57.15%, and it was not kept. The outline stays that of 1.1, so that the receiver's floorplan holds it.
 - Release 2.1: the repaired timing loop converges to within 15,000 (0.2 ns) of a 100 ns delay in 15 subframes on three channel draws of the reference model, but across 24 draws the error after 15 subframes reaches 64,736 (1 ns), and two draws keep a limit cycle of about 33,000 (0.5 ns) where the first and last pilots of a port lie on opposite sides of a quadrant boundary (*Receiver specification*, section *Loops and measurements*).
 - Release 2.1: the bench's checks of the held word and of the abort trailer during `rst_sys_n` were seen to fail on small bad copies of the RTL outside the repository (a word reloaded while the link is down, a trailer given the abort flag, a trailer without it); only the late `link_rx_ready` is a bad input in the repository (`make release2-reset-bench-bad`). The reset runs of the regression never cut a packet at its trailer: that case runs with `+cut_at_trailer` on reset_sys, outside the sign-off's twelve runs. Never seen to fail on a bad input: the bench's own guards against CELL packets sent too close to a first pass, its checks of the counter before the second ALIGN and of the number of symbol 1, its count of reports after the loop settled, and the 16-bit saturation of the STATUS dropped count.
+- The bench accepts the two positions of an exchange in the MEAS packets of its subframe whether they are reported before or after the exchange, although *Receiver interface* now fixes before (*Verification*, section *Readings of the documents*).
 - Release 2.1: the sign-off's bench takes at most twelve runs, so `timing_delay` runs in CI by `make release2-timing-delay` and not in the sign-off's gate-level runs and mutants; the search run's bound on the settled slope error checks the same loop inside the sign-off.
 - Release 2.1: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20). Eleven are survivors of 2.0 at the line numbers of 2.1; *Verification*, section *Mutants of release 2.1*, gives the reason of the new one, found by reading the RTL and not confirmed by a run.
 - Release 2.1: the proofs against 1.2 do not apply, since 2.1 changes the function; the sign-off's `rtl` check proves each netlist against its own RTL and leaves 382 of the tracker's and 12 of the receiver's compare points to 20,000 random cycles.
