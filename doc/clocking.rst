@@ -51,7 +51,7 @@ Each instance has the same budget. ``make -f scripts/checks.mk clock-report`` ti
 Release 2.0
 ~~~~~~~~~~~
 
-The gates of release 2.0 put a cell into the tree in front of most registers, and the trees of 2.0 were built anew. Inside the tracker the flops and SRAMs are clocked up to 0.07 ns later than the windows of 1.x allow at the slow corner, while the top's trunk reaches the tracker pins at 1.08 to 1.10 ns, under the 1.17 ns of 1.x, so a tracker flop is clocked at 2.36 to 2.52 ns from the ``clk_sys`` pin, inside the domain window of 1.x. The top's flops and SRAMs start up to 0.01 ns before their windows of 1.x. The budget of 2.0 is issued from the trees of run 019 by the rules above. The lower edges of the tracker pins' and SRAMs' windows give way to the domain window, by 0.022 and 0.023 ns at the slow corner and by 0.020 and 0.012 ns at the fast corner. The lead of the SRAMs' read data reaches 0.302 ns at the slow corner, which the read path's setup in the sign-off covers, and its row is widened to 0.35 ns. The hop rows are those of 1.x. ``make checks-2`` judges the layouts of 2.0 against this budget (``CLOCK_BUDGET=2.0``), and the layouts of 1.x keep theirs.
+The gates of release 2.0 put a cell into the tree in front of most registers, and the trees of 2.0 were built anew. Inside the tracker the flops and SRAMs are clocked up to 0.07 ns later than the windows of 1.x allow at the slow corner, while the top's trunk reaches the tracker pins at 1.08 to 1.10 ns, under the 1.17 ns of 1.x, so a tracker flop is clocked at 2.36 to 2.52 ns from the ``clk_sys`` pin, inside the domain window of 1.x. The top's flops and SRAMs start up to 0.01 ns before their windows of 1.x. The budget of 2.0 is issued from the trees of run 019 by the rules above. The lower edges of the tracker pins' and SRAMs' windows give way to the domain window, by 0.022 and 0.023 ns at the slow corner and by 0.020 and 0.012 ns at the fast corner. The lead of the SRAMs' read data reaches 0.302 ns at the slow corner, which the read path's setup in the sign-off covers, and its row is widened to 0.35 ns. The hop rows are those of 1.x. The layouts of 2.0 are judged against this budget (``CLOCK_BUDGET=2.0``, ``make checks-2`` at 604dbee), and the layouts of 1.x keep theirs.
 
 =================================================  ==============  ==============  ==================================
 Sinks, release 2.0                                 Slow (ns)       Fast (ns)       Run 019, slow and fast (ns)

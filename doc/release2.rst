@@ -31,7 +31,7 @@ The timing loop's rule was chosen in the reference model on the fault's input (o
 
 Each mend has a test of the bench that fails without it: ``status_collision``, ``cell_late``, ``counter_wrap`` and ``timing_delay`` (*Verification*, section *Test plan*). ``make release2-mends-bad`` takes each mend out of a copy of the tree and requires its tests to fail with the fault's message, and ``make release2-timing-delay`` runs the timing loop's test on 2.1, since the sign-off's bench takes at most 12 runs. Both run in CI.
 
-The tracker grows by 2,214 standard cells in synthesis (26,996 against 24,782), nearly all in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider for 28-bit inputs, since the two dividers of 2.0 are busy until the loop update. In the frozen outline the routed tracker uses 56.11% of its core, over the floorplan's 53% to 56%.
+The tracker grows by 2,214 standard cells in synthesis (26,996 against 24,782), nearly all in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider for 28-bit inputs, since the two dividers of 2.0 are busy until the loop update. In the frozen outline the routed tracker uses 56.11% of its core, over the floorplan's 53% to 56%. The spare check of 2.1 finds the groups of 2.0, with a free flop within 130.8 um of every free point of the tracker, and the other reaches of section *Spares* below.
 
 Release 2.0
 -----------
