@@ -68,7 +68,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 
 ## Open points
 
-- Release 2.1: the tracker's routed utilization is 56.11% of its frozen core (464,223 um2 of standard cells and 300,205 um2 of SRAMs in 1,362,426 um2), over the 53% to 56% that the floorplan allows (`make checks-2`, utilization). The timing loop's mend adds 2,214 standard cells in synthesis, most of them in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider, since the two dividers of 2.0 are busy until the loop update. A build that decodes the three dividers' angles from their state instead of a register each was tried: it saved 86 registers but the longer update path grew the tracker to 57.15%, and it was not kept. The outline stays that of 1.1, so that the receiver's floorplan holds it.
+- Release 2.1: the tracker's routed utilization is 56.11% of its frozen core, a miss of the project's own check that stands in `signoff/pending` under `utilization` (added after the release runs above): 464,223 um2 of standard cells and 300,205 um2 of SRAMs in 1,362,426 um2, over the 53% to 56% that the floorplan allows (`make checks-2`, utilization). The timing loop's mend adds 2,214 standard cells in synthesis, most of them in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider, since the two dividers of 2.0 are busy until the loop update. A build that decodes the three dividers' angles from their state instead of a register each was tried: it saved 86 registers but the longer update path grew the tracker to 57.15%, and it was not kept. The outline stays that of 1.1, so that the receiver's floorplan holds it.
 - Release 2.1: the repaired timing loop converges to within 15,000 (0.2 ns) of a 100 ns delay in 15 subframes on three channel draws of the reference model, but across 24 draws the error after 15 subframes reaches 64,736 (1 ns), and two draws keep a limit cycle of about 33,000 (0.5 ns) where the first and last pilots of a port lie on opposite sides of a quadrant boundary (*Receiver specification*, section *Loops and measurements*).
 - Release 2.1: the bench's checks of the held word and of the abort trailer during `rst_sys_n` were seen to fail on small bad copies of the RTL outside the repository (a word reloaded while the link is down, a trailer given the abort flag, a trailer without it); only the late `link_rx_ready` is a bad input in the repository (`make release2-reset-bench-bad`). The reset runs of the regression never cut a packet at its trailer: that case runs with `+cut_at_trailer` on reset_sys, outside the sign-off's twelve runs. Never seen to fail on a bad input: the bench's own guards against CELL packets sent too close to a first pass, its checks of the counter before the second ALIGN and of the number of symbol 1, its count of reports after the loop settled, and the 16-bit saturation of the STATUS dropped count.
 - The bench accepts the two positions of an exchange in the MEAS packets of its subframe whether they are reported before or after the exchange, although *Receiver interface* now fixes before (*Verification*, section *Readings of the documents*).
