@@ -56,7 +56,8 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # levels, so they run in make signoff and not here.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
 # 1,728 s for the tracker's), so the receiver's group takes the larger share of the 15 cores; on
-# an idle machine CI then took 1,845 s, with 1,799 s and 1,697 s for the two groups' mutants
+# a nearly idle machine CI took 1,289 s on release 2.1, with 1,254 s and 1,090 s for the two
+# groups' mutants
 CI_TRACKER_JOBS ?= 5
 CI_RECEIVER_JOBS ?= 7
 ci:

@@ -75,7 +75,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.1: the sign-off's bench takes at most twelve runs, so `timing_delay` runs in CI by `make release2-timing-delay` and not in the sign-off's gate-level runs and mutants; the search run's bound on the settled slope error checks the same loop inside the sign-off.
 - Release 2.1: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20). Eleven are survivors of 2.0 at the line numbers of 2.1; *Verification*, section *Mutants of release 2.1*, gives the reason of the new one, found by reading the RTL and not confirmed by a run.
 - Release 2.1: the proofs against 1.2 do not apply, since 2.1 changes the function; the sign-off's `rtl` check proves each netlist against its own RTL and leaves 382 of the tracker's and 12 of the receiver's compare points to 20,000 random cycles.
-- Release 2.1: CI was not timed on 2.1. The sign-off's bench now takes twelve runs against nine, so its function groups with their mutants take longer than the 1,845 s that CI took on 2.0 (3212989), against the aim of 20 minutes.
+- Release 2.1: CI (`.ci/run` on a clean clone of e2f714e, empty home, with only a two-minute hand-off run beside it) passed in 1,289 s (21 minutes), against the aim of 20. The mutants took 1,090 s for the tracker at five threads and 1,254 s for the receiver at seven.
 - Release 2.1 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.31 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top, whose enables come from the FFT port late in the cycle.
 - The clock-tree plan for power (*Power*, section *Clock-tree plan*; run 021) was signed off as a trial on 2.0 at 604dbee and is not part of 2.1, which builds its trees as 2.0 did.
 - Releases 1.0 to 1.2 and 2.0 hold the four faults that 2.1 mends and are kept only to reproduce their records. The open points of 1.x stand in their run records (runs 014 to 017 and 020) and of 2.0 in runs 019 and 021.
