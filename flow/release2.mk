@@ -201,10 +201,15 @@ ifndef RELEASE2_LEVEL
 # run that does not fail, fails the target. The RTL of 1.2 itself would fail on the mends of 2.x.
 RELEASE2_BENCH_BAD := $(RELEASE2_BUILD)/bench_bad
 RELEASE2_BAD_RUN := reset_nav
-.PHONY: release2-bench-bad release2-model-test
+.PHONY: release2-bench-bad release2-model-test release2-loop-draws
 
 release2-model-test: $(RELEASE2_TREE)/applied
 	cd $(RELEASE2_TREE) && for test in model/test_*.py; do python3 $$test || exit 1; done
+
+# the timing loop of the reference model on weak cells beside strong ones and on the delay draws,
+# outside CI
+release2-loop-draws: $(RELEASE2_TREE)/applied
+	cd $(RELEASE2_TREE)/model && python3 loop_draws.py $(JOBS)
 
 release2-bench-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_BENCH_BAD)
