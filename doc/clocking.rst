@@ -96,6 +96,29 @@ with derates
 
 The tracker's rows cover the tracker timed alone and its four instances in the flat design.
 
+Release 2.2
+~~~~~~~~~~~
+
+The trees of release 2.2 were built anew with the timing loop's new registers, and the whole domain is clocked later than in 2.1. At the slow corner the tracker's flops are reached 1.37 to 1.54 ns after its pin, 0.12 to 0.15 ns later than in 2.1, and the top's trunk reaches the tracker pins at 1.16 to 1.18 ns, 0.23 ns later, with the top's flops and SRAMs following. The insertion grows to 2.836 ns (2.978 ns with the derates), far under the specification's 5.1 ns, and the skew with the derates falls to 0.591 ns. The budget of 2.2 is issued from the trees of run 023 by the rules above. The domain window needs no give-way for the skew bound: (2.88 - 2.36) + 0.05 (2.36 + 2.88) = 0.782 ns at the slow corner and 0.362 ns at the fast corner. The lower edges of the tracker pins' and SRAMs' windows give way so that the windows still add up, by 0.02 and 0.03 ns at the slow corner and by 0.01 and 0.02 ns at the fast corner. The SRAM lead and hop rows are those of 1.x. ``make checks-2`` judges the layouts of 2.2 against this budget (``CLOCK_BUDGET=2.2``), and every one of its 76 rows holds. The budget of 2.1 fails on these trees in 48 of its rows.
+
+=================================================  ==============  ==============  ==================================
+Sinks, release 2.2                                 Slow (ns)       Fast (ns)       Run 023, slow and fast (ns)
+=================================================  ==============  ==============  ==================================
+Tracker clock pins, four                           1.13 to 1.23    0.48 to 0.54    1.157 to 1.182, 0.496 to 0.508
+Tracker flops, from the tracker pin                1.32 to 1.58    0.54 to 0.68    1.367 to 1.536, 0.573 to 0.652
+Tracker SRAM clock pins, from the tracker pin      1.23 to 1.32    0.51 to 0.57    1.247 to 1.279, 0.523 to 0.536
+Top flops                                          2.59 to 2.88    1.08 to 1.24    2.635 to 2.836, 1.106 to 1.210
+Top SRAM clock pins                                2.47 to 2.66    1.05 to 1.15    2.512 to 2.618, 1.075 to 1.120
+Every sink of ``clk_sys``                          2.36 to 2.88    0.99 to 1.24    2.405 to 2.836, 1.020 to 1.210
+Spread over the domain                             0.52 at most    0.25 at most    0.432, 0.190
+Insertion, pin to any sink                         2.88 at most    1.24 at most    2.836, 1.210
+SRAM lead over the registers around it             0.00 to 0.30    0.00 to 0.15    0.083 to 0.250, 0.040 to 0.110
+Chain hop, late capture against early launch,      0.55 at most    0.30 at most    0.524, 0.221
+with derates
+=================================================  ==============  ==============  ==================================
+
+The tracker's rows cover the tracker timed alone and its four instances in the flat design.
+
 Clock note
 ----------
 

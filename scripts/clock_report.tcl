@@ -42,6 +42,18 @@ set budgets {
             hop {-0.30 0.30} insertion {0.00 1.13} spread {0.00 0.28}
         }
     }
+    2.2 {
+        slow {
+            tracker_pin {1.13 1.23} tracker_flops {1.32 1.58} tracker_srams {1.23 1.32}
+            flops {2.36 2.88} top_flops {2.59 2.88} top_srams {2.47 2.66} sram_lead {0.00 0.30}
+            hop {-0.55 0.55} insertion {0.00 2.88} spread {0.00 0.52}
+        }
+        fast {
+            tracker_pin {0.48 0.54} tracker_flops {0.54 0.68} tracker_srams {0.51 0.57}
+            flops {0.99 1.24} top_flops {1.08 1.24} top_srams {1.05 1.15} sram_lead {0.00 0.15}
+            hop {-0.30 0.30} insertion {0.00 1.24} spread {0.00 0.25}
+        }
+    }
 }
 set budget_name [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : "1.x"}]
 if {![dict exists $budgets $budget_name]} { cannot_run "no clock budget named $budget_name" }
