@@ -5,10 +5,10 @@ Release 2.0 keeps the function, period, outline and pins of release 1.2 and cuts
 
 ``make power-report`` splits each sign-off run's power by unit and by kind and lists the clock gates and the ungated registers (``scripts/power_report.py``, written to ``build/power``). A cell without a unit in its name counts to the unit that most of its loads belong to.
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 mends four faults at the ports (*Releases 2.0 and 2.1*). Its tracker draws 8.04 mW on the same workload (sequential 2.82, clock 2.11, combinational 2.98, SRAMs 0.13), 0.68 mW more than 2.0 with the timing loop's new registers and logic, and the receiver 55.38 mW with its four trackers, its own logic and SRAMs 23.21 mW (run 022). Both stay under the goals of 2.0, 9.39 and 66.9 mW. The figures below are those of 2.0 and 1.2.
+Release 2.2 adds the timing loop's coherence test to release 2.1, which mended four faults at the ports (*Releases 2.0 to 2.2*). Its tracker draws 8.18 mW on the same workload (sequential 2.82, clock 2.17, combinational 3.05, SRAMs 0.13), and the receiver 55.88 mW with its four trackers, its own logic and SRAMs 23.15 mW (run 023). Release 2.1 drew 8.04 and 55.38 mW (run 022), 0.68 mW more in the tracker than 2.0 with the timing loop's new registers and logic. The tracker of 2.2 draws 0.14 mW more than that of 2.1: 0.06 mW in the clock tree (584 buffers and 92 gates against 578 and 91) and 0.07 mW in combinational logic. Both levels stay under the goals of 2.0, 9.39 and 66.9 mW. The figures below are those of 2.0 and 1.2.
 
 Release 1.2
 -----------

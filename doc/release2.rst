@@ -1,10 +1,36 @@
-Releases 2.0 and 2.1
-====================
+Releases 2.0 to 2.2
+===================
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the timing loop's error taken only from a grid that holds a coherent ramp (*Receiver specification*, section *Loops and measurements*), drawn again through sign-off at both levels in the outline, pins and pin order of 2.0 with the stages and settings of 2.1. STATUS word 4 gives release 2.2. It is the release that the repository supports.
+
+The loop of 2.1 added q(G) / 16 on every valid grid. On the grid of a weak cell that shares pilot subcarriers with a strong one, built while the strong cell's pilots lie in the weak cell's signal or while the strong cell's grid still holds the weak cell's pilots, G has no coherent ramp, and one update could move sigma by up to 2^26 (1 us). The weak cell then lost its grid and was not tracked again. In 2.2 the correlator also sums S = sum of abs(Re h) + abs(Im h) over the grid as read at the start of the pass, and the timing error is 0 unless 4 (abs(Re G) + abs(Im G)) >= 7 S. The loop filter takes abs(Re G) + abs(Im G) from the ramp's divider, which forms it anyway, and makes the comparison in the cycle of the clear, the last in which S stands. The source is ``release2/timing_loop_gate.patch``, on the tracker's correlator, loop filter and pseudo-angle divider and on the reference model. The bench's changes are in ``release2/tb.patch`` and the release number in ``release2/release.patch``.
+
+``make release2-loop-draws`` runs the reference model on three sets of channel draws. Two cells share pilot subcarriers in the first two, a strong one of 8,400 to 15,600 and a weak one.
+
+=======================================================  ============================  ============================
+Draws                                                    Loop of 2.1                   Loop of 2.2
+=======================================================  ============================  ============================
+Weak cell of 400 at position 0, exchanged with the       lost in 24 of 24              lost in none; power 105,088
+strong one, 15 subframes (24 draws)                                                    or more of 125,000 from
+                                                                                       subframe 3, slope within 10 ns
+Weak cell of 150, 400 or 1,200 at position 1, six        lost in 25 of 120             lost in none; power 0.911 of
+subframes (120 draws)                                                                  its own or more, slope within
+                                                                                       21 ns
+One cell of 8,000, 100 ns from a CELL slope of 0         64,736 at most                64,736 at most
+(24 draws), error after 15 subframes
+=======================================================  ============================  ============================
+
+A cell counts as lost when its pilot power falls below half its own. The loop of 2.0 loses no weak cell on the same draws, but it holds the slope errors that the weak cell picks up at position 0 (up to 195 ns) and does not find a delay that the CELL packet did not give. The bench's ``weak_beside_strong`` runs the first input of the fault, cells 289 and 163, and fails on the RTL of 2.1 with ``weak cell lost: pilot power 8757 to 137440 against 125000``. ``make release2-mends-bad`` runs it on the tree without the new patch, and ``make release2-timing-delay`` runs it with ``timing_delay`` on 2.2. Both are in CI.
+
+The tracker grows by 380 standard cells in synthesis (27,376 against 26,996), 5,347 um2 in the synthesis of both RTLs with the same scripts, mostly in the 26-bit sum S, its adder and the comparison. The routed tracker uses 56.81% of its core, over the floorplan's 53% to 56% and 0.70 points above 2.1.
 
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with four faults at the receiver's ports mended in the RTL of both levels and drawn again through sign-off at both levels in the outline, pins and pin order of 2.0. STATUS word 4 gives release 2.1. The faults are in release 1.0 and every release built on it, and 2.1 is the release that the repository supports; 1.0 to 1.2 and 2.0 stay buildable to reproduce their records (README).
+Release 2.1 is release 2.0 with four faults at the receiver's ports mended in the RTL of both levels and drawn again through sign-off at both levels in the outline, pins and pin order of 2.0. STATUS word 4 gives release 2.1. The faults are in release 1.0 and every release built on it. Release 2.2 replaces 2.1, whose timing loop loses weak cells beside strong ones, and 2.1 builds and signs off at 5269e7c.
 
 ==========================================  ==============================================================
 Fault                                       Mend
@@ -25,13 +51,13 @@ CELL packet, since the grid absorbs its     adjacent pilots (*Receiver specifica
 error                                       *Loops and measurements*)
 ==========================================  ==============================================================
 
-The sources are two more patches on the tree of 2.0, ``release2/port_faults.patch`` for the top and ``release2/timing_loop.patch`` for the tracker and the reference model, with the bench's changes in ``release2/tb.patch`` and the release number in ``release2/release.patch``. The release2 targets build 2.1 in ``build/release2``, and the configurations ``tracker_2`` and ``receiver_2`` sign it off.
+The sources are two more patches on the tree of 2.0, ``release2/port_faults.patch`` for the top and ``release2/timing_loop.patch`` for the tracker and the reference model, with the bench's changes in ``release2/tb.patch``. The release2 targets build the release in ``build/release2``, and the configurations ``tracker_2`` and ``receiver_2`` sign it off.
 
 The timing loop's rule was chosen in the reference model on the fault's input (one cell of pilot amplitude 8,000 in noise of 20, 100 ns of delay, a CELL packet with slope 0) and on the hysteresis run's two cells 0.5 dB apart on the same pilot subcarriers. A differential sum of the signs of adjacent despread pilots had a dead zone at high SNR, where the quadrants of a fixed channel's pilots hardly change, and settled up to 8% of the delay away. Any sum over the pass's own pilots, full values included, moved sigma by millions where two cells share pilot subcarriers, against +-150,000 for the specified loop, and the two cells lost their grids. The grid's estimates are averaged over many symbols, so the grid's own ramp keeps that noise, and with q(G) / 16 the model converges to within 15,000 of the delay in 15 subframes on three channel draws (q(G) / 8 oscillated, and q(G) / 32 took about ten times as long). Across 24 draws the error after 15 subframes reaches 64,736, and two draws keep a limit cycle of about 33,000.
 
-Each mend has a test of the bench that fails without it: ``status_collision``, ``cell_late``, ``counter_wrap`` and ``timing_delay`` (*Verification*, section *Test plan*). ``make release2-mends-bad`` takes each mend out of a copy of the tree and requires its tests to fail with the fault's message, and ``make release2-timing-delay`` runs the timing loop's test on 2.1, since the sign-off's bench takes at most 12 runs. Both run in CI.
+Each mend has a test of the bench that fails without it: ``status_collision``, ``cell_late``, ``counter_wrap`` and ``timing_delay`` (*Verification*, section *Test plan*). ``make release2-mends-bad`` takes each mend out of a copy of the tree and requires its tests to fail with the fault's message, and ``make release2-timing-delay`` runs the timing loop's tests, since the sign-off's bench takes at most 12 runs. Both run in CI.
 
-The tracker grows by 2,214 standard cells in synthesis (26,996 against 24,782), nearly all in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider for 28-bit inputs, since the two dividers of 2.0 are busy until the loop update. In the frozen outline the routed tracker uses 56.11% of its core, over the floorplan's 53% to 56%. The spare check of 2.1 finds the groups of 2.0, with a free flop within 130.8 um of every free point of the tracker, and the other reaches of section *Spares* below.
+The tracker of 2.1 grew by 2,214 standard cells in synthesis (26,996 against 24,782), nearly all in the grid ramp's accumulators and previous-estimate registers and in a third pseudo-angle divider for 28-bit inputs, since the two dividers of 2.0 are busy until the loop update. In the frozen outline its routed tracker used 56.11% of the core (run 022).
 
 Release 2.0
 -----------

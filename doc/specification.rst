@@ -78,7 +78,7 @@ Divisions by powers of two are arithmetic shifts. The loops are updated only in 
 
 The grid follows the despread pilots, which are taken after the rotation with the cell's own sigma, so an error of sigma lives in the grid as a phase ramp over the subcarriers. The first term of t measures the pass's pilots against the grid over a baseline of 600 subcarriers and sees only what changed since the grid was built. The second measures the ramp that the grid holds between pilots 6 subcarriers apart, against the pilots' own positions. Each term of G turns by half the phase step between its two pilots when they lie in one quadrant and by the whole step on average across quadrant boundaries, so G turns by 3 to 6 times the ramp per subcarrier. Their sum measures the delay against a reference that carries none, so the loop pulls sigma to the delay of the cell and not only to the value that its CELL packet gave. The grid's estimates are averaged over many symbols, which keeps the short baseline's noise low where two cells share pilot subcarriers. The two products of each term of G hold the quantization error of c() with opposite signs, so it cancels in their sum and a small ramp still turns G. Where the first and last pilots of a port lie on opposite sides of a quadrant boundary, q(G) steps by about 65,000, so with some channels the slope keeps a limit cycle of about 33,000 (0.5 ns) in the reference model.
 
-A grid that holds one cell's channel gives abs(Re G) + abs(Im G) close to 2 S, because each term of G then lies near 2 (abs(Re h) + abs(Im h)). A grid built from another cell's pilots, despread with this cell's sequence, holds no coherent ramp. Its terms add with random phases, abs(Re G) + abs(Im G) falls well below 2 S, and q(G) takes an angle that has nothing to do with the delay, while one update can move sigma by up to 2^26. This happens to a weak cell at a lower position than a strong cell on the same pilot subcarriers, and to a weak cell after an exchange, while the strong cell's grid still holds the weak cell's pilots. The timing error is therefore 0 unless 4 (abs(Re G) + abs(Im G)) >= 7 S, and sigma and rho keep the values that the CELL packet or the last coherent update gave. The carrier loop is not affected. In the reference model, grids of a weak cell beside a strong one gave ratios of 1.0 to 1.5 in their first subframes, against 1.99 for a cell alone. A cell alone of pilot amplitude 60 or more in noise of 20 passed the test in every update (three draws each). At amplitudes of 15 and 30 the first 3 to 12 updates failed it while the grid averaged the noise down.
+A grid that holds one cell's channel gives abs(Re G) + abs(Im G) close to 2 S, because each term of G then lies near 2 (abs(Re h) + abs(Im h)). A grid built from another cell's pilots, despread with this cell's sequence, holds no coherent ramp. Its terms add with random phases, abs(Re G) + abs(Im G) falls well below 2 S, and q(G) takes an angle that has nothing to do with the delay, while one update can move sigma by up to 2^26. This happens to a weak cell at a lower position than a strong cell on the same pilot subcarriers, and to a weak cell after an exchange, while the strong cell's grid still holds the weak cell's pilots. The timing error is therefore 0 unless 4 (abs(Re G) + abs(Im G)) >= 7 S, and sigma and rho keep the values that the CELL packet or the last coherent update gave. The carrier loop is not affected. In the reference model, the grids of a weak cell beside a strong one gave (abs(Re G) + abs(Im G)) / S of 0.2 to 1.5 in their first subframes in the two draws examined, against 1.99 for a cell alone. A cell alone of pilot amplitude 60 or more in noise of 20 passed the test in every update (three draws each). At amplitudes of 15 and 30 the first 3 to 12 updates failed it while the grid averaged the noise down.
 
 ========================  =====  ====================================================================
 Quantity                  Bits   Unit

@@ -108,6 +108,10 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - One cell with a delay of 100 ns (timing slope 0.0015 cycle per subcarrier) configured with timing slope 0. From the 15th subframe on the reported slope stays within 50,000 of the cell's own (the reference gives 16,985 at most). The sign-off's bench takes at most 12 runs, so this run is made by ``make release2-timing-delay``, in CI, and the search run bounds the slope error of its followed cell from the 14th subframe on.
      - *Loops and measurements*
      - none
+   * - weak_beside_strong
+     - Cell 289 of pilot amplitude 400 at position 0 and cell 163 of 9,566 to 13,512 at position 1, both on pilot subcarriers 1 mod 6, with noise of 20 on every RE and no data, each configured with its true frequency and slope of 0. The exchange at the end of subframe 1 moves cell 289 to position 1. From subframe 5 on it must stay there with a pilot power within a factor of two of 125,000 and a timing slope within 2^20 (16 ns) of 0 (the reference gives 124,887 to 137,582 and 140,593). It runs with timing_delay in ``make release2-timing-delay``.
+     - *Loops and measurements*
+     - none
 
 The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier phase that the cell had when its grid was built, so the phase error settles at a constant, and the bench bounds its spread rather than its value. The timing loop removes the slope's offset within about 14 subframes, and the carrier phase moves with it, so the bench bounds the spreads over the run and the slope error itself from the 14th subframe on. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.09 x 10^7, a phase spread of 8.7 x 10^7, a slope spread of 1.5 x 10^5 and a slope error of up to 70,574 from the 14th subframe. The bench allows about twice that.
 
@@ -229,26 +233,26 @@ A copy of the bench that hashes every output in every cycle, the data words incl
 
 Two of the reasons are narrow. The floor word of a report that opens during a second pass leaves only a few cycles after the floor is given, so a longer chain or a faster readout would let the third receiver-level survivor show. The tracker-level survivors rest on the top's traffic alone, so a tracker reused under another top needs a bench of its own ports.
 
-Mutants of release 2.1
+Mutants of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-offs of run 022 drew the mutants on the tree of 2.1 with its twelve runs. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 28 of 30 and 17 of 20, all above the bars. Eleven of the twelve survivors are those of 2.0 below at the line numbers of 2.1, and their reasons hold for 2.1 as written there. The reason of the new one was found by reading the RTL of 2.1, and no run was made to confirm it.
+The sign-offs of run 023 drew the mutants on the tree of 2.2 with its twelve runs. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 28 of 30 and 17 of 20, all above the bars. The twelve survivors are those of release 2.1 (run 022) at the numbers and line numbers of 2.2, since the new logic of 2.2 moves the draw's numbering. Eleven of them are survivors of 2.0 below, and their reasons hold as written there. The reason of the one that 2.1 added was found by reading the RTL of 2.1, and no run was made to confirm it.
 
 ==========  ==================  ==============================================================================
 Number      Level, draw         Survivor of 2.0, or the reason
 ==========  ==================  ==============================================================================
-0           tracker, all        New. ``pseudo_angle.sv`` line 52: the grid ramp's divider signals its finish
-                                in the cycle after a start too, so its angle register first takes the
+0           tracker, all        Added in 2.1. ``pseudo_angle.sv`` line 53: the grid ramp's divider signals its
+                                finish in the cycle after a start too, so its angle register first takes the
                                 quotient of the run before. The real finish loads it again at step 41,
                                 before the update reads it at step 52.
 8           tracker, all        8
 26          tracker, all        5 (the phase divider keeps running after its last step)
 90          tracker, control    90
 91          tracker, control    91
-100         tracker, control    100, at line 314
-112         tracker, control    111, at line 71
+101         tracker, control    100, at line 314
+113         tracker, control    111, at line 72
 0           receiver, all       0
-9           receiver, all       9, at line 71
+9           receiver, all       9, at line 72
 100         receiver, control   100
 103         receiver, control   103
 112         receiver, control   112

@@ -51,3 +51,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 022,2026-12-25,tracker,10697cb,signoff,0.589,0.000,0.069,,0,464223,26996,release 2.1: the timing loop's mend (grid ramp term q(G) / 16); 8.04 mW against 7.36; utilization 56.11%; SIGNOFF PASS (tracker_2)
 022,2026-12-25,receiver,10697cb,signoff,0.073,0.000,0.094,,0,865933,25721,release 2.1: the mends at the ports; 55.38 mW against 52.82; SIGNOFF PASS (receiver_2)
 022,2026-12-25,receiver,10697cb,flat,0.337,0.000,0.080,,,,,netlists of 2.1; least hop hold +0.175 fast; insertion 2.696 and skew 0.729 with derates; every window of the 2.1 clock budget holds, the 2.0 budget fails
+023,2026-12-25,tracker,ed3576b,signoff,0.350,0.000,0.093,,0,473738,27376,release 2.2: the timing error only from a coherent grid ramp (4 |G| >= 7 S); 8.18 mW against 8.04; utilization 56.81%; SIGNOFF PASS (tracker_2) from a clean checkout (make signoff)
+023,2026-12-25,receiver,ed3576b,signoff,0.188,0.000,0.089,,0,869704,25411,release 2.2: release number only; 55.88 mW against 55.38; SIGNOFF PASS (receiver_2) from a clean checkout (make signoff)
+023,2026-12-25,receiver,6d9fa9f,flat,0.288,0.000,0.089,,,,,netlists of 2.2; least hop hold +0.167 fast; insertion 2.978 and skew 0.591 with derates; every window of the 2.2 clock budget holds, the 2.1 budget fails in 48 rows
