@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.2, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.2 is not signed off, because the tracker's routed utilization misses the floorplan's band.** At 56.81% of its frozen core against 53% to 56%, it fails one of the project's own checks and stands in `signoff/pending`. `make signoff` ran on a clean checkout of 2.2 (run 023), and everything else that it runs passes: SIGNOFF PASS for `tracker_2` and `receiver_2`, the other checks beside the sign-off, the scan shift, the strict antenna deck and the hand-off.
+**Status: release 2.2 is not signed off, because the tracker's routed utilization misses the floorplan's band.** At 56.81% of its frozen core against 53% to 56%, it fails one of the project's own checks and stands in `signoff/pending`. `make signoff` ran on a clean checkout of 2.2 at ed3576b (run 023): both sign-offs gave SIGNOFF PASS, and the scan shift, the strict antenna deck and the hand-off passed. Its checks beside the sign-off failed the clock budget of 2.1 on the new trees, and `make checks-2`, run again in that checkout once the budget of 2.2 was issued (6d9fa9f), passes every check but the utilization.
 
 Release 2.2 is the release that the repository supports. It is release 2.1 with the timing loop's error taken only from a grid that holds a coherent ramp, so that a weak cell that shares pilot subcarriers with a strong one is tracked (*Releases 2.0 to 2.2*, section *Release 2.2*, `doc/release2.rst`). Release 2.1 mended four faults at the receiver's ports in the RTL of both levels: a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. Each mend has a test of the bench that fails without it. Both levels of 2.2 were drawn again from RTL through sign-off. The tracker gives SIGNOFF PASS as `tracker_2` at 8.18 mW on the bench's workload, and the receiver as `receiver_2` at 55.88 mW with its four trackers (run 023, in the run record *Release 2.2: the timing loop's error from a coherent grid ramp*). `make handoff` writes the views of 2.2.
 
@@ -75,16 +75,17 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.2: the timing error of a weak cell is 0 while its grid holds a strong cell's pilots, so such a cell keeps the slope of its CELL packet until its grid is clean, about three subframes after an exchange in the reference model, and only then measures a delay. The test assumes a channel that changes little between pilots 6 subcarriers apart. A channel with a delay spread of the order of a microsecond lowers the ratio of G to S and can hold the timing error at 0. No such channel was simulated, since the model and the bench give each cell one gain per port and antenna.
 - Release 2.2: the bench's checks of the held word and of the abort trailer during `rst_sys_n` were seen to fail on small bad copies of the RTL outside the repository (a word reloaded while the link is down, a trailer given the abort flag, a trailer without it); only the late `link_rx_ready` is a bad input in the repository (`make release2-reset-bench-bad`). The reset runs of the regression never cut a packet at its trailer: that case runs with `+cut_at_trailer` on reset_sys, outside the sign-off's twelve runs. Never seen to fail on a bad input: the bench's own guards against CELL packets sent too close to a first pass, its checks of the counter before the second ALIGN and of the number of symbol 1, its count of reports after the loop settled, and the 16-bit saturation of the STATUS dropped count.
 - The bench accepts the two positions of an exchange in the MEAS packets of its subframe whether they are reported before or after the exchange, although *Receiver interface* now fixes before (*Verification*, section *Readings of the documents*).
+- Release 2.2: `make release` was not run. Its bars allow nothing open, and the utilization stands in `signoff/pending`.
 - Release 2.2: the sign-off's bench takes at most twelve runs, so `timing_delay` and `weak_beside_strong` run in CI by `make release2-timing-delay` and not in the sign-off's gate-level runs and mutants; the search run's bound on the settled slope error checks the same loop inside the sign-off.
 - Release 2.2: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20), the survivors of 2.1 at the numbers and lines of 2.2 (*Verification*, section *Mutants of release 2.2*). The reason of the one that 2.1 added was found by reading the RTL and not confirmed by a run.
 - Release 2.2: the proofs against 1.2 do not apply, since 2.1 and 2.2 change the function; the sign-off's `rtl` check proves each netlist against its own RTL and leaves 381 of the tracker's and 11 of the receiver's compare points to 20,000 random cycles.
-- Release 2.1: CI (`.ci/run` on a clean clone of e2f714e, empty home, with only a two-minute hand-off run beside it) passed in 1,289 s (21 minutes), against the aim of 20. The mutants took 1,090 s for the tracker at five threads and 1,254 s for the receiver at seven. CI of 2.2 adds `weak_beside_strong` and its run on the tree without the new patch.
+- Release 2.2: CI (`.ci/run` on a clean clone of e284b2a, empty home, on an otherwise idle machine) passed in 1,519 s (25 minutes), against the aim of 20 (1,289 s for 2.1). The mutants took 1,424 s for the tracker at five threads and 1,476 s for the receiver at seven, against 1,090 s and 1,254 s for 2.1, and set the time. A run with six and eight threads took 1,477 s, and the counts were kept.
 - Release 2.2 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.25 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top, whose enables come from the FFT port late in the cycle.
 - The clock-tree plan for power (*Power*, section *Clock-tree plan*; run 021) was signed off as a trial on 2.0 at 604dbee and is not part of 2.2, which builds its trees as 2.0 did.
 - Releases 1.0 to 1.2 and 2.0 hold the four faults that 2.1 mends, and 2.1 holds the timing loop that loses weak cells beside strong ones. They are kept only to reproduce their records. The open points of 1.x stand in their run records (runs 014 to 017 and 020), of 2.0 in runs 019 and 021 and of 2.1 in run 022.
 - The DRC checks no density and nothing inside the kit's SRAM.
 - The four-state run covers both reset orders and each reset alone for 32 cycles, not shorter pulses or a reset during a cell exchange.
-- The bench's twelve runs take 109 (tracker) and 124 (receiver) s, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
+- The bench's twelve runs took 147 (tracker) and 133 (receiver) s in run 023, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
 - The SRAM's fast view is at -55 C against the cells' -40 C, since the kit has none at -40 C.
 
 ## Use
