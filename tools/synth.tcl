@@ -30,7 +30,10 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$boxes {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# a search effort from SYNTH_EFFORT, the tool's default without it
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} { set effort [list -effort $::env(SYNTH_EFFORT)] }
+synthesize {*}$effort -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 write_netlist $out/$top.v

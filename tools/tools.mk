@@ -4,8 +4,14 @@ SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(FLOW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis: top, output folder, constraints, threads, sources
-# black boxes in SYNTH_BLACKBOX, top-level parameters in SYNTH_PARAMETERS (name=value)
+# black boxes in SYNTH_BLACKBOX, top-level parameters in SYNTH_PARAMETERS (name=value), the search
+# effort in SYNTH_EFFORT (TRACKER_SYNTH_EFFORT for the tracker)
 SYNTHESIZE = gatesyn tools/synth.tcl
+TRACKER_SYNTH_EFFORT ?=
+
+# release 2 builds its tracker at high effort: 0.8% less area than the default, which keeps the
+# routed tracker inside the floorplan's utilization band
+RELEASE2_TRACKER_SYNTH_EFFORT := high
 
 # counts of a synthesis folder on one line: cells, registers and area of the summary, then
 # standard cells, their area, SRAMs and their area from the cell usage
