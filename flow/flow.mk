@@ -34,7 +34,7 @@ $(TRACKER)/synth/digest: FORCE
 
 $(TRACKER)/synth/tracker.v: $(TRACKER)/synth/digest
 	rm -rf $(@D)/stages
-	SYNTH_BLACKBOX= $(SYNTHESIZE) tracker $(@D) constraints/tracker.sdc $(FLOW_THREADS) $(TRACKER_RTL) > $(@D)/log.txt 2>&1 \
+	SYNTH_BLACKBOX= SYNTH_EFFORT=$(TRACKER_SYNTH_EFFORT) $(SYNTHESIZE) tracker $(@D) constraints/tracker.sdc $(FLOW_THREADS) $(TRACKER_RTL) > $(@D)/log.txt 2>&1 \
 		|| { tail -25 $(@D)/log.txt; exit 1; }
 	@grep -h "FLOW-040" $(@D)/log.txt
 

@@ -44,10 +44,9 @@ puts "global route:"
 report_corners
 
 # repair on the routes
-# detailed routes read about 0.25 ns later than the global ones on the worst paths
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1
+repair_timing -setup -hold -setup_margin $groute_setup_margin -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@ set level $::env(FLOW_LEVEL)
 set stage_in $::env(FLOW_IN)
 set stage_out $::env(FLOW_OUT)
 source flow/$level.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }
 
 source flow/libraries.tcl
 

@@ -46,6 +46,10 @@ set scan_cells {
 # placement
 set place_density 0.62
 
+# repair on the global routes
+# detailed routes read about 0.25 ns later than the global ones on the worst paths
+set groute_setup_margin 0.3
+
 # floorplan rules
 set north_band 300.0
 set utilization_band {0.51 0.56}
