@@ -60,13 +60,13 @@ Loops and measurements
 
 At the start of each pass on a symbol with pilots, every enabled cell in the slot of the pass first advances its NCOs by the number of symbols d since its last advance, taken from the FFT symbol counters (d saturates at 255): theta += f d and sigma += rho d, where f is the carrier frequency and rho the timing rate. The pass then uses the advanced values.
 
-During the pass the correlator accumulates, over the cell's pilots, A = sum of z conj(h) over all pilots, and B_low and B_high, the same sum over subcarriers below 600 and from 600 up. It also accumulates the grid's own phase ramp G = sum of h(m) conj(c(h(m-1))) + c(h(m)) conj(h(m-1)) over each antenna and port and its pilots m = 1 to 199, where h is the estimate as read at the start of the pass and c(x) = sgn(Re x) + j sgn(Im x), with sgn(v) = +1 for v >= 0 and -1 otherwise, and S = sum of abs(Re h) + abs(Im h) over the same estimates and all 200 pilots of each antenna and port. The products with c() are additions and subtractions. After the pass the shared loop filter computes, with the pseudo-angle q(x) = 2^30 Im x / (abs(Re x) + abs(Im x)) for Re x >= 0 and s 2^31 - 2^30 Im x / (abs(Re x) + abs(Im x)) otherwise, where s is +1 for Im x >= 0 and -1 below (in 2^-32 cycle, 0 for x = 0):
+During the pass the correlator accumulates, over the cell's pilots, A = sum of z conj(h) over all pilots, and B_low and B_high, the same sum over subcarriers below 600 and from 600 up. It also accumulates the grid's own phase ramp G = sum of h(m) conj(c(h(m-1))) + c(h(m-1)) conj(h(m-1)) over each antenna and port and its pilots m = 1 to 199, where h is the estimate as read at the start of the pass and c(x) = sgn(Re x) + j sgn(Im x), with sgn(v) = +1 for v >= 0 and -1 otherwise, and S = sum of abs(Re h) + abs(Im h) over the same estimates and all 200 pilots of each antenna and port. The products with c() are additions and subtractions. After the pass the shared loop filter computes, with the pseudo-angle q(x) = 2^30 Im x / (abs(Re x) + abs(Im x)) for Re x >= 0 and s 2^31 - 2^30 Im x / (abs(Re x) + abs(Im x)) otherwise, where s is +1 for Im x >= 0 and -1 below (in 2^-32 cycle, 0 for x = 0):
 
 =========================  ========================================================================================================
 Quantity                   Update
 =========================  ========================================================================================================
 phase error e              q(A)
-timing error t             q(B_high conj(B_low)) / 512 + q(G) / 16 where 4 (abs(Re G) + abs(Im G)) >= 7 S, and 0 otherwise
+timing error t             q(B_high conj(B_low)) / 512 + r where the grid's ramp is coherent, and 0 otherwise
 carrier phase theta        theta + e / 2
 carrier frequency f        f + e / 32 + (e - e_previous) / 8
 timing slope sigma         sigma + t / 2
@@ -74,11 +74,22 @@ timing rate rho            rho + t / 64
 pilot power P              sum over the 800 updated estimates of I^2 + Q^2, divided by 1,024
 =========================  ========================================================================================================
 
+The age of a grid is the number of loop updates since the pass that built it, whether or not their timing error was 0. The grid is young for its first 24 loop updates and mature from the 25th on. The ramp's coherence test and the ramp term r depend on it:
+
+=========  ==========================================  ===================================
+Grid       Coherent ramp                               Ramp term r
+=========  ==========================================  ===================================
+young      16 (abs(Re G) + abs(Im G)) >= 31 S          q(G) / 16, limited to -2^21 and 2^21
+mature     4 (abs(Re G) + abs(Im G)) >= 7 S            q(G) / 4, limited to -2^21 and 2^21
+=========  ==========================================  ===================================
+
+While the ramp is not coherent, t is 0 and rho keeps its value, so sigma still advances by rho d at each pass start.
+
 Divisions by powers of two are arithmetic shifts. The loops are updated only in a pass in which the cell is enabled, its grid was valid at the start and it does not coast. The update of a slot is written within 64 cycles of the pass's last RE. Until then the tracker answers reads of that slot with BUSY.
 
-The grid follows the despread pilots, which are taken after the rotation with the cell's own sigma, so an error of sigma lives in the grid as a phase ramp over the subcarriers. The first term of t measures the pass's pilots against the grid over a baseline of 600 subcarriers and sees only what changed since the grid was built. The second measures the ramp that the grid holds between pilots 6 subcarriers apart, against the pilots' own positions. Each term of G turns by half the phase step between its two pilots when they lie in one quadrant and by the whole step on average across quadrant boundaries, so G turns by 3 to 6 times the ramp per subcarrier. Their sum measures the delay against a reference that carries none, so the loop pulls sigma to the delay of the cell and not only to the value that its CELL packet gave. The grid's estimates are averaged over many symbols, which keeps the short baseline's noise low where two cells share pilot subcarriers. The two products of each term of G hold the quantization error of c() with opposite signs, so it cancels in their sum and a small ramp still turns G. Where the first and last pilots of a port lie on opposite sides of a quadrant boundary, q(G) steps by about 65,000, so with some channels the slope keeps a limit cycle of about 33,000 (0.5 ns) in the reference model.
+The grid follows the despread pilots, which are taken after the rotation with the cell's own sigma, so an error of sigma lives in the grid as a phase ramp over the subcarriers. The first term of t measures the pass's pilots against the grid over a baseline of 600 subcarriers and sees only what changed since the grid was built. The ramp term measures the ramp that the grid holds between pilots 6 subcarriers apart, against the pilots' own positions, so the loop pulls sigma to the delay of the cell and not only to the value that its CELL packet gave. Both products of a term of G take the quadrant of the earlier estimate, so the term turns by half the phase step between its two pilots, whether or not they lie in one quadrant, and G turns by 3 times the ramp per subcarrier. Its quantization error cancels in the sum of the two products, and q(G) follows a small ramp without steps. The grid's estimates are averaged over many symbols, which keeps the short baseline's noise low where two cells share pilot subcarriers. The first term opposes any change of sigma until the grid has followed it, so the ramp term needs a weight of q(G) / 4 to find a delay within 15 subframes. The limit of 2^21 keeps one update from moving sigma by more than 2^20 (16 ns), within the range of the first term, which wraps where sigma and the grid differ by about 3.6 million.
 
-A grid that holds one cell's channel gives abs(Re G) + abs(Im G) close to 2 S, because each term of G then lies near 2 (abs(Re h) + abs(Im h)). A grid built from another cell's pilots, despread with this cell's sequence, holds no coherent ramp. Its terms add with random phases, abs(Re G) + abs(Im G) falls well below 2 S, and q(G) takes an angle that has nothing to do with the delay, while one update can move sigma by up to 2^26. This happens to a weak cell at a lower position than a strong cell on the same pilot subcarriers, and to a weak cell after an exchange, while the strong cell's grid still holds the weak cell's pilots. The timing error is therefore 0 unless 4 (abs(Re G) + abs(Im G)) >= 7 S, and sigma and rho keep the values that the CELL packet or the last coherent update gave. The carrier loop is not affected. In the reference model, the grids of a weak cell beside a strong one gave (abs(Re G) + abs(Im G)) / S of 0.2 to 1.5 in their first subframes in the two draws examined, against 1.99 for a cell alone. A cell alone of pilot amplitude 60 or more in noise of 20 passed the test in every update (three draws each). At amplitudes of 15 and 30 the first 3 to 12 updates failed it while the grid averaged the noise down.
+A grid that holds one cell's channel gives abs(Re G) + abs(Im G) close to 2 S, because each term of G then lies near 2 (abs(Re h) + abs(Im h)). A grid built from another cell's pilots, despread with this cell's sequence, holds no coherent ramp, and q(G) takes an angle that has nothing to do with the delay. This happens to a weak cell at a lower position than a strong cell on the same pilot subcarriers, and to a weak cell after an exchange, while the strong cell's grid still holds the weak cell's pilots. A young grid of a weak cell at a higher position also holds what the strong cell's own young grid leaves in the residual. Such a grid can pass a test near 2 S while its ramp still points away from the delay, so a young grid needs the stricter test, and its ramp term has the weight of q(G) / 16. The carrier loop does not depend on the test. In the reference model a cell alone of pilot amplitude 60 or more in noise of 20, 100 ns from the slope of its CELL packet, passed the test in every update (three draws each). At an amplitude of 30 the first 3 to 5 updates failed it, and at 15 from 11 to 19 of the first 14 to 24, while the grid averaged the noise down.
 
 ========================  =====  ====================================================================
 Quantity                  Bits   Unit

@@ -196,7 +196,7 @@ endif
 
 ifndef RELEASE2_LEVEL
 
-# the bench of 2.2 on the RTL of 2.2 with the release number of 1.2 (release2/release.patch taken
+# the bench of 2.3 on the RTL of 2.3 with the release number of 1.2 (release2/release.patch taken
 # out again), whose STATUS word 4 gives release 1.2: the run passes the design check and must fail
 # in the bench on the release number of every reply and on nothing else; any other failure, or a
 # run that does not fail, fails the target. The RTL of 1.2 itself would fail on the mends of 2.x.
@@ -223,7 +223,7 @@ release2-bench-bad: $(RELEASE2_TREE)/applied
 	  && grep -q '"$(RELEASE2_TREE)/tb/receiver_tb.sv"' $(RELEASE2_BENCH_BAD)/receiver.json \
 	  && ! grep -q '"$(RELEASE2_TREE)/rtl/' $(RELEASE2_BENCH_BAD)/receiver.json \
 	  && grep -q "RELEASE_MINOR *= 8'd2;" $(RELEASE2_BENCH_BAD)/tree/rtl/receiver/link_assembler.sv \
-	  || { echo "release2-bench-bad: the design description does not pair the RTL with release 1.2 with the bench of 2.2"; exit 1; }
+	  || { echo "release2-bench-bad: the design description does not pair the RTL with release 1.2 with the bench of 2.3"; exit 1; }
 	printf '%s\n' 'include = ["signoff/receiver.limits.toml", "signoff/receiver.ports.toml"]' \
 	  'design = "$(RELEASE2_BENCH_BAD)/receiver.json"' '' \
 	  '[[macro]]' 'name = "RM_IHPSG13_1P_512x64_c2_bm_bist"' '' \
@@ -232,7 +232,7 @@ release2-bench-bad: $(RELEASE2_TREE)/applied
 	signoff run $(RELEASE2_BENCH_BAD)/receiver.toml -j $(JOBS) --only design,bench --out $(RELEASE2_BENCH_BAD)/out \
 	  > $(RELEASE2_BENCH_BAD)/signoff.log 2>&1 || status=$$?; \
 	log=$(RELEASE2_BENCH_BAD)/out/bench/run.test=$(RELEASE2_BAD_RUN).log; \
-	release_message='STATUS release 1\.2, expected 2\.2$$'; \
+	release_message='STATUS release 1\.2, expected 2\.3$$'; \
 	cat $(RELEASE2_BENCH_BAD)/signoff.log; \
 	if [ $$status -ne 1 ]; then echo "release2-bench-bad: the sign-off ended with $$status, not 1"; exit 1; fi; \
 	grep -q '^PASS  design' $(RELEASE2_BENCH_BAD)/signoff.log || { echo "release2-bench-bad: the design check did not pass"; exit 1; }; \
@@ -240,7 +240,7 @@ release2-bench-bad: $(RELEASE2_TREE)/applied
 	total=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' "$$log"); \
 	[ -n "$$total" ] || { echo "release2-bench-bad: the run did not end with BENCH FAIL"; exit 1; }; \
 	release=$$(grep -c "BENCH FAIL \[.*$$release_message" "$$log" || true); \
-	replies=$$(sed -n 's/.*STATUS replies checked for release 2\.2 and 2 cells by 4 trackers: \([0-9]*\)$$/\1/p' "$$log"); \
+	replies=$$(sed -n 's/.*STATUS replies checked for release 2\.3 and 2 cells by 4 trackers: \([0-9]*\)$$/\1/p' "$$log"); \
 	[ -n "$$replies" ] || { echo "release2-bench-bad: no count of STATUS replies in $$log"; exit 1; }; \
 	if [ "$$release" -eq 0 ] || [ "$$release" -ne "$$replies" ] || [ "$$total" -ne "$$release" ]; then \
 	  echo "release2-bench-bad: $$replies STATUS replies, $$release release failures of $$total in $$log"; exit 1; fi; \
@@ -251,11 +251,12 @@ endif
 
 ifndef RELEASE2_LEVEL
 
-# The bench's tests of the mends of 2.x, each on the tree of 2.2 with its mend taken out again:
+# The bench's tests of the mends of 2.x, each on the tree of 2.3 with its mend taken out again:
 # the three tests of the ports on the tree without release2/port_faults.patch, timing_delay on the
-# tree without release2/timing_loop_gate.patch and release2/timing_loop.patch, and
-# weak_beside_strong on the tree without release2/timing_loop_gate.patch alone, which is the loop
-# of 2.1. Each run must end with BENCH FAIL and print its fault's message; a run that passes or
+# tree without the three patches of the timing loop, weak_beside_strong on the tree without
+# release2/timing_loop_ramp.patch and release2/timing_loop_gate.patch, which is the loop of 2.1, and
+# the two tests of weak cells beside strong ones on the tree without release2/timing_loop_ramp.patch
+# alone, which is the loop of 2.2. Each run must end with BENCH FAIL and print its fault's message; a run that passes or
 # ends without a verdict fails the target. release2-reset-bench-bad runs reset_sys on a copy whose link_rx_ready follows the reset
 # a cycle late (tests/cases/checks/ready_late_bad.patch), which must fail on that check alone.
 RELEASE2_MENDS_BAD := $(RELEASE2_BUILD)/mends_bad
@@ -265,6 +266,8 @@ release2_mend_message_cell_late := MEAS position 2 .* cell 52/81
 release2_mend_message_counter_wrap := MEAS for position 0 at symbol counter 1 was not due
 release2_mend_message_timing_delay := timing slope off by
 release2_mend_message_weak_beside_strong := weak cell lost
+release2_mend_message_weak_delay_beside_strong := weak cell lost or delay missed:
+release2_mend_message_weak_held_beside_strong := weak cell disturbed:
 release2_mend_message_reset_sys := link_rx_ready is not low during rst_sys_n
 
 # runs of one tree: tree, output folder, tests; each leaves its log and exit code
@@ -286,6 +289,8 @@ define release2_bench_bad_verdict
 	    counter_wrap) message='$(release2_mend_message_counter_wrap)';; \
 	    timing_delay) message='$(release2_mend_message_timing_delay)';; \
 	    weak_beside_strong) message='$(release2_mend_message_weak_beside_strong)';; \
+	    weak_delay_beside_strong) message='$(release2_mend_message_weak_delay_beside_strong)';; \
+	    weak_held_beside_strong) message='$(release2_mend_message_weak_held_beside_strong)';; \
 	    reset_sys) message='$(release2_mend_message_reset_sys)';; \
 	  esac; \
 	  if [ "$${verdict%% *}" = BENCH ] && [ "$$verdict" != "BENCH PASS" ] && grep -q "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; then \
@@ -297,8 +302,9 @@ define release2_bench_bad_verdict
 endef
 
 # The sign-off's bench takes at most 12 runs, so the timing loop's own tests run here: they must
-# pass on the tree of 2.2, and release2-mends-bad runs them on the trees without the mends.
-RELEASE2_LOOP_TESTS := timing_delay weak_beside_strong
+# pass on the tree of 2.3, and release2-mends-bad runs them on the trees without the mends.
+RELEASE2_WEAK_TESTS := weak_delay_beside_strong weak_held_beside_strong
+RELEASE2_LOOP_TESTS := timing_delay weak_beside_strong $(RELEASE2_WEAK_TESTS)
 .PHONY: release2-mends-bad release2-reset-bench-bad release2-timing-delay
 release2-timing-delay: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD)/good && mkdir -p $(RELEASE2_MENDS_BAD)/good
@@ -313,18 +319,22 @@ release2-timing-delay: $(RELEASE2_TREE)/applied
 
 release2-mends-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD)
-	for bad in ports timing gate; do mkdir -p $(RELEASE2_MENDS_BAD)/$$bad/tree; \
+	for bad in ports timing gate ramp; do mkdir -p $(RELEASE2_MENDS_BAD)/$$bad/tree; \
 	  tar cf - -C $(RELEASE2_TREE) rtl tb tests model | tar xf - -C $(RELEASE2_MENDS_BAD)/$$bad/tree; done
 	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/ports/tree < release2/port_faults.patch
-	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/timing/tree < release2/timing_loop_gate.patch
-	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/timing/tree < release2/timing_loop.patch
-	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/gate/tree < release2/timing_loop_gate.patch
+	for mend in timing_loop_ramp timing_loop_gate timing_loop; do \
+	  patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/timing/tree < release2/$$mend.patch || exit 1; done
+	for mend in timing_loop_ramp timing_loop_gate; do \
+	  patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/gate/tree < release2/$$mend.patch || exit 1; done
+	patch -R -p1 -s -d $(RELEASE2_MENDS_BAD)/ramp/tree < release2/timing_loop_ramp.patch
 	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/ports/tree,$(RELEASE2_MENDS_BAD)/ports,$(RELEASE2_PORT_TESTS))
 	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/timing/tree,$(RELEASE2_MENDS_BAD)/timing,timing_delay)
 	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/gate/tree,$(RELEASE2_MENDS_BAD)/gate,weak_beside_strong)
+	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/ramp/tree,$(RELEASE2_MENDS_BAD)/ramp,$(RELEASE2_WEAK_TESTS))
 	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/ports,$(RELEASE2_PORT_TESTS))
 	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/timing,timing_delay)
 	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/gate,weak_beside_strong)
+	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/ramp,$(RELEASE2_WEAK_TESTS))
 
 release2-reset-bench-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD)/reset && mkdir -p $(RELEASE2_MENDS_BAD)/reset/tree
