@@ -74,22 +74,15 @@ timing rate rho            rho + t / 64
 pilot power P              sum over the 800 updated estimates of I^2 + Q^2, divided by 1,024
 =========================  ========================================================================================================
 
-The age of a grid is the number of loop updates since the pass that built it, whether or not their timing error was 0. The grid is young for its first 24 loop updates and mature from the 25th on. The ramp's coherence test and the ramp term r depend on it:
-
-=========  ==========================================  ===================================
-Grid       Coherent ramp                               Ramp term r
-=========  ==========================================  ===================================
-young      16 (abs(Re G) + abs(Im G)) >= 31 S          q(G) / 16, limited to -2^21 and 2^21
-mature     4 (abs(Re G) + abs(Im G)) >= 7 S            q(G) / 4, limited to -2^21 and 2^21
-=========  ==========================================  ===================================
+The age of a grid is the number of loop updates since the pass that built it, whether or not their timing error was 0. The grid is young for its first 24 loop updates and mature from the 25th on. The ramp is coherent where 16 (abs(Re G) + abs(Im G)) >= 31 S on a young grid and where 4 (abs(Re G) + abs(Im G)) >= 7 S on a mature one, the age taken before the update. The ramp term r is q(G) / 4 where 64 (abs(Re G) + abs(Im G)) >= 127 S and q(G) / 16 otherwise, limited to -2^21 and 2^21.
 
 While the ramp is not coherent, t is 0 and rho keeps its value, so sigma still advances by rho d at each pass start.
 
 Divisions by powers of two are arithmetic shifts. The loops are updated only in a pass in which the cell is enabled, its grid was valid at the start and it does not coast. The update of a slot is written within 64 cycles of the pass's last RE. Until then the tracker answers reads of that slot with BUSY.
 
-The grid follows the despread pilots, which are taken after the rotation with the cell's own sigma, so an error of sigma lives in the grid as a phase ramp over the subcarriers. The first term of t measures the pass's pilots against the grid over a baseline of 600 subcarriers and sees only what changed since the grid was built. The ramp term measures the ramp that the grid holds between pilots 6 subcarriers apart, against the pilots' own positions, so the loop pulls sigma to the delay of the cell and not only to the value that its CELL packet gave. Both products of a term of G take the quadrant of the earlier estimate, so the term turns by half the phase step between its two pilots, whether or not they lie in one quadrant, and G turns by 3 times the ramp per subcarrier. Its quantization error cancels in the sum of the two products, and q(G) follows a small ramp without steps. The grid's estimates are averaged over many symbols, which keeps the short baseline's noise low where two cells share pilot subcarriers. The first term opposes any change of sigma until the grid has followed it, so the ramp term needs a weight of q(G) / 4 to find a delay within 15 subframes. The limit of 2^21 keeps one update from moving sigma by more than 2^20 (16 ns), within the range of the first term, which wraps where sigma and the grid differ by about 3.6 million.
+The grid follows the despread pilots, which are taken after the rotation with the cell's own sigma, so an error of sigma lives in the grid as a phase ramp over the subcarriers. The first term of t measures the pass's pilots against the grid over a baseline of 600 subcarriers and sees only what changed since the grid was built. The ramp term measures the ramp that the grid holds between pilots 6 subcarriers apart, against the pilots' own positions, so the loop pulls sigma to the delay of the cell and not only to the value that its CELL packet gave. Both products of a term of G take the quadrant of the earlier estimate, so the term turns by half the phase step between its two pilots, whether or not they lie in one quadrant, and G turns by 3 times the ramp per subcarrier. The quantization error of c() cancels in the sum of the two products, and q(G) follows a small ramp without steps. The grid's estimates are averaged over many symbols, which keeps the short baseline's noise low where two cells share pilot subcarriers. The first term opposes any change of sigma until the grid has followed it, so the ramp term needs the weight of q(G) / 4 to find a delay within 15 subframes. The limit of 2^21 keeps one update from moving sigma by more than 2^20 (16 ns), well inside the range of the first term, which wraps where sigma and the grid differ by about 3.6 million.
 
-A grid that holds one cell's channel gives abs(Re G) + abs(Im G) close to 2 S, because each term of G then lies near 2 (abs(Re h) + abs(Im h)). A grid built from another cell's pilots, despread with this cell's sequence, holds no coherent ramp, and q(G) takes an angle that has nothing to do with the delay. This happens to a weak cell at a lower position than a strong cell on the same pilot subcarriers, and to a weak cell after an exchange, while the strong cell's grid still holds the weak cell's pilots. A young grid of a weak cell at a higher position also holds what the strong cell's own young grid leaves in the residual. Such a grid can pass a test near 2 S while its ramp still points away from the delay, so a young grid needs the stricter test, and its ramp term has the weight of q(G) / 16. The carrier loop does not depend on the test. In the reference model a cell alone of pilot amplitude 60 or more in noise of 20, 100 ns from the slope of its CELL packet, passed the test in every update (three draws each). At an amplitude of 30 the first 3 to 5 updates failed it, and at 15 from 11 to 19 of the first 14 to 24, while the grid averaged the noise down.
+A grid that holds one cell's channel gives abs(Re G) + abs(Im G) close to 2 S, because each term of G then lies near 2 (abs(Re h) + abs(Im h)). A grid built from another cell's pilots, despread with this cell's sequence, holds no coherent ramp, and q(G) takes an angle that has nothing to do with the delay. This happens to a weak cell at a lower position than a strong cell on the same pilot subcarriers, and to a weak cell after an exchange, while the strong cell's grid still holds the weak cell's pilots. The young grid of a weak cell at a higher position also holds what the strong cell's own young grid leaves in the residual, and can pass a test near 2 S while its ramp still points away from the delay. A young grid therefore needs the stricter test. A grid that is coherent but noisy, such as a weak cell's beside a strong one or a cell's whose pilots meet other cells' data, gives a noisy q(G), and the ramp term takes it at a quarter of the full weight. The carrier loop does not depend on either test. In the reference model a cell alone of pilot amplitude 60 or more in noise of 20, 100 ns from the slope of its CELL packet, was coherent in every update (three draws each). At an amplitude of 30 the first 3 to 5 updates failed the test, and at 15 from 11 to 19 of the first 14 to 24, while the grid averaged the noise down.
 
 ========================  =====  ====================================================================
 Quantity                  Bits   Unit
