@@ -56,6 +56,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset
 # rst_sys_n is asynchronous and released through the tracker's own synchronizer, so it is
-# bounded in length and has no hold check
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_sys_n]
+# bounded in length and has no hold check; a layout flow can bound it tighter (flow_reset_bound),
+# since the tracker's view hands the length of its test bypass to the top
+set reset_bound 5.0
+if {[info exists ::flow_reset_bound]} { set reset_bound $::flow_reset_bound }
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_sys_n]
 set_false_path -hold -from [get_ports rst_sys_n]
