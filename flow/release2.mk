@@ -26,11 +26,11 @@ $(RELEASE2_TREE)/applied: $(RELEASE2_TREE)/digest
 # receiver of 1.2: make release2-place-tracker, release2-finish-receiver
 RELEASE2_SPARES := flow/spares.tcl flow/eco/spares.tcl
 RELEASE2_KEEP_OUTLINE := $(BUILD)/metal/receiver/final/receiver.def
-RELEASE2_MAKE = FLOW_SPARES=1 FLOW_SETTINGS=flow/release2.tcl FLOW_KEEP_OUTLINE_DEF=$(abspath $(RELEASE2_KEEP_OUTLINE)) $(MAKE) --no-print-directory RELEASE2_LEVEL=1 BUILD=$(RELEASE2_BUILD) \
+RELEASE2_MAKE = FLOW_SPARES=1 FLOW_SETTINGS=flow/release2.tcl RECEIVER_SETTINGS=flow/receiver/release2.tcl FLOW_KEEP_OUTLINE_DEF=$(abspath $(RELEASE2_KEEP_OUTLINE)) $(MAKE) --no-print-directory RELEASE2_LEVEL=1 BUILD=$(RELEASE2_BUILD) \
 	TRACKER_SYNTH_EFFORT=$(RELEASE2_TRACKER_SYNTH_EFFORT) \
 	TRACKER_RTL="$(sort $(wildcard $(RELEASE2_TREE)/rtl/common/*.sv $(RELEASE2_TREE)/rtl/tracker/*.sv))" \
 	RECEIVER_RTL="$(sort $(wildcard $(RELEASE2_TREE)/rtl/common/*.sv $(RELEASE2_TREE)/rtl/receiver/*.sv)) $(RELEASE2_TREE)/rtl/tracker/tracker.sv" \
-	TRACKER_FLOW="$(TRACKER_FLOW) $(RELEASE2_SPARES) flow/release2.tcl" RECEIVER_SETUP="$(RECEIVER_SETUP) $(RELEASE2_SPARES) $(RELEASE2_KEEP_OUTLINE)"
+	TRACKER_FLOW="$(TRACKER_FLOW) $(RELEASE2_SPARES) flow/release2.tcl" RECEIVER_SETUP="$(RECEIVER_SETUP) $(RELEASE2_SPARES) $(RELEASE2_KEEP_OUTLINE) flow/receiver/release2.tcl"
 
 # the clock-tree plan's trial (Power, section Clock-tree plan): the stages of 2.0 in a build folder
 # of their own, with the tracker's tree built by flow/cts_power.tcl and the top's by its own

@@ -23,6 +23,38 @@ report_corners
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+
+# nets shared by stacked SRAMs, where the settings ask for it: the pins of the SRAMs beyond the
+# nearest to the driver get a buffer of their own at their centre
+if {[info exists sram_split_span]} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set sram_pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { lappend sram_pins $iterm }
+        }
+        if {$driver eq "" || [llength $sram_pins] < 2} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set pins [lsort -real -index 1 [lmap iterm $sram_pins {
+            lassign [$iterm getAvgXY] - x y
+            list $iterm [expr {hypot($x - $dx, $y - $dy)}] $x $y
+        }]]
+        set far [lrange $pins 1 end]
+        if {[ord::dbu_to_microns [expr {round([lindex $pins end 1] - [lindex $pins 0 1])}]] < $sram_split_span} continue
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $far { lindex $pin 2 }]] / double([llength $far]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap pin $far { lindex $pin 3 }]] / double([llength $far]))}]
+        set loads [lmap pin $far {
+            get_pins [string map {[ \\[ ] \\]} [[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]]
+        }]
+        insert_buffer -buffer_cell $port_buffer -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_split -net_name sram_split_net
+        incr split
+    }
+    puts "SRAM nets split: $split"
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
 # inputs that repair left without a buffer or delay cell of their own get a buffer back

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(RECEIVER_SETTINGS)]} { source $::env(RECEIVER_SETTINGS) }
 set_thread_count $threads
 
 read_lef $tech_lef

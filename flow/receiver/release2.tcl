@@ -1,0 +1,5 @@
+# repair on the extracted wires
+# at the fast corner the sign-off read up to 0.403 ns at the far SRAM data pins of a bank's shared
+# nets, which run 520 um up a stack of three SRAMs, against the SRAMs' limit of 0.38 ns there; the
+# top of release 2 gives the farther SRAMs of any net that spans 300 um of them a buffer of their own
+set sram_split_span 300
