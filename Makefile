@@ -44,11 +44,11 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 	signoff run signoff/tracker.toml -j $(JOBS) --early $(BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_early
 	signoff run signoff/receiver.toml -j $(JOBS) --early $(BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_early
 
-# the checks of every landing, on release 2.2
+# the checks of every landing, on release 2.3
 # The trees come first; then four groups run side by side, each into a log of its own: the
 # tracker's function checks with mutants; the receiver's, the model and the bench's bad input;
 # the RTL bench from random power-up states, the tracker's own bench, the tests of the mends of
-# 2.1 and 2.2 on the trees without them and the reset checks' bad copy, with their bad inputs; the
+# 2.1 to 2.3 on the trees without them and the reset checks' bad copy, with their bad inputs; the
 # flow through placement with the placed tracker's proof against its RTL, the early sign-off and
 # the bad inputs of the own checks. Every group runs to its end, and the target fails if any of
 # them failed.
@@ -94,10 +94,10 @@ ci-early-2: release2-place-tracker release2-synth-receiver
 	signoff run signoff/tracker_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/tracker/place/place.def --out $(BUILD)/signoff/ci/tracker_2_early
 	signoff run signoff/receiver_2.toml -j $(JOBS) --early $(RELEASE2_BUILD)/flow/receiver/synth/receiver.v --out $(BUILD)/signoff/ci/receiver_2_early
 
-# release 2.2 from a clean checkout to GDS at both levels, with the layouts of 1.1 and 1.2 that its
+# release 2.3 from a clean checkout to GDS at both levels, with the layouts of 1.1 and 1.2 that its
 # frozen checks compare with; both sign-offs with the figures recorded, the checks beside the
-# sign-off, the scan shift, the strict antenna deck and the hand-off. The function of 2.2 differs
-# from that of 1.2 by the mends of 2.1 and 2.2, so the proofs against 1.2 (release2-equivalence) are
+# sign-off, the scan shift, the strict antenna deck and the hand-off. The function of 2.3 differs
+# from that of 1.2 by the mends of 2.1 to 2.3, so the proofs against 1.2 (release2-equivalence) are
 # not part of it
 signoff: SIGNOFF_FLAGS = --record
 signoff:

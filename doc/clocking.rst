@@ -119,6 +119,27 @@ with derates
 
 The tracker's rows cover the tracker timed alone and its four instances in the flat design.
 
+Release 2.3
+~~~~~~~~~~~
+
+The tracker of release 2.3 is synthesized at high effort and its tree built anew, and it clocks its flops and SRAMs about 0.1 ns later from its pin than that of 2.2. The top's trunk reaches the tracker pins at 1.165 to 1.170 ns, as in 2.2. The insertion grows to 2.891 ns (3.035 ns with the derates), far under the specification's 5.1 ns, and the skew with the derates is 0.604 ns. The budget of 2.3 is issued from the trees of run 024 by the rules above. The lower edge of the domain window gives way so that the windows add up, by 0.05 ns at the slow corner and 0.04 ns at the fast corner, and the skew bound then comes to (2.94 - 2.46) + 0.05 (2.46 + 2.94) = 0.750 ns at the slow corner and 0.354 ns at the fast corner. The SRAM lead and hop rows are those of 1.x. ``make checks-2`` judges the layouts of 2.3 against this budget (``CLOCK_BUDGET=2.3``), and every one of its 64 window rows holds. The budget of 2.2 fails on these trees in 19 of them.
+
+=================================================  ==============  ==============  ==================================
+Sinks, release 2.3                                 Slow (ns)       Fast (ns)       Run 024, slow and fast (ns)
+=================================================  ==============  ==============  ==================================
+Tracker clock pins, four                           1.12 to 1.21    0.47 to 0.54    1.165 to 1.170, 0.498 to 0.512
+Tracker flops, from the tracker pin                1.41 to 1.69    0.56 to 0.70    1.457 to 1.647, 0.591 to 0.668
+Tracker SRAM clock pins, from the tracker pin      1.34 to 1.45    0.55 to 0.62    1.389 to 1.410, 0.583 to 0.589
+Top flops                                          2.64 to 2.94    1.10 to 1.26    2.686 to 2.891, 1.133 to 1.228
+Top SRAM clock pins                                2.54 to 2.68    1.06 to 1.15    2.586 to 2.634, 1.088 to 1.119
+Every sink of ``clk_sys``                          2.46 to 2.94    1.02 to 1.26    2.559 to 2.891, 1.087 to 1.228
+Spread over the domain                             0.48 at most    0.24 at most    0.332, 0.142
+Insertion, pin to any sink                         2.94 at most    1.26 at most    2.891, 1.228
+SRAM lead over the registers around it             0.00 to 0.30    0.00 to 0.15    0.072 to 0.248, 0.008 to 0.100
+Chain hop, late capture against early launch,      0.55 at most    0.30 at most    0.420, 0.171
+with derates
+=================================================  ==============  ==============  ==================================
+
 Clock note
 ----------
 

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 2.2 named here under ``build/handoff``, with a manifest of checksums that names the release. The figures below are those of release 2.2 from run 023 (``runs/``). Release 2.2 keeps the outline, ports, pins and pin order of releases 1.2 and 2.0, so a SoC floorplan made for them takes it unchanged. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases under ``build/handoff-1.x``.
+The receiver is delivered as one hard macro for the SoC floorplan. It holds four instances of the hardened ``tracker`` partition, the top's own logic and six buffer SRAMs, and it is timed, extracted and checked as a whole. ``make handoff`` writes every view of release 2.3 named here under ``build/handoff``, with a manifest of checksums that names the release. The figures below are those of release 2.3 from run 024 (``runs/``). Release 2.3 keeps the outline, ports, pins and pin order of releases 1.2 and 2.0, so a SoC floorplan made for them takes it unchanged. ``make handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier releases under ``build/handoff-1.x``.
 
 Outline and keep-out
 --------------------
@@ -49,12 +49,12 @@ Supply
 
 The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``: 8 um wide, horizontal, in pairs 20 um apart at a 100 um pitch over the whole die but the keep-out. The SoC's grid must land on them from TopMetal2 or above, over their whole length. Below them the top's grid runs TopMetal1 stripes 4 um wide in pairs at a 75.6 um pitch, Metal5 stripes over the SRAMs and Metal1 rails. The trackers' supply pins on TopMetal1 are joined from the straps by vias alone.
 
-The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.090% on VDD and 0.079% on VSS together (run 023), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
+The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.076% on VDD and 0.082% on VSS together (run 024), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
 
 Clock
 -----
 
-``clk_sys`` (122.88 MHz) clocks all but the navigation side of the packet link, and ``clk_nav`` (100 MHz) that side alone. Both run at 25 MHz in scan shift. The SoC's tree balances against the receiver's insertion from the ``clk_sys`` pin to its sinks, given in *Clocking*, section *Clock note*: at the slow corner without derates 2.405 to 2.836 ns, at the fast corner 1.020 to 1.210 ns (run 023). The receiver's Liberty models (``receiver_slow.lib``, ``receiver_typ.lib``, ``receiver_fast.lib``) carry that latency in their arcs.
+``clk_sys`` (122.88 MHz) clocks all but the navigation side of the packet link, and ``clk_nav`` (100 MHz) that side alone. Both run at 25 MHz in scan shift. The SoC's tree balances against the receiver's insertion from the ``clk_sys`` pin to its sinks, given in *Clocking*, section *Clock note*: at the slow corner without derates 2.559 to 2.891 ns, at the fast corner 1.087 to 1.228 ns (run 024). The receiver's Liberty models (``receiver_slow.lib``, ``receiver_typ.lib``, ``receiver_fast.lib``) carry that latency in their arcs.
 
 Resets
 ------
@@ -113,10 +113,10 @@ Not checked
 -----------
 
 - The DRC runs no density rules, and nothing inside the kit's SRAM is checked, since the kit gives it as a black box.
-- The sign-off's equivalence check leaves 381 compare points of the tracker and 11 of the top to 20,000 random cycles rather than proof (run 023).
+- The sign-off's equivalence check leaves 380 compare points of the tracker and 12 of the top to 20,000 random cycles rather than proof (run 024).
 - The abstract's open keep-out was checked against the assembled GDS only, not in a SoC tool.
 
 Earlier releases
 ----------------
 
-Releases 1.0 to 1.2 and 2.0 contain the four faults that release 2.1 mends, and release 2.1 the timing loop that loses weak cells beside strong ones, which release 2.2 mends (*Releases 2.0 to 2.2*). They are not supported. Their figures are in the run records that signed them off (``runs/``): release 1.0 in run 014, 1.1 in run 015, 1.2 in run 016, 2.0 in run 019 and 2.1 in run 022.
+Releases 1.0 to 1.2 and 2.0 contain the four faults that release 2.1 mends, and releases 2.1 and 2.2 timing loops that lose weak cells beside strong ones, which release 2.3 mends (*Releases 2.0 to 2.3*). They are not supported. Their figures are in the run records that signed them off (``runs/``): release 1.0 in run 014, 1.1 in run 015, 1.2 in run 016, 2.0 in run 019, 2.1 in run 022 and 2.2 in run 023.

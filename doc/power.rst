@@ -5,6 +5,11 @@ Release 2.0 keeps the function, period, outline and pins of release 1.2 and cuts
 
 ``make power-report`` splits each sign-off run's power by unit and by kind and lists the clock gates and the ungated registers (``scripts/power_report.py``, written to ``build/power``). A cell without a unit in its name counts to the unit that most of its loads belong to.
 
+Release 2.3
+-----------
+
+Release 2.3 changes the timing loop's ramp term of release 2.2 (*Releases 2.0 to 2.3*) and synthesizes the tracker at high effort. Its tracker draws 7.84 mW on the workload (sequential 2.82, clock 2.03, combinational 2.86, SRAMs 0.13), 0.34 mW less than that of 2.2, most of it in combinational logic (0.19 mW) and in the clock tree (0.14 mW). The receiver draws 54.78 mW with its four trackers, its own logic and SRAMs 23.42 mW (sequential 6.07, clock 5.22, combinational 3.94, SRAMs 8.19), 0.27 mW more than in 2.2, 0.21 mW of it combinational and 0.10 mW in the clock tree (run 024). Both levels stay under the goals of 2.0, 9.39 and 66.9 mW.
+
 Release 2.2
 -----------
 

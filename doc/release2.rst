@@ -1,10 +1,35 @@
-Releases 2.0 to 2.2
+Releases 2.0 to 2.3
 ===================
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the ramp term of the timing error changed, so that a weak cell that shares pilot subcarriers with a strong one keeps its grid and measures its delay (*Receiver specification*, section *Loops and measurements*). Both levels are drawn again through sign-off in the outline, pins and pin order of 2.0. STATUS word 4 gives release 2.3. It is the release that the repository supports.
+
+The loop of 2.2 still lost such cells in two ways. A strong cell whose grid held a pair of estimates on opposite sides of a quadrant boundary saw q(G) step by about 1.3 million and kept a limit cycle of about 40,000 in its slope, whose cancellation error filled the weak cell's grid. The young grid of a weak cell passed the test of 2.2 with a ramp that pointed away from the delay, and q(G) / 16 moved its sigma by up to 120 ns in one update. In 2.3 both products of a term of G take the quadrant of the earlier estimate, so G has no step at a boundary. The ramp term is q(G) / 4 on a clean grid (64 (abs(Re G) + abs(Im G)) >= 127 S) and q(G) / 16 otherwise, limited to -2^21 and 2^21. A grid needs 16 (abs(Re G) + abs(Im G)) >= 31 S in its first 24 loop updates and 4 (abs(Re G) + abs(Im G)) >= 7 S after them. The source is ``release2/timing_loop_ramp.patch``, on the tracker's correlator and loop filter and on the reference model.
+
+=======================================================  ============================  ============================
+Draws (``make release2-loop-draws``)                     Loop of 2.2                   Loop of 2.3
+=======================================================  ============================  ============================
+Weak cell of 400 at position 0, exchanged with the       lost in none; power 105,088   lost in none; power 106,191
+strong one, 15 subframes (24 draws)                      or more of 125,000            or more
+Weak cell of 150, 400 or 1,200 at position 1, six        lost in none; 0.911 of its    lost in none; 0.946 of its
+subframes (120 draws)                                    own or more                   own or more
+The same cells 100 ns from their CELL slope, 15          lost or missed in 4           lost or missed in none; power
+subframes (120 draws)                                                                  0.843 to 1.042, slope within
+                                                                                       10% of the delay
+One cell of 8,000, 100 ns from a CELL slope of 0         64,736 at most                4,830 at most
+(24 draws), error after 15 subframes
+=======================================================  ============================  ============================
+
+The bench's ``weak_delay_beside_strong`` and ``weak_held_beside_strong`` run the two inputs of the fault and fail on the loop of 2.2. ``make release2-mends-bad`` runs them on the tree without the new patch, and ``make release2-timing-delay`` runs them with ``timing_delay`` and ``weak_beside_strong`` on 2.3. All are in CI.
+
+The layout of 2.3 keeps its settings in ``flow/release2.tcl`` for the tracker and ``flow/receiver/release2.tcl`` for the top. The tracker is synthesized at high effort, its global routes are repaired to a setup margin of -0.1 ns, and its flow bounds ``rst_sys_n`` at 2.8 ns, so that the tracker's view, which follows the test bypass into the reset tree, asks the top for the reset 1.36 ns before the clock. The tracker then uses 55.96% of its core, within the floorplan's 53% to 56%. The top's repair on the extracted wires gives the farther SRAMs of each net that spans a stack of them a buffer of their own, which holds the SRAM data pins under their slew limit of 0.38 ns at the fast corner. Both levels give SIGNOFF PASS (run 024).
 
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1 with the timing loop's error taken only from a grid that holds a coherent ramp (*Receiver specification*, section *Loops and measurements*), drawn again through sign-off at both levels in the outline, pins and pin order of 2.0 with the stages and settings of 2.1. STATUS word 4 gives release 2.2. It is the release that the repository supports.
+Release 2.2 is release 2.1 with the timing loop's error taken only from a grid that holds a coherent ramp, drawn again through sign-off at both levels in the outline, pins and pin order of 2.0 with the stages and settings of 2.1. STATUS word 4 gives release 2.2. Release 2.3 replaces it, since its loop still loses weak cells beside strong ones and its tracker misses the floorplan's utilization, and 2.2 builds and signs off at edd797f.
 
 The loop of 2.1 added q(G) / 16 on every valid grid. On the grid of a weak cell that shares pilot subcarriers with a strong one, built while the strong cell's pilots lie in the weak cell's signal or while the strong cell's grid still holds the weak cell's pilots, G has no coherent ramp, and one update could move sigma by up to 2^26 (1 us). The weak cell then lost its grid and was not tracked again. In 2.2 the correlator also sums S = sum of abs(Re h) + abs(Im h) over the grid as read at the start of the pass, and the timing error is 0 unless 4 (abs(Re G) + abs(Im G)) >= 7 S. The loop filter takes abs(Re G) + abs(Im G) from the ramp's divider, which forms it anyway, and makes the comparison in the cycle of the clear, the last in which S stands. The source is ``release2/timing_loop_gate.patch``, on the tracker's correlator, loop filter and pseudo-angle divider and on the reference model. The bench's changes are in ``release2/tb.patch`` and the release number in ``release2/release.patch``.
 

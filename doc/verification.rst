@@ -105,11 +105,19 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *Symbol counter and alignment*
      - none
    * - timing_delay
-     - One cell with a delay of 100 ns (timing slope 0.0015 cycle per subcarrier) configured with timing slope 0. From the 15th subframe on the reported slope stays within 50,000 of the cell's own (the reference gives 16,985 at most). The sign-off's bench takes at most 12 runs, so this run is made by ``make release2-timing-delay``, in CI, and the search run bounds the slope error of its followed cell from the 14th subframe on.
+     - One cell with a delay of 100 ns (timing slope 0.0015 cycle per subcarrier) configured with timing slope 0. From the 15th subframe on the reported slope stays within 50,000 of the cell's own (release 2.3 gives 451 at most). The sign-off's bench takes at most 12 runs, so this run is made by ``make release2-timing-delay``, in CI, and the search run bounds the slope error of its followed cell from the 14th subframe on.
      - *Loops and measurements*
      - none
    * - weak_beside_strong
-     - Cell 289 of pilot amplitude 400 at position 0 and cell 163 of 9,566 to 13,512 at position 1, both on pilot subcarriers 1 mod 6, with noise of 20 on every RE and no data, each configured with its true frequency and slope of 0. The exchange at the end of subframe 1 moves cell 289 to position 1. From subframe 5 on it must stay there with a pilot power within a factor of two of 125,000 and a timing slope within 2^20 (16 ns) of 0 (the reference gives 124,887 to 137,582 and 140,593). It runs with timing_delay in ``make release2-timing-delay``.
+     - Cell 289 of pilot amplitude 400 at position 0 and cell 163 of 9,566 to 13,512 at position 1, both on pilot subcarriers 1 mod 6, with noise of 20 on every RE and no data, each configured with its true frequency and slope of 0. The exchange at the end of subframe 1 moves cell 289 to position 1. From subframe 5 on it must stay there with a pilot power within a factor of two of 125,000 and a timing slope within 2^20 (16 ns) of 0 (release 2.3 gives 124,668 to 137,451 and 72,098). It runs with timing_delay in ``make release2-timing-delay``.
+     - *Loops and measurements*
+     - none
+   * - weak_delay_beside_strong
+     - Cell 469 of pilot amplitude 9,818 to 11,662 at position 0 and cell 301 of 150 at position 1, 100 ns early (timing slope -0.0015 cycle per subcarrier), both on the same pilot subcarriers with noise of 20 on every RE and no data, each configured with frequency and slope 0; 18 subframes. Over the run cell 301 stays at position 1 and its pilot power never falls below half of 800 x 150^2 / 1,024 = 17,578. From subframe 15 on its power lies within 0.7 to 1.4 times 17,578 and its slope within 2^19 of -6,442,451 (release 2.3 gives 18,089 to 18,974, 220,254, and a least power of 9,898). It fails on the loop of 2.2.
+     - *Loops and measurements*
+     - none
+   * - weak_held_beside_strong
+     - Cell 360 of pilot amplitude 12,468 to 15,514 at position 0 and cell 318 of 150 at position 1, neither with a delay, on the same pilot subcarriers, as above; 12 subframes. From subframe 4 on cell 318 stays at position 1 with a pilot power within 0.8 to 1.25 times 17,578, a slope within 2^19 of 0 and a noise floor under 34,000 (release 2.3 gives 17,138 to 17,744, 60,124 and 7,740; the loop of 2.2 gives 273,014). It fails on the loop of 2.2.
      - *Loops and measurements*
      - none
 
@@ -232,6 +240,11 @@ No run was added for the twelve survivors below, because none of them can change
 A copy of the bench that hashes every output in every cycle, the data words included, was run at both levels on the mutated design of run 013, once without a mutant and once with each survivor. In all nine runs no output differed in any cycle. A caught mutant of each level changed the hashes in the same copy. The copy is not kept in the repository, and it covers only the traffic of the nine runs.
 
 Two of the reasons are narrow. The floor word of a report that opens during a second pass leaves only a few cycles after the floor is given, so a longer chain or a faster readout would let the third receiver-level survivor show. The tracker-level survivors rest on the top's traffic alone, so a tracker reused under another top needs a bench of its own ports.
+
+Mutants of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-offs of run 024 drew the mutants on the tree of 2.3 with its twelve runs. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 28 of 30 and 17 of 20, all above the bars. The twelve survivors are those of release 2.2 below, and the tracker's control survivors 101 and 113 of 2.2 are drawn as 100 and 112 in 2.3, at the same lines. No survivor lies in the logic that 2.3 changed.
 
 Mutants of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -54,3 +54,6 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 023,2026-12-25,tracker,ed3576b,signoff,0.350,0.000,0.093,,0,473738,27376,release 2.2: the timing error only from a coherent grid ramp (4 |G| >= 7 S); 8.18 mW against 8.04; utilization 56.81%; SIGNOFF PASS (tracker_2) from a clean checkout (make signoff)
 023,2026-12-25,receiver,ed3576b,signoff,0.188,0.000,0.089,,0,869704,25411,release 2.2: release number only; 55.88 mW against 55.38; SIGNOFF PASS (receiver_2) from a clean checkout (make signoff)
 023,2026-12-25,receiver,6d9fa9f,flat,0.288,0.000,0.089,,,,,netlists of 2.2; least hop hold +0.167 fast; insertion 2.978 and skew 0.591 with derates; every window of the 2.2 clock budget holds, the 2.1 budget fails in 48 rows
+024,2026-12-25,tracker,3e6e303,signoff,0.597,0.000,0.064,,0,462184,26829,release 2.3: the ramp term without quadrant steps, weighed by a clean ramp and limited; 7.84 mW against 8.18; utilization 55.96%; SIGNOFF PASS (tracker_2) in the main build
+024,2026-12-25,receiver,86f379e,signoff,0.319,0.000,0.074,,0,865766,25760,release 2.3: release number only, SRAM nets of a stack split in the ECO stage; 54.78 mW against 55.88; SIGNOFF PASS (receiver_2) in the main build
+024,2026-12-25,receiver,86f379e,flat,0.358,0.000,0.074,,,,,netlists of 2.3; least hop hold +0.211 fast; insertion 3.035 and skew 0.604 with derates; every window of the 2.3 clock budget holds, the 2.2 budget fails in 19 rows

@@ -16,21 +16,21 @@ receiver,synth_cells,25236
 receiver,timed_endpoints,44243
 receiver,wire_length_um,2.44297e+06
 receiver_2,bench_symbol_cycles,4840
-receiver_2,bench_tracking_frequency_error,1.08563e+07
+receiver_2,bench_tracking_frequency_error,1.03762e+07
 receiver_2,bench_worst_symbol_cycles,4889
-receiver_2,cell_area_um2,869704
+receiver_2,cell_area_um2,865766
 receiver_2,core_area_um2,8.54725e+06
 receiver_2,die_area_um2,8.92798e+06
-receiver_2,excepted_endpoints,6287
+receiver_2,excepted_endpoints,6285
 receiver_2,exceptions,13
-receiver_2,hold_slack_ns,0.088983
+receiver_2,hold_slack_ns,0.073825
 receiver_2,max_delays_ns,26.138
 receiver_2,period_ns,8.138
-receiver_2,power_mw,55.8798
-receiver_2,setup_slack_ns,0.188277
-receiver_2,synth_cells,25411
+receiver_2,power_mw,54.7806
+receiver_2,setup_slack_ns,0.319
+receiver_2,synth_cells,25760
 receiver_2,timed_endpoints,44657
-receiver_2,wire_length_um,2.55332e+06
+receiver_2,wire_length_um,2.674e+06
 receiver_2_tree,bench_symbol_cycles,4840
 receiver_2_tree,bench_tracking_frequency_error,1.11027e+07
 receiver_2_tree,bench_worst_symbol_cycles,4889
@@ -96,21 +96,21 @@ tracker,synth_cells,25820
 tracker,timed_endpoints,13407
 tracker,wire_length_um,1.59351e+06
 tracker_2,bench_symbol_cycles,4840
-tracker_2,bench_tracking_frequency_error,1.08563e+07
+tracker_2,bench_tracking_frequency_error,1.03762e+07
 tracker_2,bench_worst_symbol_cycles,4889
-tracker_2,cell_area_um2,473738
+tracker_2,cell_area_um2,462184
 tracker_2,core_area_um2,1.36243e+06
 tracker_2,die_area_um2,1.41331e+06
-tracker_2,excepted_endpoints,2844
+tracker_2,excepted_endpoints,2864
 tracker_2,exceptions,6
-tracker_2,hold_slack_ns,0.092504
+tracker_2,hold_slack_ns,0.064329
 tracker_2,max_delays_ns,5
 tracker_2,period_ns,8.138
-tracker_2,power_mw,8.18309
-tracker_2,setup_slack_ns,0.349812
-tracker_2,synth_cells,27376
-tracker_2,timed_endpoints,14889
-tracker_2,wire_length_um,1.78288e+06
+tracker_2,power_mw,7.84097
+tracker_2,setup_slack_ns,0.597169
+tracker_2,synth_cells,26829
+tracker_2,timed_endpoints,14961
+tracker_2,wire_length_um,1.71961e+06
 tracker_2_tree,bench_symbol_cycles,4840
 tracker_2_tree,bench_tracking_frequency_error,1.11027e+07
 tracker_2_tree,bench_worst_symbol_cycles,4889

@@ -54,6 +54,18 @@ set budgets {
             hop {-0.30 0.30} insertion {0.00 1.24} spread {0.00 0.25}
         }
     }
+    2.3 {
+        slow {
+            tracker_pin {1.12 1.21} tracker_flops {1.41 1.69} tracker_srams {1.34 1.45}
+            flops {2.46 2.94} top_flops {2.64 2.94} top_srams {2.54 2.68} sram_lead {0.00 0.30}
+            hop {-0.55 0.55} insertion {0.00 2.94} spread {0.00 0.48}
+        }
+        fast {
+            tracker_pin {0.47 0.54} tracker_flops {0.56 0.70} tracker_srams {0.55 0.62}
+            flops {1.02 1.26} top_flops {1.10 1.26} top_srams {1.06 1.15} sram_lead {0.00 0.15}
+            hop {-0.30 0.30} insertion {0.00 1.26} spread {0.00 0.24}
+        }
+    }
 }
 set budget_name [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : "1.x"}]
 if {![dict exists $budgets $budget_name]} { cannot_run "no clock budget named $budget_name" }

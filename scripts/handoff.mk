@@ -22,11 +22,11 @@ handoff_session = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -5 $(HANDOFF_LO
 
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-views handoff-bad $(addprefix handoff-,$(HANDOFF_STEPS))
 
-# release 2.2 from its own layouts; the earlier releases from theirs
-HANDOFF_RELEASE ?= 2.2
+# release 2.3 from its own layouts; the earlier releases from theirs
+HANDOFF_RELEASE ?= 2.3
 
 handoff: release2-finish-tracker release2-finish-receiver
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=2.2 \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=2.3 \
 		HANDOFF_TRACKER_FINAL=$(BUILD)/release2/flow/tracker/final HANDOFF_RECEIVER_FINAL=$(BUILD)/release2/flow_receiver/final \
 		HANDOFF_TRACKER_SIGNOFF=$(BUILD)/signoff/tracker_2 HANDOFF_RECEIVER_SIGNOFF=$(BUILD)/signoff/receiver_2
 
