@@ -56,8 +56,8 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # 604dbee.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
 # 1,728 s for the tracker's), so the receiver's group takes the larger share of the 15 cores; on
-# an idle machine CI took 1,519 s on release 2.2, with 1,476 s and 1,424 s for the two groups'
-# mutants, and 1,477 s with six and eight threads
+# an idle machine CI took 1,337 s on release 2.3, with 1,297 s and 1,098 s for the two groups'
+# mutants (1,519 s on 2.2; 1,477 s there with six and eight threads)
 CI_TRACKER_JOBS ?= 5
 CI_RECEIVER_JOBS ?= 7
 ci:
