@@ -153,6 +153,8 @@ SRAM stripes                  Metal5      2           20               over each
 
 One pair of TopMetal1 stripes runs down the middle of the vertical channel and one pair of TopMetal2 straps along the middle of the central channel. The rails in the channels have no other way up, since the trackers' own TopMetal1 shapes stop the core stripes at their edges. The trackers' supply pins on TopMetal1 are joined to the TopMetal2 straps by vias alone, and the SRAMs' Metal5 stripes are joined to the core's TopMetal1 stripes above them. The power grid check finds every shape of both nets connected.
 
+The rows above the trackers, from 2,282.64 to 2,328.48 um, lie past the last whole pair of TopMetal2 straps. Left alone, the grid generator feeds them by a pair of straps of its own, 8 um wide and only 4 um apart, which breaks the kit's rule TM2.bR (5 um beside a line over 5 um wide that runs beside it for more than 50 um). The receiver of release 2 therefore places a pair of its own there, at the grid's width and spacing and centred in the room above the last pair: ``VSS`` from 2,281.46 um and ``VDD`` from 2,309.46 um, over the whole width of the core. The receivers of releases 1.0 to 1.2 keep the generator's pair.
+
 The drop at the top is bounded by the path from the TopMetal2 straps down to the rails. The estimate below assumes a cell power of 1 W per mm2 of core at 1.2 V, well above the column's average.
 
 =============================================  =================================================  =========

@@ -3,3 +3,7 @@
 # nets, which run 520 um up a stack of three SRAMs, against the SRAMs' limit of 0.38 ns there; the
 # top of release 2 gives the farther SRAMs of any net that spans 300 um of them a buffer of their own
 set sram_split_span 300
+
+# power grid
+# the rows above the trackers get a pair of TopMetal2 straps at the grid's own spacing
+set top2_pair_above_trackers 1
