@@ -19,6 +19,7 @@ JOBS ?= 8
 -include model/model.mk
 -include scripts/checks.mk
 -include scripts/antenna.mk
+-include scripts/top_metal2.mk
 -include scripts/handoff.mk
 -include scripts/size.mk
 -include scripts/hold_views.mk
@@ -68,7 +69,7 @@ ci:
 	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad release2-timing-delay release2-mends-bad release2-reset-bench-bad \
 	  > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 \
-	  && $(MAKE) checks-bad antenna-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
+	  && $(MAKE) checks-bad antenna-bad top-metal2-space-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \
 	  > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
 	wait $$tracker || { status=1; echo "ci: the tracker's function group failed"; }; \
 	wait $$receiver || { status=1; echo "ci: the receiver's function group failed"; }; \
