@@ -49,10 +49,10 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # The trees come first; then four groups run side by side, each into a log of its own: the
 # tracker's function checks with mutants; the receiver's, the model and the bench's bad input;
 # the RTL bench from random power-up states, the tracker's own bench, the tests of the mends of
-# 2.1 to 2.3 on the trees without them and the reset checks' bad copy, with their bad inputs; the
-# flow through placement with the placed tracker's proof against its RTL, the early sign-off and
-# the bad inputs of the own checks. Every group runs to its end, and the target fails if any of
-# them failed.
+# 2.1 to 2.3 on the trees without them, the reset checks' bad copy, the stop of a search and the
+# search tests' bad copies, with their bad inputs; the flow through placement with the placed
+# tracker's proof against its RTL, the early sign-off and the bad inputs of the own checks. Every
+# group runs to its end, and the target fails if any of them failed.
 # The proofs of 2.0 against the RTL of 1.2 (release2-equivalence) apply to 2.0 alone and run at
 # 604dbee.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
@@ -66,7 +66,7 @@ ci:
 	@status=0; \
 	( $(MAKE) ci-function-tracker-2 JOBS=$(CI_TRACKER_JOBS) > $(BUILD)/ci_tracker.log 2>&1 ) & tracker=$$!; \
 	( $(MAKE) ci-function-receiver-2 release2-model-test release2-bench-bad JOBS=$(CI_RECEIVER_JOBS) > $(BUILD)/ci_receiver.log 2>&1 ) & receiver=$$!; \
-	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad release2-timing-delay release2-mends-bad release2-reset-bench-bad \
+	( $(MAKE) release2-powerup release2-powerup-bad tracker-bench tracker-bench-bad release2-timing-delay release2-mends-bad release2-reset-bench-bad release2-search-stop release2-search-bad \
 	  > $(BUILD)/ci_powerup.log 2>&1 ) & powerup=$$!; \
 	( $(MAKE) ci-flow-2 ci-early-2 \
 	  && $(MAKE) checks-bad antenna-bad top-metal2-space-bad CHECK_BAD_PLACED=$(RELEASE2_BUILD)/flow/tracker/place/place.def ) \

@@ -85,7 +85,7 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
      - *Packets into the receiver*
      - none
    * - search
-     - The cell search finds cell 302 with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The stream is the stored one with I and Q swapped, j conj(x), which turns the primary symbol of cell 301 into that of sector 2, since the sequences of sectors 1 and 2 are conjugates, and turns its correlation by a quarter cycle, so that the peak metric comes from Re C - Im C. The secondary symbols of group 100 in sector 2 are added where the stored ones lie, with the same cyclic prefix and level. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. The stronger cell, 498, is tracked in position 0 through slots 18 and 19 twice, where c_init reaches 2^27. MEAS packets share the link with the search result.
+     - The cell search finds cell 302 with exact fields, after a SEARCH packet that restarts a search whose window held a stronger copy of the primary symbol. The ALIGN in effect is sent again during that search, so the restart follows a configuration packet whose last payload word has bit 0 clear, and a receiver that took the start flag from any packet but the SEARCH itself would stop the search and send no result. The stream is the stored one with I and Q swapped, j conj(x), which turns the primary symbol of cell 301 into that of sector 2, since the sequences of sectors 1 and 2 are conjugates, and turns its correlation by a quarter cycle, so that the peak metric comes from Re C - Im C. The secondary symbols of group 100 in sector 2 are added where the stored ones lie, with the same cyclic prefix and level. The window starts 1,200 samples into the stream, so that the peak lies at sample 34 and the secondary symbol is captured before the window ends. Meanwhile a cell with a Doppler offset and a drifting timing slope is followed for 19 subframes. It converges, moves once when a stronger cell takes its position, and its measurements stay continuous across the move. The stronger cell, 498, is tracked in position 0 through slots 18 and 19 twice, where c_init reaches 2^27. MEAS packets share the link with the search result.
      - *Cell search*, *Loops and measurements*, *Where requests meet*, R11, R14, M3
      - tracking_frequency_error
    * - requests
@@ -119,6 +119,10 @@ Findings R1 to R16 are those of *Design review*, and cases M1 to M5 and B1 to B4
    * - weak_held_beside_strong
      - Cell 360 of pilot amplitude 12,468 to 15,514 at position 0 and cell 318 of 150 at position 1, neither with a delay, on the same pilot subcarriers, as above; 12 subframes. From subframe 4 on cell 318 stays at position 1 with a pilot power within 0.8 to 1.25 times 17,578, a slope within 2^19 of 0 and a noise floor under 34,000 (release 2.3 gives 17,138 to 17,744, 60,124 and 7,740; the loop of 2.2 gives 273,014). It fails on the loop of 2.2.
      - *Loops and measurements*
+     - none
+   * - search_stop
+     - A SEARCH packet with [0] set starts a search on noise, and one with [0] clear stops it 300 samples into its window. The stored stream then follows from line 1,200, which puts the primary symbol of cell 301 at sample 34, so a search started at the stop would send its result within 9,727 samples (the last correlation) and 300,000 ``clk_sys`` cycles. No SEARCH_RESULT may come in that time. A SEARCH packet with [0] set then starts a search on the same stream, which must send one SEARCH_RESULT with the fields of the search reference. The packet before it had [0] clear, so a receiver that took the start flag from an earlier packet starts a search at the stop and none at the new start. No cell is tracked and the FFT does not stream. The run takes about 1.78 million ``clk_sys`` cycles, and since the sign-off's bench takes at most 12 runs, it is made by ``make release2-search-stop``, in CI.
+     - *Cell search*, *Packets into the receiver*
      - none
 
 The search run also follows cell 77, which is configured with a carrier frequency of 0 against its true 4 x 10^7 (0.0093 cycle per symbol, 130 Hz) and with a timing slope 10^6 above its true one, which drifts by 3,000 per symbol. From its fifth subframe on, the reported values are compared with the transmitted ones. The grid absorbs the carrier phase that the cell had when its grid was built, so the phase error settles at a constant, and the bench bounds its spread rather than its value. The timing loop removes the slope's offset within about 14 subframes, and the carrier phase moves with it, so the bench bounds the spreads over the run and the slope error itself from the 14th subframe on. The bounds come from the loop formulas of *Receiver specification*, section *Loops and measurements*, run on this signal by the chain reference, which gives a frequency error of up to 1.09 x 10^7, a phase spread of 8.7 x 10^7, a slope spread of 1.5 x 10^5 and a slope error of up to 70,574 from the 14th subframe. The bench allows about twice that.

@@ -269,6 +269,8 @@ release2_mend_message_weak_beside_strong := weak cell lost
 release2_mend_message_weak_delay_beside_strong := weak cell lost or delay missed:
 release2_mend_message_weak_held_beside_strong := weak cell disturbed:
 release2_mend_message_reset_sys := link_rx_ready is not low during rst_sys_n
+release2_mend_message_search := no SEARCH_RESULT packet
+release2_mend_message_search_stop := SEARCH_RESULT after the search was stopped
 
 # runs of one tree: tree, output folder, tests; each leaves its log and exit code
 define release2_bench_runs
@@ -292,6 +294,8 @@ define release2_bench_bad_verdict
 	    weak_delay_beside_strong) message='$(release2_mend_message_weak_delay_beside_strong)';; \
 	    weak_held_beside_strong) message='$(release2_mend_message_weak_held_beside_strong)';; \
 	    reset_sys) message='$(release2_mend_message_reset_sys)';; \
+	    search) message='$(release2_mend_message_search)';; \
+	    search_stop) message='$(release2_mend_message_search_stop)';; \
 	  esac; \
 	  if [ "$${verdict%% *}" = BENCH ] && [ "$$verdict" != "BENCH PASS" ] && grep -q "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; then \
 	    echo "$$test fails on its bad tree, as it must:"; grep -m 1 "^BENCH FAIL \[[0-9]*\] .*$$message" $$log; \
@@ -305,7 +309,7 @@ endef
 # pass on the tree of 2.3, and release2-mends-bad runs them on the trees without the mends.
 RELEASE2_WEAK_TESTS := weak_delay_beside_strong weak_held_beside_strong
 RELEASE2_LOOP_TESTS := timing_delay weak_beside_strong $(RELEASE2_WEAK_TESTS)
-.PHONY: release2-mends-bad release2-reset-bench-bad release2-timing-delay
+.PHONY: release2-mends-bad release2-reset-bench-bad release2-search-bad release2-search-stop release2-timing-delay
 release2-timing-delay: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD)/good && mkdir -p $(RELEASE2_MENDS_BAD)/good
 	$(call release2_bench_runs,$(RELEASE2_TREE),$(RELEASE2_MENDS_BAD)/good,$(RELEASE2_LOOP_TESTS))
@@ -316,6 +320,15 @@ release2-timing-delay: $(RELEASE2_TREE)/applied
 	  if grep -q '^BENCH PASS$$' $$log; then echo "release2-timing-delay: $$test BENCH PASS"; \
 	  else tail -5 $$log; echo "release2-timing-delay: $$test did not pass"; status=1; fi; \
 	done; exit $$status
+
+# the stop of a search, outside the sign-off's twelve runs for the same reason
+release2-search-stop: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_MENDS_BAD)/search_good && mkdir -p $(RELEASE2_MENDS_BAD)/search_good
+	$(call release2_bench_runs,$(RELEASE2_TREE),$(RELEASE2_MENDS_BAD)/search_good,search_stop)
+	@log=$(RELEASE2_MENDS_BAD)/search_good/search_stop.log; \
+	grep -h "^\[[0-9]*\] no SEARCH_RESULT in \|^\[[0-9]*\] SEARCH_RESULT " $$log || true; \
+	if grep -q '^BENCH PASS$$' $$log; then echo "release2-search-stop: search_stop BENCH PASS"; \
+	else tail -5 $$log; echo "release2-search-stop: search_stop did not pass"; exit 1; fi
 
 release2-mends-bad: $(RELEASE2_TREE)/applied
 	rm -rf $(RELEASE2_MENDS_BAD)
@@ -345,6 +358,23 @@ release2-reset-bench-bad: $(RELEASE2_TREE)/applied
 	@total=$$(sed -n 's/^BENCH FAIL \([0-9]*\) failures$$/\1/p' $(RELEASE2_MENDS_BAD)/reset/reset_sys.log); \
 	  others=$$(grep '^BENCH FAIL \[' $(RELEASE2_MENDS_BAD)/reset/reset_sys.log | grep -vc '$(release2_mend_message_reset_sys)' || true); \
 	  if [ "$$others" != 0 ]; then echo "release2-reset-bench-bad: $$others other failures of $$total"; exit 1; fi
+
+# The search tests on two copies whose SEARCH packet shows, with its valid pulse, the start flag of
+# another packet: that of the configuration packet applied before it (tests/cases/checks/search_start_bad.patch),
+# and that of the SEARCH packet before it (tests/cases/checks/search_flag_late_bad.patch). In search the
+# restart after the repeated ALIGN then stops the search, and the run must fail on the missing
+# SEARCH_RESULT. In search_stop, which runs on both copies, the stop starts a search, and the run must
+# fail on its result.
+release2-search-bad: $(RELEASE2_TREE)/applied
+	rm -rf $(RELEASE2_MENDS_BAD)/search_start $(RELEASE2_MENDS_BAD)/search_late
+	for bad in search_start search_late; do mkdir -p $(RELEASE2_MENDS_BAD)/$$bad/tree; \
+	  tar cf - -C $(RELEASE2_TREE) rtl tb tests model | tar xf - -C $(RELEASE2_MENDS_BAD)/$$bad/tree; done
+	patch -p1 -s -d $(RELEASE2_MENDS_BAD)/search_start/tree < tests/cases/checks/search_start_bad.patch
+	patch -p1 -s -d $(RELEASE2_MENDS_BAD)/search_late/tree < tests/cases/checks/search_flag_late_bad.patch
+	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/search_start/tree,$(RELEASE2_MENDS_BAD)/search_start,search search_stop)
+	$(call release2_bench_runs,$(RELEASE2_MENDS_BAD)/search_late/tree,$(RELEASE2_MENDS_BAD)/search_late,search_stop)
+	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/search_start,search search_stop)
+	$(call release2_bench_bad_verdict,$(RELEASE2_MENDS_BAD)/search_late,search_stop)
 
 endif
 
