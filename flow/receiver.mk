@@ -97,7 +97,7 @@ RECEIVER_FINAL := $(RECEIVER_FLOW)/final
 finish-receiver: $(RECEIVER_FINAL)/receiver.gds
 
 $(RECEIVER_FINAL)/digest: $(RECEIVER_FLOW)/eco/eco.odb FORCE
-	$(call receiver_digest,$< $(RECEIVER_FLOW)/floorplan/receiver_synth.v $(RECEIVER_SETUP) flow/checks.tcl flow/receiver/finish.tcl)
+	$(call receiver_digest,$< $(RECEIVER_FLOW)/floorplan/receiver_synth.v $(RECEIVER_SETUP) flow/checks.tcl flow/receiver/finish.tcl flow/receiver/straps.tcl)
 
 $(RECEIVER_FINAL)/receiver.def: $(RECEIVER_FINAL)/digest
 	$(call receiver_stage,finish,$(RECEIVER_FLOW)/eco/eco.odb)

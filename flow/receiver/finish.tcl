@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source flow/checks.tcl
 set block [ord::get_db_block]
+if {[info exists top2_pair_above_trackers]} {
+    source [file join [file dirname [info script]] straps.tcl]
+}
 
 # checks of the routed database
 check_placement -verbose

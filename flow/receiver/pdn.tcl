@@ -26,23 +26,6 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top1_stripe_width \
     -spacing $top1_stripe_spacing -pitch $top1_stripe_pitch -offset $top1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_strap_width \
     -spacing $top2_strap_spacing -pitch $top2_strap_pitch -offset $top2_offset
-
-# rows above the trackers
-# they lie past the last whole pair of straps, and the grid then feeds them by a pair of its own
-# 4 um apart, which TM2.bR forbids beside straps over 5 um wide; this pair at the grid's own
-# spacing is centred in the room above the last pair instead
-if {[info exists top2_pair_above_trackers]} {
-    set core_box [[ord::get_db_block] getCoreArea]
-    set core_height [expr {([$core_box yMax] - [$core_box yMin]) / double($dbu)}]
-    set pair_height [expr {2 * $top2_strap_width + $top2_strap_spacing}]
-    set last_pair [expr {floor(($core_height - $top2_offset - $pair_height + $top2_strap_width / 2) / $top2_strap_pitch)}]
-    set last_top [expr {$top2_offset + $last_pair * $top2_strap_pitch + $pair_height - $top2_strap_width / 2}]
-    set top_room [expr {$core_height - $last_top}]
-    if {$top_room < $pair_height + 2 * $top2_strap_width} { error "no room for a pair of straps above the trackers" }
-    add_pdn_stripe -grid core -layer TopMetal2 -width $top2_strap_width \
-        -spacing $top2_strap_spacing -pitch $top2_strap_pitch -number_of_straps 2 \
-        -offset [expr {$last_top + ($top_room - $pair_height) / 2 + $top2_strap_width / 2}]
-}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -5,5 +5,6 @@
 set sram_split_span 300
 
 # power grid
-# the rows above the trackers get a pair of TopMetal2 straps at the grid's own spacing
+# the finish stage gives the rows above the trackers a pair of TopMetal2 straps at the grid's own
+# spacing in place of the generator's pair (straps.tcl)
 set top2_pair_above_trackers 1
