@@ -153,7 +153,7 @@ SRAM stripes                  Metal5      2           20               over each
 
 One pair of TopMetal1 stripes runs down the middle of the vertical channel and one pair of TopMetal2 straps along the middle of the central channel. The rails in the channels have no other way up, since the trackers' own TopMetal1 shapes stop the core stripes at their edges. The trackers' supply pins on TopMetal1 are joined to the TopMetal2 straps by vias alone, and the SRAMs' Metal5 stripes are joined to the core's TopMetal1 stripes above them. The power grid check finds every shape of both nets connected.
 
-The rows above the trackers, from 2,282.64 to 2,328.48 um, lie past the last whole pair of TopMetal2 straps. Left alone, the grid generator feeds them by a pair of straps of its own, 8 um wide and only 4 um apart, which breaks the kit's rule TM2.bR (5 um beside a line over 5 um wide that runs beside it for more than 50 um). The finish stage of the receiver of release 2 therefore swaps that pair, its vias and its pin shapes for a pair at the grid's width and spacing, centred in the room above the last pair: ``VSS`` from 2,281.46 um and ``VDD`` from 2,309.46 um, over the whole width of the core, with a via to each TopMetal1 stripe of its net that crosses it (``flow/receiver/straps.tcl``). The swap comes after routing because no signal runs on TopMetal2, and because a grid that differs at the grid stage gives another placement and another clock tree. Placed there, the pair moved the top's flops to 2.740 to 3.077 ns from the clock pin and clocked an SRAM 8 ps after a register that feeds it, against the budget of release 2.3 (*Clocking*, section *Release 2.3*). The receivers of releases 1.0 to 1.2 keep the generator's pair.
+The rows above the trackers, from 2,282.64 to 2,328.48 um, lie past the last whole pair of TopMetal2 straps. Left alone, the grid generator feeds them by a pair of straps of its own, 8 um wide and only 4 um apart, which breaks the kit's rule TM2.bR (5 um beside a line over 5 um wide that runs beside it for more than 50 um). The finish stage of the receiver of release 2 therefore swaps that pair, its vias and its pin shapes for a pair at the grid's width and spacing over the whole width of the core, with a via to each TopMetal1 stripe of its net that crosses it (``flow/receiver/straps.tcl``). The TopMetal1 stubs above the trackers reach from 2,286.27 to 2,325.33 um for ``VDD`` and from 2,290.05 um to beyond the core for ``VSS``, so ``VDD`` takes the lower strap, from 2,289.38 um, and ``VSS`` the upper, from 2,317.38 um, and each crosses every stub of its net. The swap comes after routing because no signal runs on TopMetal2, and because a grid that differs at the grid stage gives another placement and another clock tree. Placed there, the pair moved the top's flops to 2.740 to 3.077 ns from the clock pin and clocked an SRAM 8 ps after a register that feeds it, against the budget of release 2.3 (*Clocking*, section *Release 2.3*). The receivers of releases 1.0 to 1.2 keep the generator's pair.
 
 The drop at the top is bounded by the path from the TopMetal2 straps down to the rails. The estimate below assumes a cell power of 1 W per mm2 of core at 1.2 V, well above the column's average.
 

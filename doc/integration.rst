@@ -47,7 +47,7 @@ West        ``scan_in``, ``scan_out``, ``scan_en``,                test, in the 
 Supply
 ------
 
-The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``: 8 um wide, horizontal, in pairs 20 um apart at a 100 um pitch over the whole die but the keep-out. One more pair, ``VSS`` from y = 2,281.46 um and ``VDD`` from 2,309.46 um, runs over the rows above the trackers, off that pitch. The SoC's grid must land on them from TopMetal2 or above, over their whole length. Below them the top's grid runs TopMetal1 stripes 4 um wide in pairs at a 75.6 um pitch, Metal5 stripes over the SRAMs and Metal1 rails. The trackers' supply pins on TopMetal1 are joined from the straps by vias alone.
+The supply pins are the TopMetal2 straps of ``VDD`` and ``VSS``: 8 um wide, horizontal, in pairs 20 um apart at a 100 um pitch over the whole die but the keep-out. One more pair, ``VDD`` from y = 2,289.38 um and ``VSS`` from 2,317.38 um, runs over the rows above the trackers, off that pitch and in the other order. The SoC's grid must land on them from TopMetal2 or above, over their whole length. Below them the top's grid runs TopMetal1 stripes 4 um wide in pairs at a 75.6 um pitch, Metal5 stripes over the SRAMs and Metal1 rails. The trackers' supply pins on TopMetal1 are joined from the straps by vias alone.
 
 The specification's IR-drop limit is 3% per rail for the whole chip, and the receiver is allowed 1.5% per level. The two levels drop 0.076% on VDD and 0.082% on VSS together (run 024), so nearly all of the 3% is left to the SoC's grid and bumps. The receiver's analysis fed the straps over their whole length; a SoC whose bumps reach only part of them must repeat it with the real sources.
 

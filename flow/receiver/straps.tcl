@@ -1,8 +1,8 @@
 # supply straps above the trackers
 # the rows above the trackers lie past the last whole pair of TopMetal2 straps, and the grid
 # generator feeds them by a pair of its own 4 um apart, which TM2.bR forbids beside straps over
-# 5 um wide; this swaps that pair for one at the grid's own width and spacing, centred in the room
-# above the last pair, once the layout is routed, so that placement and trees stay as they were
+# 5 um wide; this swaps that pair for one at the grid's own width and spacing once the layout is
+# routed, so that placement and trees stay as they were
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
 set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
@@ -54,8 +54,10 @@ foreach net $nets {
 }
 puts "straps above the trackers: $removed shapes of the generator removed"
 
-# the new pair, VSS below VDD as in the grid's pairs, with vias to every TopMetal1 shape that
-# crosses it whole, of the size that the generator gave that shape's width elsewhere
+# the new pair, with vias to every TopMetal1 shape of its net that crosses it whole, of the size
+# that the generator gave that shape's width elsewhere. The stubs above the trackers of the two
+# nets start and end at different heights, so the pair takes the order in which both straps cross
+# all stubs of their own net with the most room, and lies in the middle of that room
 set via_of_width {}
 foreach net $nets {
     foreach swire [$net getSWires] {
@@ -69,11 +71,39 @@ foreach net $nets {
         }
     }
 }
-set strap_bottom [expr {$last_top + ($top_room - $pair_height) / 2}]
-set added 0
+set core_top [$core_box yMax]
 foreach net $nets {
-    set bottom [expr {$core_bottom + round($strap_bottom * $dbu)}]
-    set top [expr {$bottom + round($top2_strap_width * $dbu)}]
+    set low $room_bottom
+    set high $core_top
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top_metal1 || [$box yMin] <= $room_bottom} continue
+            set low [expr {max($low, [$box yMin])}]
+            set high [expr {min($high, [$box yMax])}]
+        }
+    }
+    dict set reach [$net getName] [list $low $high]
+}
+set gap [expr {round($top2_strap_spacing * $dbu)}]
+set width [expr {round($top2_strap_width * $dbu)}]
+set clearance [expr {round(5.0 * $dbu)}]
+set best ""
+foreach order {{VSS VDD} {VDD VSS}} {
+    lassign [dict get $reach [lindex $order 0]] lower_low lower_high
+    lassign [dict get $reach [lindex $order 1]] upper_low upper_high
+    set low [expr {max($lower_low, $room_bottom + $clearance)}]
+    set high $upper_high
+    set room [expr {$high - $low - 2 * $width - $gap}]
+    if {$room < 0 || $low + $width > $lower_high || $high - $width < $upper_low} continue
+    if {$best eq "" || $room > [lindex $best 1]} { set best [list $order $room $low] }
+}
+if {$best eq ""} { error "no room for a pair of straps that crosses the stubs above the trackers" }
+lassign $best order room low
+set bottom [expr {$low + $room / 2}]
+set added 0
+foreach name $order {
+    set net [$block findNet $name]
+    set top [expr {$bottom + $width}]
     set swire [lindex [$net getSWires] 0]
     odb::dbSBox_create $swire $top_metal2 [$core_box xMin] $bottom [$core_box xMax] $top STRIPE
     set bpin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
@@ -90,6 +120,7 @@ foreach net $nets {
             }
         }
     }
-    set strap_bottom [expr {$strap_bottom + $top2_strap_width + $top2_strap_spacing}]
+    puts [format "straps above the trackers: %s from %.2f um" $name [expr {double($bottom) / $dbu}]]
+    set bottom [expr {$top + $gap}]
 }
 puts "straps above the trackers: 2 straps and $added vias added"
