@@ -32,3 +32,13 @@ top-metal2-space-bad:
 	@if $(PYTHON_EXE) $(TOP_METAL2_CASES) count $(TOP_METAL2)/bad/top_metal2.lyrdb; then \
 	  echo "top metal space check passed a bad input"; exit 1; fi
 	@echo "top metal space check failed its bad input with a marker at each forbidden pair"
+
+# TopMetal1 and TopMetal2 above the trackers' channel, in the receiver of 1.2 and in that of 2.3
+.PHONY: top-metal2-pictures
+TOP_METAL2_VIEW := 1200 2200 1560 2362.2
+top-metal2-pictures:
+	@mkdir -p $(TOP_METAL2)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/strap_picture.py $(BUILD)/metal/receiver/final/receiver.gds \
+		$(TOP_METAL2)/straps_1_2.png $(TOP_METAL2_VIEW)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/strap_picture.py $(BUILD)/release2/flow_receiver/final/receiver.gds \
+		$(TOP_METAL2)/straps_2.png $(TOP_METAL2_VIEW)
