@@ -248,7 +248,9 @@ Two of the reasons are narrow. The floor word of a report that opens during a se
 Mutants of release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-offs of run 024 drew the mutants on the tree of 2.3 with its twelve runs. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 28 of 30 and 17 of 20, all above the bars. The twelve survivors are those of release 2.2 below, and the tracker's control survivors 101 and 113 of 2.2 are drawn as 100 and 112 in 2.3, at the same lines. No survivor lies in the logic that 2.3 changed.
+The sign-offs of run 024, and again those of run 025 with the search run of 2.3's bench as it is now, drew the mutants on the tree of 2.3 with its twelve runs. The tracker caught 27 of 30 over all modules and 16 of 20 in control logic, and the receiver 28 of 30 and 17 of 20, all above the bars. The twelve survivors are those of release 2.2 below, and the tracker's control survivors 101 and 113 of 2.2 are drawn as 100 and 112 in 2.3, at the same lines. No survivor lies in the logic that 2.3 changed.
+
+Two one-line faults at the register of the link parser's search start flag, outside the sign-off's draws, passed every test of run 024. One loads the flag in every cycle of the configuration clock but the SEARCH packet's own apply cycle, so that the search's valid pulse sees bit 0 of the configuration packet before it. The other loads it a cycle late, so that the pulse sees the flag of the SEARCH packet before it. The search run's restart followed a SEARCH packet with [0] set, and no run sent [0] clear. The search run now repeats the ALIGN in effect before its restart, which catches the first, and ``search_stop`` catches both (``make release2-search-bad``, with the faults in ``tests/cases/checks/search_start_bad.patch`` and ``search_flag_late_bad.patch``).
 
 Mutants of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~

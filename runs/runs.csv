@@ -57,3 +57,7 @@ run,date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 024,2026-12-25,tracker,3e6e303,signoff,0.597,0.000,0.064,,0,462184,26829,release 2.3: the ramp term without quadrant steps, weighed by a clean ramp and limited; 7.84 mW against 8.18; utilization 55.96%; SIGNOFF PASS (tracker_2) in the main build
 024,2026-12-25,receiver,86f379e,signoff,0.319,0.000,0.074,,0,865766,25760,release 2.3: release number only, SRAM nets of a stack split in the ECO stage; 54.78 mW against 55.88; SIGNOFF PASS (receiver_2) in the main build
 024,2026-12-25,receiver,86f379e,flat,0.358,0.000,0.074,,,,,netlists of 2.3; least hop hold +0.211 fast; insertion 3.035 and skew 0.604 with derates; every window of the 2.3 clock budget holds, the 2.2 budget fails in 19 rows
+025,2026-12-26,tracker,3e6e303,signoff,0.597,0.000,0.064,,0,462184,26829,release 2.3 with the bench of e0d3a31 (search run repeats the ALIGN before its restart); the layout of run 024; SIGNOFF PASS (tracker_2) in the main build
+025,2026-12-26,receiver,e0d3a31,signoff,0.498,0.000,0.088,,0,870547,25760,first mend (6713da8): TopMetal2 pair above the trackers at the grid stage; placement and tree anew; SIGNOFF PASS (receiver_2) but 19 of 64 windows of the 2.3 clock budget fail; replaced
+025,2026-12-26,receiver,abb1970,signoff,0.319,0.000,0.074,,0,865766,25760,release 2.3: the layout of run 024 with the straps above the trackers drawn again in the finish stage (TM2.bR); 54.78 mW; SIGNOFF PASS (receiver_2) in the main build
+025,2026-12-26,receiver,abb1970,flat,0.358,0.000,0.074,,,,,insertion 3.035 and skew 0.604 with derates; every window of the 2.3 clock budget holds

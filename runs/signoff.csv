@@ -23,11 +23,11 @@ receiver_2,core_area_um2,8.54725e+06
 receiver_2,die_area_um2,8.92798e+06
 receiver_2,excepted_endpoints,6285
 receiver_2,exceptions,13
-receiver_2,hold_slack_ns,0.073825
+receiver_2,hold_slack_ns,0.07359
 receiver_2,max_delays_ns,26.138
 receiver_2,period_ns,8.138
-receiver_2,power_mw,54.7806
-receiver_2,setup_slack_ns,0.319
+receiver_2,power_mw,54.781
+receiver_2,setup_slack_ns,0.318979
 receiver_2,synth_cells,25760
 receiver_2,timed_endpoints,44657
 receiver_2,wire_length_um,2.674e+06

@@ -6,9 +6,9 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.3, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.3 gives SIGNOFF PASS at both levels (run 024); `make release` was not run on it.** Both sign-offs ran in the main build, whose layouts a clean clone of 86f379e rebuilt byte for byte at both levels (the DEFs). The tracker uses 55.96% of its core, inside the floorplan's 53% to 56%, and `signoff/pending` is empty.
+**Status: release 2.3 gives SIGNOFF PASS at both levels (run 025); `make release` was not run on it.** Both sign-offs ran in the main build. The receiver's layout is that of run 024, which a clean clone of 86f379e rebuilt byte for byte at both levels (the DEFs), with the TopMetal2 straps above the trackers drawn again in the finish stage, since the grid generator had put two of them 4 um apart against the kit's rule TM2.bR, which the kit's deck never reports. The tracker uses 55.96% of its core, inside the floorplan's 53% to 56%, and `signoff/pending` is empty.
 
-Release 2.3 is the release that the repository supports. It is release 2.2 with the timing loop's ramp term changed, so that a weak cell that shares pilot subcarriers with a strong one keeps its grid and measures its delay (*Releases 2.0 to 2.3*, section *Release 2.3*, `doc/release2.rst`). Release 2.2 took the timing error only from a grid that holds a coherent ramp, and release 2.1 mended four faults at the receiver's ports in the RTL of both levels: a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. Each mend has a test of the bench that fails without it. Both levels of 2.3 were drawn again from RTL through sign-off. The tracker gives SIGNOFF PASS as `tracker_2` at 7.84 mW on the bench's workload, and the receiver as `receiver_2` at 54.78 mW with its four trackers (run 024, in the run record *Release 2.3: the ramp term without quadrant steps, weighed and limited*). `make handoff` writes the views of 2.3.
+Release 2.3 is the release that the repository supports. It is release 2.2 with the timing loop's ramp term changed, so that a weak cell that shares pilot subcarriers with a strong one keeps its grid and measures its delay (*Releases 2.0 to 2.3*, section *Release 2.3*, `doc/release2.rst`). Release 2.2 took the timing error only from a grid that holds a coherent ramp, and release 2.1 mended four faults at the receiver's ports in the RTL of both levels: a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. Each mend has a test of the bench that fails without it. Both levels of 2.3 were drawn again from RTL through sign-off. The tracker gives SIGNOFF PASS as `tracker_2` at 7.84 mW on the bench's workload, and the receiver as `receiver_2` at 54.78 mW with its four trackers (run 024, in the run record *Release 2.3: the ramp term without quadrant steps, weighed and limited*). Run 025 (*Release 2.3: TopMetal2 straps above the trackers, and the search's start flag*) signed both off again with the receiver's straps above the trackers redrawn and with a bench whose search runs now catch a SEARCH packet that takes its start flag from another packet, at the same figures. `make handoff` writes the views of 2.3.
 
 **Earlier releases.** Releases 1.0 to 1.2 and 2.0 to 2.2 are not supported and stay buildable to reproduce their records. Release 2.2 builds, signs off and hands off at edd797f, with run 023 as its record. Release 2.1 builds, signs off and hands off at 5269e7c, where `tracker_2` and `receiver_2` are its configurations and run 022 its record. `make signoff-1x` rebuilds every layout of 1.x and signs off its five configurations (run 020). Release 2.0 is built, signed off and released by the same targets at 604dbee, with run 019 as its record; the clock-tree plan's trial on 2.0 (run 021) and the proofs of 2.0 against 1.2 (`make release2-equivalence`, which compares the 2.x netlists with 1.2 and so does not apply to later releases) also run at that commit. Release 1.2 is a metal-only ECO on the routed receiver of 1.1 (*Release 1.2*, `doc/metal.rst`), 1.1 a functional ECO on the layouts of 1.0 (*Release 1.1*, `doc/eco.rst`), and 1.0 (tag v1.0) has its RTL frozen at a0e2df8.
 
@@ -16,7 +16,7 @@ Release 2.3 is the release that the repository supports. It is release 2.2 with 
 
 ### Release 2.3
 
-The figures are those of run 024. The goals of the 2.x line stand in its sign-off configurations, `signoff/tracker_2.toml` and `signoff/receiver_2.toml`, beside the specification's limits.
+The figures are those of run 025, whose tracker is that of run 024 and whose receiver differs from it only in its supply straps above the trackers. The goals of the 2.x line stand in its sign-off configurations, `signoff/tracker_2.toml` and `signoff/receiver_2.toml`, beside the specification's limits.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -35,6 +35,7 @@ The figures are those of run 024. The goals of the 2.x line stand in its sign-of
 | Clock insertion and skew, flat | 5.1 ns and 0.8 ns at most | 3.035 ns and 0.604 ns with derates, slow; 1.290 ns and 0.257 ns fast |
 | Clock windows of *Clocking* | the budget of 2.3, issued from the trees of run 024 by the rules of 1.x | all 64 rows at both corners; the budget of 2.2 fails on the trees of 2.3 in 19 rows (the tracker's flops and SRAMs are clocked 0.07 to 0.11 ns later from its pin) |
 | Strict antenna deck, assembled GDS | no marker | no marker in 31 rules |
+| TM2.bR, assembled GDS | no marker | no marker (the project's deck in the receiver's sign-off, since the kit's deck never reports the rule) |
 | Static IR drop over both levels | 3% per rail | 0.076% on VDD, 0.082% on VSS |
 
 ### Release 1.2
@@ -77,18 +78,20 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.3: a weak cell 100 ns from its CELL slope beside a strong one dips to 0.54 of its own power while the loop pulls the delay in (subframes 5 to 8 in the reference model), and a cell alone of pilot amplitude 15 in noise of 20 fails the coherence test in 11 to 19 of its first 14 to 24 updates. The mature grid's test (4 (abs(Re G) + abs(Im G)) >= 7 S) decided an update differently from the young one's in one bench run only (`weak_delay_beside_strong` with `+seed=9`), outside the regression.
 - Release 2.3: the coherence test and the ramp term's weight assume a channel that changes little between pilots 6 subcarriers apart. A channel with a delay spread of the order of a microsecond lowers the ratio of G to S, so that the ramp term takes a quarter of its weight or the timing error stays 0. No such channel was simulated, since the model and the bench give each cell one gain per port and antenna.
 - Release 2.3: the bench's checks of the held word and of the abort trailer during `rst_sys_n` were seen to fail on small bad copies of the RTL outside the repository (a word reloaded while the link is down, a trailer given the abort flag, a trailer without it); only the late `link_rx_ready` is a bad input in the repository (`make release2-reset-bench-bad`). The reset runs of the regression never cut a packet at its trailer: that case runs with `+cut_at_trailer` on reset_sys, outside the sign-off's twelve runs. Never seen to fail on a bad input: the bench's own guards against CELL packets sent too close to a first pass, its checks of the counter before the second ALIGN and of the number of symbol 1, its count of reports after the loop settled, and the 16-bit saturation of the STATUS dropped count.
+- Release 2.3: only `search_stop` stops a search (`make release2-search-stop`, outside the sign-off's twelve runs, so the sign-off's mutants never see it). It must show that no SEARCH_RESULT comes for a whole window and the 300,000-cycle allowance, and takes about 1.78 million `clk_sys` cycles. It fails on both bad copies in the repository (`make release2-search-bad`), and was seen to fail on copies outside it where a SEARCH packet with [0] clear never reaches the cell search, where every SEARCH_RESULT field is off, and where the result is sent twice. The stop comes 300 samples into the window, so a stop during the capture of the secondary symbol, its transform or the group test is not tested.
 - The bench accepts the two positions of an exchange in the MEAS packets of its subframe whether they are reported before or after the exchange, although *Receiver interface* now fixes before (*Verification*, section *Readings of the documents*).
-- Release 2.3: `make release` was not run, and `make signoff` was not run on a clean checkout. Both sign-offs ran with `--record` in the main build (run 024), and a clean clone of 86f379e rebuilt both levels' DEFs byte for byte.
+- Release 2.3: `make release` was not run, and `make signoff` was not run on a clean checkout. Both sign-offs ran with `--record` in the main build (run 025). A clean clone of 86f379e rebuilt both levels' DEFs of run 024 byte for byte, and the receiver of run 025 has the components and nets of that DEF.
 - Release 2.3: the sign-off's bench takes at most twelve runs, so `timing_delay`, `weak_beside_strong`, `weak_delay_beside_strong` and `weak_held_beside_strong` run in CI by `make release2-timing-delay` and not in the sign-off's gate-level runs and mutants; the search run's bounds on the followed cell's loops check the same loop inside the sign-off.
-- Release 2.3: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20), the survivors of 2.2 at the numbers of 2.3 (*Verification*, section *Mutants of release 2.3*).
+- Release 2.3: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20), the survivors of 2.2 at the numbers of 2.3, in runs 024 and 025 (*Verification*, section *Mutants of release 2.3*).
 - Release 2.3: the proofs against 1.2 do not apply, since 2.1 to 2.3 change the function; the sign-off's `rtl` check proves each netlist against its own RTL and leaves 380 of the tracker's and 12 of the receiver's compare points to 20,000 random cycles.
 - Release 2.3: CI (`.ci/run` on a clean clone of 7a951c0, empty home, on an otherwise idle machine) passed in 1,337 s (22 minutes), against the aim of 20 (1,519 s for 2.2). The mutants took 1,297 s for the receiver at seven threads and 1,098 s for the tracker at five, and set the time.
 - Release 2.3 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.25 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top, whose enables come from the FFT port late in the cycle.
 - The clock-tree plan for power (*Power*, section *Clock-tree plan*; run 021) was signed off as a trial on 2.0 at 604dbee and is not part of 2.3, which builds its trees as 2.0 did.
 - Releases 1.0 to 1.2 and 2.0 hold the four faults that 2.1 mends, and 2.1 and 2.2 hold timing loops that lose weak cells beside strong ones. They are kept only to reproduce their records. The open points of 1.x stand in their run records (runs 014 to 017 and 020), of 2.0 in runs 019 and 021, of 2.1 in run 022 and of 2.2 in run 023.
 - The DRC checks no density and nothing inside the kit's SRAM.
+- The kit's KLayout deck, which the sign-off runs, never reports TM2.bR (5 um beside a TopMetal2 line over 5 um wide, over a run of more than 50 um), nor the wide-line rules M1.e, M1.f and Mn.e, Mn.f of Metal1 to Metal5, because it measures each as a separation between a layer and its own wide part. The project's deck `scripts/top_metal2_space.drc` stands in for TM2.bR, in the receiver's sign-off and in `make top-metal2-space` (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*). The wide-line rules of Metal1 to Metal5 are not checked. The receivers of releases 1.0 to 1.2 break TM2.bR once, at (1376.28, 2308.00) um, where the grid generator fed the rows above the trackers by two straps 4 um apart.
 - The four-state run covers both reset orders and each reset alone for 32 cycles, not shorter pulses or a reset during a cell exchange.
-- The bench's twelve runs took 101 (tracker) and 100 (receiver) s in run 024, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
+- The bench's twelve runs took 125 (tracker) and 123 (receiver) s in run 025, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
 - The SRAM's fast view is at -55 C against the cells' -40 C, since the kit has none at -40 C.
 
 ## Use
@@ -104,6 +107,8 @@ make release2-powerup release2-powerup-bad         # the RTL bench of 2.3 from r
 make release2-mends-bad release2-timing-delay     # the mends' tests on the tree without each mend, and the timing loop's four tests on 2.3
 make release2-loop-draws                           # the reference model's timing loop on weak cells beside strong ones and on the delay draws
 make release2-reset-bench-bad                      # reset_sys on a copy whose link_rx_ready follows the reset a cycle late
+make release2-search-stop                          # search_stop on 2.3: no SEARCH_RESULT after a stop, and a search started again
+make release2-search-bad                           # search and search_stop on two copies whose SEARCH packet takes the start flag of an earlier packet
 make tracker-bench tracker-bench-bad               # the tracker's own bench for rules that reach no port of the receiver, and its bad inputs
 make power-estimate-2 power-estimate-1x             # the placed tracker's power on the workload, 2.x and 1.x
 make clock-plan-variants power-estimate-2-tree      # the clock-tree plan on 2.0, at 604dbee: five trees of the placed tracker priced on the workload, and the trial's tree stage and routed tracker
@@ -115,6 +120,8 @@ make clock-tree-map-2   # the map of the tracker's tree cells in run 019 and in 
 make signoff      # release 2.3 from a clean checkout: both sign-offs recorded, checks, scan shift, antenna deck, hand-off
 make release      # the release bars of 2.3 at both levels, once the record of make signoff is committed
 make checks-2     # the checks beside the sign-off and the spare check on the layouts of 2.3
+make top-metal2-space-bad   # the deck that stands in for the kit's TM2.bR, on pairs of lines that it must and must not mark
+make top-metal2-pictures    # TopMetal1 and TopMetal2 above the trackers' channel in the receivers of 1.2 and 2.3
 make power-report # power by unit and kind, the clock-gating report and the clock tree's split of 1.2 and 2.3, from their sign-off runs
 make handoff      # release 2.3: both levels' GDS, abstracts, netlists, Liberty, SPEF, constraints and pin orders with a manifest, under build/handoff
 make signoff-1x   # releases 1.0, 1.1 and 1.2 from a clean checkout to GDS, all five sign-offs recorded, their checks and the hand-off of 1.2
