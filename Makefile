@@ -57,8 +57,8 @@ ci-early: $(BUILD)/flow/tracker/place/place.odb $(BUILD)/flow/receiver/synth/rec
 # 604dbee.
 # The receiver's mutants are the longest step (2,214 s at 4 threads on an idle machine, against
 # 1,728 s for the tracker's), so the receiver's group takes the larger share of the 15 cores; on
-# an idle machine CI took 1,337 s on release 2.3, with 1,297 s and 1,098 s for the two groups'
-# mutants (1,519 s on 2.2; 1,477 s there with six and eight threads)
+# an idle machine CI took 1,594 s on release 2.3 at 23d85b2, with 1,537 s and 1,372 s for the two
+# groups' mutants (1,337 s at 7a951c0; 1,519 s on 2.2)
 CI_TRACKER_JOBS ?= 5
 CI_RECEIVER_JOBS ?= 7
 ci:

@@ -84,7 +84,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.3: the sign-off's bench takes at most twelve runs, so `timing_delay`, `weak_beside_strong`, `weak_delay_beside_strong` and `weak_held_beside_strong` run in CI by `make release2-timing-delay` and not in the sign-off's gate-level runs and mutants; the search run's bounds on the followed cell's loops check the same loop inside the sign-off.
 - Release 2.3: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20), the survivors of 2.2 at the numbers of 2.3, in runs 024 and 025 (*Verification*, section *Mutants of release 2.3*).
 - Release 2.3: the proofs against 1.2 do not apply, since 2.1 to 2.3 change the function; the sign-off's `rtl` check proves each netlist against its own RTL and leaves 380 of the tracker's and 12 of the receiver's compare points to 20,000 random cycles.
-- Release 2.3: CI (`.ci/run` on a clean clone of 7a951c0, empty home, on an otherwise idle machine) passed in 1,337 s (22 minutes), against the aim of 20 (1,519 s for 2.2). The mutants took 1,297 s for the receiver at seven threads and 1,098 s for the tracker at five, and set the time.
+- Release 2.3: CI (`.ci/run` on a clean clone of 23d85b2, empty home, on an otherwise idle machine) passed in 1,594 s (27 minutes), against the aim of 20 (1,337 s at 7a951c0, before the search runs were strengthened and the TopMetal2 deck was added). The mutants took 1,537 s for the receiver at seven threads and 1,372 s for the tracker at five, and set the time; the bench's twelve runs took 156 and 127 s there, against 100 and 101 s in run 024's sign-offs, which was not traced.
 - Release 2.3 leaves ungated the tracker's chain-port data and tag pipeline (148 bits, 1.25 mW a tracker), which moves in nearly every cycle, and the FFT ingest's registers at the top, whose enables come from the FFT port late in the cycle.
 - The clock-tree plan for power (*Power*, section *Clock-tree plan*; run 021) was signed off as a trial on 2.0 at 604dbee and is not part of 2.3, which builds its trees as 2.0 did.
 - Releases 1.0 to 1.2 and 2.0 hold the four faults that 2.1 mends, and 2.1 and 2.2 hold timing loops that lose weak cells beside strong ones. They are kept only to reproduce their records. The open points of 1.x stand in their run records (runs 014 to 017 and 020), of 2.0 in runs 019 and 021, of 2.1 in run 022 and of 2.2 in run 023.
