@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.3, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.3 gives SIGNOFF PASS at both levels (run 025); `make release` was not run on it.** Both sign-offs ran in the main build. The receiver's layout is that of run 024, which a clean clone of 86f379e rebuilt byte for byte at both levels (the DEFs), with the TopMetal2 straps above the trackers drawn again in the finish stage, since the grid generator had put two of them 4 um apart against the kit's rule TM2.bR, which the kit's deck never reports. The tracker uses 55.96% of its core, inside the floorplan's 53% to 56%, and `signoff/pending` is empty.
+**Status: release 2.3 gives SIGNOFF PASS at both levels (run 025); `make release` was not run on it.** Both sign-offs ran in the main build. A clean clone of f54637c rebuilt both levels' DEFs byte for byte. The receiver's layout is that of run 024 with the TopMetal2 straps above the trackers drawn again in the finish stage, since the grid generator had put two of them 4 um apart against the kit's rule TM2.bR, which the kit's deck never reports. The tracker uses 55.96% of its core, inside the floorplan's 53% to 56%, and `signoff/pending` is empty.
 
 Release 2.3 is the release that the repository supports. It is release 2.2 with the timing loop's ramp term changed, so that a weak cell that shares pilot subcarriers with a strong one keeps its grid and measures its delay (*Releases 2.0 to 2.3*, section *Release 2.3*, `doc/release2.rst`). Release 2.2 took the timing error only from a grid that holds a coherent ramp, and release 2.1 mended four faults at the receiver's ports in the RTL of both levels: a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. Each mend has a test of the bench that fails without it. Both levels of 2.3 were drawn again from RTL through sign-off. The tracker gives SIGNOFF PASS as `tracker_2` at 7.84 mW on the bench's workload, and the receiver as `receiver_2` at 54.78 mW with its four trackers (run 024, in the run record *Release 2.3: the ramp term without quadrant steps, weighed and limited*). Run 025 (*Release 2.3: TopMetal2 straps above the trackers, and the search's start flag*) signed both off again with the receiver's straps above the trackers redrawn and with a bench whose search runs now catch a SEARCH packet that takes its start flag from another packet, at the same figures. `make handoff` writes the views of 2.3.
 
@@ -80,7 +80,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - Release 2.3: the bench's checks of the held word and of the abort trailer during `rst_sys_n` were seen to fail on small bad copies of the RTL outside the repository (a word reloaded while the link is down, a trailer given the abort flag, a trailer without it); only the late `link_rx_ready` is a bad input in the repository (`make release2-reset-bench-bad`). The reset runs of the regression never cut a packet at its trailer: that case runs with `+cut_at_trailer` on reset_sys, outside the sign-off's twelve runs. Never seen to fail on a bad input: the bench's own guards against CELL packets sent too close to a first pass, its checks of the counter before the second ALIGN and of the number of symbol 1, its count of reports after the loop settled, and the 16-bit saturation of the STATUS dropped count.
 - Release 2.3: only `search_stop` stops a search (`make release2-search-stop`, outside the sign-off's twelve runs, so the sign-off's mutants never see it). It must show that no SEARCH_RESULT comes for a whole window and the 300,000-cycle allowance, and takes about 1.78 million `clk_sys` cycles. It fails on both bad copies in the repository (`make release2-search-bad`), and was seen to fail on copies outside it where a SEARCH packet with [0] clear never reaches the cell search, where every SEARCH_RESULT field is off, and where the result is sent twice. The stop comes 300 samples into the window, so a stop during the capture of the secondary symbol, its transform or the group test is not tested.
 - The bench accepts the two positions of an exchange in the MEAS packets of its subframe whether they are reported before or after the exchange, although *Receiver interface* now fixes before (*Verification*, section *Readings of the documents*).
-- Release 2.3: `make release` was not run, and `make signoff` was not run on a clean checkout. Both sign-offs ran with `--record` in the main build (run 025). A clean clone of 86f379e rebuilt both levels' DEFs of run 024 byte for byte, and the receiver of run 025 has the components and nets of that DEF.
+- Release 2.3: `make release` was not run, and `make signoff` was not run on a clean checkout. Both sign-offs ran with `--record` in the main build (run 025). A clean clone of f54637c rebuilt both levels' DEFs of run 025 byte for byte, and the receiver's GDS equal under KLayout's layout comparison.
 - Release 2.3: the sign-off's bench takes at most twelve runs, so `timing_delay`, `weak_beside_strong`, `weak_delay_beside_strong` and `weak_held_beside_strong` run in CI by `make release2-timing-delay` and not in the sign-off's gate-level runs and mutants; the search run's bounds on the followed cell's loops check the same loop inside the sign-off.
 - Release 2.3: twelve mutants survive (tracker 3 of 30 and 4 of 20 control, receiver 2 of 30 and 3 of 20), the survivors of 2.2 at the numbers of 2.3, in runs 024 and 025 (*Verification*, section *Mutants of release 2.3*).
 - Release 2.3: the proofs against 1.2 do not apply, since 2.1 to 2.3 change the function; the sign-off's `rtl` check proves each netlist against its own RTL and leaves 380 of the tracker's and 12 of the receiver's compare points to 20,000 random cycles.
