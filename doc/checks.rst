@@ -213,7 +213,7 @@ The check names gates by position, not by net, and it reads the GDS as streamed,
 TopMetal2 space beside wide straps
 ----------------------------------
 
-The kit's rule TM2.bR asks for 5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run side by side for more than 50.0 um. The kit's KLayout deck measures it as a separation between TopMetal2 and the part of TopMetal2 that is over 5 um wide. KLayout reports no separation between shapes that overlap, and every wide line overlaps itself, so the rule never reports. Two straps 8 um wide and 4 um apart over 100 um pass it. The sign-off runs that deck, so it cannot see the rule either.
+The kit's rule TM2.bR asks for 5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run side by side for more than 50.0 um. The kit's KLayout deck measures it as a separation between TopMetal2 and the part of TopMetal2 that is over 5 um wide. It reports a line beside a wide part only where that line is not itself over 5 um wide, so the rule reports no pair of two lines that are both over 5 um wide. Two straps 8 um wide and 4 um apart over 100 um pass it, while a line 2 um wide 3 um beside an 8 um strap over 60 um is reported. The sign-off runs that deck, so it cannot see the rule between two wide straps either.
 
 ``scripts/top_metal2_space.drc`` checks the rule instead. It takes the edges of the parts over 5 um wide and holds each of them to every TopMetal2 edge by a projected separation, so that the run is counted along the wide part alone, and it reports each gap as one polygon. The receiver's sign-off configuration runs it as a deck of its own, with items ``own/top_metal2_space/TM2.bR``, and ``make top-metal2-space`` runs it alone on ``TOP_METAL2_GDS`` with top cell ``TOP_METAL2_TOP``. Any marker fails, as does a deck that stops, logs an error or leaves no report, and a report without the rule.
 
@@ -232,6 +232,6 @@ Pair                                   Markers     TM2.bR
 the same with a block of 60 um         1           forbidden
 =====================================  ==========  ====================
 
-The kit's deck checks M1.e, M1.f, Mn.e and Mn.f, the wide-line spacing rules of Metal1 to Metal5, by the same separation, so they never report either. They are not checked. A plain space check of the same widths and runs, kept where a pair touches a wide part, marked 1,740 places for M1.e, 1 for M2.e, 236 for M3.e and 21 for M5.e on the receiver's GDS before the straps above the trackers were mended. Of these, 497 lie inside the kit's SRAM (all 236 of M3.e) and two inside its standard cells. The nine M5.e places read were gaps of 0.22 um, and the one drawn out lies between a 0.2 um wire and a via pad, where the run beside the wide pad is under 1 um. That form counts the run along the whole pair, so its count says nothing about the rules. The router keeps the technology LEF's spacing table, which holds the same widths and runs. The probe was run by hand and is not a make target.
+The kit's deck checks M1.e, M1.f, Mn.e and Mn.f, the wide-line spacing rules of Metal1 to Metal5, by the same separation, so they too report no pair of two lines that are both wider than the rule's width. On Metal1 to Metal5 only such a pair of two wide lines is unchecked. A plain space check of the same widths and runs, kept where a pair touches a wide part, marked 1,740 places for M1.e, 1 for M2.e, 236 for M3.e and 21 for M5.e on the receiver's GDS before the straps above the trackers were mended. Of these, 497 lie inside the kit's SRAM (all 236 of M3.e) and two inside its standard cells. The nine M5.e places read were gaps of 0.22 um, and the one drawn out lies between a 0.2 um wire and a via pad, where the run beside the wide pad is under 1 um. That form counts the run along the whole pair, so its count says nothing about the rules. The router keeps the technology LEF's spacing table, which holds the same widths and runs. The probe was run by hand and is not a make target.
 
 ``make antenna-bad`` generates a bad input with ``tests/cases/checks/antenna_bad.py`` from the kit's cell GDS and requires the check to fail on it with the expected finding. It holds four ``sg13g2_inv_1`` whose input A takes a Metal2 wire. Two have no diode, with ratios of 600 and 210. The third has a ratio of 400 and a diode joined only through Metal3, which the kit's own deck passes. The fourth has a ratio of 600 and a diode on Metal1, and must not be marked. The check reports 6 gate shapes with markers, 2 of them up to 220.

@@ -26,7 +26,7 @@ The bench's ``weak_delay_beside_strong`` and ``weak_held_beside_strong`` run the
 
 The layout of 2.3 keeps its settings in ``flow/release2.tcl`` for the tracker and ``flow/receiver/release2.tcl`` for the top. The tracker is synthesized at high effort, its global routes are repaired to a setup margin of -0.1 ns, and its flow bounds ``rst_sys_n`` at 2.8 ns, so that the tracker's view, which follows the test bypass into the reset tree, asks the top for the reset 1.36 ns before the clock. The tracker then uses 55.96% of its core, within the floorplan's 53% to 56%. The top's repair on the extracted wires gives the farther SRAMs of each net that spans a stack of them a buffer of their own, which holds the SRAM data pins under their slew limit of 0.38 ns at the fast corner. Both levels give SIGNOFF PASS (run 024).
 
-The receiver's finish stage draws the TopMetal2 straps over the rows above the trackers again, since the grid generator feeds those rows by two straps 4 um apart, which breaks the kit's rule TM2.bR (*Receiver floorplan*, section *Power grid*). The kit's deck never reports that rule, so the receiver's sign-off runs a deck of the project's own for it (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*). The layout of run 025 is that of run 024 but for these straps, and both sign off at the same figures.
+The receiver's finish stage draws the TopMetal2 straps over the rows above the trackers again, since the grid generator feeds those rows by two straps 4 um apart, which breaks the kit's rule TM2.bR (*Receiver floorplan*, section *Power grid*). The kit's deck misses that rule between two wide straps, so the receiver's sign-off runs a deck of the project's own for it (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*). The layout of run 025 is that of run 024 but for these straps, and both sign off at the same figures.
 
 Release 2.2
 -----------

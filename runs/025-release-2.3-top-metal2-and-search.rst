@@ -18,7 +18,7 @@ TM2.bR asks for 5.0 um of space beside a TopMetal2 line over 5.0 um wide where t
 
    The same view of the receiver of 1.2: the generator's pair at the top, 4 um apart.
 
-The kit's deck measures TM2.bR as a separation between TopMetal2 and its own wide part. KLayout reports no separation between shapes that overlap, and a wide line overlaps itself, so the rule never fires: the kit's deck passes two straps 8 um wide and 4 um apart over 100 um, and it passed both receivers. ``scripts/top_metal2_space.drc`` holds the edges of the parts over 5 um wide to every TopMetal2 edge instead, and ``signoff/receiver_2.toml`` runs it as a deck of its own. On the receiver of run 024 the sign-off's ``drc`` check with that deck fails::
+The kit's deck measures TM2.bR as a separation between TopMetal2 and its own wide part. It reports a line beside a wide part only where that line is not itself over 5 um wide, so it misses a pair of two wide lines: the kit's deck passes two straps 8 um wide and 4 um apart over 100 um, and it passed both receivers. ``scripts/top_metal2_space.drc`` holds the edges of the parts over 5 um wide to every TopMetal2 edge instead, and ``signoff/receiver_2.toml`` runs it as a deck of its own. On the receiver of run 024 the sign-off's ``drc`` check with that deck fails::
 
     FAIL  drc          3 of 5 items passed, 170 s
             fail own/top_metal2_space/TM2.bR: 1 of 'space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um' at (1376.28, 2308.00) in receiver
@@ -27,7 +27,7 @@ The kit's deck measures TM2.bR as a separation between TopMetal2 and its own wid
 
 A first mend placed a pair at the grid's spacing at the grid stage. The grid then differed before placement, and the placement, the clock tree and the routes came out anew. That layout signed off (setup +0.498 ns, hold +0.088 ns), but its top tree broke the clock budget of 2.3 in 19 of its 64 window rows: the top's flops at 2.740 to 3.077 ns from the clock pin against 2.64 to 2.94 ns, the domain's spread 0.487 ns against 0.48 ns, and one SRAM clocked 8 ps after a register that feeds it, against the budget's lead of 0 to 0.30 ns. The flat skew with the derates rose from 0.604 to 0.770 ns. No signal runs on TopMetal2, so the mend moved to the finish stage (``flow/receiver/straps.tcl``). It removes the generator's pair, its 73 vias and its pin shapes, and draws a pair at the grid's width and spacing, ``VDD`` from 2,289.38 um and ``VSS`` from 2,317.38 um, with 99 vias. The stubs of TopMetal1 above the trackers run from 2,286.27 to 2,325.33 um for ``VDD`` and from 2,290.05 um for ``VSS``, so that order is the one in which both straps cross every stub of their own net. A first swap centred the pair with ``VSS`` below, where the ``VSS`` stubs did not reach it. The grid stage is that of run 024 again, and the rebuilt layout has the components and nets of run 024's layout; only the supply wiring and pins differ.
 
-The kit's deck still checks M1.e, M1.f, Mn.e and Mn.f, the wide-line rules of Metal1 to Metal5, by the same kind of separation, so they do not report either, and they stay unchecked (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*).
+The kit's deck still checks M1.e, M1.f, Mn.e and Mn.f, the wide-line rules of Metal1 to Metal5, by the same kind of separation, so they too miss a pair of two lines that are both wider than the rule's width, and such pairs stay unchecked (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*).
 
 Search start flag
 -----------------
@@ -78,7 +78,7 @@ The receiver's setup and power equal those of run 024, and its hold slack moved 
 Not checked
 -----------
 
-- The wide-line rules M1.e, M1.f and Mn.e, Mn.f of Metal1 to Metal5, which the kit's deck never reports. A plain space check of the same widths and runs marked 1,998 places on the receiver of run 024, 497 of them inside the kit's SRAM, and the one place drawn out (M5.e) lies beside a via pad whose run is under 1 um. That form says nothing about the rules, and it was run by hand.
+- The wide-line rules M1.e, M1.f and Mn.e, Mn.f of Metal1 to Metal5 between two lines that are both wider than the rule's width, which the kit's deck misses. A plain space check of the same widths and runs marked 1,998 places on the receiver of run 024, 497 of them inside the kit's SRAM, and the one place drawn out (M5.e) lies beside a via pad whose run is under 1 um. That form says nothing about the rules, and it was run by hand.
 - A stop of a search during the capture of the secondary symbol, its transform or the group test; ``search_stop`` stops it 300 samples into its window.
 - ``search_stop`` runs in CI only, so no gate-level run or mutant of the sign-off sees it.
 - The receivers of releases 1.0 to 1.2 keep the generator's pair and break TM2.bR at (1376.28, 2308.00) um. They are kept only to reproduce their records.

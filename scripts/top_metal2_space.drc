@@ -3,7 +3,8 @@ report("TopMetal2 space beside wide lines", $report)
 deep
 
 # the kit's deck measures TM2.bR as a separation between the layer and its own wide part, which
-# reports nothing, since a wide line overlaps itself; here the edges of the parts over 5 um wide
+# reports a line beside a wide part only where that line is not itself over 5 um wide, and so
+# misses a pair of two wide lines; here the edges of the parts over 5 um wide
 # are held to every edge of the layer, so that the run is counted along the wide part alone
 top_metal2 = input(134, 0)
 wide = top_metal2.sized(-2.5.um).sized(2.5.um)

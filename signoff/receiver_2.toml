@@ -78,7 +78,7 @@ reason = "the cell search takes the eight most significant bits of I and Q, as t
 
 # release 1.2 changes wires, vias and connections of the routed receiver of 1.1 alone
 # release 2.0 drops in where the receiver of 1.2 sat: the same outline, ports, pins and pin order
-# the kit's deck never reports TM2.bR beside the wide straps of the top's grid, so the project's
+# the kit's deck misses TM2.bR between two wide straps, such as those of the top's grid, so the project's
 # own deck checks that rule
 [decks]
 own = ["scripts/top_metal2_space.drc"]

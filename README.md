@@ -6,7 +6,7 @@ The receiver measures pseudorange, carrier phase and Doppler to up to eight LTE 
 
 The routed receiver of release 2.3, in the outline of 1.2, 3,779.52 by 2,362.20 um: the four tracker partitions, 1,289.28 by 1,096.20 um each, on the west side, and the top's column with its six buffer SRAMs above the RF synthesizer's keep-out in the south-east corner.
 
-**Status: release 2.3 gives SIGNOFF PASS at both levels (run 025); `make release` was not run on it.** Both sign-offs ran in the main build. A clean clone of f54637c rebuilt both levels' DEFs byte for byte. The receiver's layout is that of run 024 with the TopMetal2 straps above the trackers drawn again in the finish stage, since the grid generator had put two of them 4 um apart against the kit's rule TM2.bR, which the kit's deck never reports. The tracker uses 55.96% of its core, inside the floorplan's 53% to 56%, and `signoff/pending` is empty.
+**Status: release 2.3 gives SIGNOFF PASS at both levels (run 025); `make release` was not run on it.** Both sign-offs ran in the main build. A clean clone of f54637c rebuilt both levels' DEFs byte for byte. The receiver's layout is that of run 024 with the TopMetal2 straps above the trackers drawn again in the finish stage, since the grid generator had put two of them 4 um apart against the kit's rule TM2.bR, which the kit's deck misses between two wide straps. The tracker uses 55.96% of its core, inside the floorplan's 53% to 56%, and `signoff/pending` is empty.
 
 Release 2.3 is the release that the repository supports. It is release 2.2 with the timing loop's ramp term changed, so that a weak cell that shares pilot subcarriers with a strong one keeps its grid and measures its delay (*Releases 2.0 to 2.3*, section *Release 2.3*, `doc/release2.rst`). Release 2.2 took the timing error only from a grid that holds a coherent ramp, and release 2.1 mended four faults at the receiver's ports in the RTL of both levels: a STATUS reply or a SEARCH_RESULT could be written into the transmit FIFO in the cycle of a MEAS header, a CELL packet parsed in the cycle in which the sequencer left IDLE took effect a symbol late, symbol numbers went wrong across the wrap of the 16-bit FFT symbol counter, and the timing loop kept the timing slope that the CELL packet gave. Each mend has a test of the bench that fails without it. Both levels of 2.3 were drawn again from RTL through sign-off. The tracker gives SIGNOFF PASS as `tracker_2` at 7.84 mW on the bench's workload, and the receiver as `receiver_2` at 54.78 mW with its four trackers (run 024, in the run record *Release 2.3: the ramp term without quadrant steps, weighed and limited*). Run 025 (*Release 2.3: TopMetal2 straps above the trackers, and the search's start flag*) signed both off again with the receiver's straps above the trackers redrawn and with a bench whose search runs now catch a SEARCH packet that takes its start flag from another packet, at the same figures. `make handoff` writes the views of 2.3.
 
@@ -35,7 +35,7 @@ The figures are those of run 025, whose tracker is that of run 024 and whose rec
 | Clock insertion and skew, flat | 5.1 ns and 0.8 ns at most | 3.035 ns and 0.604 ns with derates, slow; 1.290 ns and 0.257 ns fast |
 | Clock windows of *Clocking* | the budget of 2.3, issued from the trees of run 024 by the rules of 1.x | all 64 rows at both corners; the budget of 2.2 fails on the trees of 2.3 in 19 rows (the tracker's flops and SRAMs are clocked 0.07 to 0.11 ns later from its pin) |
 | Strict antenna deck, assembled GDS | no marker | no marker in 31 rules |
-| TM2.bR, assembled GDS | no marker | no marker (the project's deck in the receiver's sign-off, since the kit's deck never reports the rule) |
+| TM2.bR, assembled GDS | no marker | no marker (the project's deck in the receiver's sign-off, since the kit's deck misses the rule between two wide straps) |
 | Static IR drop over both levels | 3% per rail | 0.076% on VDD, 0.082% on VSS |
 
 ### Release 1.2
@@ -89,7 +89,7 @@ The clock budget of *Clocking*, section *Budget*, was issued again from the buil
 - The clock-tree plan for power (*Power*, section *Clock-tree plan*; run 021) was signed off as a trial on 2.0 at 604dbee and is not part of 2.3, which builds its trees as 2.0 did.
 - Releases 1.0 to 1.2 and 2.0 hold the four faults that 2.1 mends, and 2.1 and 2.2 hold timing loops that lose weak cells beside strong ones. They are kept only to reproduce their records. The open points of 1.x stand in their run records (runs 014 to 017 and 020), of 2.0 in runs 019 and 021, of 2.1 in run 022 and of 2.2 in run 023.
 - The DRC checks no density and nothing inside the kit's SRAM.
-- The kit's KLayout deck, which the sign-off runs, never reports TM2.bR (5 um beside a TopMetal2 line over 5 um wide, over a run of more than 50 um), nor the wide-line rules M1.e, M1.f and Mn.e, Mn.f of Metal1 to Metal5, because it measures each as a separation between a layer and its own wide part. The project's deck `scripts/top_metal2_space.drc` stands in for TM2.bR, in the receiver's sign-off and in `make top-metal2-space` (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*). The wide-line rules of Metal1 to Metal5 are not checked. The receivers of releases 1.0 to 1.2 break TM2.bR once, at (1376.28, 2308.00) um, where the grid generator fed the rows above the trackers by two straps 4 um apart.
+- The kit's KLayout deck, which the sign-off runs, measures TM2.bR (5 um beside a TopMetal2 line over 5 um wide, over a run of more than 50 um) and the wide-line rules M1.e, M1.f and Mn.e, Mn.f of Metal1 to Metal5 as a separation between a layer and its own wide part. It reports each of them only where one of the two lines is not wider than the rule's width, so it misses a pair of two wide lines. The project's deck `scripts/top_metal2_space.drc` stands in for TM2.bR, in the receiver's sign-off and in `make top-metal2-space` (*Checks beside the sign-off*, section *TopMetal2 space beside wide straps*). On Metal1 to Metal5, a pair of two wide lines is not checked. The receivers of releases 1.0 to 1.2 break TM2.bR once, at (1376.28, 2308.00) um, where the grid generator fed the rows above the trackers by two straps 4 um apart.
 - The four-state run covers both reset orders and each reset alone for 32 cycles, not shorter pulses or a reset during a cell exchange.
 - The bench's twelve runs took 125 (tracker) and 123 (receiver) s in run 025, past the 40 s beyond which the sign-off notes that gate-level simulation and mutants grow slow.
 - The SRAM's fast view is at -55 C against the cells' -40 C, since the kit has none at -40 C.
